@@ -1,0 +1,244 @@
+Fat-tree switch node specification
+==================================
+
+The node is a six-port, two-channel wormhole router for the die fabric of a
+multi-die accelerator. Each die carries a three-level fat tree of 28 nodes: 16
+on level 1, whose children are the leaf tiles, 8 on level 2 and 4 on level 3,
+whose parents are the die-to-die adapters. Routing is minimal: a packet goes up
+adaptively until it reaches the node whose subtree holds its destination, and
+then down by the destination bits. The input unit is the split and the
+per-output allocator and multiplexer are the merge of the reference thesis
+(Packet-Switched On-Chip FPGA Overlay Networks, sections 4.2 and 5.4.1).
+
+What the pins and registers show is given in the interface document
+(*Interface of the fat-tree switch node*). This document gives the structure
+that implements it, the floorplan, the clocks and the budgets.
+
+The design is implemented flat, as the level ``ft_node`` with top module
+``ft_node``, on ASAP7 at 1.0 GHz.
+
+Units
+-----
+
+==================  ======  ===============================================================
+Module              Copies  Function
+==================  ======  ===============================================================
+``input_unit``      6       port register, link state, framing, SRAM buffer, staging,
+                            route, credit return, completion of cut packets
+``route_unit``      6       destination against level and prefix
+``switch_allocator`` 1      channel choice per input, up-port choice, arbitration per
+                            output, output hold, free-entry and parent-credit counts
+``crossbar``        1       128-bit multiplexer per output
+``output_unit``     6       output queue per channel, link credits, channel round-robin,
+                            port register, flit and stall counters
+``axi_lite_slave``  1       AXI4-Lite protocol in the AXI4-Lite clock domain
+``config_regs``     1       registers, counters and responses in the core domain
+``axi_clock_gate``  1       ``axi_phase`` register and the AXI4-Lite clock gate
+``sram_1r1w_128x64`` 12     wrapper of the kit macro ``fakeregfile_128x64``
+``clock_gate``      49      wrapper of the kit's integrated clock gate
+``reset_sync``      2       two-stage reset synchroniser
+==================  ======  ===============================================================
+
+``OQ_DEPTH`` (parameter of ``ft_node``) sets the depth of each output queue.
+
+Pipeline
+--------
+
+An uncontended head flit that passes through the SRAM takes seven cycles from
+input pin to output pin.
+
+=====  =============================================================
+Cycle  Step
+=====  =============================================================
+0      flit on the input pins, captured at the next edge
+1      port register to SRAM write port
+2      SRAM read address
+3      SRAM read data through the route unit into staging
+4      channel choice and switch allocation from staged flits; the
+       granted flit is copied into the crossbar input register
+5      crossbar multiplexer into the output queue entry
+6      output queue to the output port register
+7      flit on the output pins
+=====  =============================================================
+
+When a channel's SRAM queue is empty, no read is in flight for it and its
+staging has room, the flit goes from the port register through the route unit
+straight into staging, which saves cycles 2 and 3. The allocator reads only
+flops, so no path runs from SRAM read data to a grant.
+
+Input unit
+~~~~~~~~~~
+
+The port register holds ``valid``, ``vc``, ``flit`` and ``err`` from the
+pins, and the registered ``out_up``. ``own_up`` is a flop set from the port's
+enable bit while the core is out of reset; it drives ``P_in_up``.
+``link_up`` is the AND of ``own_up`` and the registered ``out_up``, registered
+once more. Every other unit uses this ``link_up``.
+
+Each channel keeps four counts:
+
+==============  =============================================================
+Count           Meaning
+==============  =============================================================
+``held``        credits the partner holds: up at each returned credit, down at
+                each accepted flit, 0 while the link is down
+``given``       credits given out and not yet matched by a flit leaving the
+                buffer; it equals ``occupancy`` while the link is down or the
+                channel's ``cut`` flag is set
+``occupancy``   flits in the channel's SRAM queue, reads in flight and staging
+``remaining``   flits still to arrive of the open packet on the write side
+==============  =============================================================
+
+A flit is accepted when the link is up and ``held`` is not 0. A flit that
+arrives on an up link with ``held`` at 0 raises ``error`` for one cycle and is
+dropped; the configuration clears the port's enable bit. A flit on a down link
+is dropped silently.
+
+The write side frames packets with ``remaining``: a flit that arrives with
+``remaining`` at 0 is a head, and ``remaining`` is loaded with its length less
+one. ``err`` is kept only on the last flit of a packet. When the link goes
+down while a channel's ``remaining`` is above 0, the channel's ``cut`` flag is
+set. While ``cut`` is set the input unit writes zero flits into that channel,
+one a cycle, whatever the link state, marks the last with ``err`` and then
+clears ``cut``. Incoming flits take the write port before completion writes. A
+channel returns no credit while its ``cut`` flag is set.
+
+The two SRAMs of a port hold bits 63:0 and 127:64 of a flit, channel 0 at
+addresses 0 to 63 and channel 1 at 64 to 127. Each channel is a circular queue
+with its own pointers. The ``err`` marks sit in a 128-bit flop array beside the
+SRAMs, at the same addresses. One read is issued a cycle for the port: a
+channel may read when its SRAM queue is not empty and its staging entries plus
+its reads in flight are fewer than three, counted from registers only. When
+both channels may read, they alternate. A read returns its data in the next
+cycle, when it passes the route unit into staging.
+
+Staging holds three entries per channel, each with the flit, ``err``,
+``head``, ``tail``, ``up``, ``child`` and ``drop``. Framing on the read side
+marks heads and tails. The route unit is evaluated on each head as it enters
+staging, and the route is kept with every flit of that packet. A head from a
+parent port whose destination lies outside the subtree gets ``drop``: the input
+unit removes such a packet's flits from staging itself, one a cycle per
+channel, and raises ``misroute`` for one cycle at its head.
+
+The allocator sees, for each channel, the staging head entry: ``req_valid``
+(an entry without ``drop``), ``req_head``, ``req_tail``, ``req_up`` and
+``req_child``. All are flop outputs. The allocator returns ``sel_vc``, the
+channel it will take from this input if it grants it, early in the cycle, and
+``grant`` late. On a grant the staging entry of channel ``sel_vc`` is removed
+and copied into the crossbar input register (``xbar_vc``, ``xbar_err``,
+``xbar_flit``). The register may load on every cycle, since only the
+allocator's write enable makes it reach an output queue.
+
+A credit is returned on a channel (``P_in_credit`` from a flop) when the link
+is up, ``cut`` is clear and ``given`` is below the channel's limit.
+Each flit that leaves staging, by grant or by drop, lowers ``given`` and
+``occupancy`` by one.
+
+Route unit
+~~~~~~~~~~
+
+A combinational block: for level L the destination is inside when
+``dest[7:2L]`` equals ``prefix[7:2L]``, and the child is ``dest[2L-1:2L-2]``.
+A child port sends an outside destination up; a parent port marks it as
+misrouted.
+
+Switch allocator
+~~~~~~~~~~~~~~~~
+
+The allocator works in one cycle, from flops only, in four steps.
+
+1. Channel choice. Each input picks one of its two channels, alternating when
+   both can go. A channel can go when its staging head is valid and, for a
+   flit of a held packet, its output channel has a free queue entry or its
+   output is being dropped. A head can go down when its output channel is not
+   held and has a free entry, or its output link is down. A head can go up
+   when some parent offers credits for its channel and has a free entry, or
+   both parent links are down. ``sel_vc`` is this choice.
+2. Up-port choice. The up-going heads chosen in step 1 take their parent one
+   after the other, in a rotating order of the four child inputs that advances
+   by one each cycle. Each takes the parent that offers more credits for its
+   channel, after the choices of the heads before it in this cycle. On a tie it
+   takes the parent named by the tie pointer, which then moves to the other
+   parent. A parent whose link is down, or whose output channel is held by
+   another packet, offers no credits.
+3. Output arbitration. Each output grants one of the inputs that chose it, in
+   round-robin order from the input after the last one it granted. A parent
+   output takes only child inputs.
+4. Updates. A granted head holds its output channel until its tail is granted.
+   The free-entry count of the output channel falls by one at each grant that
+   writes the queue and rises at each ``oq_pop`` pulse from the output unit.
+
+For each parent and channel the credits offered are the free entries plus the
+link credit count from the output unit, the latter through one pipeline
+register. The comparisons between the two parents are computed from these
+registered counts for every outcome of the cycle's earlier choices, so the
+choice only selects a precomputed result.
+
+A grant to an output whose link is down, or to a held output channel that is
+being dropped, does not write the queue: ``xbar_write`` stays 0 for it and the
+flit is discarded. A packet whose head is granted so is dropped up to its
+tail, even if the link comes up again. ``drop`` pulses once for each head
+discarded so.
+
+``xbar_select`` (one bit per input) and ``xbar_write`` are registered per
+output for cycle 5.
+
+Crossbar
+~~~~~~~~
+
+Per output, an AND-OR multiplexer of the crossbar input registers selected by
+the registered one-hot ``xbar_select``, with ``xbar_write`` as the queue's
+write enable. Child outputs take all six inputs, parent outputs the four child
+inputs. No register sits between the multiplexer and the output queue.
+
+Output unit
+~~~~~~~~~~~
+
+Each channel has a queue of ``OQ_DEPTH`` entries of flit and ``err``. Each
+entry has its own clock gate, enabled by its write. The link credit count of
+a channel rises with each registered ``P_out_credit`` bit and falls with each
+flit sent; a credit in the port register counts in the same cycle's send
+decision. The count is 0 while the link is down. A channel can send when its
+queue is not empty and its credit count, with the credit in the port
+register, is above 0. The output alternates when both can send. A sent flit is
+loaded into the output port register, and ``oq_pop`` pulses from a flop. While
+the link is down each queue discards one entry a cycle, with ``oq_pop`` as for
+a send.
+
+``FLIT_COUNT`` counts sent flits. ``STALL_COUNT`` counts the cycles in which
+the link is up, the channel's queue is not empty and its credit count with the
+credit in the port register is 0. A clear in the same cycle as an event wins.
+
+Credit loop of the output queue: a grant in cycle t writes the entry at the end
+of t+1, the entry is sent at the end of t+2 and ``oq_pop`` is seen by the
+allocator in t+3, which counts it at the end of t+3, so the entry can be
+granted again in t+4. The loop is four cycles, so ``OQ_DEPTH`` is at least 4
+for one channel to send every cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+``axi_clock_gate`` registers ``axi_phase`` into ``axi_tick`` with a plain flop
+and opens a clock gate with it, whose test enable is ``scan_en``. The gated
+clock is ``axi_clk``. ``axi_tick`` is high in each core cycle that ends on an
+``axi_clk`` edge.
+
+``axi_lite_slave`` runs on ``axi_clk``. It takes one transaction at a time and
+presents it to the core domain on flops (``req_valid`` for one AXI4-Lite cycle,
+with ``req_write``, ``req_addr``, ``req_wdata`` and ``req_wstrb``).
+``config_regs`` acts in the core cycle in which ``axi_tick`` and ``req_valid``
+are both high, so exactly once, and sets ``rsp_err`` and ``rsp_rdata`` on
+flops. The slave takes the response at its next edge and raises ``bvalid`` or
+``rvalid``. ``core_in_reset`` is a core-domain flop that is high while the core
+reset lasts and holds the slave's ready outputs low.
+
+Every crossing between the two domains is synchronous and timed: ``axi_clk``
+is a gated branch of ``clk``.
+
+Resets
+~~~~~~
+
+``rst_n`` passes ``reset_sync`` on ``clk`` and ``s_axi_aresetn`` on
+``axi_clk``. Every flop of a domain has a synchronous reset from its
+synchroniser, except the data flops of buffers, queues and port registers whose
+valid bits are reset. No ASAP7 scan flop has an asynchronous reset.
