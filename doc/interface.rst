@@ -106,8 +106,10 @@ the partner to send one flit on that channel.
 
 The node as receiver (pins ``P_in_*``):
 
-* While the link is down, the node returns no credit and ignores every flit on
-  ``P_in_valid``. Such a flit is discarded and is not an error.
+* A flit on ``P_in_valid`` in a cycle in which ``P_in_up`` or ``P_out_up`` is
+  low is discarded and is not an error.
+* The node returns no credit in a cycle in which ``P_in_up`` is low or which
+  follows a cycle with ``P_out_up`` low.
 * After the link comes up, a channel first completes a packet that was left
   open when the link last went down (see `Link failure`_). The node then holds,
   for each channel, the number of flits it has accepted and not yet forwarded,
@@ -132,17 +134,20 @@ The node as sender (pins ``P_out_*``):
 * Where both channels have a flit ready and a credit, the output alternates
   between them.
 
-The partner must follow the same rules. The node drives ``P_in_up`` low before
-its core reset takes effect on any buffer, so a partner that obeys the credits
-never sends a flit to logic in reset.
+The partner must follow the same rules, except that it may use a credit seen
+in cycle c from cycle c+1 on. The node drives ``P_in_up`` low in the same
+cycle in which its core reset takes effect, and discards flits that arrive
+while it is low, so no flit reaches logic in reset.
 
 Protocol error
 ~~~~~~~~~~~~~~
 
 A flit that arrives on an up link for a channel on which the partner holds no
-credit of this node is a protocol error. The node discards the flit, sets the
-port's bit in ``ERROR``, and clears the port's bit in ``ENABLE``, so the link
-goes down. It stays down until software writes the enable bit again. Packet
+credit of this node is a protocol error. A credit counts as held from the
+cycle after it appeared on ``P_in_credit``. The node discards the flit and
+every later flit on the port until the link is down, sets the port's bit in
+``ERROR``, and clears the port's bit in ``ENABLE``, so the link goes down
+within four cycles. It stays down until software writes the enable bit again. Packet
 framing restarts at both ends when the link comes up again, because both ends
 complete or discard the open packets while it is down.
 
@@ -276,8 +281,9 @@ Pin                    Dir   Width  Function
 The node serves one transaction at a time. It takes a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and asserts ``s_axi_awready``
 and ``s_axi_wready`` together for one cycle. When a write and a read are both
-waiting, the node serves them alternately, starting with the write after a
-reset. A read that is taken after a write sees that write's effect.
+waiting, the node serves them alternately, starting with the write after an
+AXI4-Lite reset. A lone transaction does not change whose turn it is. A
+response follows the address handshake by three AXI4-Lite cycles. A read that is taken after a write sees that write's effect.
 
 A write answers SLVERR and changes nothing when its address is not in the
 register map, its register is read-only, its strobes are not all set, or its
@@ -303,12 +309,22 @@ Address             Name                  Access  Reset        Contents
 0x040 + 8p + 4v     ``CREDIT_LIMIT``      RW      0x00000040   credit limit of input port p, channel v, 1 to 64
 0x100 + 8p + 4v     ``FLIT_COUNT``        RC      0x00000000   flits sent on output link p, channel v
 0x180 + 8p + 4v     ``STALL_COUNT``       RC      0x00000000   cycles in which the head of output queue p, v waited for a
-                                                               link credit while the link was up
+                                                               link credit while the link was up (see below)
 ==================  ====================  ======  ===========  ============================================================
 
 RW1C bits clear where a 1 is written. RC counters are 32 bits wide, wrap at
 2\ :sup:`32`, and any write sets them to 0. A write of ``CTRL`` with level 0
-and a write of ``CREDIT_LIMIT`` outside 1 to 64 answer SLVERR.
+and a write of ``CREDIT_LIMIT`` outside 1 to 64 answer SLVERR. Only the named
+fields are checked, so a ``CREDIT_LIMIT`` write of 0x140 sets the limit to 64.
+
+``STALL_COUNT`` is counted where the output queue decides to send, one cycle
+before the pins. A stall therefore counts from the cycle in which the flit
+that used the last credit is chosen, which is the cycle before it appears on
+``P_out_valid``, to the cycle before a new credit counts. Seen at the pins, a
+stall that lasts n cycles adds n or n+1.
+
+``FLIT_COUNT`` and ``STALL_COUNT`` are cleared one core cycle after the write
+takes effect, ``MISROUTE_COUNT`` and ``DROP_COUNT`` in the same cycle.
 
 Meeting on one register
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,8 +350,10 @@ they reset. The clocks run while a reset is asserted.
 A core reset alone (``rst_n`` low) takes every link down at once
 (``P_in_up`` low), empties every buffer and queue, discards every packet in
 the node, returns every register to its reset value, and clears every counter.
-While it lasts the node drives every ``P_out_valid``, ``P_in_credit``,
-``P_in_up`` and ``s_axi_*ready`` pin low. An AXI4-Lite transaction already
+While it lasts the node drives every ``P_out_valid``, ``P_in_credit`` and
+``P_in_up`` pin low, and the ``s_axi_*ready`` pins from the first AXI4-Lite
+edge after the core reset takes effect. A transaction taken in that first
+AXI4-Lite cycle answers SLVERR. An AXI4-Lite transaction already
 taken when the core reset begins is answered; whether it took effect, and so
 whether the answer is OKAY or SLVERR, is free. The AXI4-Lite ready pins rise
 again within 4 AXI4-Lite cycles after ``rst_n`` rises. After a core reset

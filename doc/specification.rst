@@ -72,8 +72,12 @@ Input unit
 The port register holds ``valid``, ``vc``, ``flit`` and ``err`` from the
 pins, and the registered ``out_up``. ``own_up`` is a flop set from the port's
 enable bit while the core is out of reset; it drives ``P_in_up``.
-``link_up`` is the AND of ``own_up`` and the registered ``out_up``, registered
-once more. Every other unit uses this ``link_up``.
+``link_up`` is the AND of ``own_up`` and the registered ``out_up``, and every
+other unit uses it. Flits are accepted against ``own_up`` delayed by one cycle,
+because a partner sees ``P_in_up`` one cycle late.
+
+After a protocol error the port sets ``violated``. It then discards every flit
+and returns no credit until the link goes down, when the flag clears.
 
 Each channel keeps four counts:
 
@@ -132,7 +136,11 @@ allocator's write enable makes it reach an output queue.
 A credit is returned on a channel (``P_in_credit`` from a flop) when the link
 is up, ``cut`` is clear and ``given`` is below the channel's limit.
 Each flit that leaves staging, by grant or by drop, lowers ``given`` and
-``occupancy`` by one.
+``occupancy`` by one in the cycle after it leaves. The grant comes late in the
+cycle, so this keeps the count adders out of the allocation path, and the flit
+is only counted a cycle longer as held. While ``cut`` is set, a cut channel
+that already holds 64 flits waits with its completion until one leaves.
+When both channels of a port are cut, channel 0 is completed first.
 
 Route unit
 ~~~~~~~~~~
@@ -242,3 +250,47 @@ Resets
 ``axi_clk``. Every flop of a domain has a synchronous reset from its
 synchroniser, except the data flops of buffers, queues and port registers whose
 valid bits are reset. No ASAP7 scan flop has an asynchronous reset.
+
+Clocks
+------
+
+=============  ========  ============================================================
+Clock          Period    Source
+=============  ========  ============================================================
+``clk``        1.0 ns    pin ``clk`` in mode ``func``; 10 ns in mode ``shift``
+``axi_clk``    2.0 ns    output of the clock gate in ``axi_clock_gate``, generated
+                         from ``clk``, rising with every other rising edge of ``clk``
+=============  ========  ============================================================
+
+``clk`` enters on the west edge and its tree reaches every flop, clock gate and
+SRAM clock pin. ``axi_clk`` is a gated branch of that tree, so every path
+between the domains is a synchronous path timed by the two clocks' edges. The
+SRAM clock pins are hung late on the tree by about the macro's 50 ps input
+hold, so their inputs need no hold buffers.
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, opens every
+clock gate (the AXI4-Lite one too) and runs ``clk`` alone at 10 ns.
+
+Budgets
+-------
+
+At the slow corner (SS, 0.63 V, 100 C) a 1.0 ns cycle loses 30 ps of setup
+uncertainty, about 86 ps of clock-to-output and 27 ps of setup of an LVT scan
+flop, and 5% derate on what remains, which leaves about 800 ps of logic and
+wire. An LVT gate takes about 23 ps there, so a cycle holds about 35 gates.
+
+===================  ===========  ============================================
+Path                 Budget       Logic left at the slow corner
+===================  ===========  ============================================
+child port input     400 ps       about 540 ps to the port register
+parent port input    550 ps       about 390 ps to the port register
+AXI4-Lite input      900 ps       about 1,070 ps of the 2 ns cycle
+SRAM read data       218 ps       the macro's typical clock-to-output plus
+                                  10% derate leaves about 550 ps for the
+                                  route compare and staging write
+===================  ===========  ============================================
+
+Every link port therefore has a register beside its pins in both directions.
+The allocation cycle is the deepest loop. It holds only the channel choice,
+the up-port choice from precomputed comparisons, the output arbitration and
+the counter updates, because the route is computed as a head enters staging.
