@@ -1,0 +1,432 @@
+Verification of the fat-tree switch node
+========================================
+
+The node is verified at its pins by one self-checking testbench, ``ft_node_tb``.
+It instantiates the design once as ``dut`` with its default parameters, drives
+every pin from the outside and never looks inside the design. Six link
+partners, an AXI4-Lite master and a scoreboard surround it. The scoreboard takes
+its predictions from a reference model written from the interface document
+(*Interface of the fat-tree switch node*), with latencies from the
+specification (*Fat-tree switch node specification*).
+
+Files
+-----
+
+The files are compiled in this order, after the RTL.
+
+==========================  ==========================================================
+File                        Contents
+==========================  ==========================================================
+``model/ft_node_model.sv``  package ``ft_node_model``: register map and access rules,
+                            routing by level and prefix, flit contents of the bench's
+                            packets
+``tb/ft_tb_pkg.sv``         package ``ft_tb_pkg``: packets, scoreboard, link partners
+``tb/ft_node_tb.sv``        module ``ft_node_tb``: clocks, resets, the design, the
+                            AXI4-Lite master and monitor, the runs
+``tb/reset_x_tb.sv``        module ``reset_x_tb``: the four-state reset check
+``tb/bench.mk``             make targets ``bench`` and ``xcheck``
+==========================  ==========================================================
+
+The bench sets its own time unit (1 ns, precision 1 ps). It needs no data
+files and writes none.
+
+``make bench`` builds the bench with Verilator and runs the twelve runs that
+sign-off makes, from the list in ``design.json``. It prints each run's verdict
+and a line ``N passed, N failed``, and fails when a run fails. Logs go to
+``build/bench``.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns by default). The
+bench divides it by two for its own AXI4-Lite clock, which rises with every
+other rising edge of ``clk``. ``axi_phase`` is driven high in the core cycle
+after each of those edges and low in the next, as the interface document
+requires. The AXI4-Lite master runs on the bench's divided clock and never on a
+clock from the design. The bench checks its own ``axi_phase`` against that rule
+in every cycle. It also samples the node's AXI4-Lite outputs in both halves of
+every AXI4-Lite cycle and fails when they change at the core edge in between,
+which is what a node clock one core cycle late would show.
+
+Both resets are asserted at time zero and released together at an AXI4-Lite
+clock edge. No output of the design is judged before the first reset has been
+low for four core cycles, because a random or unknown start state means nothing
+until then.
+
+Verilator does not pass a write made inside a class method on to the design,
+so the resets and the master's request pins are registered once in the module
+before they reach the design. The extra core cycle falls inside an AXI4-Lite
+cycle and changes nothing that the design can see.
+
+Packets
+-------
+
+Every packet carries its own identity, so that the scoreboard can check it
+without storing its flits. The head holds the destination and length at the
+places the interface document gives, and in its payload the packet number (bits
+127:96), the sending port, the channel and a sequence number per sending port
+and channel. Every other flit holds the packet number, its own index and a
+pattern derived from both. A body flit that is taken for a head therefore names
+a packet that is already open, and a zero flit names no packet at all.
+
+Link partners
+-------------
+
+Each link port has a partner that keeps the link protocol exactly. It drives
+its up pin as the run asks, counts the credits that the node returns while both
+up pins are high, sends a flit only while it holds a credit for its channel and
+uses a credit in the cycle after it sees it. It alternates between its channels
+when both can send. As a receiver it holds a buffer of its own (64 flits unless a
+run lowers it), returns one credit a cycle while the credits it has given out
+are below that size, and drains its buffer at a set rate. A run can stop its
+credit returns, slow its sending or its draining, pause in the middle of a
+packet, drive random ``err`` marks on flits other than the last, drive idle data
+on a down link, or send one flit without a credit. After such a flit the
+partner goes on sending, and every flit it sends until the link is down counts
+as discarded.
+
+Each partner checks the node's side of the link. The flits that a partner has
+sent and not yet seen leave the node are known, so a run can also bound the
+credits a partner holds against the free buffer behind them.
+
+=================================  ======================================================
+Check                              Rule
+=================================  ======================================================
+credit with own side down          no bit of ``P_in_credit`` while ``P_in_up`` is low
+credit with the partner down       none once ``P_out_up`` has been low for two cycles
+credits above the limit            the partner never holds more credits than the
+                                   channel's ``CREDIT_LIMIT``; a lowered limit applies
+                                   from the write's answer on
+flit without a credit              every flit on ``P_out_valid`` uses a credit returned
+                                   two or more cycles before it
+flit on a down link                none once the link has been down for three cycles
+output register                    ``P_out_vc`` and ``P_out_flit`` keep their values
+                                   while ``P_out_valid`` is low, except within four
+                                   cycles of a core reset
+up pin after a protocol error      ``P_in_up`` low four cycles after the flit without a
+                                   credit
+framing and contents               see `Scoreboard`_
+credits after the run              with the node empty, the partner of every up link
+                                   holds exactly the channel's credit limit
+=================================  ======================================================
+
+The two- and three-cycle allowances follow from the node seeing ``P_out_up``
+one cycle late and sending from a port register.
+
+Scoreboard
+----------
+
+The scoreboard predicts each packet's fate when its head is accepted, from the
+level and prefix in force and the link state at the pins. A link counts as up
+or down for a new head only once it has been so for three cycles. A link that
+changes while a packet is inside the node lets that packet be lost or cut, and
+nothing else.
+
+=========================  ===========================================================
+Outcome                    Accepted when
+=========================  ===========================================================
+delivered whole, once      always the expected outcome when no link changed
+legal output               the child that the destination bits name, for a
+                           destination inside the subtree; either parent with its link
+                           up, for any other destination from a child port
+misrouted                  destination outside the subtree at a parent port; the
+                           packet never appears and ``MISROUTE_COUNT`` counts it
+dropped                    every legal output down; the packet never appears and
+                           ``DROP_COUNT`` counts it
+cut at the output          the output link fell while the packet was leaving; no flit
+                           of it appears after that
+completed with zeros       the input link fell, or a protocol error came, after some
+                           flits were accepted; the accepted flits as sent, then zero
+                           flits, ``err`` on the last
+never taken                the flit without a credit, and every packet whose head
+                           came after it and before the link fell
+lost                       a core reset; nothing that the node held before it appears
+                           after it
+=========================  ===========================================================
+
+For every delivered flit the scoreboard checks the channel, the contents, the
+index inside its packet and the ``err`` mark. ``err`` must be low on every flit
+but the last, and on the last it must equal the mark sent with it or be set for
+a completed packet. Packets from one input on one channel to one output must
+leave in the order they entered. The order of other packets is free, and the
+scoreboard accepts any.
+
+Registers and counters
+----------------------
+
+The reference model applies every write as the node must and predicts its
+answer. Reads are compared with the model for ``CTRL``, ``ENABLE``, ``ERROR``
+and ``CREDIT_LIMIT``, with the pins for ``STATUS``, and with the partners'
+counts for the counters. Counters are read only when the node is idle.
+
+==================  ===========================================================
+Counter             Expected value
+==================  ===========================================================
+``FLIT_COUNT``      exactly the flits seen on the output pins since the last clear
+``MISROUTE_COUNT``  exactly the misrouted heads accepted since the last clear
+``DROP_COUNT``      at least the packets that had to be dropped, at most those plus
+                    the packets that a link change let disappear
+``STALL_COUNT``     see below
+==================  ===========================================================
+
+``STALL_COUNT`` is judged by runs of zero credit, in which the link is up and
+the node's credit count, with the credit in its port register, is 0. The node
+counts one cycle ahead of the pins, so a run of n cycles may add n+1. Without
+tracking, the count is at most the cycles of every such run plus one per run,
+plus three per link failure, and 0 when no such run occurred. In the stall run
+the bench also tracks the flits inside the node for each output channel. The
+count is then at most the cycles of zero credit with a flit inside plus one per
+such run. It is at least those cycles in which a flit that entered eight or
+more cycles earlier was still inside, less the first cycle of each run. That
+cycle is left out because the flit behind the one that took the last credit
+can reach the output queue a cycle late, so the queue is empty in the first
+cycle of zero credit at the pins (seen at child 3 in the stall run, where both
+channels share the link).
+
+The node's credit count is known from the pins. A credit seen in cycle c is in
+the port register in cycle c+1, so the count in cycle c is every credit
+returned up to cycle c-1 less every flit sent up to cycle c.
+
+The AXI4-Lite monitor checks that ``s_axi_awready`` and ``s_axi_wready`` rise
+together and only for a write with both address and data valid, that one
+transaction is taken at a time, that every response answers a transaction, that
+the ready pins are low from the eighth core cycle of a core reset, and that
+every valid and ready output is low from the fourth AXI4-Lite edge of an
+AXI4-Lite reset. After either reset a transaction presented in its first cycle
+must be taken within five AXI4-Lite edges. The link pins ``P_in_up``,
+``P_in_credit`` and ``P_out_valid`` must be low from the fourth core cycle of a
+core reset, and ``P_in_up`` must follow ``ENABLE`` three cycles after the
+write's answer.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The runs ``random`` also take
+``+seed=N``. Every run starts with both resets and checks that no port comes up
+and no credit flows before ``ENABLE`` is written.
+
+============================  =================================================================
+Plusargs                      What it drives and checks
+============================  =================================================================
+``+test=workload``            One 3-flit packet from every input on each channel to an idle
+                              output (each head must take exactly 5 cycles), then both
+                              channels on every port with every input to its own output
+                              (children 0 and 1 go up) for a 1,000-cycle window after 300
+                              cycles of warm-up. Fails unless every link direction carries a
+                              flit in every cycle. Prints ``FIGURE link_load_pct`` (the least
+                              loaded of the 12 link directions) and ``FIGURE
+                              head_latency_cycles`` (the worst idle head). Counters exact,
+                              ``STALL_COUNT`` 0.
+``+test=stall``               Four inputs into child 3 on one channel: every four heads in
+                              a row come from the four inputs. Then child 3's partner stops
+                              returning channel 0 credits: exactly 64 flits leave, channel 1
+                              of the same output and two other outputs keep one flit a
+                              cycle, the blocked input gets no credit. After the release
+                              channel 0 sends a flit every cycle. Then every child output
+                              channel at zero credit with nothing to send (``STALL_COUNT``
+                              stays 0), every output channel stalled for 300 cycles with one
+                              input channel of its own behind it, and each parent alone with
+                              the other down. ``STALL_COUNT`` of every port and channel within
+                              its bounds, each with at least 100 cycles to count.
+``+test=upport``              Children 0 and 1 stream upward on one channel with single-flit
+                              and with 8-flit packets: both parents at 100%. Then one
+                              channel each, printed as ``FIGURE up_two_channel_load_pct``.
+                              Isolated upward packets: the parent with more credits wins,
+                              ties alternate through one pointer for both channels. Heads of
+                              two, three and four children in one cycle, each group in all
+                              four cycles modulo 4: the count on each parent follows the
+                              serial rule. Parent 0 down: every upward packet takes parent 1.
+``+test=misroute``            Parent inputs send packets outside the subtree among good ones
+                              (lengths 1 to 64): discarded, counted exactly, credits
+                              returned. Misrouted heads on both channels of parent 0 queued
+                              behind packets that wait for held outputs. Child 2 down, then
+                              both parents down: packets for them dropped whole and counted,
+                              credits returned while the links are still down, a packet
+                              behind a dropped 64-flit one on the same input channel
+                              delivered without waiting for the link, and traffic delivered
+                              again once the links are back.
+``+test=credit``              Level 3 and limits of 5, 1 and 33 written before enable, with
+                              traffic queued: routed right from the first packet, partners
+                              hold exactly their limits. A limit lowered to 3, raised to 64
+                              and lowered to 2 while child 1 streams into a slow child 0,
+                              then raised to 40 with the partner idle. Limit 1 carries
+                              traffic. Then a limit of 63 on all 12 channels, and a mixed set,
+                              each under traffic on every channel.
+``+test=axi``                 A waiting write before a waiting read after reset; reset
+                              values of every register; unmapped reads and writes; read
+                              after write; unnamed bits; low address bits; refused writes
+                              (read-only, partial strobes, level 0, limits 0 and 65) change
+                              nothing; ``STATUS`` with a partner down and ports left off;
+                              counter clears by any written value; writes and reads waiting
+                              together alternate and each read sees the write before it.
+``+test=core_reset``          Streams on every port, a write taken just before ``rst_n``
+                              falls (answered), core reset for 20 AXI4-Lite cycles with the
+                              partners running, a write in the first cycle after it, reset
+                              values, ports down until enabled, then traffic again.
+``+test=axi_reset``           Streams on every port. AXI4-Lite reset when idle, after a write
+                              was taken (the limit may or may not change), after a read was
+                              taken, and with a write presented but not taken. An access in
+                              the first cycle after each. Traffic, registers and counters
+                              untouched.
+``+test=link_fail``           Child 2's partner down mid-way through a 64-flit packet and up
+                              again: the rest discarded. Parent 0 disabled mid-way through a
+                              60-flit packet and enabled 6 cycles later: completed with zero
+                              flits and ``err``, no channel 1 credit before the completion has
+                              left. Each of the 12 input channels restarted over a full
+                              buffer, mid-packet: no credit on it while the buffer is full,
+                              the other channel at its limit. Child 1 reset with 41 flits of
+                              channel 1 inside behind a stalled output, mid-way through a
+                              48-flit packet, while its port is disabled and enabled: the
+                              completion waits for room, channel 0 packets pass meanwhile,
+                              the next channel 1 head follows the completion, and the
+                              partner's credits plus its flits inside never exceed 72.
+``+test=proto_error``         Idle data on a down link is no error. Child 2 with a limit of
+                              2 sends a flit without a credit while its other channel has an
+                              open packet: ``ERROR`` bit 2 set, ``ENABLE`` bit 2 cleared, the
+                              link down within four cycles, the flit and every later flit of
+                              the port discarded, the open packet completed, other ports
+                              unaffected. Recovery after clearing ``ERROR`` and enabling.
+                              The same on each other port without background traffic.
+``+test=random +seed=1``      Random level and prefix, random limits, partner rates, buffers
+``+test=random +seed=2``      and credit pauses, 4,000 cycles of random sources, channels,
+                              destinations, lengths and ``err`` marks, with every scoreboard
+                              and counter check.
+============================  =================================================================
+
+Each run stops with ``BENCH FAIL`` after 200 errors or at 60,000 cycles. In
+Verilator all twelve runs together take under two seconds on the RTL.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs ``reset_x_tb`` in the simulator in four states, with every
+register and memory of the design starting unknown. The bench holds both resets
+and, from the cycle in which both have acted (four core cycles of core reset
+and three AXI4-Lite edges), fails any cycle in which a control output is
+unknown: ``P_in_credit``, ``P_in_up``, ``P_out_valid``, ``P_out_err``, and the
+AXI4-Lite ready, valid and response pins. After the resets it enables every
+port, sends a packet down, one up and one from a parent, reads two registers,
+and then applies each reset alone, checking in every cycle. It also fails when
+fewer than the four flits it sent come out.
+
+The target then builds a copy of the register unit without the reset of the
+port enable bits and requires the same bench to fail on it with an unknown
+``P_in_up``, so that the check is seen to work.
+
+Design review findings
+----------------------
+
+The runs below cover the findings of the design review (*Design review* of the
+project). The check named is the one that fails without the fix.
+
+======  ==========================  ============================================================
+ID      Run                         Check that fails without the fix
+======  ==========================  ============================================================
+R1      ``upport``                  both parents at 100% with single-flit and with 8-flit packets
+                                    on one channel; the serial rule for heads of one cycle; ties
+                                    alternate through one pointer
+R2      ``workload``, ``stall``     every link direction loaded 100%; 60 flits in 60 cycles after
+                                    the release of a stall
+R3      ``credit``, ``axi``,        no credit before ``ENABLE``; routing by the written level from
+        ``core_reset``              the first packet; partners hold exactly their limits; SLVERR
+                                    and no change for level 0 and limits 0 and 65
+R4      every run, ``random``       the scoreboard's contents and index check on every flit, and
+                                    its order check per input, channel and output
+R5      ``workload``, ``upport``,   each idle head exactly 5 cycles; one channel alone at 100%
+        ``stall``                   into each parent and after a stall
+R6      ``core_reset``,             link pins low from the fourth cycle of a core reset; nothing
+        ``link_fail``, every run    held before it comes out after it; a write in the first cycle
+                                    after it; no credit while the partner is down; partners hold
+                                    their limits after every restart
+R7      ``xcheck``, ``axi_reset``,  no unknown control output after reset; every AXI4-Lite valid
+        ``core_reset``              and ready low from the fourth edge of an AXI4-Lite reset; an
+                                    access in the first cycle after each reset, taken within five
+                                    edges; traffic and counters untouched by the AXI4-Lite reset
+R8      ``proto_error``             ``ERROR`` set, ``ENABLE`` cleared and the link down within four
+                                    cycles on every port; the flit and all later flits of the port
+                                    never delivered; the open packet completed
+R9      ``upport``                  with parent 0 down every upward packet leaves on parent 1, and
+                                    the run drains
+R10     none                        placed timing of the allocator, outside the bench
+R11     none                        scan chain lengths, outside the bench
+R12     none                        macro channels and staging placement, outside the bench
+R13     none                        off-list cells, outside the bench
+S1      ``link_fail``               child 1 reset over 41 flits inside: partner's credits plus its
+                                    flits inside never above 72; no channel 1 credit until the
+                                    completion fits; channel 0 packets delivered meanwhile; the
+                                    next head after the completion; exact limits afterwards; the
+                                    same restart over a full buffer on all 12 input channels
+S2      ``link_fail``,              ``err`` on the last flit of every completed packet and on no
+        ``proto_error``             other flit, zero flits after the last accepted one
+S3      ``misroute``                packets for a down child and, with both parents down, upward
+                                    packets never come out; ``DROP_COUNT`` exact; credits returned
+                                    while the links are down; a packet behind a dropped one on the
+                                    same input channel delivered within 300 cycles
+S4      every run                   ``axi_phase`` high exactly in the core cycle after each rise
+                                    of the bench's AXI4-Lite clock; the node's AXI4-Lite outputs
+                                    change only at those edges
+======  ==========================  ============================================================
+
+Link failure cases
+------------------
+
+=================================================================  ====================================
+Case of the interface document                                     Run
+=================================================================  ====================================
+link down by a core reset                                          ``core_reset``
+link down by software clearing the enable bit                      ``link_fail``, ``proto_error``
+link down by a protocol error                                      ``proto_error``
+link down by the partner                                           ``link_fail``, ``misroute``, ``upport``,
+                                                                   ``stall``
+outbound queues and held packets discarded                         ``link_fail``
+a discarded packet stays discarded after the link comes back       ``link_fail``
+open inbound packet completed with zero flits and ``err``          ``link_fail``, ``proto_error``
+no credit until the completion is written                          ``link_fail``
+credits restart from the buffer's fill, none lost                  ``link_fail``, end of every run
+=================================================================  ====================================
+
+Results
+-------
+
+The figures below come from the sign-off command on the RTL with this bench
+(groups ``bench``, ``mutants`` and ``coverage``), and from ``make xcheck``.
+
+==========================================  ===========================================
+Check                                       Result
+==========================================  ===========================================
+bench, 12 runs                              12 passed; ``link_load_pct`` 100,
+                                            ``head_latency_cycles`` 5,
+                                            ``up_two_channel_load_pct`` 100
+mutants over all modules                    28 of 30 caught (93%, bar 85%)
+mutants in control logic                    20 of 20 caught (bar 70%), one more proved
+                                            equivalent
+RTL lines over all runs                     604 of 604 (100%)
+RTL branches over all runs                  165 of 165 (100%)
+four-state reset check                      fails: ``s_axi_bresp[1]`` and
+                                            ``s_axi_rresp[1]`` are unknown from reset
+                                            until the first response; every other
+                                            control output is known
+four-state check on the bad copy            fails as required, ``P_in_up`` unknown
+==========================================  ===========================================
+
+The two surviving mutants change nothing that a pin can show. One sets bit 1
+of ``1 - rotation`` in the comparison that orders child inputs 3 and 1 for the
+up-port choice. For each of the four values of ``rotation`` the comparison
+gives the same result as before. The other clocks one SRAM's write port on the
+falling edge of ``clk``. Its write then lands half a cycle early, which a read
+can see only at an address that is written in the same cycle. That address
+would have to be both the read and the write position of a channel's queue,
+which needs 64 flits in the SRAM alone, and the credit limit never allows that.
+
+Not checked
+-----------
+
+The bench does not check a protocol error that meets a write of ``ENABLE`` or
+``ERROR`` in the same cycle, or a counter event that meets its clear. It
+writes ``CREDIT_LIMIT`` only with bits above the limit at 0. It measures head
+latency only on an idle node, so the 7-cycle path through the SRAM is not
+measured on its own. The allocator's rotating order cannot be seen at the pins,
+so for heads of one cycle only the count on each parent is checked, not which
+head took which parent. The overflow bound of the restart test allows six
+output queue entries and the crossbar register, because the queue depth cannot
+be seen at the pins. Scan is not exercised.
