@@ -1,0 +1,205 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+TOP := ft_node
+OQ_DEPTH ?= 4
+export OQ_DEPTH
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM)/lef
+TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+KIT_LIBERTY := $(wildcard $(foreach vt,LVT RVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_*.lib*))
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+MACROS := fakeregfile_128x64
+MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEFS := $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+
+# design
+RTL_FILES := rtl/ft_pkg.sv $(filter-out rtl/ft_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/ft_node_func.sdc
+
+# stage outputs
+CELLS := $(BUILD)/cells
+SYNTH := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/$(TOP).v
+PLACED_NETLIST := $(BUILD)/layout/$(TOP)_placed.v
+PLACED_DEF := $(BUILD)/layout/$(TOP)_placed.def
+COUNT_CELLS = python3 scripts/count_cells.py --approved $(CELLS)/approved.txt \
+  --physical $(CELLS)/physical.txt $(foreach macro,$(MACROS),--macro $(macro))
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp holds the hash of the inputs and settings and is rewritten only
+# when that hash changes.
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+-include flow/layout.mk
+-include tb/bench.mk tb/scan/scan.mk model/model.mk
+
+# approved cell list
+.PHONY: cells
+cells: $(CELLS)/approved.txt
+
+$(STAMPS)/cells.sha: FORCE
+	$(call hash_stamp,scripts/approved_cells.py $(KIT_LIBERTY) $(CELL_LEFS),cells)
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/physical.txt &: $(STAMPS)/cells.sha
+	python3 scripts/approved_cells.py --lib-dir $(KIT_LIB_DIR) --lef-dir $(KIT_LEF_DIR) --out-dir $(CELLS)
+
+# synthesis
+.PHONY: synth count
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: $(CELLS)/dont_use.txt FORCE
+	$(call hash_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CELLS)/dont_use.txt,$(OQ_DEPTH) $(SYNTH_RUN))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha $(CELLS)/dont_use.txt
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	TOP=$(TOP) RTL="$(RTL_FILES)" OQ_DEPTH=$(OQ_DEPTH) SDC=$(SDC_FUNC) \
+	  LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  DONT_USE=$(CELLS)/dont_use.txt OUT=$(SYNTH) \
+	  $(SYNTH_RUN) 2>&1 | tee $(SYNTH)/synth.log
+
+count: $(SYNTH_NETLIST) $(CELLS)/approved.txt
+	$(COUNT_CELLS) $(SYNTH_NETLIST) | tee $(SYNTH)/count.txt
+
+# equivalence of the last CI netlist with the RTL
+.PHONY: equiv check-equiv
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_ENV = TOP=$(TOP) RTL="$(RTL_FILES)" OQ_DEPTH=$(OQ_DEPTH) LIBS="$(SLOW_LIBS)" \
+  MACRO_LIBS="$(MACRO_LIBS)" STAGES=$(SYNTH)/stages
+
+equiv: $(BUILD)/equiv/passed
+
+$(STAMPS)/equiv.sha: $(EQUIV_NETLIST) FORCE
+	$(call hash_stamp,$(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh,$(EQUIV_NETLIST) $(OQ_DEPTH) $(EQUIV_RUN))
+
+$(BUILD)/equiv/passed: $(STAMPS)/equiv.sha $(EQUIV_NETLIST)
+	rm -f $@
+	$(EQUIV_ENV) $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD)/equiv
+	touch $@
+
+# The same job on a copy with one gate of the opposite function must end as
+# not equivalent (exit 1). No answer or a refused input fails here too.
+check-equiv: $(EQUIV_NETLIST)
+	mkdir -p $(BUILD)/equiv_swapped
+	python3 tests/cases/swap_gate.py $(EQUIV_NETLIST) $(BUILD)/equiv_swapped/swapped.v
+	status=0; $(EQUIV_ENV) $(EQUIV_RUN) $(BUILD)/equiv_swapped/swapped.v $(BUILD)/equiv_swapped/job || status=$$?; \
+	  echo "equivalence of the swapped netlist: exit $$status"; test $$status -eq 1
+
+# sign-off checks before routing
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff_early
+
+# count_cells must fail on each bad input
+.PHONY: check-scripts
+check-scripts: $(CELLS)/approved.txt
+	if $(COUNT_CELLS) tests/cases/off_list_cell.v > $(CELLS)/off_list_cell.txt; then exit 1; fi
+	grep -q "FAIL: off-list" $(CELLS)/off_list_cell.txt
+	if $(COUNT_CELLS) tests/cases/slvt_share.v > $(CELLS)/slvt_share.txt; then exit 1; fi
+	grep -q "FAIL: SLVT share" $(CELLS)/slvt_share.txt
+
+.PHONY: lint
+lint:
+	$(LINT_RUN) $(LINT_MODELS) --top $(TOP) $(RTL_FILES)
+
+# continuous integration
+# Every step runs, also after a failure, so that one landing shows all misses.
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_STEPS := signoff-ci lint count place scan-sim equiv check-equiv early check-layout check-scripts
+CI := $(BUILD)/ci
+
+.PHONY: ci signoff-ci
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff_ci
+
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/steps.txt $(CI)/summary.txt
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI)/$$step.log; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - begin )) s" | tee -a $(CI)/steps.txt; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all" | tee -a $(CI)/steps.txt; \
+	echo "$$passed passed, $$failed failed" | tee $(CI)/summary.txt; \
+	test $$failed -eq 0
+
+# hand-off views of the routed design
+HANDOFF := $(BUILD)/handoff
+FINAL_DEF := $(BUILD)/layout/$(TOP)_final.def
+FINAL_GDS := $(BUILD)/layout/$(TOP)_final.gds
+VIEW_CORNERS := SS TT FF
+VIEWS_RUN = VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/handoff_views.tcl
+
+.PHONY: handoff
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP).gds \
+  $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py
+
+$(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: \
+  $(FINAL_DEF) scripts/handoff_views.tcl
+	mkdir -p $(HANDOFF)
+	VIEWS_KIND=abstract VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/abstract.log
+
+# Each corner's Liberty is written in a session of its own, without the input
+# drivers, which would else count into every arc.
+$(HANDOFF)/views.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc scripts/handoff_views.tcl
+	VIEWS_KIND=$* VIEWS_SDC=$(HANDOFF)/views.sdc VIEWS_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
+	  $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/$*.log
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF)/$(TOP).spef scripts/handoff_views.tcl
+	VIEWS_KIND=sdc VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/sdc_$*.log
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	cp $< $@
+
+$(HANDOFF)/approved.txt: $(CELLS)/approved.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/approved_cells.py: scripts/approved_cells.py
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: signoff
+signoff:
+	@echo "make $@: the routed flow is not written yet" >&2
+	@exit 1
+
+.PHONY: clean
+clean:
+	rm -rf $(CELLS) $(SYNTH) $(BUILD)/equiv $(BUILD)/equiv_swapped $(CI) $(HANDOFF) $(STAMPS)

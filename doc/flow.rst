@@ -1,0 +1,252 @@
+Implementation flow
+===================
+
+The node is implemented flat on the ASAP7 kit at the slow corner (SS, 0.63 V,
+100 C). make drives the flow. Each stage reads the outputs of the one before,
+writes its own under ``build/``, and is run again only when the content of its
+inputs or settings changes: its stamp in ``build/stamps/`` holds a SHA-256 hash
+of them and is rewritten only when that hash changes. The tools that run each
+step are listed in ``tools/README.rst``.
+
+Stages
+------
+
+===========  ==============================  ===========================================  ==============================
+Target       Inputs                          Outputs                                      Script
+===========  ==============================  ===========================================  ==============================
+cells        kit Liberty and cell LEFs       ``build/cells/approved.txt``,                ``scripts/approved_cells.py``
+                                             ``dont_use.txt``, ``physical.txt``
+synth        ``rtl/``, func constraints,     ``build/synth/ft_node.v`` and reports        ``tools/synth.tcl``
+             removed cells
+count        synthesized netlist             ``build/synth/count.txt``                    ``scripts/count_cells.py``
+place        synthesized netlist             ``build/layout/ft_node_placed.{v,def,odb}``  ``flow/``
+equiv      placed netlist, ``rtl/``        ``build/equiv/``                           ``tools/equiv.sh``
+check-equiv  placed netlist, ``rtl/``        ``build/equiv_swapped/``                   ``tests/cases/swap_gate.py``
+early        placed DEF                      ``build/signoff_early/``                     signoff
+===========  ==============================  ===========================================  ==============================
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` installs the Debian packages that the steps use and calls
+``make ci THREADS=4``. These steps run in this order:
+
+=================  ===============================================================
+Step               Check
+=================  ===============================================================
+``signoff-ci``     sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench)
+``lint``           RTL lint
+``count``          synthesis, then the off-list count and SLVT share
+``place``          the layout flow through detailed placement
+``equiv``        equivalence of the placed netlist with the RTL
+``check-equiv``    the equivalence job on a netlist with one swapped gate
+``early``          sign-off checks before routing, on the placed DEF
+``check-layout``   floorplan and scan targets on the placed DEF, and on a bad case
+``check-scripts``  the cell count on its two bad cases
+=================  ===============================================================
+
+Every step runs even after another has failed, so that one run shows every
+miss. The output of each step is kept in ``build/ci/STEP.log`` and its time in
+``build/ci/steps.txt``. The last line gives the number of steps that passed
+and failed, and ``make ci`` fails if any step failed. Mutant testing joins the
+sign-off step with ``CI_SIGNOFF_ONLY=lock,design,bench,mutants``.
+
+``OQ_DEPTH`` (default 4, accepted 2 to 6) is a make variable. It is passed to
+synthesis and to the equivalence reference as the top-level parameter.
+
+Approved cells
+--------------
+
+The foundry's yield-approved list is built at every build from the kit's own
+files. Every LVT, RVT and SLVT cell in the kit's NLDM Liberty files, at every
+corner, is approved unless one of three rules removes it:
+
+* the drive is below x1, which the name shows as ``xp`` followed by digits
+  (``xp33``, ``xp5``, ``xp67``),
+* the cell is an AND-OR or OR-AND gate, inverting or not, with a group of
+  three inputs, so that a 3 appears among the group digits (``AO31``,
+  ``AOI33``, ``OA331``, ``AO321``),
+* the cell is an SLVT flip-flop (it has an ``ff`` group) or an SLVT clock gate
+  (``clock_gating_integrated_cell``).
+
+Tap, filler and decap cells have no Liberty view and no function. They are
+taken from the cell LEFs and stay approved. Note that the SLVT latches
+(``DHL``, ``DLL``) are not removed, because the rule names flip-flops and clock
+gates only. Synthesis bars every latch anyway.
+
+==============================================  =====
+Cells                                           Count
+==============================================  =====
+approved, of which 30 are physical              387
+removed, drive below x1                         183
+removed, AND-OR or OR-AND with a three-input    57
+group
+removed, SLVT flip-flop or clock gate           36
+==============================================  =====
+
+``approved.txt`` and ``dont_use.txt`` hold one cell name a line, after a
+header comment that names the generator. ``dont_use.txt`` groups the removed
+cells by rule. ``physical.txt`` lists the approved cells without a function.
+
+Synthesis and every repair step of the layout read ``dont_use.txt`` as their
+do-not-use list, set in the project's own scripts so that no platform default
+replaces it. Synthesis uses no adder map: adders are built from approved cells
+(``FAx1`` stays, ``HAxp5`` is removed).
+
+Counting
+~~~~~~~~
+
+``scripts/count_cells.py`` reads a Verilog netlist or a DEF and prints the
+number of off-list instances and the SLVT share. An instance is off-list when
+its cell is neither approved nor the SRAM macro. The SLVT share counts every
+instance that has a function, so tap, filler and decap cells are left out of
+both the SLVT count and the total. The script exits with 1 when an off-list
+instance is found or the share is over 32%. ``make check-scripts`` runs it on
+the two netlists in ``tests/cases/``, one with an off-list cell (``HAxp5``)
+and one with half of its logic in SLVT, and requires it to fail on each.
+
+Synthesis
+---------
+
+Synthesis reads the slow-corner Liberty of the LVT, RVT and SLVT
+combinational libraries, the LVT and RVT sequential libraries and, last, the
+SRAM macro, whose Liberty is in ns while the cell libraries are in ps. The
+macro stays a black box. Only the func constraints are read.
+
+Flip-flops are mapped to ``DFFHQNx*`` alone, because ``SDFH`` is the only
+scan flop of the kit and has only a ``QN`` output. Placement swaps each
+``DFFHQN`` for the ``SDFH`` of the same drive. Every other flip-flop, the scan
+flops and the latches are barred. Registers keep their names and the values
+of the RTL: none are merged or inverted (register policy ``keep``, kept equal
+registers, same polarity), because the sign-off rtl check and the
+equivalence check pair registers by name. Only registers that nothing reads
+are removed, and ``registers.tsv`` lists them. The clock gates that the RTL
+instantiates are kept, and synthesis adds none.
+
+Constraints
+-----------
+
+Each mode has one SDC file in ``constraints/``, in ps and fF. Mode func is the
+mode of synthesis and layout. Mode shift is read by sign-off only.
+
+=========  ========  ========  ==================================================
+Mode       Clock     Period    Source
+=========  ========  ========  ==================================================
+func       clk       1000 ps   port ``clk``
+func       axi_clk   2000 ps   output of the AXI4-Lite clock gate, generated from
+                               ``clk`` with edges 1, 2 and 5
+shift      clk       10000 ps  port ``clk``
+=========  ========  ========  ==================================================
+
+``axi_clk`` is a generated clock on ``GCLK`` of the clock gate in
+``u_axi_clock_gate``. The gate passes one pulse of ``clk`` in two, so the
+generated clock rises with every other rising edge of ``clk`` and falls with
+the falling edge that follows (edges 1, 2 and 5 of ``clk``). Every path
+between ``clk`` and ``axi_clk`` is therefore a single-cycle path of 1000 ps,
+timed like any other. No path is false, and no clock group is declared.
+
+In mode shift ``scan_en`` is held at 1, every clock gate is open and
+``axi_clk`` is not declared: the AXI4-Lite registers are clocked by ``clk``
+through their open gate.
+
+Both modes set an uncertainty of 30 ps for setup and 8 ps for hold on every
+clock, derates of 5% early and late on cell and net delays, and 10% on the
+cell delays of ``fakeregfile_128x64``, whose Liberty holds a typical view
+only. Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``.
+
+Port budgets
+~~~~~~~~~~~~
+
+=====================  ============  =====================  ==========  ========
+Ports                  Mode          Clock                  Max delay   Load
+=====================  ============  =====================  ==========  ========
+``child*``             func          ``clk``                400 ps      10 fF
+``parent*``            func          ``clk``                550 ps      10 fF
+``s_axi_*``            func          ``axi_clk``            900 ps      5 fF
+all other ports        func          ``clk``                400 ps      5 fF
+all ports              shift         ``clk``                4000 ps     5 fF
+=====================  ============  =====================  ==========  ========
+
+Every minimum input and output delay is 0. A delay counts from the mean
+arrival of its clock at the registers: the delays are set with the arguments
+that the sign-off helper ``at_mean_arrival`` returns, which are
+``-clock NAME`` while clocks are ideal and add a ``-reference_pin`` once the
+layout sets ``clock_tree_built``. The same file is therefore read before and
+after clock tree synthesis. Clocks are propagated once the tree is built. Loads
+are set before the port delays, as the helper requires. How much of each cycle
+the budgets leave for logic is derived in the specification (section
+Budgets).
+
+Exceptions
+~~~~~~~~~~
+
+The constraints hold exactly two exceptions, each with its reason in a comment
+above it:
+
+* case analysis on ``scan_en`` (0 in func, 1 in shift),
+* the generated clock ``axi_clk`` on an inner pin.
+
+The sign-off checks of the constraints (sdc, constrained, exceptions) read the
+routed DEF in a whole run. Until that exists they run in the early mode, with
+ideal clocks and no parasitics. On the netlist of synth-2 and on the placed
+DEF built from it, all three passed in both modes at the three corners.
+
+Equivalence
+-----------
+
+The placed netlist, after scan flops have been swapped in and the chains
+stitched, is proved equal to the RTL in functional mode. ``scan_en`` is held at
+0, and ``scan_out`` is taken off both designs, because the RTL ties it low and
+the netlist drives it from the chains. Tap and filler instances are removed
+from the copy of the netlist, since they have no pins. The only clock input is
+``clk``. The SRAM macros are compared at their pins, and the stages written by
+synthesis guide the search. Registers are matched by behaviour, not paired by
+name, and the netlist may power up in any state that the RTL can take.
+
+Where the reference holds an x, such as a read past the end of a vector, the
+netlist may hold any value there. The job then takes the x as a don't-care,
+which the checker's verdict line states, and the log names each such finding
+of the reference. The check fails unless the checker proves equivalence (exit
+code 0). A difference (1), no answer within the 30-minute budget (2) and a
+refused input fail alike.
+
+``make check-equiv`` shows that the job can fail. It gives the gate that
+drives ``child0_in_credit[0]`` the opposite function (``NOR2`` becomes
+``OR2``, an inverter a buffer) in a copy of the same netlist and runs the same
+job on it, which must end with exit code 1.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for chip integration into
+``build/handoff/`` from the routed design (``build/layout/ft_node_final.def``
+and its GDS). The routed flow is not written yet, so the target cannot run.
+Its script, ``scripts/handoff_views.tcl``, was run on the placed DEF to try
+its commands, and those views were not kept.
+
+======================  ===========================================================
+File                    Contents
+======================  ===========================================================
+``ft_node.gds``         the routed layout
+``ft_node.v``           the scan-inserted netlist, without tap cells
+``ft_node.lef``         abstract of the block, with its pins and obstructions
+``ft_node.spef``        parasitics extracted with the kit's RC rules
+``ft_node_SS.lib``      timing model at SS, 0.63 V, 100 C
+``ft_node_TT.lib``      timing model at TT, 0.7 V, 25 C
+``ft_node_FF.lib``      timing model at FF, 0.77 V, 0 C
+``ft_node_func.sdc``    func constraints as applied to the routed design
+``ft_node_shift.sdc``   shift constraints as applied to the routed design
+``ft_node_pins.csv``    every signal pin with its edge, layer and position, in
+                        order along each edge
+``approved.txt``        the approved cell list of the build
+``approved_cells.py``   the script that builds that list
+======================  ===========================================================
+
+Each timing model is written in a session of its own, with the libraries of
+that corner alone, because with several corners loaded every model takes the
+slow corner's clock-to-output delay. The session reads the func constraints
+without their ``set_driving_cell`` lines, since the driver of the clock port
+would otherwise add its delay to every arc of the model. The SRAM macro has a
+typical view only, which all three sessions read. The written constraints name
+each port delay's reference pin explicitly, so that they can be read without
+the sign-off helper that the committed files source.
