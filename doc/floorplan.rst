@@ -1,0 +1,192 @@
+Floorplan of the fat-tree switch node
+=====================================
+
+The node is placed flat on a die twice as wide as tall, with the twelve input
+buffer SRAMs in one row across it. Child links enter on the south edge and
+parent links on the north edge, so that upward traffic crosses the macro row
+from south to north and downward traffic the other way. Child staging, the
+allocator and the crossbar sit between the south pins and the row, parent
+staging and the parent output side between the row and the north pins, and the
+configuration port, clock, resets and scan on the west edge.
+
+The layout is built by one Tcl script a stage in ``flow/``, with the sizes and
+margins of this document in ``flow/settings.tcl``. The tools that run each
+stage are listed in ``tools/README.rst``.
+
+Die and core
+------------
+
+The core is sized from the synthesized netlist so that its cells and the
+macros fill 48% of it. With a core margin *m* of 1.08 um on every side and a
+die of width 2*h* + 4*m* and height *h* + 2*m*, the core height *h* solves
+(2 *h* + 2 *m*) *h* = area / 0.48, rounded up to whole rows of 0.27 um. The
+core width is then rounded up to the 0.054 um site.
+
+==============================  =====================
+Figure                          Value
+==============================  =====================
+standard cells, synthesized     8,953.2 um2
+macros (12 x 8.36 x 33.6 um)    3,370.8 um2
+core area                       25,725 um2
+core                            227.934 x 112.860 um
+die                             230.094 x 115.020 um
+rows                            418
+==============================  =====================
+
+Macro row
+---------
+
+The row lies between 55.08 and 88.68 um from the south edge of the die. Each
+input unit has its two macros (``u_sram_low`` with flit bits 63:0 and
+``u_sram_high`` with bits 127:64) side by side, their pin edges facing a
+shared channel. Every macro pin is on its left edge on M4, so the low macro is
+mirrored. The read data pins lie at the bottom of the macro, so the parent
+macros are also flipped top to bottom to face their read data north to parent
+staging.
+
+========  ================  =================  ===========  ============
+Pair      Low macro x (um)  High macro x (um)  Low orient.  High orient.
+========  ================  =================  ===========  ============
+child0    1.080             23.706             MY           R0
+child1    32.076            54.702             MY           R0
+parent0   84.024            106.650            R180         MX
+parent1   115.020           137.646            R180         MX
+child2    167.022           189.648            MY           R0
+child3    198.018           220.644            MY           R0
+========  ================  =================  ===========  ============
+
+A pair is 30.996 um wide: two macro slots of 8.37 um (the macro width rounded
+up to the site) and a channel of 14.256 um. Pairs abut back to back in three
+groups of two, and the west and east macros are flush with the core edge. The
+width left over, 41.958 um, makes two gaps of 20.952 and 21.006 um between the groups,
+which carry the crossbar buses on every layer from M2 up and hold logic. The
+floorplan stage stops if a gap would leave less than 14 um of rows after its
+keep-outs, because a tap step may leave rows that short without taps. The
+channels keep 12.1 um of rows, and the tap check below covers them.
+
+Macros are placed on the site and row grid and fixed. Rows are cut 1.08 um
+beside and 0.54 um above and below each macro. Each channel carries a soft
+placement blockage, so that global placement keeps logic out and only the
+buffers of repair, which drive the SRAM inputs and later pad their hold, are
+legalized there. Over the macros only M5 to M7 are free for signals.
+
+Pins
+----
+
+The pin order is written in ``flow/pin_order.tcl``, and the floorplan stage
+places every port from it and stops if a port is missing from the list. A
+child port holds 268 pins in its quarter of the south edge, on M5 at a pitch
+of 0.192 um (four tracks), centred in the quarter. Within a port, bit *i* of
+the inbound and the outbound flit are on neighbouring tracks, bits 0 to 63 in
+the west half and bits 64 to 127 in the east half, and the twelve link control
+pins between them. A leaf tile that uses the same order lines up wire for
+wire. The parent ports use the same order on the north edge.
+
+========  =====  =======================  =====  ===========
+Group     Edge   Span (um)                Layer  Pitch (um)
+========  =====  =======================  =====  ===========
+child0    south  3.132 to 54.396          M5     0.192
+child1    south  60.636 to 111.900        M5     0.192
+child2    south  118.188 to 169.452       M5     0.192
+child3    south  175.692 to 226.956       M5     0.192
+parent0   north  6.252 to 108.780         M5     0.384
+parent1   north  121.308 to 223.836       M5     0.384
+west      west   2.364 to 52.764          M4     0.336
+west      west   90.204 to 113.388        M4     1.008
+========  =====  =======================  =====  ===========
+
+The west edge is kept clear of the macro row. Below the row, from south to
+north, are ``scan_in`` and ``scan_out`` 0 to 11 in pairs, then ``rst_n``,
+``clk``, ``scan_en``, ``axi_phase``, the AXI4-Lite port (``s_axi_aresetn``
+first), and scan pairs 12 to 19. Scan pairs 20 to 31 are above the row.
+
+Power grid
+----------
+
+The grid is one mesh for ``VDD`` and ``VSS`` from the rails to M9, with the
+supply pins on the M9 straps at the die edge.
+
+=====  ==========  ===========  ==========  ================================
+Layer  Direction   Width (um)   Pitch (um)  Use
+=====  ==========  ===========  ==========  ================================
+M1     horizontal  0.018        0.54        rails on the rows
+M2     horizontal  0.018        0.54        rails on the rows
+M5     vertical    0.12         10.8        straps, rails joined from M2
+M6     horizontal  0.288        10.8        straps
+M7     vertical    0.544        21.6        straps
+M8     horizontal  1.6          21.6        mesh
+M9     vertical    1.6          21.6        mesh and supply pins
+=====  ==========  ===========  ==========  ================================
+
+The SRAM supply pins are M4 bars across the macro. A macro grid puts M5 straps
+0.12 um wide at a 2.16 um pitch over each macro, joined to the bars below and
+to the M6 straps above. The V6 arrays between M6 and M7 are given a cut pitch
+of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because the
+grid generator otherwise spaces the cuts closer than the kit allows. M8 and M9
+carry no resistance in the kit's layer data, so a drop analysis in the flow
+needs their resistance set first.
+
+Taps are placed in a checkerboard at 25 um. On the tapped floorplan every row
+position has a tap within 24.95 um in its own row or a neighbouring one, the
+channel rows included. The power grid and every supply pin are checked after
+the grid, after the taps, after the scan swap and after detailed placement.
+
+Scan
+----
+
+Every flip-flop is a scan flop. Each ``DFFHQNx1``, ``DFFHQNx2`` or
+``DFFHQNx3`` is replaced by the ``SDFH`` of the same drive and threshold
+voltage after the taps are placed, with ``SE`` on ``scan_en``. The stage stops
+if any other register type is left.
+
+After global placement the flops are stitched by location into 32 chains from
+``scan_in[n]`` to ``scan_out[n]``. The flops are sorted by height and cut into
+32 bands of equal count, chain 0 at the south. A chain runs east along the
+lower half of its band and back west along the upper half, so that both of its
+ends are near the west edge. The first stage of each reset synchroniser is
+followed in its chain by its own second stage, so that its output reaches no
+other flop and no chain ends on it. The stage stops if the chains differ by
+more than 5% or one holds more than 800 flops.
+
+``SDFH`` has only ``QN``, so every flop in a chain inverts. A bit shifted in at
+``scan_in[n]`` leaves ``scan_out[n]`` inverted once for each flop it passed.
+
+The chain list ``build/layout/scan_chains.txt`` has one line per flop: chain
+number, position from ``scan_in`` (0 first) and instance name.
+
+Stages and checks
+-----------------
+
+Each stage writes a database and a DEF under ``build/layout/`` and is redone
+when the content of its inputs changes. The flow through global placement
+stops on a constraint query that matches nothing, on any warning of the
+constraint check (open scan inputs aside until they are stitched), on a macro
+that is not fixed, off the grid, outside the core or overlapping another, and
+on an open supply pin or power grid.
+
+==============  ==================  =================================================
+Stage           Script              Output
+==============  ==================  =================================================
+floorplan       ``floorplan.tcl``   ``1_floorplan``: die, rows, macros, blockages, pins
+power grid      ``pdn.tcl``         ``2_pdn``
+taps            ``tapcell.tcl``     ``3_tapcell``
+scan swap       ``scan_swap.tcl``   ``4_scan_swap``
+placement       ``global_place.tcl``  ``5_global_place``, timing driven
+scan chains     ``scan_stitch.tcl`` ``6_scan_stitch``, ``scan_chains.txt``
+detailed place  ``detail_place.tcl``  ``ft_node_placed.{odb,def,v}``, ``reports/7_*``
+==============  ==================  =================================================
+
+The last stage repairs slew and capacitance, with the case analysis on
+``scan_en`` lifted for that step so that its fanout gets a buffer tree, then
+repairs setup on placed wires and legalizes. It reports timing at the slow
+corner in mode func on estimated parasitics, and a global route run only for
+its congestion estimate. The do-not-use list is in force from the first stage
+on, so every repair keeps to the approved cells.
+
+``scripts/check_layout.py`` holds the placed DEF, the chain list and
+``flow/settings.tcl`` to the targets above: the 2:1 outline, utilization from
+48% to 70%, macro orientations, order and row, keep-outs and channel
+blockages, pin edges and spans, signal layers up to M7 with the mesh on M8 and
+M9, and the 32 chains as stitched in the DEF. ``make check-layout`` runs it and
+also runs it on the bad case in ``tests/cases/``, which must fail.
+``scripts/layout_image.py`` draws a placed or routed DEF as a PNG.

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_scan_stitch
+read_constraints
+source $platform_dir/setRC.tcl
+check_constraints $out_dir/reports/7_check_setup.rpt
+
+# electrical repair; scan_en is held at 0 by case analysis in this mode, so
+# the case is lifted for the repair to give its 16,000 loads a buffer tree
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+
+# setup repair on placed wires
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+
+# legality and supplies
+if {[catch {check_placement -verbose -report_file_name $out_dir/reports/7_placement.rpt} message]} {
+  fail "placement: $message"
+}
+check_macros
+global_connect
+check_supplies
+
+# timing at the slow corner, func mode
+estimate_parasitics -placement
+report_design_area > $out_dir/reports/7_area.rpt
+report_worst_slack -max > $out_dir/reports/7_slack.rpt
+report_wns >> $out_dir/reports/7_slack.rpt
+report_tns >> $out_dir/reports/7_slack.rpt
+report_worst_slack -min >> $out_dir/reports/7_slack.rpt
+report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+  -format end > $out_dir/reports/7_worst_endpoints.rpt
+report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+  -fields {input_pin slew cap fanout} -digits 1 > $out_dir/reports/7_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/7_electrical.rpt
+foreach file {7_area 7_slack} {
+  puts [read [open $out_dir/reports/$file.rpt]]
+}
+
+# taps carry no logic and stay out of the netlist for equivalence
+write_verilog -remove_cells [list $tap_master] $out_dir/${design}_placed.v
+write_db $out_dir/${design}_placed.odb
+write_def $out_dir/${design}_placed.def
+
+# congestion estimate, not kept
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/reports/7_congestion.rpt

@@ -1,0 +1,1 @@
+# edits on the routed database

@@ -1,0 +1,133 @@
+LAYOUT := $(BUILD)/layout
+FINAL_DEF := $(LAYOUT)/$(TOP)_final.def
+FINAL_GDS := $(LAYOUT)/$(TOP)_final.gds
+LAYOUT_SCRIPTS := flow/settings.tcl flow/common.tcl
+SDC_SHIFT := constraints/ft_node_shift.sdc
+LAYOUT_ENV := LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SHIFT_SDC=$(SDC_SHIFT) \
+  LAYOUT_DONT_USE=$(CELLS)/dont_use.txt LAYOUT_OUT=$(LAYOUT)
+
+# stamp of a stage: its script, the shared scripts and its inputs
+define layout_stamp
+	$(call hash_stamp,$(LAYOUT_SCRIPTS) $(1) $(2),$(PNR_RUN))
+endef
+
+define layout_run
+	mkdir -p $(LAYOUT)/logs
+	$(LAYOUT_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(LAYOUT)/logs/$(notdir $(basename $(1))).log
+endef
+
+.PHONY: floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route final gds check-layout layout-image
+floorplan: $(LAYOUT)/1_floorplan.def
+pdn: $(LAYOUT)/2_pdn.def
+tapcell: $(LAYOUT)/3_tapcell.def
+scan-swap: $(LAYOUT)/4_scan_swap.def
+place-global: $(LAYOUT)/5_global_place.def
+scan-stitch: $(LAYOUT)/6_scan_stitch.def
+place: $(PLACED_DEF)
+cts: $(LAYOUT)/8_cts.def
+post-cts: $(LAYOUT)/9_post_cts.def
+global-route: $(LAYOUT)/10_global_route.def
+route: $(LAYOUT)/11_route.def
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# floorplan, macros and pins
+$(STAMPS)/layout_1.sha: $(SYNTH_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt FORCE
+	$(call layout_stamp,flow/floorplan.tcl flow/pin_order.tcl,$(SYNTH_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt)
+
+$(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def &: $(STAMPS)/layout_1.sha
+	$(call layout_run,flow/floorplan.tcl)
+
+# power grid
+$(STAMPS)/layout_2.sha: $(LAYOUT)/1_floorplan.def FORCE
+	$(call layout_stamp,flow/pdn.tcl,$(LAYOUT)/1_floorplan.def)
+
+$(LAYOUT)/2_pdn.odb $(LAYOUT)/2_pdn.def &: $(STAMPS)/layout_2.sha
+	$(call layout_run,flow/pdn.tcl)
+
+# taps and supplies
+$(STAMPS)/layout_3.sha: $(LAYOUT)/2_pdn.def FORCE
+	$(call layout_stamp,flow/tapcell.tcl,$(LAYOUT)/2_pdn.def)
+
+$(LAYOUT)/3_tapcell.odb $(LAYOUT)/3_tapcell.def &: $(STAMPS)/layout_3.sha
+	$(call layout_run,flow/tapcell.tcl)
+
+# scan flops
+$(STAMPS)/layout_4.sha: $(LAYOUT)/3_tapcell.def FORCE
+	$(call layout_stamp,flow/scan_swap.tcl,$(LAYOUT)/3_tapcell.def)
+
+$(LAYOUT)/4_scan_swap.odb $(LAYOUT)/4_scan_swap.def &: $(STAMPS)/layout_4.sha
+	$(call layout_run,flow/scan_swap.tcl)
+
+# global placement
+$(STAMPS)/layout_5.sha: $(LAYOUT)/4_scan_swap.def FORCE
+	$(call layout_stamp,flow/global_place.tcl,$(LAYOUT)/4_scan_swap.def $(SDC_FUNC))
+
+$(LAYOUT)/5_global_place.odb $(LAYOUT)/5_global_place.def &: $(STAMPS)/layout_5.sha
+	$(call layout_run,flow/global_place.tcl)
+
+# scan chains
+$(STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
+	$(call layout_stamp,flow/scan_stitch.tcl,$(LAYOUT)/5_global_place.def)
+
+$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains.txt &: $(STAMPS)/layout_6.sha
+	$(call layout_run,flow/scan_stitch.tcl)
+
+# detailed placement and placed timing
+$(STAMPS)/layout_7.sha: $(LAYOUT)/6_scan_stitch.def FORCE
+	$(call layout_stamp,flow/detail_place.tcl,$(LAYOUT)/6_scan_stitch.def $(SDC_FUNC))
+
+$(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout_7.sha
+	$(call layout_run,flow/detail_place.tcl)
+
+# clock tree and SRAM clocks
+$(STAMPS)/layout_8.sha: $(PLACED_DEF) FORCE
+	$(call layout_stamp,flow/cts.tcl,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT))
+
+$(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def &: $(STAMPS)/layout_8.sha
+	$(call layout_run,flow/cts.tcl)
+
+# repair behind the tree, both modes and corners
+$(STAMPS)/layout_9.sha: $(LAYOUT)/8_cts.def FORCE
+	$(call layout_stamp,flow/post_cts.tcl,$(LAYOUT)/8_cts.def $(SDC_FUNC) $(SDC_SHIFT))
+
+$(LAYOUT)/9_post_cts.odb $(LAYOUT)/9_post_cts.def &: $(STAMPS)/layout_9.sha
+	$(call layout_run,flow/post_cts.tcl)
+
+# global route and repair on its wires
+$(STAMPS)/layout_10.sha: $(LAYOUT)/9_post_cts.def FORCE
+	$(call layout_stamp,flow/global_route.tcl,$(LAYOUT)/9_post_cts.def $(SDC_FUNC) $(SDC_SHIFT))
+
+$(LAYOUT)/10_global_route.odb $(LAYOUT)/10_global_route.def &: $(STAMPS)/layout_10.sha
+	$(call layout_run,flow/global_route.tcl)
+
+# detailed route and fill
+$(STAMPS)/layout_11.sha: $(LAYOUT)/10_global_route.def FORCE
+	$(call layout_stamp,flow/detail_route.tcl,$(LAYOUT)/10_global_route.def)
+
+$(LAYOUT)/11_route.odb $(LAYOUT)/11_route.def &: $(STAMPS)/layout_11.sha
+	$(call layout_run,flow/detail_route.tcl)
+
+# edits on the routed database, final views and extracted timing
+$(STAMPS)/layout_12.sha: $(LAYOUT)/11_route.def FORCE
+	$(call layout_stamp,flow/final.tcl flow/eco.tcl,$(LAYOUT)/11_route.def $(SDC_FUNC) $(SDC_SHIFT))
+
+$(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v &: $(STAMPS)/layout_12.sha
+	$(call layout_run,flow/final.tcl)
+
+# GDS: the DEF with the kit's cell layouts; the SRAM model has none
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeregfile_128x64$$' --out $@
+
+# floorplan and scan targets on the placed design, and once on a bad case
+check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains.txt
+	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains.txt
+	if python3 scripts/check_layout.py --def tests/cases/layout_bad.def \
+	    --chains tests/cases/layout_bad_chains.txt > $(LAYOUT)/layout_bad.txt; then exit 1; fi
+	grep -q "FAIL" $(LAYOUT)/layout_bad.txt
+
+layout-image: $(PLACED_DEF)
+	python3 scripts/layout_image.py $(PLACED_DEF) $(LAYOUT)/$(TOP)_placed.png

@@ -1,0 +1,117 @@
+# design and inputs
+set design ft_node
+set netlist build/synth/ft_node.v
+set sdc_file constraints/ft_node_func.sdc
+set shift_sdc_file constraints/ft_node_shift.sdc
+set dont_use_file build/cells/dont_use.txt
+set out_dir build/layout
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
+set macro_master fakeregfile_128x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# slow corner, ss 0.63 V 100 C
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+# fast corner, ff 0.77 V 0 C; the SRAM has its typical view only
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+
+# floorplan
+set core_utilization 0.48
+set die_aspect 2.0
+set core_margin 1.08
+set macro_row_bottom 55.08
+set macro_track_search 8
+set macro_channel 14.256
+set min_tapped_row 14.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set macro_pair_order {child0 child1 parent0 parent1 child2 child3}
+set max_placed_utilization 0.70
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set child_edge south
+set parent_edge north
+set side_edge west
+
+# routing layers
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+set power_layers {M8 M9}
+set power_pin_layer M9
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set mesh_width 1.6
+set mesh_pitch 21.6
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+
+# taps
+set tap_distance 25
+
+# scan
+set scan_chains 32
+set scan_max_length 800
+set scan_balance 0.05
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# placement
+set place_density 0.62
+set place_pad 0
+
+# clock tree, LVT buffers
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_lead 50
+set sram_clock_tolerance 20
+set sram_tap_reach 120
+set sram_tap_buffer BUFx4_ASAP7_75t_L
+set sram_tap_trials 4
+set sram_buffer_delay 85
+set sram_wire_delay 0.3
+
+# repair
+set hold_margin 5
+set setup_margin 0
+
+# routing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# timing report
+set report_paths 20
+set wns_target_ps -50
