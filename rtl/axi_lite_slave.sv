@@ -94,11 +94,16 @@ module axi_lite_slave
 
   // config_regs updates its response at the edge that ends req_valid, so it is taken one edge later
   always_ff @(posedge axi_clk) begin
-    if (response_wait) begin
+    if (!rst_n) begin
+      response_error <= 1'b0;
+    end else if (response_wait) begin
       response_error <= rsp_err;
-      if (!req_write) begin
-        rdata <= rsp_rdata;
-      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (response_wait && !req_write) begin
+      rdata <= rsp_rdata;
     end
   end
 
