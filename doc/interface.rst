@@ -133,6 +133,9 @@ The node as sender (pins ``P_out_*``):
   that appears on ``P_out_valid`` in cycle c+2 or later.
 * Where both channels have a flit ready and a credit, the output alternates
   between them.
+* While ``P_out_valid`` is low, ``P_out_err`` is low and ``P_out_vc`` and
+  ``P_out_flit`` hold the values of the last flit sent. Before the first flit
+  after a core reset, ``P_out_vc`` is 0 and ``P_out_flit`` is undefined.
 
 The partner must follow the same rules, except that it may use a credit seen
 in cycle c from cycle c+1 on. The node drives ``P_in_up`` low in the same
@@ -198,7 +201,9 @@ in the same cycle are taken one after the other in the allocator's rotating
 order, and each sees the choices of those before it. So two heads on one
 channel in one cycle take the two parents. The choice and the decrement of the
 chosen parent's credits take effect in one cycle, so the next cycle's choice
-sees them.
+sees them. A parent output takes at most one head a cycle, and a head that is
+not granted chooses again in the next cycle. The tie pointer moves at every
+tie, whether or not the head that took it is granted.
 
 The choice compares credits per channel. Two upward streams on different
 channels can therefore share one parent while the other parent is idle.
@@ -317,11 +322,12 @@ RW1C bits clear where a 1 is written. RC counters are 32 bits wide, wrap at
 and a write of ``CREDIT_LIMIT`` outside 1 to 64 answer SLVERR. Only the named
 fields are checked, so a ``CREDIT_LIMIT`` write of 0x140 sets the limit to 64.
 
-``STALL_COUNT`` is counted where the output queue decides to send, one cycle
-before the pins. A stall therefore counts from the cycle in which the flit
-that used the last credit is chosen, which is the cycle before it appears on
-``P_out_valid``, to the cycle before a new credit counts. Seen at the pins, a
-stall that lasts n cycles adds n or n+1.
+``STALL_COUNT`` of output p and channel v counts the core cycles in which the
+link is up, the channel's output queue holds a flit and the node holds no
+credit for the channel, where a credit counts from the cycle after it appears
+on ``P_out_credit``. This is decided one cycle before the pins, so a run of n
+cycles in which the channel has a flit waiting and no credit, seen at the
+pins, adds n-1, n or n+1.
 
 ``FLIT_COUNT`` and ``STALL_COUNT`` are cleared one core cycle after the write
 takes effect, ``MISROUTE_COUNT`` and ``DROP_COUNT`` in the same cycle.

@@ -85,9 +85,9 @@ on a down link, or send one flit without a credit. After such a flit the
 partner goes on sending, and every flit it sends until the link is down counts
 as discarded.
 
-Each partner checks the node's side of the link. The flits that a partner has
-sent and not yet seen leave the node are known, so a run can also bound the
-credits a partner holds against the free buffer behind them.
+Each partner checks the node's side of the link. The bench also knows which
+accepted flits of each input channel are still inside the node, so a run can
+bound the credits a partner holds against the room left in the buffer.
 
 =================================  ======================================================
 Check                              Rule

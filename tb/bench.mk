@@ -31,20 +31,20 @@ bench: $(BENCH_BIN)
 	test $$failed -eq 0
 
 # Four-state reset check: no control output may be unknown once a reset has
-# acted. It must also fail on a copy of the design whose ENABLE register is
-# left out of the core reset.
+# acted. The bench must first fail on a copy of the design whose ENABLE
+# register is left out of the core reset.
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_BENCH := tb/reset_x_tb.sv
 
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(SIM_RUN) $(RTL_FILES) $(BENCH_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/reset_x.log 2>&1 \
-	  || { grep -m 5 ERROR $(XCHECK_DIR)/reset_x.log; exit 1; }
-	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/reset_x.log
 	sed '/^  always_ff/,/^  end/ s/^      port_enable <= .0;$$//' rtl/config_regs.sv > $(XCHECK_DIR)/config_regs.sv
 	if cmp -s rtl/config_regs.sv $(XCHECK_DIR)/config_regs.sv; then exit 1; fi
 	if $(SIM_RUN) $(filter-out rtl/config_regs.sv,$(RTL_FILES)) $(XCHECK_DIR)/config_regs.sv \
 	  $(BENCH_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/unreset.log 2>&1; then exit 1; fi
 	grep -q 'unknown link output' $(XCHECK_DIR)/unreset.log
 	grep -q '^XCHECK FAIL' $(XCHECK_DIR)/unreset.log
+	$(SIM_RUN) $(RTL_FILES) $(BENCH_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/reset_x.log 2>&1 \
+	  || { grep -m 5 ERROR $(XCHECK_DIR)/reset_x.log; exit 1; }
+	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/reset_x.log

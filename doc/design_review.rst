@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below was shown with a failing
+case, and the specification carries the fix. The last column names the bench
+run (``+test=NAME``), assertion or layout run that shows the fix holds. A
+second set of cases (S1 to S4) came from a later reading of the plan and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Two children stream single-flit requests up on one channel. Both heads
+       read the same registered comparison, ask for the same parent, and each
+       parent runs at half rate. With 8-flit packets a head waits on a parent
+       whose channel another packet holds while the other parent idles.
+     - Joint up-port choice in the allocator: heads of one cycle choose in
+       rotating order, each seeing the choices before it. A parent whose
+       channel is held or whose link is down offers no credits. One tie
+       pointer for the node.
+     - ``upport`` (both parents at 100% with single-flit and 8-flit
+       packets, tie, two-channel figure); allocator assertion on the
+       one-cycle choice
+   * - R2
+     - high
+     - With two staging entries a channel sends two flits in three cycles once
+       backlogged.
+     - Three staging entries per channel. Reads are issued ahead from
+       registered counts that include reads in flight, never from the same
+       cycle's grant.
+     - ``workload`` (link_load_pct 100); ``stall`` (stall, release,
+       back to full rate)
+   * - R3
+     - high
+     - After a core reset credits flow at once with the reset level, prefix
+       and limit, so the first packets are routed with prefix 0, and a limit
+       written later never takes effect.
+     - Enable bit per port, reset to 0. Credits only while enabled and the
+       link is up. A lowered limit withholds returns. SLVERR for a level
+       outside 1 to 3 and a limit outside 1 to 64.
+     - ``credit``; ``axi``
+   * - R4
+     - medium
+     - A flit bypasses into staging while an earlier flit of its packet is
+       still being read from the SRAM, and overtakes it.
+     - Bypass only when the channel's SRAM queue is empty and no read is in
+       flight.
+     - scoreboard order check in every run; ``random``; assertion on the
+       staging write order in the input unit
+   * - R5
+     - medium
+     - Registers after the crossbar make the head latency 8 cycles and the
+       parent queue loop 5 cycles, so a queue depth of 4 gives 80%.
+     - The output queue entry is the crossbar's register. ``OQ_DEPTH`` never
+       below the measured loop of 4 cycles.
+     - ``workload`` (head_latency_cycles at most 8, link_load_pct 100);
+       ``upport`` (one channel at full rate into each parent)
+   * - R6
+     - high
+     - A core reset alone in mid-traffic lets the partner send into logic in
+       reset and later hold more credits than buffer entries. Synchronisers
+       released one edge apart lose the first credit.
+     - Up pins per port. Credits are zeroed while the link is down and start
+       only once it is up. When the partner goes down, queued flits and the
+       rest of held packets are discarded, and an open inbound packet is
+       completed with zero flits.
+     - ``core_reset``; ``link_fail``; link model of the model checking
+   * - R7
+     - medium
+     - An internal divide-by-two flop has no safe reset.
+     - No divider state. ``axi_phase`` from the fabric is sampled by a plain
+       register that opens the AXI4-Lite clock gate.
+     - four-state simulation after reset (``make xcheck``), which found the
+       AXI4-Lite response bits unknown until the first response, now reset;
+       ``axi_reset``; ``core_reset``
+   * - R8
+     - medium
+     - A flit without a credit is dropped, and framing then takes a payload
+       flit as a head.
+     - Protocol error: the flit is discarded, a sticky error bit is set and
+       the port goes down until it is enabled again, which restarts framing
+       at both ends.
+     - ``proto_error``
+   * - R9
+     - medium
+     - A parent still training ties with the other at the queue depth, and
+       heads queue behind it for ever.
+     - A parent whose link is down or disabled offers no credits.
+     - ``upport`` (one parent down)
+   * - R10
+     - high
+     - Route, request, choice and counter updates in one cycle come to about
+       870 ps at LVT against about 800 ps.
+     - Route computed as a head enters staging and stored beside it. Parent
+       comparisons precomputed for every grant outcome from registered
+       counts.
+     - placed timing at the slow corner in func mode, worst allocator path
+       recorded in runs/
+   * - R11
+     - high
+     - About 19,900 flops at a queue depth of 6 give 828 a chain on 24
+       chains.
+     - 32 scan chains. ``OQ_DEPTH`` set with the flop count of the first
+       synthesis.
+     - layout check of the stitched chains (count, balance within 5%, none
+       over 800)
+   * - R12
+     - high
+     - Staging placed in the channel between a macro pair needs more area
+       than the channel has, with 424 pins to escape.
+     - Channels hold only pin escape and SRAM input drivers. Child staging
+       below the macro row, parent staging above. SRAM clock pins hung late
+       on the tree by about the macro's input hold.
+     - first placement: congestion map and layout picture in runs/
+   * - R13
+     - medium
+     - A platform adder map brings back an off-list half adder, and a
+       platform do-not-use list replaces the design's.
+     - The approved list goes to synthesis and every repair where no
+       platform default overrides it. No adder map names a removed cell.
+     - off-list count of the synthesized netlist in CI, with the counting
+       script seen to fail on a netlist with one off-list cell
+   * - S1
+     - high
+     - A child is reset while the node's buffer for it holds 40 flits. If the
+       count of credits given out restarts at 0 the buffer overflows, and if
+       it is kept the credits the child held are lost. A new head can arrive
+       while a cut packet is still being completed.
+     - A channel gives no credit until its completion is written. The count
+       of credits given out then starts at the flits still in the buffer.
+     - ``link_fail`` (restart over a non-empty buffer); link model
+   * - S2
+     - high
+     - A packet cut by a link failure is completed with zeros and delivered as
+       a good packet, and the receiver cannot tell.
+     - An ``err`` pin in each link direction, valid with a packet's last
+       flit, set on completed packets and carried through the buffers and
+       queues.
+     - ``link_fail`` (err mark on the completed packet's last flit)
+   * - S3
+     - medium
+     - A packet that arrives for a link that is already down takes the output
+       and blocks its input channel until the link returns.
+     - A packet whose every permitted output link is down is discarded whole,
+       its credits returned and the event counted in ``DROP_COUNT``.
+     - ``misroute`` (child link down, both parents down)
+   * - S4
+     - medium
+     - If ``axi_phase`` is read as a clock enable, the node's AXI4-Lite clock
+       rises one core cycle after the fabric's, and the port budgets lose
+       1 ns.
+     - ``axi_phase`` is high in the core cycle right after each rising edge
+       of the fabric's AXI4-Lite clock. The bench drives its master from its
+       own divider that follows this rule.
+     - every run (the bench's master clock is its own divider)
