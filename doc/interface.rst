@@ -92,11 +92,13 @@ Link state
 
 Each side of a link says that it is up on one pin: the node drives
 ``P_in_up``, and reads the partner's side on ``P_out_up``. The node drives
-``P_in_up`` high exactly while its core is out of reset and the port's enable
-bit is set. The link is up while both pins are high. The node registers
-``P_out_up`` once, so it sees the partner going up or down one cycle after the
-pin changes, and ``P_in_up`` follows a change of the enable bit or of the core
-reset within two cycles.
+``P_in_up`` high while its core is out of reset and the port's enable bit is
+set, except that once ``P_in_up`` has fallen it stays low for at least two
+cycles. The partner must also keep ``P_out_up`` low for at least two cycles
+each time it falls. The link is up while both pins are high. The node
+registers ``P_out_up`` once, so it sees the partner going up or down one cycle
+after the pin changes, and ``P_in_up`` follows a change of the enable bit or of
+the core reset within two cycles, or three where it rises right after falling.
 
 Credits
 ~~~~~~~

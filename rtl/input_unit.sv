@@ -69,6 +69,9 @@ module input_unit
   assign port_length = port_flit[LENGTH_LSB +: LENGTH_WIDTH];
 
   // link state
+  //
+  // Once down, the up pin stays low for two cycles at least. A one-cycle dip
+  // would end the link at one side only, and would keep violated set.
   logic own_up_sent;
   logic port_link_up;
 
@@ -78,7 +81,7 @@ module input_unit
       own_up_sent <= 1'b0;
       partner_up <= 1'b0;
     end else begin
-      own_up <= enable;
+      own_up <= enable & (own_up | ~own_up_sent);
       own_up_sent <= own_up;
       partner_up <= out_up;
     end
