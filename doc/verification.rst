@@ -73,7 +73,9 @@ Link partners
 -------------
 
 Each link port has a partner that keeps the link protocol exactly. It drives
-its up pin as the run asks, counts the credits that the node returns while both
+its up pin as the run asks, but once the pin has fallen it keeps it low for at
+least two cycles, as the interface document requires of a partner, even where a
+run asks for one. It counts the credits that the node returns while both
 up pins are high, sends a flit only while it holds a credit for its channel and
 uses a credit in the cycle after it sees it. It alternates between its channels
 when both can send. As a receiver it holds a buffer of its own (64 flits unless a
@@ -83,7 +85,9 @@ credit returns, slow its sending or its draining, pause in the middle of a
 packet, drive random ``err`` marks on flits other than the last, drive idle data
 on a down link, or send one flit without a credit. After such a flit the
 partner goes on sending, and every flit it sends until the link is down counts
-as discarded.
+as discarded. A run can also plan a flit without a credit, the first flit of
+its queue or a single credit return for an exact core cycle, and the bench
+fails when the event does not happen in that cycle.
 
 Each partner checks the node's side of the link. The bench also knows which
 accepted flits of each input channel are still inside the node, so a run can
@@ -105,6 +109,10 @@ output register                    ``P_out_vc`` and ``P_out_flit`` keep their va
                                    cycles of a core reset
 up pin after a protocol error      ``P_in_up`` low four cycles after the flit without a
                                    credit
+up pin low time                    ``P_in_up`` stays low for at least two cycles each
+                                   time it falls
+partner's up pin low time          the bench's own ``P_out_up`` stays low for at least
+                                   two cycles each time it falls
 framing and contents               see `Scoreboard`_
 credits after the run              with the node empty, the partner of every up link
                                    holds exactly the channel's credit limit
@@ -198,6 +206,64 @@ must be taken within five AXI4-Lite edges. The link pins ``P_in_up``,
 core reset, and ``P_in_up`` must follow ``ENABLE`` three cycles after the
 write's answer.
 
+Requests meeting on one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench meets a protocol error with a write of ``ENABLE``, a protocol error
+with a write of 1 to the port's ``ERROR`` bit, and each counter event with a
+clear of its counter. Such a write is presented four AXI4-Lite edges after a
+marked edge of the bench's AXI4-Lite clock, and the event is planned in core
+cycles from the same mark.
+
+The pins do not show the cycle in which a write takes effect. A write of
+``ENABLE`` and a protocol error both reach ``P_in_up`` through the port's
+enable bit, however, so the bench measures two delays to the fall of
+``P_in_up``: from the mark, for a write that clears the bit, and from a flit
+without a credit. Their difference places the error in the write's cycle
+exactly (offset 0). A write of ``ERROR`` is taken to act in the same cycle
+after its mark as a write of ``ENABLE``. In the proto_error run the delays are
+17 cycles from the mark and 4 cycles from the flit, on child 2 and on parent 0
+alike. Each case runs at offsets -3 to 2, where a negative offset places the
+write that many core cycles after the error. Channel 0 of the port is left
+without credits behind an output that another input's paused packet holds, so
+a flit on it in the planned cycle is an error.
+
+======================  ========  ==========================================================
+Write                   Offsets   Expected
+======================  ========  ==========================================================
+``ENABLE``, bit set     -3 to -1  ``ENABLE`` bit 1 and ``ERROR`` bit 1, ``P_in_up`` low for 2
+                                  to 2 - offset cycles and then up without another write
+``ENABLE``, bit set     0 to 2    ``ENABLE`` bit 0 and ``ERROR`` bit 1, ``P_in_up`` stays low
+1 to the ``ERROR`` bit  -3 to -1  ``ERROR`` bit 0 and ``ENABLE`` bit 0
+1 to the ``ERROR`` bit  0 to 2    ``ERROR`` bit 1 and ``ENABLE`` bit 0
+======================  ========  ==========================================================
+
+In every trial ``P_in_up`` must fall exactly the measured delay after the error
+flit. After each trial the port carries packets of 1 to 40 flits on both
+channels in both directions, the packet left open by the error comes out
+completed, and every partner holds exactly its credit limits.
+
+No pin shows a counter event's cycle against the write, so the event is swept
+across the clear one core cycle at a time, at offsets 2 to 20 from the mark.
+Every trial starts from a count of at least one, so an event that won over the
+clear would read two or more. The readings must be 0 up to some offset and 1
+from the next. For ``STALL_COUNT`` every cycle until a single credit is
+returned at the offset is an event, so its readings must rise by one from
+trial to trial after the last 0. A sweep that does not start at 0 or never
+leaves it fails.
+
+=================================  ====================================  ==========================
+Counter                            Event at the offset                   Readings in the axi run
+=================================  ====================================  ==========================
+``FLIT_COUNT`` child 1 channel 1   a one-flit packet from child 0        0 at offsets 2 to 11, then 1
+``MISROUTE_COUNT``                 a misrouted one-flit packet at        0 at offsets 2 to 11, then 1
+                                   parent 0
+``DROP_COUNT``                     a one-flit packet for child 2, whose  0 at offsets 2 to 11, then 1
+                                   link is down
+``STALL_COUNT`` child 2 channel 0  the single credit that ends the       0 at offsets 2 to 15, then 1
+                                   wait of the last flit                 to 5
+=================================  ====================================  ==========================
+
 Runs
 ----
 
@@ -259,6 +325,8 @@ Plusargs                      What it drives and checks
                               nothing; ``STATUS`` with a partner down and ports left off;
                               counter clears by any written value; writes and reads waiting
                               together alternate and each read sees the write before it.
+                              Each counter's event swept across its clear (see `Requests
+                              meeting on one register`_).
 ``+test=core_reset``          Streams on every port, a write taken just before ``rst_n``
                               falls (answered), core reset for 20 AXI4-Lite cycles with the
                               partners running, a write in the first cycle after it, reset
@@ -269,24 +337,30 @@ Plusargs                      What it drives and checks
                               the first cycle after each. Traffic, registers and counters
                               untouched.
 ``+test=link_fail``           Child 2's partner down mid-way through a 64-flit packet and up
-                              again: the rest discarded. Parent 0 disabled mid-way through a
-                              60-flit packet and enabled 6 cycles later: completed with zero
-                              flits and ``err``, no channel 1 credit before the completion has
-                              left. Each of the 12 input channels restarted over a full
-                              buffer, mid-packet: no credit on it while the buffer is full,
-                              the other channel at its limit. Child 1 reset with 41 flits of
-                              channel 1 inside behind a stalled output, mid-way through a
-                              48-flit packet, while its port is disabled and enabled: the
-                              completion waits for room, channel 0 packets pass meanwhile,
-                              the next channel 1 head follows the completion, and the
-                              partner's credits plus its flits inside never exceed 72.
+                              again: the rest discarded. Child 0's partner asked to drop for
+                              one cycle holds its pin low for two, while a packet is open in
+                              each direction: the inbound one completed, the outbound one
+                              cut, traffic and credits as before. Parent 0 disabled mid-way
+                              through a 60-flit packet and enabled 6 cycles later: completed
+                              with zero flits and ``err``, no channel 1 credit before the
+                              completion has left. Each of the 12 input channels restarted
+                              over a full buffer, mid-packet: no credit on it while the buffer
+                              is full, the other channel at its limit. Child 1 reset with 41
+                              flits of channel 1 inside behind a stalled output, mid-way
+                              through a 48-flit packet, while its port is disabled and
+                              enabled: the completion waits for room, channel 0 packets pass
+                              meanwhile, the next channel 1 head follows the completion, and
+                              the partner's credits plus its flits inside never exceed 72.
 ``+test=proto_error``         Idle data on a down link is no error. Child 2 with a limit of
                               2 sends a flit without a credit while its other channel has an
                               open packet: ``ERROR`` bit 2 set, ``ENABLE`` bit 2 cleared, the
                               link down within four cycles, the flit and every later flit of
                               the port discarded, the open packet completed, other ports
                               unaffected. Recovery after clearing ``ERROR`` and enabling.
-                              The same on each other port without background traffic.
+                              The same on each other port without background traffic. A
+                              write of ``ENABLE`` on child 2 and a write of 1 to ``ERROR`` on
+                              parent 0, each at six offsets around the error (see `Requests
+                              meeting on one register`_).
 ``+test=random +seed=1``      Random level and prefix, random limits, partner rates, buffers
 ``+test=random +seed=2``      and credit pauses, 4,000 cycles of random sources, channels,
                               destinations, lengths and ``err`` marks, with every scoreboard
@@ -312,6 +386,150 @@ fewer than the four flits it sent come out.
 The target then builds a copy of the register unit without the reset of the
 port enable bits and requires the same bench to fail on it with an unknown
 ``P_in_up``, so that the check is seen to work.
+
+Scan shift simulation
+---------------------
+
+The layout flow replaces every flop with the kit's scan flop (SDFH) and
+stitches the flops by location into 32 chains, which it lists in the chains
+file (``scan_chains.txt``, one line per flop with its chain and position). The
+kit's scan flop has an inverted output only, so each flop inverts the data
+that passes through it, and a chain of odd length delivers its input inverted.
+
+The testbench ``scan_shift_tb`` shifts data through every chain of a netlist
+and compares what leaves ``scan_out[k]`` with what entered ``scan_in[k]``. It
+runs on the placed netlist by default and on any later netlist through
+``SCAN_NETLIST``.
+
+.. code-block:: console
+
+   make scan-sim
+   make scan-sim SCAN_NETLIST=path/to/final.v
+
+``SCAN_CHAINS`` selects another chains file. Results are written to
+``build/scan_sim/NETLIST`` and ``build/scan_sim/NETLIST_faults``.
+
+Set-up
+~~~~~~
+
+The netlist runs with the kit's cell models, without their timing blocks, and
+with the SRAM model ``sim/fakeregfile_128x64.sv``. Every flop starts unknown.
+The kit models its cells only in the R threshold voltage, so the L and SL
+cells are given renamed copies under ``build/scan_sim/models`` at run time.
+
+``scripts/scan_bench.py`` reads the netlist and the chains file and writes the
+netlist's part of the testbench. It gives each chain's length from the chains
+file and each chain's inversion from the netlist, one per scan flop plus any
+inverter that repair placed on a scan net. It also writes a wrapper that holds
+every input of the design at 0 apart from ``clk``, ``scan_en`` and ``scan_in``,
+and brings out the output of every chained flop. The script stops without a
+simulation when the chains file does not fit the netlist: a listed flop is
+missing or is not a scan flop, a flop is listed twice, a scan flop is on no
+chain, or the number of chains differs from the width of ``scan_in``.
+
+``scan_en`` is high from time zero. ``clk`` runs at the shift period of the
+shift-mode constraints (10 ns). The clock gates receive ``scan_en`` on their
+test enable, and the flops behind each of them are on the chains, so a gate
+that does not pass the clock in shift mode breaks the chains behind it.
+
+Stimulus
+~~~~~~~~
+
+All chains shift together. The phases are sized from the longest chain
+(L below) and from the length limit of 800 flops.
+
+==============  ====================  ============================================
+Phase           Cycles                Data at ``scan_in[k]``
+==============  ====================  ============================================
+fill            800 (or L if longer)  zeros
+marker          33                    a single 1 in cycle k of the phase
+walking         L + 4                 0011 repeated, shifted by k cycles
+random          L                     a pseudo-random sequence seeded by k
+flush           L + 1                 zeros
+==============  ====================  ============================================
+
+Every chain has data of its own, so two chains of equal length that are
+crossed are told apart.
+
+Checks
+~~~~~~
+
+A run passes when it prints ``SCAN PASS``. Each failed check is reported by
+chain, with the first four errors of each chain.
+
+=========================  ====================================================
+Check                      Fails when
+=========================  ====================================================
+``scan_out`` data          a bit differs from the bit that entered ``scan_in``
+                           the chain's length earlier, inverted when the chain
+                           inverts, or is unknown, in any cycle from the
+                           chain's length on
+flops in place             in the first 8 cycles of the flush, a flop's output
+                           differs from the value that its position in the
+                           chains file predicts, or is unknown
+length seen                the single 1 leaves after a number of shifts other
+                           than the chains file's length, or never
+length limit               a chain holds more than 800 flops
+balance                    the longest and shortest chains differ by more than
+                           5% of the longest
+=========================  ====================================================
+
+The flop check is made in 8 cycles because two flops listed in each other's
+place hold equal values in any one cycle about half the time.
+
+Bad input
+~~~~~~~~~
+
+``make scan-sim`` also runs the testbench on a copy of the netlist and chains
+file with known faults, made by ``tests/cases/scan_faults.py``, and fails
+unless that run fails on exactly chains 0 to 6 and reports the length limit
+and the balance.
+
+=======  ====================================================  ============================
+Chain    Fault                                                 Reported (placed netlist)
+=======  ====================================================  ============================
+0, 1     scan inputs of a flop on each chain swapped           1 seen after 727 and 310
+                                                               shifts, flops out of place
+2        scan input of one flop cut                            unknown from that flop on,
+                                                               1 never seen
+3, 4     last flop of chain 3 listed at the end of chain 4     seen 519 and 518 against
+                                                               518 and 519 listed
+5, 6     all but one flop of chain 5 listed on chain 6         1 and 1,036 listed, chain 6
+                                                               over 800, chains unbalanced
+=======  ====================================================  ============================
+
+Results
+~~~~~~~
+
+The figures are from ``make scan-sim`` on the placed netlist
+(``build/layout/ft_node_placed.v``), with 3 threads.
+
+======================  =================================================
+Item                    Result
+======================  =================================================
+chains                  32, all passing, 16,586 flops
+length 519              chains 0, 3, 6, 9, 12, 16, 19, 22, 25 and 28,
+                        seen 519, inverting
+length 518              the other 22 chains, seen 518, not inverting
+balance                 518 to 519 flops
+cycles                  2,395 (placed netlist), 4,182 (faulted copy)
+time                    12 s for both runs and the generator
+======================  =================================================
+
+No chain contains an inverter or buffer on its scan path, so every chain's
+inversion follows from its length. The two reset synchronisers are stitched
+as adjacent pairs, first stage then second: ``u_core_reset_sync`` opens
+chain 4 and ``u_axi_reset_sync`` closes chain 7. No chain ends on a first
+stage.
+
+Not checked
+~~~~~~~~~~~
+
+The simulation has no delays, so hold and setup on the shift paths, which
+cross from ``clk`` to the gated clocks and back many times on most chains, are
+left to timing analysis in shift mode. Capture (``scan_en`` low between
+shifts), the scan flops' functional inputs and test patterns are not
+simulated.
 
 Design review findings
 ----------------------
@@ -378,6 +596,8 @@ link down by software clearing the enable bit                      ``link_fail``
 link down by a protocol error                                      ``proto_error``
 link down by the partner                                           ``link_fail``, ``misroute``, ``upport``,
                                                                    ``stall``
+link down by the partner for two cycles, the shortest time it may  ``link_fail``
+link down by a protocol error and enabled again in the next cycle  ``proto_error``
 outbound queues and held packets discarded                         ``link_fail``
 a discarded packet stays discarded after the link comes back       ``link_fail``
 open inbound packet completed with zero flits and ``err``          ``link_fail``, ``proto_error``
@@ -389,7 +609,8 @@ Results
 -------
 
 The figures below come from the sign-off command on the RTL with this bench
-(groups ``bench``, ``mutants`` and ``coverage``), and from ``make xcheck``.
+(``signoff run signoff/ft_node.toml --only lock,design,bench,coverage,mutants``),
+and from ``make xcheck``.
 
 ==========================================  ===========================================
 Check                                       Result
@@ -400,12 +621,10 @@ bench, 12 runs                              12 passed; ``link_load_pct`` 100,
 mutants over all modules                    28 of 30 caught (93%, bar 85%)
 mutants in control logic                    20 of 20 caught (bar 70%), one more proved
                                             equivalent
-RTL lines over all runs                     604 of 604 (100%)
-RTL branches over all runs                  165 of 165 (100%)
-four-state reset check                      fails: ``s_axi_bresp[1]`` and
-                                            ``s_axi_rresp[1]`` are unknown from reset
-                                            until the first response; every other
-                                            control output is known
+RTL lines over all runs                     607 of 607 (100%)
+RTL branches over all runs                  166 of 166 (100%)
+RTL simulation time, 12 runs                0.8 s
+four-state reset check                      passes, no control output unknown
 four-state check on the bad copy            fails as required, ``P_in_up`` unknown
 ==========================================  ===========================================
 
@@ -418,15 +637,71 @@ can see only at an address that is written in the same cycle. That address
 would have to be both the read and the write position of a channel's queue,
 which needs 64 flits in the SRAM alone, and the credit limit never allows that.
 
+Checks seen failing
+-------------------
+
+Each check below was seen to fail on a copy of the RTL, or of the bench, with
+the change given. The copies are built outside the repository with the bench as
+it stands. Offsets are those of `Requests meeting on one register`_.
+
+========================  ==============================================  ================================================
+Run                       Change                                          First failing check
+========================  ==============================================  ================================================
+``proto_error``           ``P_in_up`` follows the enable bit alone, so    ``P_in_up`` low for only one cycle at offset -1,
+                          it can rise one cycle after falling             then child 2's packets never taken
+``proto_error``           a write of ``ENABLE`` wins over a protocol      ``P_in_up`` still high after the error at offset
+                          error                                           0
+``proto_error``           a write of 1 to ``ERROR`` wins over a protocol  ``ERROR`` reads 0 at offset 0
+                          error
+``proto_error``           an error leaves ``ENABLE`` set and drops        ``P_in_up`` high where ``ENABLE`` predicts low
+                          ``P_in_up`` only until its error flag clears
+``axi``                   a flit, stall, misrouted head or dropped head   ``FLIT_COUNT``, ``MISROUTE_COUNT`` and
+                          wins over the clear of its counter (four        ``DROP_COUNT`` read 2 at offset 11,
+                          copies)                                         ``STALL_COUNT`` reads 43 at offset 15
+``axi``                   a stall counted only with no credit in the      the ``STALL_COUNT`` sweep reads 3 at offset 18
+                          port register and the flit in queue entry 0     and 0 around it (the stall run passes)
+``link_fail``             the node misses partner drops of under three    flits three cycles into a link down, then a
+                          cycles                                          credit while child 0's partner is down for two
+                                                                          cycles
+``axi``                   the AXI4-Lite clock gate enabled by             AXI4-Lite outputs change between AXI4-Lite edges
+                          ``axi_phase`` instead of its registered copy
+``link_fail``             credits given out restart at 0 after a link     a partner holds 65 credits, limit 64
+                          failure
+``workload``              an output sends at most every other cycle       least loaded link direction at 50%
+``upport``, ``stall``     output queues of depth 2                        a parent left idle by one-channel streams, 25
+                                                                          flits in 50 cycles beside a stall
+``stall``                 a stall counted without a flit in the queue     ``STALL_COUNT`` 163 where 0 is expected
+``proto_error``           the error flag of an input cleared in every     a discarded packet comes out
+                          cycle
+``link_fail``             bench: the partner raises its up pin after one  partner's ``P_out_up`` low for only one cycle
+                          cycle low
+``proto_error``, ``axi``  bench: a planned error flit, first flit or      the event seen one cycle after its planned cycle
+                          single credit one cycle late (three copies)
+``proto_error``           bench: the blocked channel keeps a credit       channel 0 kept a credit, no channel without a
+                                                                          credit, the open packet not completed
+``proto_error``           bench: parent 0's error delay taken one cycle   ``P_in_up`` fell 4 cycles after the error flit
+                          long
+``link_fail``             bench: the shortest partner drop after its      the inbound packet not completed and the
+                          packets have left                               outbound one not cut
+========================  ==============================================  ================================================
+
+A copy whose counters clear and count in the same cycle, so that the event in
+the clear's cycle is counted, passes (``DROP_COUNT`` tried). It reads the same
+as a node that follows the rule with its clear one cycle earlier.
+
 Not checked
 -----------
 
-The bench does not check a protocol error that meets a write of ``ENABLE`` or
-``ERROR`` in the same cycle, or a counter event that meets its clear. It
-writes ``CREDIT_LIMIT`` only with bits above the limit at 0. It measures head
-latency only on an idle node, so the 7-cycle path through the SRAM is not
-measured on its own. The allocator's rotating order cannot be seen at the pins,
-so for heads of one cycle only the count on each parent is checked, not which
-head took which parent. The overflow bound of the restart test allows six
-output queue entries and the crossbar register, because the queue depth cannot
-be seen at the pins. Scan is not exercised.
+The cycle in which a write takes effect is not visible at the pins. A protocol
+error is placed against a write of ``ENABLE`` through the fall of ``P_in_up``,
+and a write of ``ERROR`` is taken to act in the same cycle after its handshake
+as a write of ``ENABLE``. A counter event is only swept across its clear, so a
+counter that counts the event in the cycle of its clear, with the clear one
+cycle earlier than the interface document gives, is not told apart from one
+that keeps the rule. The bench writes ``CREDIT_LIMIT`` only with bits above the
+limit at 0. It measures head latency only on an idle node, so the 7-cycle path
+through the SRAM is not measured on its own. The allocator's rotating order
+cannot be seen at the pins, so for heads of one cycle only the count on each
+parent is checked, not which head took which parent. The overflow bound of the
+restart test allows six output queue entries and the crossbar register, because
+the queue depth cannot be seen at the pins. Scan is not exercised.

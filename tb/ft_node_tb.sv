@@ -212,6 +212,8 @@ module ft_node_tb;
   bit up_expect [NUM_PORTS];
   longint up_check_from [NUM_PORTS];
 
+  int partner_down_run [NUM_PORTS];
+
   // The partners start once the first reset has acted, because the design's
   // outputs mean nothing before that.
   always @(posedge clk) begin
@@ -220,6 +222,13 @@ module ft_node_tb;
     check_pins();
     if (reset_run >= 4) agents_on = 1;
     if (agents_on) begin
+      // the bench's own up pins keep the partner's two-cycle rule
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (out_up[p] === 1'b1 && partner_down_run[p] == 1)
+          fail($sformatf("port %0d: partner's P_out_up low for only %0d cycle", p,
+                         partner_down_run[p]));
+        partner_down_run[p] = (out_up[p] === 1'b1) ? 0 : partner_down_run[p] + 1;
+      end
       for (int p = 0; p < NUM_PORTS; p++)
         agents[p].observe(in_credit[p], in_up[p], out_valid[p], out_vc[p], out_flit[p],
                           out_err[p]);
@@ -420,6 +429,20 @@ module ft_node_tb;
                             output logic [1:0] resp);
       @(posedge axi_clk);
       axi_read_now(addr, data, resp);
+    endtask
+
+    // A timed write is presented a fixed number of AXI4-Lite edges after a
+    // marked edge, so that events planned from the mark can fall on either
+    // side of the cycle in which it takes effect.
+    task mark_axi_edge(output longint start);
+      @(posedge axi_clk);
+      start = now;
+    endtask
+
+    task timed_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
+      repeat (4) @(posedge axi_clk);
+      axi_write_now(addr, data, 4'hf, resp);
+      if (last_ok && resp !== RESP_OKAY) fail($sformatf("timed write to %h refused", addr));
     endtask
 
     // registers against the model
@@ -1356,7 +1379,122 @@ module ft_node_tb;
           fail($sformatf("read %0d beside writes returned %h, expected %h", i, seen[i], values[i]));
       void'(model.write(REG_CTRL, values[3], 4'hf, kind_scratch, port_scratch, vc_scratch));
       reg_check(REG_CTRL);
+
+      // a counter event in the cycle of the counter's clear
+      clear_sweep(KIND_FLIT_COUNT);
+      clear_sweep(KIND_MISROUTE);
+      agents[2].want_up = 0;
+      cycles(10);
+      clear_sweep(KIND_DROP);
+      agents[2].want_up = 1;
+      wait_links(6'h04);
+      cycles(70);
+      clear_sweep(KIND_STALL_COUNT);
+      clear_counters();
+      check_counters();
+      check_credits();
     endtask
+
+    // The pins do not show the cycle in which a write takes effect, so the
+    // event is swept one core cycle at a time across the clear. Each trial
+    // starts from a count of one or more, so an event that won over the clear
+    // would read two or more. A flit from child 0 to child 1 counts in
+    // FLIT_COUNT, a misrouted head from parent 0 in MISROUTE_COUNT, a head for
+    // the down child 2 in DROP_COUNT. For STALL_COUNT one flit waits without a
+    // credit at child 2 until a single credit is returned, so the trial's
+    // offset sets the last stall cycle.
+    task clear_sweep(reg_kind_e kind);
+      logic [11:0] addr;
+      int readings [$];
+      case (kind)
+        KIND_FLIT_COUNT: addr = flit_count_addr(1, 1);
+        KIND_MISROUTE: addr = REG_MISROUTE_COUNT;
+        KIND_DROP: addr = REG_DROP_COUNT;
+        default: addr = stall_count_addr(2, 0);
+      endcase
+      if (kind == KIND_STALL_COUNT) begin
+        int credits;
+        agents[2].credit_pause[0] = 1;
+        cycles(10);
+        credits = agents[2].node_count[0];
+        while (credits > 0) begin
+          void'(send(4, 0, to_child(2), credits > 64 ? 64 : credits));
+          credits -= 64;
+        end
+        drain();
+      end
+      for (int offset = 2; offset <= 20; offset++) begin
+        packet pkt;
+        longint start;
+        longint plan;
+        logic [1:0] resp;
+        logic [31:0] data;
+
+        // a count of one or more before the write
+        case (kind)
+          KIND_FLIT_COUNT: wait_done(send(0, 1, to_child(1), 1));
+          KIND_MISROUTE: void'(send(4, 0, to_outside(), 1));
+          KIND_DROP: void'(send(1, 1, to_child(2), 1));
+          default: void'(send(4, 0, to_child(2), 1));
+        endcase
+        cycles(30);
+
+        mark_axi_edge(start);
+        plan = start + longint'(offset);
+        case (kind)
+          KIND_FLIT_COUNT: pkt = send(0, 1, to_child(1), 1);
+          KIND_MISROUTE: pkt = send(4, 0, to_outside(), 1);
+          KIND_DROP: pkt = send(1, 1, to_child(2), 1);
+          default: pkt = null;
+        endcase
+        if (pkt != null) agents[pkt.src].send_from = plan;
+        else agents[2].credit_once_at[0] = plan;
+        timed_write(addr, 32'd0, resp);
+        cycles(30);
+        if (pkt != null) begin
+          agents[pkt.src].send_from = -1;
+          if (pkt.head_in != plan + 1)
+            fail($sformatf("counter event sent at cycle %0d, planned %0d", pkt.head_in, plan + 1));
+        end else if (agents[2].credit_once_sent[0] != plan) begin
+          fail($sformatf("single credit returned at cycle %0d, planned %0d",
+                         agents[2].credit_once_sent[0], plan));
+        end
+        axi_read(addr, data, resp);
+        readings.push_back(int'(data));
+      end
+      if (kind == KIND_STALL_COUNT) agents[2].credit_pause[0] = 0;
+      check_sweep(addr, readings, kind == KIND_STALL_COUNT);
+      drain();
+    endtask
+
+    // Readings step once from 0: by one from trial to trial where every
+    // cycle until the offset is an event, else to 1.
+    function void check_sweep(logic [11:0] addr, int readings [$], bit every_cycle);
+      int boundary;
+      string seen;
+      boundary = -1;
+      seen = "";
+      foreach (readings[i]) begin
+        if (readings[i] == 0) boundary = i;
+        seen = {seen, $sformatf(" %0d", readings[i])};
+      end
+      $display("clear of %h against an event, offsets 2 to %0d:%s", addr, readings.size() + 1,
+               seen);
+      if (readings.size() < 2 || readings[0] != 0 || boundary < 0 ||
+          boundary == readings.size() - 1) begin
+        fail($sformatf("clear of %h: the sweep does not cross the clear:%s", addr, seen));
+        return;
+      end
+      foreach (readings[i]) begin
+        int expected;
+        expected = (i <= boundary) ? 0 : every_cycle ? i - boundary : 1;
+        if (readings[i] != expected) begin
+          fail($sformatf("clear of %h at offset %0d reads %0d, expected %0d:%s", addr, i + 2,
+                         readings[i], expected, seen));
+          return;
+        end
+      end
+    endfunction
 
     reg_kind_e kind_scratch;
     int port_scratch;
@@ -1554,6 +1692,28 @@ module ft_node_tb;
       drain();
       reg_check(REG_DROP_COUNT);
 
+      // child 0's partner asked to drop for one cycle holds its pin low for two
+      long_packet = send(0, 1, to_child(3), 40);
+      cut_packet = send(5, 0, to_child(0), 40);
+      mark = now;
+      while ((long_packet.accepted < 10 || cut_packet.received < 10) && now - mark < 300) cycles(1);
+      agents[0].want_up = 0;
+      cycles(1);
+      agents[0].want_up = 1;
+      cycles(1);
+      if (agents[0].drive_up) fail("child0's partner came up after one cycle down");
+      drain();
+      if (long_packet.cut_at < 0 || !long_packet.done)
+        fail("child0's packet was not completed after its partner's shortest drop");
+      if (!cut_packet.cut_out)
+        fail("the packet to child0 was not cut by its partner's shortest drop");
+      for (int i = 0; i < 4; i++) begin
+        void'(send(0, i % 2, to_child(i), 9));
+        void'(send(4 + i % 2, i % 2, to_child(0), 9));
+      end
+      drain();
+      check_credits();
+
       // port disabled mid-packet, completed with zero flits and err
       cut_packet = send(4, 1, to_child(1), 60);
       for (int i = 0; i < 4; i++) void'(send(4, 1, to_child(3), 5));
@@ -1739,6 +1899,117 @@ module ft_node_tb;
       // the same on every other port, without background traffic
       for (int port = 0; port < NUM_PORTS; port++) if (port != 2) protocol_error_on(port);
       check_counters();
+
+      // an error meeting a write of ENABLE on child 2 and of ERROR on parent 0
+      calibrate_write(2);
+      for (int offset = -3; offset <= 2; offset++) error_meets_write(2, 0, offset);
+      calibrate_write(4);
+      for (int offset = -3; offset <= 2; offset++) error_meets_write(4, 1, offset);
+      check_counters();
+    endtask
+
+    // Both a write of ENABLE and a protocol error reach P_in_up through the
+    // enable bit, so their effect cycles are compared where P_in_up falls.
+    int write_delay;
+
+    task calibrate_write(int port);
+      longint start;
+      longint fall_before;
+      logic [1:0] resp;
+      up_check_from[port] = -1;
+      model.enable[port] = 1'b0;
+      fall_before = agents[port].up_fall_at;
+      mark_axi_edge(start);
+      timed_write(REG_ENABLE, {26'd0, model.enable}, resp);
+      cycles(10);
+      if (agents[port].up_fall_at == fall_before)
+        fail($sformatf("port %0d: P_in_up did not fall", port));
+      write_delay = int'(agents[port].up_fall_at - start);
+      $display("port %0d: P_in_up falls %0d cycles after the write's mark, %0d after an error flit",
+               port, write_delay, agents[port].error_delay);
+      if (agents[port].error_delay < 0)
+        fail($sformatf("port %0d: no protocol error seen yet", port));
+      reg_write(REG_ENABLE, 32'h0000_003f);
+      wait_links(6'(1 << port));
+      cycles(70);
+    endtask
+
+    // Channel 0 of the port is left without credits behind an output held by
+    // another input's paused packet, so a flit on it at any planned cycle is
+    // an error. Offset 0 lands the error and the write in one cycle, and a
+    // negative offset lands the write that many cycles after the error.
+    task error_meets_write(int port, bit error_register, int offset);
+      int holder_port;
+      packet holder;
+      packet blocked;
+      longint start;
+      longint plan;
+      longint mark;
+      logic [1:0] resp;
+      bit enable_after;
+      bit error_after;
+      int low;
+      holder_port = (port == 0) ? 1 : 0;
+      holder = send(holder_port, 0, to_child(3), 64);
+      mark = now;
+      while (holder.received < 4 && now - mark < 300) cycles(1);
+      agents[holder_port].tx_pause = 1;
+      blocked = send(port, 0, to_child(3), 12);
+      mark = now;
+      while ((blocked.accepted == 0 || agents[port].held[0] != 0) && now - mark < 300) cycles(1);
+      cycles(20);
+      if (agents[port].held[0] != 0) fail($sformatf("port %0d: channel 0 kept a credit", port));
+
+      // the error flit planned from the write's mark
+      up_check_from[port] = -1;
+      mark_axi_edge(start);
+      plan = start + longint'(write_delay - agents[port].error_delay - 1 + offset);
+      if (plan <= now) fail("planned error flit lies in the past");
+      agents[port].error_planned = plan;
+      timed_write(error_register ? REG_ERROR : REG_ENABLE,
+                  error_register ? 32'(1 << port) : 32'h0000_003f, resp);
+      enable_after = !error_register && offset < 0;
+      error_after = !error_register || offset >= 0;
+      model.enable[port] = enable_after;
+      model.error[port] = error_after;
+      expect_up(port, enable_after, 3);
+      cycles(20);
+      if (agents[port].error_at != plan + 1)
+        fail($sformatf("port %0d: error flit at cycle %0d, planned %0d", port,
+                       agents[port].error_at, plan + 1));
+      if (agents[port].up_fall_at != agents[port].error_at + agents[port].error_delay)
+        fail($sformatf("port %0d: P_in_up fell at cycle %0d, %0d cycles after the error flit", port,
+                       agents[port].up_fall_at, agents[port].up_fall_at - agents[port].error_at));
+
+      // up again after two cycles at least when the write came after the error
+      low = int'(agents[port].up_rise_at - agents[port].up_fall_at);
+      if (enable_after && (low < 2 || low > 2 - offset))
+        fail($sformatf("port %0d: P_in_up low for %0d cycles with the write %0d after the error",
+                       port, low, -offset));
+      $display("write of %s at offset %0d: P_in_up fell at %0d, rose at %0d",
+               error_register ? "ERROR" : "ENABLE", offset, agents[port].up_fall_at,
+               agents[port].up_rise_at);
+      reg_check(REG_ENABLE);
+      reg_check(REG_ERROR);
+      agents[holder_port].tx_pause = 0;
+
+      // recovery, then traffic both ways with framing and credits intact
+      if (error_after) reg_write(REG_ERROR, 32'(1 << port));
+      if (!enable_after) reg_write(REG_ENABLE, 32'h0000_003f);
+      wait_links(6'(1 << port));
+      for (int i = 0; i < 6; i++) begin
+        void'(send(port, i % 2, to_child(i % NUM_CHILDREN), 1 + 13 * i % 40));
+        if (port < NUM_CHILDREN) begin
+          void'(send(port, 1 - i % 2, to_outside(), 2 + i));
+          void'(send(NUM_CHILDREN + i % 2, i % 2, to_child(port), 2 + 7 * i));
+        end else begin
+          void'(send(i % NUM_CHILDREN, i % 2, to_outside(), 5));
+        end
+      end
+      drain();
+      if (blocked.cut_at < 0 || !blocked.done)
+        fail($sformatf("port %0d: packet open at the error was not completed", port));
+      check_credits();
     endtask
 
     task protocol_error_on(int port);
@@ -1854,6 +2125,7 @@ module ft_node_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       up_expect[p] = 1'b0;
       up_check_from[p] = -1;
+      partner_down_run[p] = 2;
       in_valid[p] = 1'b0;
       in_vc[p] = 1'b0;
       in_flit[p] = '0;

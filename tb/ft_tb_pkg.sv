@@ -459,6 +459,12 @@ package ft_tb_pkg;
     bit inject_error[NUM_VCS];
     bit track_stalls;
 
+    // planned cycles of single events, -1 when none
+    longint error_planned;
+    longint send_from;
+    longint credit_once_at[NUM_VCS];
+    longint credit_once_sent[NUM_VCS];
+
     // sending side
     packet tx_queue[NUM_VCS][$];
     int tx_index[NUM_VCS];
@@ -476,6 +482,7 @@ package ft_tb_pkg;
     bit [1:0] drive_credit;
     bit drive_up;
     bit previous_up;
+    int drive_down_run;
 
     // receiving side
     int rx_given[NUM_VCS];
@@ -492,6 +499,13 @@ package ft_tb_pkg;
     bit link_was_up;
     int down_run;
     int up_run;
+
+    // the node's up pin
+    bit node_up_before;
+    int node_down_run;
+    longint up_fall_at;
+    longint up_rise_at;
+    longint error_delay;
 
     // counts
     longint in_flits;
@@ -525,6 +539,8 @@ package ft_tb_pkg;
       random_err = 0;
       track_stalls = 0;
       junk_when_down = 0;
+      error_planned = -1;
+      send_from = -1;
       last_vc = 1;
       for (int v = 0; v < NUM_VCS; v++) begin
         rx_limit[v] = BUFFER_FLITS;
@@ -535,6 +551,8 @@ package ft_tb_pkg;
         was_stalled[v] = 0;
         limit_bound[v] = BUFFER_FLITS;
         tx_index[v] = 0;
+        credit_once_at[v] = -1;
+        credit_once_sent[v] = -1;
       end
       drive_valid = 0;
       drive_junk = 0;
@@ -547,6 +565,12 @@ package ft_tb_pkg;
       drive_credit = '0;
       drive_up = 0;
       previous_up = 0;
+      drive_down_run = 2;
+      node_up_before = 0;
+      node_down_run = 2;
+      up_fall_at = -1;
+      up_rise_at = -1;
+      error_delay = -1;
       pins_seen = 0;
       link_up = 0;
       link_was_up = 0;
@@ -654,6 +678,19 @@ package ft_tb_pkg;
       if (error_discard && node_up && now - error_at >= 4)
         fail($sformatf("port %0d: P_in_up still high %0d cycles after a flit without a credit", port,
                        now - error_at));
+
+      // a fallen up pin stays low for two cycles at least
+      if (node_up_before && !node_up) begin
+        up_fall_at = now;
+        if (error_discard) error_delay = now - error_at;
+      end
+      if (!node_up_before && node_up) begin
+        up_rise_at = now;
+        if (node_down_run == 1)
+          fail($sformatf("port %0d: P_in_up low for only %0d cycle", port, node_down_run));
+      end
+      node_down_run = node_up ? 0 : node_down_run + 1;
+      node_up_before = node_up;
       link_up = node_up && drive_up;
       if (link_up) begin
         up_run++;
@@ -734,6 +771,14 @@ package ft_tb_pkg;
       end
     endfunction
 
+    function void start_error(int vc);
+      drive_error_flit = 1;
+      drive_packet = board.create(port, vc, board.model.dest_below(0, 8'h00), 1, 0);
+      drive_packet.protocol_error = 1;
+      drive_index = 0;
+      drive_flit = drive_packet.head;
+    endfunction
+
     // the partner's pins for the next cycle
     function void act();
       bit partner_up;
@@ -771,14 +816,20 @@ package ft_tb_pkg;
           rx_given[v]--;
         end
       end
+
+      // the partner keeps the same rule for its own up pin as the node
       previous_up = drive_up;
-      drive_up = want_up;
-      partner_up = link_up && want_up;
+      drive_up = want_up && (previous_up || drive_down_run >= 2);
+      drive_down_run = drive_up ? 0 : drive_down_run + 1;
+      partner_up = link_up && drive_up;
       for (int v = 0; v < NUM_VCS; v++) begin
+        bit once;
+        once = now == credit_once_at[v];
         drive_credit[v] = 0;
-        if (partner_up && !credit_pause[v] && rx_given[v] < rx_limit[v]) begin
+        if (partner_up && (!credit_pause[v] || once) && rx_given[v] < rx_limit[v]) begin
           drive_credit[v] = 1;
           rx_given[v]++;
+          if (once) credit_once_sent[v] = now;
         end
       end
 
@@ -790,19 +841,22 @@ package ft_tb_pkg;
       drive_packet = null;
       drive_flit = {random_word(), random_word(), random_word(), random_word()};
       chosen = -1;
-      if (partner_up && !tx_pause) begin
+      if (now == error_planned) begin
+        error_planned = -1;
+        for (int v = 0; v < NUM_VCS; v++) if (chosen < 0 && partner_up && held[v] == 0) chosen = v;
+        if (chosen < 0)
+          fail($sformatf("port %0d: no channel without a credit for the planned error", port));
+        else start_error(chosen);
+      end
+      if (chosen < 0 && partner_up && !tx_pause) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           if (chosen < 0 && inject_error[v] && held[v] == 0) begin
             chosen = v;
             inject_error[v] = 0;
-            drive_error_flit = 1;
-            drive_packet = board.create(port, v, board.model.dest_below(0, 8'h00), 1, 0);
-            drive_packet.protocol_error = 1;
-            drive_index = 0;
-            drive_flit = drive_packet.head;
+            start_error(v);
           end
         end
-        if (chosen < 0 && chance(tx_rate_pct)) begin
+        if (chosen < 0 && now >= send_from && chance(tx_rate_pct)) begin
           for (int v = 0; v < NUM_VCS; v++) can_send[v] = tx_queue[v].size() > 0 && held[v] > 0;
           if (can_send[0] && can_send[1]) chosen = 1 - last_vc;
           else if (can_send[0]) chosen = 0;
