@@ -25,7 +25,7 @@ core width is then rounded up to the 0.054 um site.
 ==============================  =====================
 Figure                          Value
 ==============================  =====================
-standard cells, synthesized     8,953.2 um2
+standard cells, synthesized     8,950.9 um2
 macros (12 x 8.36 x 33.6 um)    3,370.8 um2
 core area                       25,725 um2
 core                            227.934 x 112.860 um
@@ -36,33 +36,42 @@ rows                            418
 Macro row
 ---------
 
-The row lies between 55.08 and 88.68 um from the south edge of the die. Each
-input unit has its two macros (``u_sram_low`` with flit bits 63:0 and
+Each input unit has its two macros (``u_sram_low`` with flit bits 63:0 and
 ``u_sram_high`` with bits 127:64) side by side, their pin edges facing a
 shared channel. Every macro pin is on its left edge on M4, so the low macro is
 mirrored. The read data pins lie at the bottom of the macro, so the parent
 macros are also flipped top to bottom to face their read data north to parent
 staging.
 
-========  ================  =================  ===========  ============
-Pair      Low macro x (um)  High macro x (um)  Low orient.  High orient.
-========  ================  =================  ===========  ============
-child0    1.080             23.706             MY           R0
-child1    32.076            54.702             MY           R0
-parent0   84.024            106.650            R180         MX
-parent1   115.020           137.646            R180         MX
-child2    167.022           189.648            MY           R0
-child3    198.018           220.644            MY           R0
-========  ================  =================  ===========  ============
+========  ================  =================  ===========  ============  =========
+Pair      Low macro x (um)  High macro x (um)  Low orient.  High orient.  y (um)
+========  ================  =================  ===========  ============  =========
+child0    1.080             23.706             MY           R0            56.16
+child1    32.130            54.378             MY           R0            56.16
+parent0   84.024            106.650            R180         MX            55.08
+parent1   115.074           137.322            R180         MX            55.08
+child2    167.346           189.594            MY           R0            56.16
+child3    198.018           220.266            MY           R0            56.16
+========  ================  =================  ===========  ============  =========
 
-A pair is 30.996 um wide: two macro slots of 8.37 um (the macro width rounded
-up to the site) and a channel of 14.256 um. Pairs abut back to back in three
-groups of two, and the west and east macros are flush with the core edge. The
-width left over, 41.958 um, makes two gaps of 20.952 and 21.006 um between the groups,
-which carry the crossbar buses on every layer from M2 up and hold logic. The
-floorplan stage stops if a gap would leave less than 14 um of rows after its
-keep-outs, because a tap step may leave rows that short without taps. The
-channels keep 12.1 um of rows, and the tap check below covers them.
+The pairs are laid out first on a grid. A pair is 30.996 um wide: two macro
+slots of 8.37 um (the macro width rounded up to the site) and a channel of
+14.256 um. Pairs abut back to back in three groups of two, and the west and
+east macros are flush with the core edge. The width left over, 41.958 um,
+makes two gaps of 20.952 and 21.006 um between the groups, which carry the
+crossbar buses on every layer from M2 up and hold logic. The floorplan stage
+stops if a gap would leave less than 14 um of rows after its keep-outs,
+because a tap step may leave rows that short without taps.
+
+Each macro then moves off the grid until the router can reach its pins. The
+signal pins are M4 squares of 24 nm at the macro edge, one on each M4 track,
+so their centres must lie on the M4 tracks, and the nearest M5 track must lie
+14 to 20 nm inside the pin edge: with 8 to 12 nm or 24 nm the router left 1,456
+spacing faults at four macros (SRAM pin access, in the run records). A macro
+moves by whole rows, at most eight, and into its channel by whole sites, at
+most seven, until both hold. Upright macros fall half an M4 pitch off the
+tracks at the planned 55.08 um, so the child macros stand four rows higher
+than the parent macros. The channels are 13.9 to 14.3 um wide.
 
 Macros are placed on the site and row grid and fixed. Rows are cut 1.08 um
 beside and 0.54 um above and below each macro. Each channel carries a soft
@@ -92,7 +101,7 @@ child3    south  175.692 to 226.956       M5     0.192
 parent0   north  6.252 to 108.780         M5     0.384
 parent1   north  121.308 to 223.836       M5     0.384
 west      west   2.364 to 52.764          M4     0.336
-west      west   90.204 to 113.388        M4     1.008
+west      west   91.308 to 113.388        M4     0.960
 ========  =====  =======================  =====  ===========
 
 The west edge is kept clear of the macro row. Below the row, from south to
@@ -154,39 +163,107 @@ more than 5% or one holds more than 800 flops.
 The chain list ``build/layout/scan_chains.txt`` has one line per flop: chain
 number, position from ``scan_in`` (0 first) and instance name.
 
+Clock tree
+----------
+
+One tree from ``clk`` reaches every register and clock gate, the 49 gates of
+the RTL among them. It is built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at
+the root) with the SRAM clock pins taken off the net, so that the builder does
+not balance them as registers. The registers behind the AXI4-Lite clock gate
+(``axi_clk``) are balanced with the rest: in the final run they are clocked
+within the skew of the other registers. The stage fails if a register or gate
+is left on the clock port's net.
+
+Each SRAM is then hung on the tree through two buffers: a BUFx4 beside a pin
+of the tree, which adds one light load to the tree, and a BUFx4 to BUFx12f
+beside the macro's two clock pins (50 fF), chosen with the tap by the arrival
+measured on each trial. The macro is clocked 50 ps ahead of the mean register
+arrival at the slow corner, because its inputs need 50 ps of hold: clocked at
+the mean, its write data missed hold by 39 ps at the fast corner. The stage
+fails if a macro's lead is more than 20 ps off, and
+``reports/8_sram_clock.rpt`` lists tap, buffer and lead of each macro.
+
+Timing repair
+-------------
+
+From the clock tree on, every stage times both modes: func at the slow and
+the fast corner (scenes ``ss`` and ``ff``) and shift at both (``shift_ss``,
+``shift_ff``). The constraints are read once in each session, after the
+tree, with ``clock_tree_built`` set, so that the port delays refer to the mean
+register arrival. Read a second time in one session, the port delays kept a
+reference register that the clock no longer reached (port delays behind the
+clock tree, in the run records).
+
+Behind the tree and again on the global routes, the flow repairs slew and load
+with a fifth of each limit in hand, then setup, then hold with 5 ps in hand,
+and legalizes. The case analysis on ``scan_en`` is lifted in both modes while
+slew and load are repaired, because the repair takes a constant net for one
+that never switches. Most hold buffers go to the port inputs and to the scan
+inputs: an input delay of 0 against the early arrival of the reference
+register leaves each port register about 66 ps short at the slow corner.
+
+Routing and final views
+-----------------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. The detailed route
+starts only from a global route without overflow, and its violation count is
+written to the log and to ``reports/11_drc.rpt``. Filler cells of all three
+threshold voltages then fill the rows, and the supplies are checked again.
+
+``flow/eco.tcl`` holds edits on the routed database and is empty until one is
+needed. The final stage sources it on the routed design, before any
+constraint is read, checks macros and supplies, and writes
+``ft_node_final.odb``, ``.def`` and ``.v`` (the netlist without taps and
+fillers). It then extracts parasitics into ``ft_node_final.spef``, reads them
+for each scene, reads the constraints, as sign-off does, and reports slack in
+every scene. ``flow/gds.py`` streams the final DEF to ``ft_node_final.gds``
+with the kit's cell layouts. The SRAM model has no layout and stays an empty
+cell, as in a stock block.
+
 Stages and checks
 -----------------
 
 Each stage writes a database and a DEF under ``build/layout/`` and is redone
-when the content of its inputs changes. The flow through global placement
-stops on a constraint query that matches nothing, on any warning of the
-constraint check (open scan inputs aside until they are stitched), on a macro
-that is not fixed, off the grid, outside the core or overlapping another, and
-on an open supply pin or power grid.
+when the content of its inputs, its scripts, the settings or the tool's
+command line changes. The flow through global placement stops on a constraint
+query that matches nothing, on any warning of the constraint check (open scan
+inputs aside until they are stitched), on a macro that is not fixed, off the
+grid, outside the core or overlapping another, and on an open supply pin or
+power grid. The later stages check the constraints of both modes, legality
+and the supplies again.
 
-==============  ==================  =================================================
-Stage           Script              Output
-==============  ==================  =================================================
-floorplan       ``floorplan.tcl``   ``1_floorplan``: die, rows, macros, blockages, pins
-power grid      ``pdn.tcl``         ``2_pdn``
-taps            ``tapcell.tcl``     ``3_tapcell``
-scan swap       ``scan_swap.tcl``   ``4_scan_swap``
-placement       ``global_place.tcl``  ``5_global_place``, timing driven
-scan chains     ``scan_stitch.tcl`` ``6_scan_stitch``, ``scan_chains.txt``
-detailed place  ``detail_place.tcl``  ``ft_node_placed.{odb,def,v}``, ``reports/7_*``
-==============  ==================  =================================================
+====================  ============================  ==========================================
+Target                Script                        Output
+====================  ============================  ==========================================
+``floorplan``         ``floorplan.tcl``             ``1_floorplan``: die, rows, macros, pins
+``pdn``               ``pdn.tcl``                   ``2_pdn``
+``tapcell``           ``tapcell.tcl``               ``3_tapcell``
+``scan-swap``         ``scan_swap.tcl``             ``4_scan_swap``
+``place-global``      ``global_place.tcl``          ``5_global_place``, timing driven
+``scan-stitch``       ``scan_stitch.tcl``           ``6_scan_stitch``, ``scan_chains.txt``
+``place``             ``detail_place.tcl``          ``ft_node_placed``, ``reports/7_*``
+``cts``               ``cts.tcl``                   ``8_cts``, ``reports/8_sram_clock.rpt``
+``post-cts``          ``post_cts.tcl``              ``9_post_cts``, ``reports/9_*``
+``global-route``      ``global_route.tcl``          ``10_global_route``, ``reports/10_*``
+``route``             ``detail_route.tcl``          ``11_route``, ``reports/11_drc.rpt``
+``final``             ``final.tcl``, ``eco.tcl``    ``ft_node_final``, ``reports/12_*``
+``gds``               ``gds.py``                    ``ft_node_final.gds``
+====================  ============================  ==========================================
 
-The last stage repairs slew and capacitance, with the case analysis on
-``scan_en`` lifted for that step so that its fanout gets a buffer tree, then
-repairs setup on placed wires and legalizes. It reports timing at the slow
-corner in mode func on estimated parasitics, and a global route run only for
-its congestion estimate. The do-not-use list is in force from the first stage
-on, so every repair keeps to the approved cells.
+The placement stage puts a buffer on every port, with the case analysis on
+``scan_en`` lifted so that it gets one too, repairs slew and capacitance, so
+that the fanout of ``scan_en`` gets a buffer tree, then repairs setup on
+placed wires and legalizes. It reports timing at the slow corner in mode func
+on estimated parasitics, and a global route run only for its congestion
+estimate. The do-not-use list is in force from the first stage on, so every
+repair keeps to the approved cells.
 
-``scripts/check_layout.py`` holds the placed DEF, the chain list and
+``scripts/check_layout.py`` holds a placed or routed DEF, the chain list and
 ``flow/settings.tcl`` to the targets above: the 2:1 outline, utilization from
-48% to 70%, macro orientations, order and row, keep-outs and channel
+48% to 70%, macro orientations, order and row, macro pins on the M4 tracks
+with an M5 track 14 to 20 nm inside their edge, keep-outs and channel
 blockages, pin edges and spans, signal layers up to M7 with the mesh on M8 and
-M9, and the 32 chains as stitched in the DEF. ``make check-layout`` runs it and
-also runs it on the bad case in ``tests/cases/``, which must fail.
-``scripts/layout_image.py`` draws a placed or routed DEF as a PNG.
+M9, and the 32 chains as stitched in the DEF. ``make check-layout`` runs it on
+the placed design and on the bad case in ``tests/cases/``, which must fail.
+``scripts/layout_image.py`` draws a DEF as a PNG: ``make layout-image`` the
+placed design, ``make final-image`` the routed one with the M8 and M9 mesh.

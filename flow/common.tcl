@@ -109,15 +109,43 @@ proc load_stage {name} {
 # Behind the tree the constraints are read once, with clock_tree_built set:
 # read again in the same session, the port delays kept a reference pin that
 # the clock no longer reached.
-proc load_corner_stage {name {tree_built 1}} {
+proc read_design {name {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_corners
   read_db $::out_dir/$name.odb
   read_dont_use
-  read_constraints func $::sdc_file
-  read_constraints shift $::shift_sdc_file
+  set_mode func
+  set_mode shift
   define_scene shift_ss -mode shift -liberty $::slow_libs
   define_scene shift_ff -mode shift -liberty $::fast_libs
+  set_mode func
+}
+
+proc read_modes {} {
+  read_constraints func $::sdc_file
+  read_constraints shift $::shift_sdc_file
+  set_mode func
+}
+
+proc load_corner_stage {name {tree_built 1}} {
+  read_design $name $tree_built
+  read_modes
+}
+
+# scan_en is a constant in both modes, and repair takes a constant net for
+# one that never switches, so the case is lifted while it repairs: sign-off
+# holds the scan_en tree to the slew limits too.
+proc repair_electrical {args} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+  set_mode func
+  repair_design {*}$args
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports $::scan_enable_port]
+  }
   set_mode func
 }
 

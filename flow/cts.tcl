@@ -72,6 +72,7 @@ while {[llength $nets] > 0} {
   }
 }
 
+# the arrival helper of the constraints measures a built tree only
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk ss]
@@ -81,16 +82,16 @@ foreach entry $tree {
   dict set tap_arrival [lindex $entry 1] [pin_arrival [iterm_name [lindex $entry 1]] ss]
 }
 
-proc hang {port terms net tap location cell} {
+proc hang {macro terms net tap location cell} {
   set pins {}
   foreach iterm $terms {
     $iterm connect $net
     lappend pins [iterm_name $iterm]
   }
   set driver [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-    -location $location -buffer_name sram_clock_$port -net_name sram_clock_$port]
+    -location $location -buffer_name sram_clock_$macro -net_name sram_clock_$macro]
   set feeder [insert_buffer -buffer_cell $::sram_tap_buffer -load_pins [get_pins [get_full_name $driver]/A] \
-    -location $tap -buffer_name sram_tap_$port -net_name sram_tap_$port]
+    -location $tap -buffer_name sram_tap_$macro -net_name sram_tap_$macro]
   estimate_parasitics -placement
   return [list [list $driver $feeder] [pin_arrival [lindex $pins 0] ss]]
 }
@@ -114,7 +115,7 @@ proc unhang {buffers terms} {
 # and a small buffer beside the tree pin takes the wire between them, so that
 # the tree sees one more light load and keeps its balance.
 set hung {}
-dict for {port terms} $sram_terms {
+dict for {macro terms} $sram_terms {
   set x 0
   set y 0
   foreach iterm $terms {
@@ -136,14 +137,14 @@ dict for {port terms} $sram_terms {
     lappend ranked [list [expr {abs($estimate - $sram_target)}] $net $iterm $arrival]
   }
   if {[llength $ranked] == 0} {
-    fail "no tree pin within $sram_tap_reach um of the clock pins of macro $port"
+    fail "no tree pin within $sram_tap_reach um of the clock pins of macro $macro"
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
     lassign $candidate score net iterm arrival
     set tap [list [expr {[lindex [iterm_centre $iterm] 0] / double($dbu)}] [expr {[lindex [iterm_centre $iterm] 1] / double($dbu)}]]
     foreach cell $sram_clock_buffers {
-      lassign [hang $port $terms $net $tap $location $cell] buffer sram_arrival
+      lassign [hang $macro $terms $net $tap $location $cell] buffer sram_arrival
       set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $arrival $cell $tap]
@@ -152,26 +153,26 @@ dict for {port terms} $sram_terms {
     }
   }
   lassign $best miss net arrival cell tap
-  hang $port $terms $net $tap $location $cell
-  lappend hung [list $port [$net getName] $cell $arrival [iterm_name [lindex $terms 0]]]
+  hang $macro $terms $net $tap $location $cell
+  lappend hung [list $macro [$net getName] $cell $arrival [iterm_name [lindex $terms 0]]]
 }
 
 # leads against the registers as the hung SRAMs left them
 set register_arrival [mean_clock_arrival clk ss]
-set hang [open $out_dir/reports/8_sram_clock.rpt w]
-puts $hang [format "registers: mean clock arrival %.1f ps at ss" $register_arrival]
-puts $hang [format "%-8s %-28s %-20s %9s %9s %9s" macro tap buffer tap_ps sram_ps lead_ps]
+set report [open $out_dir/reports/8_sram_clock.rpt w]
+puts $report [format "registers: mean clock arrival %.1f ps at ss" $register_arrival]
+puts $report [format "%-8s %-28s %-20s %9s %9s %9s" macro tap buffer tap_ps sram_ps lead_ps]
 set misses 0
 foreach entry $hung {
-  lassign $entry port net cell arrival pin
+  lassign $entry macro net cell arrival pin
   set sram_arrival [pin_arrival $pin ss]
   set lead [expr {$register_arrival - $sram_arrival}]
-  puts $hang [format "%-8s %-28s %-20s %9.1f %9.1f %9.1f" $port $net $cell $arrival $sram_arrival $lead]
+  puts $report [format "%-8s %-28s %-20s %9.1f %9.1f %9.1f" $macro $net $cell $arrival $sram_arrival $lead]
   if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
     incr misses
   }
 }
-close $hang
+close $report
 puts [read [open $out_dir/reports/8_sram_clock.rpt]]
 if {$misses > 0} {
   fail "$misses SRAM clocks are off their lead by more than $sram_clock_tolerance ps"

@@ -5,10 +5,13 @@ read_constraints
 source $platform_dir/setRC.tcl
 check_constraints $out_dir/reports/7_check_setup.rpt
 
-# electrical repair; scan_en is held at 0 by case analysis in this mode, so
-# the case is lifted for the repair to give its 16,000 loads a buffer tree
+# A buffer at every port, and electrical repair. scan_en is held at 0 by
+# case analysis in this mode, which both steps take for a constant, so the
+# case is lifted meanwhile: the port gets its buffer and its 16,600 loads a
+# buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
@@ -41,6 +44,10 @@ report_checks -path_delay max -group_path_count $report_paths -endpoint_path_cou
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/7_electrical.rpt
 foreach file {7_area 7_slack} {
   puts [read [open $out_dir/reports/$file.rpt]]
+}
+set worst [worst_slack -max]
+if {$worst < $wns_target_ps} {
+  fail [format "placed setup slack %.1f ps is below %.1f ps" $worst $wns_target_ps]
 }
 
 # taps carry no logic and stay out of the netlist for equivalence

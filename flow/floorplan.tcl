@@ -71,20 +71,36 @@ foreach slot {0 1 2 3 4 5} {
   lappend pair_left $x
 }
 
-proc m4_track_offset {inst} {
+# M4 offset of the pins from their tracks, and the inset of the nearest M5
+# track from the macro edge that the pins sit on
+proc pin_tracks {inst} {
   set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-  set tracks [$grid getGridY]
-  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set tech [ord::get_db_tech]
+  set rows [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set columns [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
   set box [[$inst findITerm [lindex $::sram_clock_pins 0]] getBBox]
   set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-  return [expr {($centre - [lindex $tracks 0]) % $pitch}]
+  set row_offset [expr {($centre - [lindex $rows 0]) % $row_pitch}]
+  if {[$box xMin] == [[$inst getBBox] xMin]} {
+    set inset [expr {($column_pitch - ([$box xMin] - [lindex $columns 0]) % $column_pitch) % $column_pitch}]
+  } else {
+    set inset [expr {([$box xMax] - [lindex $columns 0]) % $column_pitch}]
+  }
+  return [list $row_offset $inset]
 }
 
-# the low macro is mirrored so that both face the channel, and parent
-# macros are flipped so that their read data pins face north to parent staging
+# The low macro is mirrored so that both face the channel, and parent
+# macros are flipped so that their read data pins face north to parent
+# staging. The pins are M4 squares of one track's width at the macro edge:
+# the router reaches them on an M4 track, with an M5 track 14 to 20 nm
+# inside the edge (at other insets it left spacing faults at four macros).
+# Each macro moves by whole rows and, into its channel, by sites until both
+# hold.
 set port_names {child0 child1 child2 child3 parent0 parent1}
 set placed 0
+lassign [lmap inset $macro_pin_inset {expr {round($inset * $dbu)}}] inset_least inset_most
 foreach inst [macros] {
   set name [$inst getName]
   if {![regexp {g_port\\?\[([0-5])\\?\].*u_sram_(low|high)} $name -> port half]} {
@@ -93,35 +109,35 @@ foreach inst [macros] {
   set port_name [lindex $port_names $port]
   set slot [lsearch $macro_pair_order $port_name]
   set x [lindex $pair_left $slot]
+  set inward $site_width
   if {$half eq "high"} {
     set x [expr {$x + $slot_width + $macro_channel}]
+    set inward [expr {-$site_width}]
   }
   if {[string match parent* $port_name]} {
     set orientation [expr {$half eq "low" ? "R180" : "MX"}]
   } else {
     set orientation [expr {$half eq "low" ? "MY" : "R0"}]
   }
-  place_macro -macro_name $name -location [list $x $row_bottom] -orientation $orientation -exact
-
-  # The pins are M4 bars of one track's width, so the router reaches them
-  # only on a track. Mirrored top to bottom they fall half a pitch off, and
-  # the macro moves by whole rows until they are on it.
-  set offset [m4_track_offset $inst]
-  set shift 0
-  for {set rows 1} {$offset != 0 && $rows <= $macro_track_search} {incr rows} {
-    foreach step [list $rows [expr {-$rows}]] {
-      set y [expr {$row_bottom + $step * $row_height}]
+  set row_steps {0}
+  for {set n 1} {$n <= $macro_track_search} {incr n} {
+    lappend row_steps $n [expr {-$n}]
+  }
+  set found 0
+  foreach rows $row_steps {
+    for {set sites 0} {$sites < 8 && !$found} {incr sites} {
+      set location [list [expr {$x + $sites * $inward}] [expr {$row_bottom + $rows * $row_height}]]
       $inst setPlacementStatus PLACED
-      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-      set offset [m4_track_offset $inst]
-      if {$offset == 0} {
-        set shift $step
-        break
-      }
+      place_macro -macro_name $name -location $location -orientation $orientation -exact
+      lassign [pin_tracks $inst] row_offset inset
+      set found [expr {$row_offset == 0 && $inset >= $inset_least && $inset <= $inset_most}]
+    }
+    if {$found} {
+      break
     }
   }
-  if {$offset != 0} {
-    fail "macro $name has its pins off the M4 tracks"
+  if {!$found} {
+    fail "macro $name finds no place with its pins on the M4 and M5 tracks"
   }
   $inst setPlacementStatus FIRM
   incr placed
@@ -138,13 +154,17 @@ foreach inst [macros] {
   set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
 }
 
-# row keep-outs and channel blockages
+# row keep-outs and channel blockages between the macros of each pair
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
-foreach slot {0 1 2 3 4 5} {
-  set x [lindex $pair_left $slot]
-  set x1 [expr {round(($x + $slot_width) * $dbu)}]
-  set x2 [expr {round(($x + $slot_width + $macro_channel) * $dbu)}]
-  set blockage [odb::dbBlockage_create $block $x1 [expr {round($row_bottom * $dbu)}] $x2 [expr {round($row_top * $dbu)}]]
+set pair_box [dict create]
+foreach inst [macros] {
+  regexp {g_port\\?\[([0-5])\\?\].*u_sram_(low|high)} [$inst getName] -> port half
+  dict set pair_box $port $half [$inst getBBox]
+}
+dict for {port halves} $pair_box {
+  set low [dict get $halves low]
+  set high [dict get $halves high]
+  set blockage [odb::dbBlockage_create $block [$low xMax] [$low yMin] [$high xMin] [$high yMax]]
   $blockage setSoft
 }
 

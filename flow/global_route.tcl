@@ -12,7 +12,7 @@ report_scenes 10_routed
 # repair on routed wires; hold is repaired last, so that setup repair
 # leaves no new hold miss behind
 global_route -start_incremental
-repair_design
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

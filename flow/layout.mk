@@ -16,7 +16,7 @@ define layout_run
 	$(LAYOUT_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(LAYOUT)/logs/$(notdir $(basename $(1))).log
 endef
 
-.PHONY: floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route final gds check-layout layout-image
+.PHONY: floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route final gds check-layout layout-image final-image
 floorplan: $(LAYOUT)/1_floorplan.def
 pdn: $(LAYOUT)/2_pdn.def
 tapcell: $(LAYOUT)/3_tapcell.def
@@ -112,7 +112,7 @@ $(LAYOUT)/11_route.odb $(LAYOUT)/11_route.def &: $(STAMPS)/layout_11.sha
 $(STAMPS)/layout_12.sha: $(LAYOUT)/11_route.def FORCE
 	$(call layout_stamp,flow/final.tcl flow/eco.tcl,$(LAYOUT)/11_route.def $(SDC_FUNC) $(SDC_SHIFT))
 
-$(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v &: $(STAMPS)/layout_12.sha
+$(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v $(LAYOUT)/$(TOP)_final.spef &: $(STAMPS)/layout_12.sha
 	$(call layout_run,flow/final.tcl)
 
 # GDS: the DEF with the kit's cell layouts; the SRAM model has none
@@ -131,3 +131,6 @@ check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains.txt
 
 layout-image: $(PLACED_DEF)
 	python3 scripts/layout_image.py $(PLACED_DEF) $(LAYOUT)/$(TOP)_placed.png
+
+final-image: $(FINAL_DEF)
+	python3 scripts/layout_image.py --power $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.png

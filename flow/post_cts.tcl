@@ -10,7 +10,7 @@ report_clock_skew -scenes ss > $out_dir/reports/9_clock_skew.rpt
 report_clock_latency -scenes ss > $out_dir/reports/9_clock_latency.rpt
 report_scenes 9_tree
 
-repair_design
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

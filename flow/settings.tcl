@@ -40,6 +40,7 @@ set die_aspect 2.0
 set core_margin 1.08
 set macro_row_bottom 55.08
 set macro_track_search 8
+set macro_pin_inset {0.014 0.020}
 set macro_channel 14.256
 set min_tapped_row 14.0
 set macro_halo_x 1.08
@@ -50,9 +51,6 @@ set max_placed_utilization 0.70
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
-set child_edge south
-set parent_edge north
-set side_edge west
 
 # routing layers
 set signal_bottom_layer M2
@@ -105,13 +103,15 @@ set sram_tap_trials 4
 set sram_buffer_delay 85
 set sram_wire_delay 0.3
 
-# repair
+# repair; slew and load keep a fifth in hand for the extracted wires
 set hold_margin 5
 set setup_margin 0
+set slew_margin 20
+set cap_margin 20
 
 # routing
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# timing report
+# timing report, and the placement's bar: 5% of the period
 set report_paths 20
 set wns_target_ps -50

@@ -98,13 +98,15 @@ def read_def(path):
         nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
         routed_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d)", entry))
     special_layers = collections.Counter(re.findall(r"(?:ROUTED|NEW) (M\d)", section(text, "SPECIALNETS")))
-    tracks = {}
+    tracks, columns = {}, {}
     for match in re.finditer(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
         tracks.setdefault(match.group(3), (int(match.group(1)), int(match.group(2))))
+    for match in re.finditer(r"^TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
+        columns.setdefault(match.group(3), (int(match.group(1)), int(match.group(2))))
     blockages = []
     for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section(text, "BLOCKAGES")):
         blockages.append([int(v) / units for v in match.groups()])
-    return dict(die=die, rows=rows, components=components, pins=pins, nets=nets, units=units, tracks=tracks,
+    return dict(die=die, rows=rows, components=components, pins=pins, nets=nets, units=units, tracks=tracks, columns=columns,
                 routed_layers=routed_layers, special_layers=special_layers, blockages=blockages)
 
 
@@ -181,6 +183,19 @@ def check_macros(design, settings, sizes, pin_rows, report):
                 off_track.append(f"{port} {half} {pin}")
     report.check(not off_track, f"macro pins on their layer's tracks ({len(off_track)} off)"
                  + (": " + ", ".join(off_track[:3]) if off_track else ""))
+    # the M5 track nearest inside the pin edge, which the router reaches the pins by
+    least, most = (round(float(v) * units) for v in settings["macro_pin_inset"].split())
+    start, step = design["columns"].get("M5", (0, 1))
+    bad_inset = []
+    for (port, half), (x, y, orient) in found.items():
+        if orient in ("N", "FS"):
+            inset = (step - (round(x * units) - start) % step) % step
+        else:
+            inset = (round((x + width) * units) - start) % step
+        if not least <= inset <= most:
+            bad_inset.append(f"{port} {half} {inset}")
+    report.check(not bad_inset, f"an M5 track {least} to {most} nm inside each macro's pin edge"
+                 + (": " + ", ".join(bad_inset) if bad_inset else ""))
     keepouts = [(x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y) for x, y, _ in found.values()]
     intruders = []
     for name, (master, x, y, _) in design["components"].items():
