@@ -195,10 +195,33 @@ $(HANDOFF)/approved_cells.py: scripts/approved_cells.py
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: signoff
+# sign-off of the routed design: the project's own checks, then the whole
+# sign-off run in both modes at every corner
+FINAL_NETLIST := $(BUILD)/layout/$(TOP)_final.v
+SIGNOFF_OWN := count-final scan-sim-final $(SIGNOFF_LAYOUT_CHECKS)
+SO := $(BUILD)/signoff_steps
+
+.PHONY: signoff count-final scan-sim-final
+count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt
+	$(COUNT_CELLS) $(FINAL_NETLIST)
+
+scan-sim-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
+
 signoff:
-	@echo "make $@: the routed flow is not written yet" >&2
-	@exit 1
+	$(MAKE) --no-print-directory gds handoff
+	@mkdir -p $(SO)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(SO)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "own check $$step $$result ($(SO)/$$step.log)" | tee -a $(SO)/steps.txt; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt
+	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 .PHONY: clean
 clean:
