@@ -1,0 +1,93 @@
+# ft_node: fat-tree switch node
+
+`ft_node` is a six-port, two-channel wormhole router for the die fabric of a
+multi-die accelerator. Four child ports and two parent ports each carry a
+128-bit valid/credit flit link in both directions, with a request and a
+response channel. Input buffers hold 64 flits per channel in two
+`fakeregfile_128x64` SRAM macros per port, output queues are flops, and an
+AXI4-Lite port at half the core clock holds the level, prefix, credit limits
+and counters. The block is implemented flat on ASAP7 at 1.0 GHz with full scan.
+
+![placed layout](runs/ft_node_layout.png)
+
+The specification is in `doc/`: *Interface of the fat-tree switch node*
+(`doc/interface.rst`, pins, registers and protocol), *Fat-tree switch node
+specification* (`doc/specification.rst`, structure, clocks and budgets),
+the floorplan, the implementation flow, verification, model checking and the
+design review. The tools that run each step and their versions are listed in
+`tools/README.rst`.
+
+## Targets
+
+Measured on the frozen RTL (commit `f188339`). Layout figures are from the
+whole sign-off run recorded in `runs/signoff_first.rst` (layout run F1 in
+`runs/README.rst`), bench figures from the same run.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Clock | 1.0 GHz, setup at SS with 5% OCV, func and shift | +21.0 ps (func), +5,581 ps (shift) | sign-off F1 |
+| Hold | SS and FF, func and shift | +3.3 ps (FF), +18.4 ps (SS) | sign-off F1 |
+| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | in the constraints, met with the setup slack above | sign-off F1 |
+| Throughput | one flit a cycle on every link direction | `link_load_pct` 100 | bench `workload` |
+| Head latency | at most 8 cycles, pin to pin | 5 cycles | bench `workload` |
+| Up-port choice and credit decrement | one cycle | allocator assertions hold in every run; `up_two_channel_load_pct` 100 | bench `upport` |
+| Size | about 48,000 instances, 12 SRAMs | 54,952 cells after synthesis, 70,068 after layout | sign-off F1 |
+| Off-list instances | 0 | 0 | `make signoff` own check |
+| SLVT share | at most 32% | 5.5% | `make signoff` own check |
+| Static IR drop | at most 2% per rail | 7.27% VDD, 7.18% VSS | sign-off F1 (open) |
+| Scan chains | 32, within 5%, none over 800 | 518 to 519 flops | scan shift simulation |
+| Outline | 2:1 at 48% starting utilization | 230.094 x 115.020 um die, 47.9% at the floorplan | layout run F1 |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off F1 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off F1 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off F1 |
+
+## Status
+
+RTL is frozen at commit `f188339`. Later RTL changes need a reason from a
+report, a review or a failing test. The frozen outline is a die of
+230.094 x 115.020 um (26,465 um2) with a core of 227.934 x 112.860 um
+(25,725 um2).
+
+Closed:
+
+- every unit at full size, `OQ_DEPTH` 4 set from the counted cells
+  (`runs/synthesis.rst`)
+- the testbench with all 12 runs passing, mutants and coverage in CI
+- placed timing at the slow corner within 5% of the period
+- routed GDS at full size, with one whole `make signoff` run recorded
+- the review findings of the design review document, each with its run
+
+Open, each listed in `signoff/pending`:
+
+- static IR drop over the macro row (7.3% against 2%); the stronger grid over
+  the macros is in the flow and not yet through a whole run
+- `record`: `runs/signoff.csv` is written by the next whole run
+
+The design is flat, so no script for timing across a hierarchy is needed.
+
+## Use
+
+The test command, which `.ci/run` calls after installing its packages:
+
+    make ci THREADS=8
+
+It runs the sign-off checks of the lock, the design, the testbench and the
+mutants, lint, synthesis with the off-list and SLVT counts, the flow through
+detailed placement, the scan shift simulation, equivalence of the placed
+netlist with the RTL, the early sign-off checks on the placed DEF, the
+floorplan and scan checks of the placed design, and the failing-input checks
+of the project's own scripts. Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist, `build/synth/ft_node.v` |
+| `make place` | placed design, `build/layout/ft_node_placed.*` |
+| `make bench` | the 12 testbench runs in Verilator |
+| `make xcheck` | four-state simulation from reset |
+| `make scan-sim` | scan shift through every chain of a netlist |
+| `make model` | Murphi models of the link and the allocator (not in CI) |
+| `make signoff` | every result from a clean checkout to GDS, and the whole sign-off |
+
+The project needs the installed `signoff` command, which is the project's
+sign-off; only its SIGNOFF PASS signs the block off. `build/` holds every
+result and is never committed.
