@@ -29,16 +29,21 @@ Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` installs the Debian packages that the steps use and calls
-``make ci THREADS=4``. These steps run in this order:
+``make ci THREADS=8``, the thread count of the recorded layout runs. These
+steps run in this order:
 
 =================  ===============================================================
 Step               Check
 =================  ===============================================================
-``signoff-ci``     sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench)
+``signoff-ci``     sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench,
+                   coverage, mutants)
+``xcheck``         four-state simulation from reset, and its bad case
 ``lint``           RTL lint
 ``count``          synthesis, then the off-list count and SLVT share
 ``place``          the layout flow through detailed placement
-``equiv``        equivalence of the placed netlist with the RTL
+``scan-sim``       scan shift through every chain of the placed netlist, and
+                   its bad case
+``equiv``          equivalence of the placed netlist with the RTL
 ``check-equiv``    the equivalence job on a netlist with one swapped gate
 ``early``          sign-off checks before routing, on the placed DEF
 ``check-layout``   floorplan and scan targets on the placed DEF, and on a bad case
@@ -48,8 +53,7 @@ Step               Check
 Every step runs even after another has failed, so that one run shows every
 miss. The output of each step is kept in ``build/ci/STEP.log`` and its time in
 ``build/ci/steps.txt``. The last line gives the number of steps that passed
-and failed, and ``make ci`` fails if any step failed. Mutant testing joins the
-sign-off step with ``CI_SIGNOFF_ONLY=lock,design,bench,mutants``.
+and failed, and ``make ci`` fails if any step failed.
 
 ``OQ_DEPTH`` (default 4, accepted 2 to 6) is a make variable. It is passed to
 synthesis and to the equivalence reference as the top-level parameter.

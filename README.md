@@ -71,8 +71,8 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci THREADS=8
 
-It runs the sign-off checks of the lock, the design, the testbench and the
-mutants, lint, synthesis with the off-list and SLVT counts, the flow through
+It runs the sign-off checks of the lock, the design, the testbench, coverage
+and the mutants, the four-state reset simulation, lint, synthesis with the off-list and SLVT counts, the flow through
 detailed placement, the scan shift simulation, equivalence of the placed
 netlist with the RTL, the early sign-off checks on the placed DEF, the
 floorplan and scan checks of the placed design, and the failing-input checks
