@@ -221,7 +221,7 @@ signoff:
 	  echo "own check $$step $$result ($(SO)/$$step.log)" | tee -a $(SO)/steps.txt; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: clean
 clean:

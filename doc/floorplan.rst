@@ -11,7 +11,8 @@ configuration port, clock, resets and scan on the west edge.
 
 The layout is built by one Tcl script a stage in ``flow/``, with the sizes and
 margins of this document in ``flow/settings.tcl``. The tools that run each
-stage are listed in ``tools/README.rst``.
+stage are listed in Tools (section Steps). Placed and routed figures below are
+those of run R6 in the run records (Runs), on the netlist of 54,964 cells.
 
 Die and core
 ------------
@@ -25,7 +26,7 @@ core width is then rounded up to the 0.054 um site.
 ==============================  =====================
 Figure                          Value
 ==============================  =====================
-standard cells, synthesized     8,950.9 um2
+standard cells, synthesized     8,939.3 um2
 macros (12 x 8.36 x 33.6 um)    3,370.8 um2
 core area                       25,725 um2
 core                            227.934 x 112.860 um
@@ -113,27 +114,47 @@ Power grid
 ----------
 
 The grid is one mesh for ``VDD`` and ``VSS`` from the rails to M9, with the
-supply pins on the M9 straps at the die edge.
+supply pins on the M9 straps, and a grid of its own over each SRAM. The
+static drop is held to 2% of 0.7 V, 14 mV, on each rail. The node draws
+about 144 mW in the workload, of which about 9.5 mW in each SRAM (its
+Liberty power and the specification's 4 mW), so each macro takes about 14 mA
+from a spot of 8.4 by 33.6 um, and the grid over the macros is the densest.
 
-=====  ==========  ===========  ==========  ================================
+=====  ==========  ===========  ==========  ==========================================
 Layer  Direction   Width (um)   Pitch (um)  Use
-=====  ==========  ===========  ==========  ================================
+=====  ==========  ===========  ==========  ==========================================
 M1     horizontal  0.018        0.54        rails on the rows
 M2     horizontal  0.018        0.54        rails on the rows
-M5     vertical    0.12         10.8        straps, rails joined from M2
-M6     horizontal  0.288        10.8        straps
-M7     vertical    0.544        21.6        straps
-M8     horizontal  1.6          21.6        mesh
-M9     vertical    1.6          21.6        mesh and supply pins
-=====  ==========  ===========  ==========  ================================
+M5     vertical    0.12         5.4         straps, rails joined from M2
+M6     horizontal  0.288        5.4         straps
+M7     vertical    0.544        10.8        straps
+M8     horizontal  1.6          10.8        mesh
+M9     vertical    1.6          10.8        mesh and supply pins
+=====  ==========  ===========  ==========  ==========================================
 
-The SRAM supply pins are M4 bars across the macro. A macro grid puts M5 straps
-0.12 um wide at a 2.16 um pitch over each macro, joined to the bars below and
-to the M6 straps above. The V6 arrays between M6 and M7 are given a cut pitch
-of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because the
-grid generator otherwise spaces the cuts closer than the kit allows. M8 and M9
-carry no resistance in the kit's layer data, so a drop analysis in the flow
-needs their resistance set first.
+=====  ==========  ===========  ==========  ==========================================
+Layer  Direction   Width (um)   Pitch (um)  Use over each SRAM
+=====  ==========  ===========  ==========  ==========================================
+M5     vertical    0.12         0.96        eight pairs on the M4 supply bars of the macro
+M6     horizontal  0.288        2.16        across the M5 straps
+M7     vertical    0.544        4.32        two pairs, up to the M8 mesh
+=====  ==========  ===========  ==========  ==========================================
+
+The SRAM supply pins are M4 bars across the macro. The M5 straps of the macro
+grid keep 0.44 um off the macro edge on each side, where the router reaches
+the signal pins from M5. The macro grid's halo above and below the macro is
+0.27 um, half the rows' keep-out, so that the core straps still reach the
+rail of the row beside the macro. The V6 arrays between M6 and M7 are given a
+cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um,
+because the grid generator otherwise spaces the cuts closer than the kit
+allows.
+
+With the first grid (M5 and M6 at 10.8 um, M7 to M9 at 21.6 um and only M5
+straps at 2.16 um over the macros) sign-off found a drop of 7.3% at the SRAMs
+(power grid, in the run records). The pitches above were chosen with the
+place and route tool's drop analysis, run by hand on the routed layout and fed
+along the M9 straps as sign-off feeds them. That analysis read more than
+sign-off, 12.2% on the first grid, and 1.5% on this one.
 
 Taps are placed in a checkerboard at 25 um. On the tapped floorplan every row
 position has a tap within 24.95 um in its own row or a neighbouring one, the

@@ -234,8 +234,8 @@ proc check_supplies {{grid 1}} {
   }
 }
 
-# every warning of check_setup fails the stage; pins matching the given
-# pattern are let through (open scan inputs before stitching)
+# Every warning of check_setup fails the stage. Pins that match the given
+# pattern are let through (open scan inputs before stitching).
 proc check_constraints {report {excused {}}} {
   check_setup -verbose > $report
   set faults 0

@@ -82,7 +82,7 @@ foreach entry $tree {
   dict set tap_arrival [lindex $entry 1] [pin_arrival [iterm_name [lindex $entry 1]] ss]
 }
 
-proc hang {macro terms net tap location cell} {
+proc hang {macro terms net tap location cell feeder_cell} {
   set pins {}
   foreach iterm $terms {
     $iterm connect $net
@@ -90,7 +90,7 @@ proc hang {macro terms net tap location cell} {
   }
   set driver [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
     -location $location -buffer_name sram_clock_$macro -net_name sram_clock_$macro]
-  set feeder [insert_buffer -buffer_cell $::sram_tap_buffer -load_pins [get_pins [get_full_name $driver]/A] \
+  set feeder [insert_buffer -buffer_cell $feeder_cell -load_pins [get_pins [get_full_name $driver]/A] \
     -location $tap -buffer_name sram_tap_$macro -net_name sram_tap_$macro]
   estimate_parasitics -placement
   return [list [list $driver $feeder] [pin_arrival [lindex $pins 0] ss]]
@@ -112,8 +112,9 @@ proc unhang {buffers terms} {
 # the tree pin whose arrival brings the macro sram_clock_lead ahead of the
 # registers. The macro's inputs need 50 ps of hold, and the lead covers most
 # of it. The two clock pins load 50 fF, so that buffer drives no long wire,
-# and a small buffer beside the tree pin takes the wire between them, so that
-# the tree sees one more light load and keeps its balance.
+# and a second buffer beside the tree pin takes the wire between them, so
+# that the tree sees one more light load and keeps its balance. Taps and cells
+# are chosen by the arrival measured on each trial.
 set hung {}
 dict for {macro terms} $sram_terms {
   set x 0
@@ -144,30 +145,32 @@ dict for {macro terms} $sram_terms {
     lassign $candidate score net iterm arrival
     set tap [list [expr {[lindex [iterm_centre $iterm] 0] / double($dbu)}] [expr {[lindex [iterm_centre $iterm] 1] / double($dbu)}]]
     foreach cell $sram_clock_buffers {
-      lassign [hang $macro $terms $net $tap $location $cell] buffer sram_arrival
-      set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $net $arrival $cell $tap]
+      foreach feeder_cell $sram_tap_buffers {
+        lassign [hang $macro $terms $net $tap $location $cell $feeder_cell] buffer sram_arrival
+        set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $net $arrival $cell $tap $feeder_cell]
+        }
+        unhang $buffer $terms
       }
-      unhang $buffer $terms
     }
   }
-  lassign $best miss net arrival cell tap
-  hang $macro $terms $net $tap $location $cell
-  lappend hung [list $macro [$net getName] $cell $arrival [iterm_name [lindex $terms 0]]]
+  lassign $best miss net arrival cell tap feeder_cell
+  hang $macro $terms $net $tap $location $cell $feeder_cell
+  lappend hung [list $macro [$net getName] $feeder_cell $cell $arrival [iterm_name [lindex $terms 0]]]
 }
 
 # leads against the registers as the hung SRAMs left them
 set register_arrival [mean_clock_arrival clk ss]
 set report [open $out_dir/reports/8_sram_clock.rpt w]
 puts $report [format "registers: mean clock arrival %.1f ps at ss" $register_arrival]
-puts $report [format "%-8s %-28s %-20s %9s %9s %9s" macro tap buffer tap_ps sram_ps lead_ps]
+puts $report [format "%-8s %-24s %-20s %-20s %7s %7s %7s" macro tap tap_buffer buffer tap_ps sram_ps lead_ps]
 set misses 0
 foreach entry $hung {
-  lassign $entry macro net cell arrival pin
+  lassign $entry macro net feeder_cell cell arrival pin
   set sram_arrival [pin_arrival $pin ss]
   set lead [expr {$register_arrival - $sram_arrival}]
-  puts $report [format "%-8s %-28s %-20s %9.1f %9.1f %9.1f" $macro $net $cell $arrival $sram_arrival $lead]
+  puts $report [format "%-8s %-24s %-20s %-20s %7.1f %7.1f %7.1f" $macro $net $feeder_cell $cell $arrival $sram_arrival $lead]
   if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
     incr misses
   }

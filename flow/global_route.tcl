@@ -9,8 +9,7 @@ global_route -verbose -congestion_report_file $out_dir/reports/10_congestion.rpt
 estimate_parasitics -global_routing
 report_scenes 10_routed
 
-# repair on routed wires; hold is repaired last, so that setup repair
-# leaves no new hold miss behind
+# repair on the routed wires, hold last
 global_route -start_incremental
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -27,12 +27,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# sram supply pins are M4 bars across the macro, picked up by M5 straps
+# The SRAM supply pins are M4 bars across the macro. Each macro draws about
+# 10 mA, so its own grid takes the current from the mesh down over the whole
+# macro: M5 straps on the bars, M6 across them and M7 up to the M8 mesh. The
+# M5 straps keep 0.4 um off both edges, where the signal pins are reached.
+# Its halo above and below is half the rows' keep-out, so that the core
+# straps still reach the rail of the row beside the macro.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 1.0
+  -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch \
+  -offset 0.5 -number_of_straps $macro_strap_count
+add_pdn_stripe -grid sram -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $macro_m6_pitch -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $macro_m7_pitch \
+  -offset 1.0 -number_of_straps 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

@@ -82,9 +82,9 @@ foreach inst [$block getInsts] {
   lappend units [list $x $y $members]
 }
 
-# equal shares of flops in bands from south to north; each chain runs east
+# Equal shares of flops in bands from south to north. Each chain runs east
 # along the lower half of its band and back west along the upper half, so
-# that both ends lie on the west edge
+# that both ends lie on the west edge.
 set units [lsort -integer -index 1 $units]
 set chains {}
 set taken 0

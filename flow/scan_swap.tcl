@@ -11,7 +11,7 @@ if {$enable_net eq "NULL"} {
   $enable_term connect $enable_net
 }
 
-# swap in place, keeping name and connections; SI stays open for stitching
+# swap in place, SI open until stitched
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -28,7 +28,7 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
-# fast corner, ff 0.77 V 0 C; the SRAM has its typical view only
+# fast corner, ff 0.77 V 0 C, with the SRAM's typical view
 set fast_libs {}
 foreach lib $slow_libs {
   lappend fast_libs [string map {_SS_ _FF_} $lib]
@@ -62,17 +62,21 @@ set power_pin_layer M9
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_pitch 5.4
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set macro_strap_width 0.12
-set macro_strap_pitch 2.16
+set macro_strap_pitch 0.96
+set macro_strap_count 8
+set macro_m6_pitch 2.16
+set macro_m7_pitch 4.32
+set macro_grid_halo_y 0.27
 
 # taps
 set tap_distance 25
@@ -98,12 +102,12 @@ set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set sram_clock_lead 50
 set sram_clock_tolerance 20
 set sram_tap_reach 120
-set sram_tap_buffer BUFx4_ASAP7_75t_L
-set sram_tap_trials 4
+set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_tap_trials 6
 set sram_buffer_delay 85
 set sram_wire_delay 0.3
 
-# repair; slew and load keep a fifth in hand for the extracted wires
+# repair, with a fifth of the slew and load limits in hand for extraction
 set hold_margin 5
 set setup_margin 0
 set slew_margin 20

@@ -40,7 +40,7 @@ The buffer at the macro is chosen among BUFx4, BUFx6f, BUFx8 and BUFx12f, and
 the tap among the four tree pins whose estimate comes nearest, by the arrival
 measured on each trial. ``reports/8_sram_clock.rpt`` lists tap, buffer and
 lead for each macro, and the stage fails if a lead is more than 20 ps off 50.
-In the final run the leads are 45 to 60 ps.
+In run R6 the leads are 38 to 55 ps.
 
 Note that the architecture describes the SRAM clock pins as hung late by the
 input hold, which is the opposite direction.
