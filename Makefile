@@ -198,10 +198,13 @@ $(HANDOFF)/approved_cells.py: scripts/approved_cells.py
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner
 FINAL_NETLIST := $(BUILD)/layout/$(TOP)_final.v
-SIGNOFF_OWN := count-final scan-sim-final $(SIGNOFF_LAYOUT_CHECKS)
+SIGNOFF_OWN := count-final scan-sim-final check-final
 SO := $(BUILD)/signoff_steps
 
-.PHONY: signoff count-final scan-sim-final
+.PHONY: signoff count-final scan-sim-final check-final
+check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
+	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(BUILD)/layout/scan_chains.txt
+
 count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(FINAL_NETLIST)
 
