@@ -195,10 +195,11 @@ not balance them as registers. The registers behind the AXI4-Lite clock gate
 within the skew of the other registers. The stage fails if a register or gate
 is left on the clock port's net.
 
-Each SRAM is then hung on the tree through two buffers: a BUFx4 beside a pin
-of the tree, which adds one light load to the tree, and a BUFx4 to BUFx12f
-beside the macro's two clock pins (50 fF), chosen with the tap by the arrival
-measured on each trial. The macro is clocked 50 ps ahead of the mean register
+Each SRAM is then hung on the tree through two buffers: one beside a pin of
+the tree, which adds one load to the tree, and a BUFx4 to BUFx12f beside the
+macro's two clock pins (50 fF), chosen with the tap by the arrival measured on
+each trial. The buffer at the tap is a BUFx4 or a BUFx12f, whichever brings
+the macro nearer its lead. The macro is clocked 50 ps ahead of the mean register
 arrival at the slow corner, because its inputs need 50 ps of hold: clocked at
 the mean, its write data missed hold by 39 ps at the fast corner. The stage
 fails if a macro's lead is more than 20 ps off, and
@@ -217,7 +218,9 @@ clock tree, in the run records).
 
 Behind the tree and again on the global routes, the flow repairs slew and load
 with a fifth of each limit in hand, then setup, then hold with 5 ps in hand,
-and legalizes. The case analysis on ``scan_en`` is lifted in both modes while
+and legalizes. Note that the extracted wires of the routed layout read up to
+9 ps less hold than the global routes at the fast corner, on the paths from
+the link inputs, so the routed hold slack there is small. The case analysis on ``scan_en`` is lifted in both modes while
 slew and load are repaired, because the repair takes a constant net for one
 that never switches. Most hold buffers go to the port inputs and to the scan
 inputs: an input delay of 0 against the early arrival of the reference

@@ -1,15 +1,16 @@
 Runs
 ====
 
-Each layout run below started from the synthesized netlist of 55,000 cells
-(``OQ_DEPTH`` 4) with ``make THREADS=8`` and the target in the second column.
-Slacks are in ps, at the slow corner in mode func for setup and at the worst
-of the slow and fast corners for hold. Up to placement the clocks are ideal.
-Later figures come from the flow's own reports on estimated or global-route
-wires, and those marked *signoff* from ``signoff run --only
-slack,electrical`` on the final DEF. Area is that of cells and macros. The
-record named in the last column tells what the run decided. The first
-synthesis is described in its own record.
+Each layout run below started from a synthesized netlist with ``make
+THREADS=8`` and the target in the second column: the netlist of 55,000 cells
+up to R5 and, after the RTL changes of the AXI4-Lite response error and the
+up pins, that of 54,964 cells from R6 on (both at ``OQ_DEPTH`` 4). Slacks are
+in ps, at the slow corner in mode func for setup and at the worst of the slow
+and fast corners for hold. Up to placement the clocks are ideal. Later
+figures come from the flow's own reports on estimated or global-route wires,
+and those marked *signoff* from ``signoff run`` on the final DEF and GDS.
+Area is that of cells and macros. The record named in the last column tells
+what the run decided. The first synthesis is described in its own record.
 
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 Run    Target            Stage reached         WNS        TNS        Hold         Overflow  DRC          Area (um2)  Record
@@ -27,6 +28,12 @@ R4     ``gds``           final, GDS            +32.4      0          +5.2       
                                                signoff               signoff
 R5     ``gds``           final, GDS            +25.9      0          +5.9         0         0            14,757      First routed layouts
                                                signoff               signoff
+R6     ``gds``           final, GDS            +21.0      0          +3.3         0         0            14,778      Power grid
+                                               signoff               signoff
+R7     ``gds``           final, GDS            +36.9      0          +0.3         0         0            14,926      Power grid, SRAM clocks
+                                               signoff               signoff
+R8     ``gds``           final, GDS            +17.6      0          +1.3         0         0            15,030      SRAM clocks
+                                               flow                  flow   
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
@@ -36,9 +43,12 @@ SRAM hung straight from the tree. From R1 on each SRAM is hung through a tap
 buffer, and the figures of R1 and R2 are those of their global route. R3 and
 later place the macros with an M5 track 14 to 20 nm inside the pin edge. R4
 adds a buffer at every port, and R5 repairs the ``scan_en`` tree behind the
-clock tree.
+clock tree. R6 is R5's flow on the later netlist, and the whole sign-off run
+on it failed only on the static drop, 7.3%. R7 has the denser power grid
+(0.89%) and a choice of tap buffers, and R8 repairs hold with 10 ps in hand
+instead of 5 and takes the strong tap buffer only where it gains 8 ps.
 
-R5 is the layout in ``build/layout``: 69,442 cells with a function, of which
-4,841 hold buffers, no off-list cell and 3.8% SLVT. Its global route used
-18.7% of the routing resources, with 0.2% of the die above what detailed
-routing can fill, all of it at the pin edges of the SRAMs.
+R7 is the layout of the whole sign-off run that passed
+(``runs/signoff_final.rst``): 71,307 placed cells, no off-list cell and 5.9%
+SLVT. R8 was tried for more hold margin and had no whole sign-off run, so the
+flow stays at R7's settings; its figures are the flow's own.

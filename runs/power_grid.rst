@@ -38,7 +38,17 @@ half a percent that the limit does not need.
 On the routed layout of the new grid the same analysis reads 1.5% at the
 SRAMs (VSS) and 1.1% in the cells.
 
+Sign-off on R7, the first layout with the new grid, read a drop of 0.60% on
+``VDD`` and 0.89% on ``VSS``, both worst at SRAMs:
+
+::
+
+  PASS ir
+    drop/VDD 0.60271 % (at most 2), 4.22 mV at g_port[4].u_input.u_sram_high.u_macro (110.83, 71.736)
+    drop/VSS 0.89043 % (at most 2), 6.23 mV at g_port[3].u_input.u_sram_low.u_macro (202.198, 72.72)
+
 The denser straps take tracks: about 30% of M5, M6 and M7 over each macro,
-and 6%, 12% and 11% of M5, M6 and M7 elsewhere. The run with the new grid
-routed with no violation, and setup after extraction moved from +13.4 to
-+19.1 ps in the flow's own report.
+and 6%, 12% and 11% of M5, M6 and M7 elsewhere. R7 routed with no
+violation. Its global route used 19.6% of the resources, against 18.7%
+before, with 1.0% of the die above what detailed routing can fill, at the
+pin edges of the SRAMs.

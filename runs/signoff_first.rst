@@ -3,7 +3,7 @@ First whole sign-off
 
 ``make signoff THREADS=8`` ran the whole sign-off on the first full pass of
 the frozen RTL (commit ``f188339``): synthesis of 54,952 cells, the layout run
-recorded as F1 in the table of runs, GDS, the hand-off views, the own checks
+recorded as R6 in the table of runs, GDS, the hand-off views, the own checks
 and ``signoff run signoff/ft_node.toml`` in both modes at every corner. The run
 took 41 minutes, most of it in the clock and constraint checks.
 

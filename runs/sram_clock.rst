@@ -31,6 +31,14 @@ tapped pin, which drives the wire to the macro's own buffer, so the tree sees
 one more buffer input per macro. Measured that way, the mean register arrival
 at the slow corner moved from 253.2 to 257.7 ps.
 
+With the denser power grid of R7 the east macro of child3 could not come
+nearer than 26 ps of lead with a BUFx4 at the tap, and the stage failed. A
+BUFx12f may now stand at the tap instead. In R7 it was taken at ten of the
+twelve taps, all on one net of the tree, and the mean register arrival moved
+by 12 ps (252 to 264.5 ps). R8 took the stronger buffer only where it
+brought the macro 8 ps nearer its lead, at six taps, and the mean moved to
+259.3 ps. R8 had no whole sign-off run and is not part of the flow.
+
 The hold misses after the tree (-66 ps at ss) are not caused by the SRAMs.
 They are the port inputs, whose input delay of 0 refers to the early arrival
 at one reference register, while each port register is captured at its late
@@ -40,7 +48,7 @@ The buffer at the macro is chosen among BUFx4, BUFx6f, BUFx8 and BUFx12f, and
 the tap among the four tree pins whose estimate comes nearest, by the arrival
 measured on each trial. ``reports/8_sram_clock.rpt`` lists tap, buffer and
 lead for each macro, and the stage fails if a lead is more than 20 ps off 50.
-In run R6 the leads are 38 to 55 ps.
+In run R7 the leads are 47 to 67 ps.
 
 Note that the architecture describes the SRAM clock pins as hung late by the
 input hold, which is the opposite direction.

@@ -19,27 +19,27 @@ design review. The tools that run each step and their versions are listed in
 
 ## Targets
 
-Measured on the frozen RTL (commit `f188339`). Layout figures are from the
-whole sign-off run recorded in `runs/signoff_first.rst` (layout run F1 in
-`runs/README.rst`), bench figures from the same run.
+Measured on the frozen RTL (commit `f188339`) with the flow of commit
+`1db6eb0`. Layout and bench figures are from the whole sign-off run of layout
+run R7 (`runs/signoff_final.rst`), which ended in SIGNOFF PASS.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS with 5% OCV, func and shift | +21.0 ps (func), +5,581 ps (shift) | sign-off F1 |
-| Hold | SS and FF, func and shift | +3.3 ps (FF), +18.4 ps (SS) | sign-off F1 |
-| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | in the constraints, met with the setup slack above | sign-off F1 |
+| Clock | 1.0 GHz, setup at SS with 5% OCV, func and shift | +36.9 ps (func), +5,556 ps (shift) | sign-off R7 |
+| Hold | SS and FF, func and shift | +0.3 ps (FF), +20.1 ps (SS) | sign-off R7 |
+| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | in the constraints, met with the slacks above | sign-off R7 |
 | Throughput | one flit a cycle on every link direction | `link_load_pct` 100 | bench `workload` |
 | Head latency | at most 8 cycles, pin to pin | 5 cycles | bench `workload` |
 | Up-port choice and credit decrement | one cycle | allocator assertions hold in every run; `up_two_channel_load_pct` 100 | bench `upport` |
-| Size | about 48,000 instances, 12 SRAMs | 54,952 cells after synthesis, 70,068 after layout | sign-off F1 |
-| Off-list instances | 0 | 0 | `make signoff` own check |
-| SLVT share | at most 32% | 5.5% | `make signoff` own check |
-| Static IR drop | at most 2% per rail | 7.27% VDD, 7.18% VSS | sign-off F1 (open) |
-| Scan chains | 32, within 5%, none over 800 | 518 to 519 flops | scan shift simulation |
-| Outline | 2:1 at 48% starting utilization | 230.094 x 115.020 um die, 47.9% at the floorplan | layout run F1 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off F1 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off F1 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off F1 |
+| Size | about 48,000 instances, 12 SRAMs | 54,952 cells after synthesis, 71,319 after layout | sign-off R7 |
+| Off-list instances | 0 | 0 | `make signoff` own check, R7 |
+| SLVT share | at most 32% | 5.9% | `make signoff` own check, R7 |
+| Static IR drop | at most 2% per rail | 0.89% | sign-off R7 |
+| Scan chains | 32, within 5%, none over 800 | 518 to 519 flops, all shifting | scan shift simulation, R7 |
+| Outline | 2:1 at 48% starting utilization | 230.094 x 115.020 um die, 47.9% at the floorplan | layout run R7 |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off R7 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off R7 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off R7 |
 
 ## Status
 
@@ -52,18 +52,27 @@ Closed:
 
 - every unit at full size, `OQ_DEPTH` 4 set from the counted cells
   (`runs/synthesis.rst`)
-- the testbench with all 12 runs passing, mutants and coverage in CI
+- the testbench with all 12 runs passing, coverage and mutants in CI
 - placed timing at the slow corner within 5% of the period
-- routed GDS at full size, with one whole `make signoff` run recorded
+- routed GDS at full size; the first whole sign-off failed on IR drop in the
+  macro row (`runs/signoff_first.rst`), and the second, after the grid was
+  strengthened, passed (`runs/signoff_final.rst`)
+- hand-off views built by `make handoff`: GDS, LEF, Liberty for SS, TT and
+  FF, netlist, SPEF, both modes' SDC, the pin order and the approved list
+  with its script
 - the review findings of the design review document, each with its run
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- static IR drop over the macro row (7.3% against 2%); the stronger grid over
-  the macros is in the flow and not yet through a whole run
-- `record`: `runs/signoff.csv` is written by the next whole run
+- the Murphi models of the link and the allocator pipeline: see
+  `doc/model_checking.rst` for what has run; `make model` is not part of CI
+- hold at FF passes with 0.3 ps to spare
+- skew and insertion delay are bounded by the sign-off's clock checks
+  (38.9 ps skew at the registers, 261 ps latency at SS); the project has no
+  own script for them
 
-The design is flat, so no script for timing across a hierarchy is needed.
+`signoff/pending` is empty. The design is flat, so no script for timing
+across a hierarchy is needed.
 
 ## Use
 
