@@ -1,0 +1,467 @@
+const
+  buffer_depth: 2;
+  queue_depth: 2;
+  write_gap: 1;
+  error_race: true;
+
+type
+  depth_count: 0..buffer_depth;
+  queue_count: 0..queue_depth;
+  gap_count: 0..write_gap - 1;
+  limit_value: 1..buffer_depth;
+
+  -- keep, write the enable bit to its other value, core reset, write the credit limit
+  control: enum { keep, toggle, reset, relimit };
+
+  -- the other channel takes the receiver's write port, or sends a flit without a credit
+  interference: enum { quiet, other_write, other_violation };
+
+  flit: record
+    index: 0..1;
+    length: 1..2;
+    zero: boolean;
+    err: boolean;
+  end;
+
+  sender: record
+    fast: boolean;
+    enable: boolean;
+    wait: gap_count;
+    own_up: boolean;
+    own_up_sent: boolean;
+    partner_up: boolean;
+
+    free: queue_count;
+    held: boolean;
+    dropping: boolean;
+    open: boolean;
+    xbar_valid: boolean;
+    xbar: flit;
+
+    queue: array [0..queue_depth - 1] of flit;
+    count: queue_count;
+    credit_in: boolean;
+    credits: depth_count;
+    pop: boolean;
+    out_valid: boolean;
+    out: flit;
+  end;
+
+  receiver: record
+    enable: boolean;
+    wait: gap_count;
+    own_up: boolean;
+    own_up_sent: boolean;
+    partner_up: boolean;
+    violated: boolean;
+    fault: boolean;
+
+    port_valid: boolean;
+    port: flit;
+    held: depth_count;
+    given: depth_count;
+    occupancy: depth_count;
+    remaining: 0..1;
+    cut: boolean;
+    credit_decided: boolean;
+    credit_seen: boolean;
+    limit: limit_value;
+    buffer: array [0..buffer_depth - 1] of flit;
+  end;
+
+  checker: record
+    open: boolean;
+  end;
+
+var
+  a: sender;
+  b: receiver;
+  check: checker;
+  settled: boolean;
+
+procedure reset_sender(var s: sender);
+var
+  fast: boolean;
+  credit_in: boolean;
+begin
+  fast := s.fast;
+  credit_in := s.credit_in;
+  undefine s;
+  s.fast := fast;
+  s.enable := false;
+  s.wait := write_gap - 1;
+  s.own_up := false;
+  s.own_up_sent := false;
+  s.partner_up := false;
+  s.free := queue_depth;
+  s.held := false;
+  s.dropping := false;
+  s.open := false;
+  s.xbar_valid := false;
+  s.count := 0;
+  s.credit_in := credit_in;
+  s.credits := 0;
+  s.pop := false;
+  s.out_valid := false;
+end;
+
+procedure reset_receiver(var r: receiver);
+begin
+  undefine r;
+  r.enable := false;
+  r.wait := write_gap - 1;
+  r.own_up := false;
+  r.own_up_sent := false;
+  r.partner_up := false;
+  r.violated := false;
+  r.fault := false;
+  r.port_valid := false;
+  r.held := 0;
+  r.given := 0;
+  r.occupancy := 0;
+  r.remaining := 0;
+  r.cut := false;
+  r.credit_decided := false;
+  r.credit_seen := false;
+  r.limit := buffer_depth;
+end;
+
+procedure reset_checker();
+begin
+  undefine check;
+  check.open := false;
+end;
+
+function wait_next(wait: gap_count; write: boolean): gap_count;
+begin
+  if write then
+    return write_gap - 1;
+  elsif wait > 0 then
+    return wait - 1;
+  else
+    return 0;
+  endif;
+end;
+
+-- flits leaving the receiver's buffer
+procedure deliver(f: flit);
+begin
+  if !check.open then
+    assert !f.zero & f.index = 0 "a flit taken as a head is not one";
+    assert !f.err "err on a packet that was not cut";
+    check.open := f.length = 2;
+  else
+    if !f.zero then
+      assert f.index = 1 "a head where the rest of a packet was expected";
+    endif;
+    assert f.err = f.zero "err mark does not match the completion";
+    check.open := false;
+  endif;
+end;
+
+function a_link_up(): boolean;
+begin
+  return a.own_up & a.partner_up;
+end;
+
+function b_link_up(): boolean;
+begin
+  return b.own_up & b.partner_up;
+end;
+
+function b_port_link_up(): boolean;
+begin
+  return b.own_up_sent & b.partner_up;
+end;
+
+function b_pin_credit(): boolean;
+begin
+  return b.credit_decided & b_link_up();
+end;
+
+function a_credit_now(): boolean;
+begin
+  return a.fast ? b_pin_credit() : a.credit_in;
+end;
+
+function a_ready(): boolean;
+begin
+  return a_link_up() & a.count > 0 & (a.credits > 0 | a_credit_now());
+end;
+
+function b_accept(): boolean;
+begin
+  return b.port_valid & b_port_link_up() & !b.violated & b.held > 0;
+end;
+
+-- allocator gates for a head and for the next flit of a held packet
+function head_open(): boolean;
+begin
+  return !a.held & (a.free > 0 | !a_link_up());
+end;
+
+function flit_open(): boolean;
+begin
+  return a.free > 0 | !a_link_up() | a.dropping;
+end;
+
+function drained(): boolean;
+begin
+  return a_link_up() & b_link_up() & b_port_link_up() & !b.violated
+       & !a.open & !a.xbar_valid & a.count = 0 & !a.out_valid & !a.pop
+       & !b.port_valid & b.occupancy = 0 & b.remaining = 0 & !b.cut
+       & !b.credit_decided & !b.credit_seen & (a.fast | !a.credit_in)
+       & a.credits = b.held & b.held = b.given & b.given >= b.limit
+       & a.free = queue_depth;
+end;
+
+ruleset fast: boolean do
+startstate
+begin
+  a.fast := fast;
+  a.credit_in := false;
+  reset_sender(a);
+  reset_receiver(b);
+  reset_checker();
+  settled := false;
+end;
+end;
+
+rule "settle"
+  !settled
+==>
+begin
+  settled := true;
+end;
+
+ruleset a_control: control; b_control: control; offer: 0..2; drain: boolean;
+        other_send: boolean; other: interference do
+rule "cycle"
+  -- software and resets
+  a_control != relimit
+  & (a_control != toggle | a.wait = 0)
+  & (b_control != toggle | b.wait = 0)
+  & (b_control != relimit | b.wait = 0)
+  & (!settled | (a_control != reset & b_control != reset & b_control != relimit
+                 & (a_control != toggle | !a.enable) & (b_control != toggle | !b.enable)
+                 & other != other_violation))
+
+  -- the allocator offers a head of 1 or 2 flits, or the next flit of the open packet
+  & (offer = 0 | (a_control != reset & (a.open ? offer = 1 & flit_open() : head_open())))
+
+  -- the other channel
+  & (!other_send | a_ready())
+  & (other != other_write | !b_accept())
+  & (other != other_violation | (!b.port_valid & b_port_link_up() & !b.violated))
+
+  & (!drain | b.occupancy > 0)
+==>
+var
+  na: sender;
+  nb: receiver;
+  a_up: boolean;
+  b_up: boolean;
+  pin_credit: boolean;
+  credit_now: boolean;
+  sent: boolean;
+  leave_queue: boolean;
+  head: boolean;
+  tail: boolean;
+  keep: boolean;
+  write_queue: boolean;
+  granted: flit;
+  accept: boolean;
+  violation: boolean;
+  complete: boolean;
+  write: boolean;
+  written: flit;
+  credit: boolean;
+  leave: boolean;
+  write_head: boolean;
+begin
+  na := a;
+  nb := b;
+  a_up := a_link_up();
+  b_up := b_link_up();
+  pin_credit := b_pin_credit();
+  credit_now := a_credit_now();
+
+  -- sender output queue
+  sent := a_ready() & !other_send;
+  leave_queue := sent | (!a_up & a.count > 0);
+  na.out_valid := sent;
+  if sent then
+    na.out := a.queue[0];
+  else
+    undefine na.out;
+  endif;
+  na.pop := leave_queue;
+  if leave_queue then
+    for i := 0 to queue_depth - 2 do
+      na.queue[i] := a.queue[i + 1];
+    endfor;
+    undefine na.queue[queue_depth - 1];
+    na.count := a.count - 1;
+  endif;
+  if a.xbar_valid then
+    assert a.count < queue_depth "write into a full output queue";
+    na.queue[na.count] := a.xbar;
+    na.count := na.count + 1;
+  endif;
+  undefine na.xbar;
+
+  -- sender link credits
+  if a_up then
+    assert a.credits + (credit_now ? 1 : 0) - (sent ? 1 : 0) <= buffer_depth "sender holds more credits than the buffer";
+    na.credits := a.credits + (credit_now ? 1 : 0) - (sent ? 1 : 0);
+  else
+    na.credits := 0;
+  endif;
+  na.credit_in := a.fast ? false : pin_credit;
+
+  -- allocator for this output channel
+  head := !a.open;
+  tail := a.open | offer = 1;
+  keep := a_up & !a.dropping;
+  write_queue := offer > 0 & keep;
+  if offer > 0 then
+    undefine granted;
+    granted.zero := false;
+    granted.err := false;
+    if head then
+      granted.index := 0;
+      granted.length := offer;
+    else
+      granted.index := 1;
+    endif;
+    na.open := !tail;
+    if tail then
+      na.held := false;
+      na.dropping := false;
+    else
+      na.held := true;
+      na.dropping := !keep;
+    endif;
+  else
+    na.dropping := a.dropping | (a.held & !a_up);
+  endif;
+  na.xbar_valid := write_queue;
+  if write_queue then
+    na.xbar := granted;
+  endif;
+  na.free := a.free - (write_queue ? 1 : 0) + (a.pop ? 1 : 0);
+
+  -- receiver write port, incoming flits before completion
+  accept := b_accept();
+  violation := other = other_violation;
+  complete := b.cut & b.occupancy < buffer_depth & !accept & other != other_write;
+  write := accept | complete;
+  if b.port_valid & b_port_link_up() & !b.violated & b.held = 0 then
+    error "flit without a credit on an up link";
+  endif;
+
+  write_head := b.remaining = 0;
+  if write then
+    if accept then
+      written := b.port;
+    else
+      undefine written;
+      written.zero := true;
+    endif;
+    if write_head then
+      assert b.port.index = 0 "a body flit arrived where a head was expected";
+      written.err := accept & b.port.err;
+      nb.remaining := b.port.length - 1;
+    else
+      written.err := accept ? b.port.err : true;
+      nb.remaining := b.remaining - 1;
+    endif;
+  endif;
+  nb.cut := (b.cut | !b_up) & nb.remaining != 0;
+
+  -- receiver buffer
+  leave := drain;
+  if leave then
+    deliver(b.buffer[0]);
+    for i := 0 to buffer_depth - 2 do
+      nb.buffer[i] := b.buffer[i + 1];
+    endfor;
+    undefine nb.buffer[buffer_depth - 1];
+    nb.occupancy := b.occupancy - 1;
+  endif;
+  if write then
+    assert nb.occupancy < buffer_depth "receiver buffer overflow";
+    nb.buffer[nb.occupancy] := written;
+    nb.occupancy := nb.occupancy + 1;
+  endif;
+
+  -- receiver credits
+  credit := b_up & !b.violated & !b.cut & b.given < b.limit;
+  nb.credit_decided := credit;
+  nb.credit_seen := pin_credit;
+  if b_up & !b.cut then
+    assert b.given + (credit ? 1 : 0) >= (leave ? 1 : 0) "a flit left without a credit given";
+    nb.given := b.given + (credit ? 1 : 0) - (leave ? 1 : 0);
+  else
+    nb.given := nb.occupancy;
+  endif;
+  if b_up then
+    assert b.held + (b.credit_seen ? 1 : 0) >= (accept ? 1 : 0) "held credits below zero";
+    nb.held := b.held + (b.credit_seen ? 1 : 0) - (accept ? 1 : 0);
+  else
+    nb.held := 0;
+  endif;
+
+  -- receiver port register and link state
+  nb.port_valid := a.out_valid;
+  nb.port := a.out;
+  nb.fault := violation;
+  nb.violated := (b.violated | violation) & (b.own_up | b.own_up_sent);
+  nb.own_up := b.enable & (b.own_up | !b.own_up_sent);
+  nb.own_up_sent := b.own_up;
+  nb.partner_up := a.own_up;
+  na.own_up := a.enable & (a.own_up | !a.own_up_sent);
+  na.own_up_sent := a.own_up;
+  na.partner_up := b.own_up;
+
+  -- configuration writes, the protocol error winning over a write
+  na.enable := a_control = toggle ? !a.enable : a.enable;
+  na.wait := wait_next(a.wait, a_control = toggle);
+  if b.fault then
+    nb.enable := false;
+  elsif b_control = toggle then
+    nb.enable := !b.enable;
+  endif;
+  nb.wait := wait_next(b.wait, b_control = toggle | b_control = relimit | (b.fault & !error_race));
+  if b_control = relimit then
+    nb.limit := b.limit = buffer_depth ? 1 : b.limit + 1;
+  endif;
+
+  -- core resets
+  if a_control = reset then
+    reset_sender(na);
+  endif;
+  if b_control = reset then
+    reset_receiver(nb);
+    reset_checker();
+  endif;
+
+  a := na;
+  b := nb;
+end;
+end;
+
+invariant "credits given cover the buffered flits"
+  b.given >= b.occupancy;
+
+invariant "a protocol error ends with the port down"
+  !(b.violated & !b.fault & b.enable & b.own_up & b.own_up_sent);
+
+invariant "no credit lost or duplicated while the link is quiet"
+  (a_link_up() & b_link_up() & b_port_link_up() & !b.violated & !b.cut
+   & !a.out_valid & !b.port_valid & !b.credit_decided & !b.credit_seen
+   & (a.fast | !a.credit_in))
+  -> (a.credits = b.held & b.given = b.held + b.occupancy);
+
+liveness "the link drains once software stops"
+  !settled | drained();

@@ -64,8 +64,8 @@ Closed:
 
 Open:
 
-- the Murphi models of the link and the allocator pipeline: see
-  `doc/model_checking.rst` for what has run; `make model` is not part of CI
+- the Murphi model of the allocator pipeline is not finished; `make model`
+  runs the link model alone (`doc/model_checking.rst`), outside CI
 - hold at FF passes with 0.3 ps to spare
 - skew and insertion delay are bounded by the sign-off's clock checks
   (38.9 ps skew at the registers, 261 ps latency at SS); the project has no
@@ -94,7 +94,7 @@ of the project's own scripts. Other targets:
 | `make bench` | the 12 testbench runs in Verilator |
 | `make xcheck` | four-state simulation from reset |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make model` | Murphi models of the link and the allocator (not in CI) |
+| `make model` | Murphi model of the link protocol (not in CI) |
 | `make signoff` | every result from a clean checkout to GDS, and the whole sign-off |
 
 The project needs the installed `signoff` command, which is the project's
