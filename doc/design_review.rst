@@ -118,8 +118,9 @@ requirements.
      - Staging placed in the channel between a macro pair needs more area
        than the channel has, with 424 pins to escape.
      - Channels hold only pin escape and SRAM input drivers. Child staging
-       below the macro row, parent staging above. SRAM clock pins hung late
-       on the tree by about the macro's input hold.
+       below the macro row, parent staging above. SRAM clock pins clocked
+       about the macro's input hold (50 ps) ahead of the registers, not
+       late as first planned, which made the hold worse.
      - first placement: congestion map and layout picture in runs/
    * - R13
      - medium

@@ -12,7 +12,7 @@ configuration port, clock, resets and scan on the west edge.
 The layout is built by one Tcl script a stage in ``flow/``, with the sizes and
 margins of this document in ``flow/settings.tcl``. The tools that run each
 stage are listed in Tools (section Steps). Placed and routed figures below are
-those of run R6 in the run records (Runs), on the netlist of 54,964 cells.
+those of run R7 in the run records (Runs), on the netlist of 54,964 cells.
 
 Die and core
 ------------
@@ -191,9 +191,10 @@ One tree from ``clk`` reaches every register and clock gate, the 49 gates of
 the RTL among them. It is built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at
 the root) with the SRAM clock pins taken off the net, so that the builder does
 not balance them as registers. The registers behind the AXI4-Lite clock gate
-(``axi_clk``) are balanced with the rest: in the final run they are clocked
-within the skew of the other registers. The stage fails if a register or gate
-is left on the clock port's net.
+(``axi_clk``) are balanced with the rest: in run R7 their mean clock arrival
+at the slow corner is 260.7 ps against 253.9 ps for ``clk``, with 39 ps of
+skew over the whole tree and 30 ps of clock slew at the typical corner. The
+stage fails if a register or gate is left on the clock port's net.
 
 Each SRAM is then hung on the tree through two buffers: one beside a pin of
 the tree, which adds one load to the tree, and a BUFx4 to BUFx12f beside the

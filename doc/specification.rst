@@ -265,8 +265,10 @@ Clock          Period    Source
 ``clk`` enters on the west edge and its tree reaches every flop, clock gate and
 SRAM clock pin. ``axi_clk`` is a gated branch of that tree, so every path
 between the domains is a synchronous path timed by the two clocks' edges. The
-SRAM clock pins are hung late on the tree by about the macro's 50 ps input
-hold, so their inputs need no hold buffers.
+SRAM clock pins are clocked about 50 ps ahead of the mean register arrival,
+the macro's input hold. Clocked later, the registers that drive the macro's
+inputs would launch too early for that hold (39 ps short at FF with the pins at
+the register mean), and every input would need hold buffers.
 
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, opens every
 clock gate (the AXI4-Lite one too) and runs ``clk`` alone at 10 ns.

@@ -32,8 +32,8 @@ R6     ``gds``           final, GDS            +21.0      0          +3.3       
                                                signoff               signoff
 R7     ``gds``           final, GDS            +36.9      0          +0.3         0         0            14,926      Power grid, SRAM clocks
                                                signoff               signoff
-R8     ``gds``           final, GDS            +17.6      0          +1.3         0         0            15,030      SRAM clocks
-                                               flow                  flow   
+R8     ``gds``           final, GDS            +27.8      0          +1.9         0         0            15,030      SRAM clocks
+                                               signoff               signoff
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
@@ -49,6 +49,9 @@ on it failed only on the static drop, 7.3%. R7 has the denser power grid
 instead of 5 and takes the strong tap buffer only where it gains 8 ps.
 
 R7 is the layout of the whole sign-off run that passed
-(``runs/signoff_final.rst``): 71,307 placed cells, no off-list cell and 5.9%
-SLVT. R8 was tried for more hold margin and had no whole sign-off run, so the
-flow stays at R7's settings; its figures are the flow's own.
+(Whole sign-off of layout run R7): 71,307 placed cells, no off-list cell and 5.9%
+SLVT. R8 was tried for more hold margin. Sign-off of its layout, with the
+checks of placement, macros, grid, routing, clocks, slack, electrical, power,
+static drop, DRC and LVS, passed with +1.9 ps of hold at FF against +0.3 ps in
+R7, for 1,753 more hold buffers (8,070) and 9 ps less setup slack. It had no
+whole sign-off run, and the flow stays at R7's settings.
