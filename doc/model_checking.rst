@@ -1,94 +1,194 @@
 Model checking
 ==============
 
-The link protocol is checked with a Murphi model (``model/murphi/link.m``)
-before the input unit and output unit RTL is final. The model is run with
-Rumur. It follows the rules of *Interface of the fat-tree switch node*
-(sections Link protocol, Packets for a link that is down) and the registers of
-the input unit in *Fat-tree switch node specification* (section Input unit),
-cycle by cycle.
+Two Murphi models check the parts of the node whose correctness rests on the
+order of events rather than on data: the link protocol between two nodes
+(``model/murphi/link.m``) and the allocator pipeline from the input buffer to
+the output queues (``model/murphi/pipeline.m``). Both are written cycle by
+cycle from the RTL of ``input_unit``, ``switch_allocator``, ``output_unit``
+and ``config_regs``, and from *Interface of the fat-tree switch node*
+(sections Link protocol, Up-port choice, Switching). Rumur explores every
+reachable state. ``make model`` runs them outside CI.
 
 Link model
 ----------
 
-The model holds one direction of one link. End A sends flits and end B
-returns credits, and each end has its own core reset, enable bit and up pin.
-Every register on the path is modelled, so the latencies between the two
-ends are those of the design.
+The model holds one direction of one link between two nodes of this design.
+End A sends and end B receives and returns credits. Each end has its own core
+reset, enable bit and up pin. Every register on the path is modelled, so the
+latencies between the ends are those of the RTL.
 
 ==================  ============================================================
 End                 State
 ==================  ============================================================
-A (sender)          enable, reset, ``own_up`` and its one-cycle delay, registered
-                    ``out_up``, ``link_up``, credit port register, link credit
-                    count, output queue, output port register, and the
-                    allocator's open packet with its drop flag
-B (receiver)        enable, reset, ``own_up`` and its one-cycle delay, registered
-                    ``out_up``, ``link_up``, port register, ``held``, ``given``,
-                    credit limit, credit output flop, buffer, ``remaining``,
-                    ``cut``
+A (sender)          enable bit, ``own_up`` and its delayed copy, registered
+                    ``out_up``, allocator free count, ``held`` and ``dropping``
+                    of the output channel, crossbar write register, output
+                    queue, ``credit_in``, link credit count, ``oq_pop``, output
+                    port register
+B (receiver)        enable bit, ``own_up`` and its delayed copy, registered
+                    ``out_up``, ``violated``, ``error``, port register,
+                    ``held``, ``given``, ``occupancy`` and its one-cycle
+                    ``left`` correction, ``remaining``, ``cut``, credit flops,
+                    credit limit, buffer contents
 Checker             framing of the flits that leave the buffer of B
 ==================  ============================================================
 
-Each rule firing is one clock cycle. In every cycle the environment chooses,
-for each end, whether to keep the port's state, write its enable bit to the
-other value, apply a core reset or (at B) write a new credit limit. It also
-chooses whether the allocator of A offers a flit (a head of 1 or 2 flits, or
-the next body flit), whether B's buffer releases a flit, and whether B's other
-channel takes the write port or sends a flit without a credit. Software may
-write in any cycle, also in the cycle after a protocol error has cleared the
-enable bit. A flit carries its index in the packet, and completion flits are
-marked as zero flits.
+Each rule firing is one core cycle. In every cycle the environment chooses,
+for each end, to keep its state, write its enable bit to the other value or
+apply a core reset, and at B also to write a new credit limit. It chooses
+whether A's allocator grants a flit to this output (a head of 1 or 2 flits, or
+the next flit of the open packet), whether a flit leaves B's buffer, and what
+the other channel does: take A's link for a cycle, take B's write port, or
+arrive at B without a credit. Software may write in any cycle, also in the
+cycle after a protocol error has cleared the enable bit. A is either this
+design or a partner that uses a credit one cycle after it sees it (the fastest
+that *Interface of the fat-tree switch node* allows), chosen at the start.
 
-Both ends drive their up pin as the RTL does: ``own_up`` follows the enable
-bit, except that once it has fallen it stays low for at least two cycles.
-
-============================  =====
+============================  ====================================================
 Size                          Value
-============================  =====
+============================  ====================================================
 channels                      1, and the other channel as interference
-buffer of B (``occupancy``)   2
-credit limit                  1 or 2, changed at any cycle
-output queue of A             2
-packet length                 1 or 2
-============================  =====
+buffer of B                   2 flits
+credit limit                  1 or 2, changed in any cycle
+output queue of A             2 entries
+packet length                 1 or 2 flits
+============================  ====================================================
 
-The model leaves out the return direction, which is the same logic with the
-ends swapped. The inside of the buffer (SRAM, reads in flight, staging) is
-one queue of two entries, and the allocator of A writes into its output queue
-from a registered count of free entries. Flits that arrive with ``err`` from
-upstream and the misroute and drop paths are not modelled.
+A buffer of two flits is the smallest that holds a whole packet and the head of
+the next one, which is where completion and credit return meet. The channels
+share only A's link and B's write port, and the model lets the other channel
+take either in any cycle, so one explicit channel covers both.
+
+Pipeline model
+--------------
+
+The model holds three child inputs with their input units, the allocator with
+every table, the crossbar registers and three output queues: child output 0
+and the two parents. Each input unit has the port register, the SRAM queue
+and the read in flight per channel, the three staging entries per channel,
+read-side framing, the allocator's view registers loaded from the entry
+behind the head, ``read_turn`` and ``vc_turn``. The allocator has ``held``,
+``free`` and the round-robin pointer of each output, the stored route of each
+input channel, the rotation of the four children and the tie pointer. The
+output queues keep their counts, ``oq_pop`` and the channel round-robin.
+
+The environment puts at most one flit a cycle into a port register, on a
+channel with a credit left under the limit, with a length of 1 or 2 and a
+route up or down. The search starts from two settings:
+
+============  ============  ============================================================
+Setting       Credit limit  Traffic
+============  ============  ============================================================
+staging       5             child 0 alone on both channels, packets of 1 or 2 flits, down
+                            to child output 0
+allocation    1             child 0 on both channels, child 1 and child 2 on channel 0,
+                            all going up, child 1 with packets of 2 flits and child 2
+                            also with single flits down
+============  ============  ============================================================
+
+A credit limit of 5 is the smallest at which two staged entries, a read in
+flight and a flit still in the SRAM queue occur together, which is the case the
+read-ahead rule counts reads in flight for. In the allocation setting three
+heads can meet on one channel in one cycle with both parents offering, a
+2-flit packet holds a parent channel while the other channel interleaves on
+it, and the child output takes a head through its own path. The output queues
+are 2 entries deep, less than the four-cycle loop from grant to ``oq_pop``, so
+they fill and the allocator stalls on free counts.
+
+The up-port choice in the model is the serial rule of the specification. The
+closed form that the RTL computes (leads, ties and follows from the registered
+margin) is compared with the serial rule at the start of every run, for every
+input with four children: each child idle or going up on either channel, every
+pattern of offering parents, margins from -4 to 4 on each channel, every
+rotation and both tie pointer values. A head sees at most three heads before
+it, so larger margins act as 4.
 
 Properties
 ----------
 
-Assertions stop the search on a write into a full output queue or a full
-buffer, on a sender that holds more credits than the buffer has entries, on a
-flit that leaves without a credit given, and on framing: every packet that
-leaves the buffer of B starts with a head, its body follows in index order,
-and its last flit has ``err`` set exactly when it was completed with zero
-flits. The invariants are:
+Link model:
 
-* the credits given out cover the flits in the buffer,
-* a protocol error ends with the port down,
-* while the link is quiet and up, no credit is lost or duplicated,
-* from every reachable state the link drains once software stops (a Rumur
-  ``liveness`` property), which covers deadlock and a credit lost for good.
+* no write into a full output queue or a full buffer, no sender holding more
+  credits than the buffer has entries, and no flit leaving without a credit
+  given,
+* no flit arrives on an up link without a credit (the protocol error is the
+  unexpected message),
+* framing: every packet that leaves B starts with a head, its body follows,
+  and its last flit has ``err`` set exactly when it was completed with zero
+  flits,
+* invariants: the credits given cover the buffered flits, a protocol error
+  ends with the port down, and while the link is up and quiet A's credits
+  equal B's ``held`` and ``given`` equals ``held`` plus ``occupancy``,
+* deadlock: from every reachable state, once software stops, a state is
+  reachable with the link up, everything empty and A holding credits up to
+  the limit (a Rumur ``liveness`` property).
+
+Pipeline model:
+
+* ownership: a head is written into an output channel only while no other
+  packet holds it, and a body only into the channel its own head holds,
+* data and order: each flit carries the parity of its place among the flits of
+  its input channel still in the node, and must reach its output queue as the
+  first of them, so no flit is lost, duplicated or overtaken,
+* framing: no body enters staging as a head, a granted flit has the head and
+  tail marks of its place in the packet, and a head goes the way its route
+  says,
+* no staging write while three entries are staged, no write into a full output
+  queue, no SRAM queue beyond the credit limit,
+* invariants: the allocator's view registers equal the staging head, and each
+  free count equals ``OQ_DEPTH`` less the queue entries, the crossbar write in
+  flight and the ``oq_pop`` pulse,
+* deadlock: once no new head arrives and open packets get their bodies as
+  credits allow, some flit moves within 4 cycles, so the node drains.
+
+Each model must also fail on a copy with one rule of the RTL undone:
+the link model without the two-cycle low time of ``P_in_up``, and the
+pipeline model with a bypass that ignores a read in flight.
 
 Results
 -------
 
-``make model`` runs the model and then a copy in which B's up pin follows the
-enable bit with no minimum low time, which must fail. Figures are for Rumur
-2025.02.02 with 4 threads, from ``make model`` at the frozen RTL.
+Rumur 2025.02.02, checkers compiled with ``gcc -O2 -mcx16``, 4 threads, from
+``make model`` on this RTL:
 
-==========================================  ==========  ===========  ======  ===============================================
-Configuration                               States      Rules        Time    Result
-==========================================  ==========  ===========  ======  ===============================================
-model as committed                          521,914     26,546,105   91 s    no error, liveness proved
-up pin of B without the two-cycle low time  found at once            < 1 s   error: a head where the rest of a packet was
-                                                                             expected
-==========================================  ==========  ===========  ======  ===============================================
+=====================================  ==========  ===========  ======  ========================================
+Run                                    States      Rules        Time    Result
+=====================================  ==========  ===========  ======  ========================================
+link model                             678,682     33,351,169   176 s   no error, liveness proved
+pipeline model                         1,531,880   6,657,828    132 s   no error
+link, up pin without two-cycle low     8,095       71,348       < 1 s   error, as required
+pipeline, bypass during a read         37,596      62,793       18 s    error, as required
+=====================================  ==========  ===========  ======  ========================================
+
+The whole target took 6 minutes. The pipeline time includes about 17 s for
+the comparison of the up-port choice. The copy without the two-cycle low time
+stops on either of the two traces under Findings, depending on the order in
+which the threads search, and the copy with the early bypass stops when a
+flit that bypasses staging overtakes the read of the flit before it.
+
+Further copies, each with one rule changed, were run to see every check fail
+once. They are not part of ``make model``. Steps are rule firings in the
+trace, one per cycle.
+
+=================================================  ======================================================
+Change                                             Result
+=================================================  ======================================================
+completion written into a full buffer              receiver buffer overflow, 10 steps
+flits accepted and checked against ``link_up``     flit without a credit on an up link, 12 steps
+credit pin not gated by ``link_up``                credit lost or duplicated while quiet, 7 steps
+sender keeps its credits while the link is down    credit lost or duplicated while quiet, 10 steps
+credits returned while ``cut`` is set              credit lost or duplicated while quiet, 15 steps
+no completion of cut packets                       link does not drain (liveness), 19 steps, 453 s
+read ahead without counting a read in flight       staging written while full, 11 steps
+output channel not held by a head                  head written into a held output channel, 6 steps
+held parent still offering credits                 head written into a held output channel, 6 steps
+follow step of the closed form inverted            closed form differs from the serial rule
+free count not lowered at a grant                  free entries do not match the queue, 3 steps
+allocator view loaded from the wrong entry         view does not match the staging head, 7 steps
+body flit needing an unheld output                 no flit moves for 4 cycles after new heads stop
+bypass during a read, single-flit packets only     flit lost, duplicated or out of order, 16 steps
+=================================================  ======================================================
 
 Findings
 --------
@@ -96,17 +196,29 @@ Findings
 Up pin low for one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An earlier form of the model, with the up pin following the enable bit, found
-this trace: a flit without a credit on the other channel raises a protocol
-error, which clears B's enable bit, and software sets the bit again in the
-next cycle. ``P_in_up`` is then low for a single cycle. ``violated`` clears
-only when ``own_up`` and its delayed copy are both low, so it never clears,
-and the port discards every flit until it is disabled again. A partner that
-registers the pin can also miss such a dip, and then sends body flits into a
-new link epoch. The RTL now keeps a fallen up pin low for at least two
-cycles, and *Interface of the fat-tree switch node* (section Link state)
-requires the same of the partner. The bench checks both at every run and
-lines an ``ENABLE`` write up with a protocol error in the ``proto_error`` run.
+With ``own_up`` following the enable bit, the model found this trace at B:
+
+=====  ================================================  ======  ============  ==========
+Cycle  Event                                             enable  ``P_in_up``   violated
+=====  ================================================  ======  ============  ==========
+t      flit without a credit on the other channel        1       1             0
+t+1    ``error`` clears the enable bit at the edge       1       1             1
+t+2    an ``ENABLE`` write sets the bit again            0       1             1
+t+3                                                      1       0             1
+t+4                                                      1       1             1
+=====  ================================================  ======  ============  ==========
+
+``violated`` clears only in a cycle in which ``own_up`` and its delayed copy
+are both low, which never comes, so the port stays up and discards every flit.
+A second trace needs only a one-cycle dip of either up pin: a head granted in
+the last up cycle is still in the crossbar register during the dip and reaches
+the output queue after it, while the rest of its packet, granted during the
+dip, is dropped. The head is sent in the new link epoch and B takes the next
+packet's head as its body. The RTL now keeps a fallen up pin low for at least
+two cycles, and the interface requires the same of the partner. With two
+cycles the model finds no error, also with a partner that uses a credit one
+cycle after seeing it. The bench checks the rule at every run and lines an
+``ENABLE`` write up with a protocol error in the ``proto_error`` run.
 
 Completion into a full buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,16 +226,74 @@ Completion into a full buffer
 A completion flit written while the buffer is full overflows it. At full size
 this takes a 63-flit packet and the head of a 64-flit packet on one channel
 with the output stalled. The input unit writes a completion flit only while
-``occupancy`` is below the buffer size, and the model follows it. The
-``link_fail`` run restarts every input channel over a full buffer.
+``occupancy`` is below the buffer size. The ``link_fail`` run restarts every
+input channel over a full buffer.
 
-Not checked
------------
+Completion held off by the other channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The allocator pipeline (staging read-ahead, bypass, output hold, the up-port
-choice with its tie pointer and the free-entry counts) has no finished model.
-A model of three child inputs and three outputs was begun, and at the sizes
-where requests collide its state space did not finish within the time
-available, so it is not part of ``make model``. Ownership, order and deadlock
-in the allocator rest on the bench and on the allocator's assertions until
-that model runs.
+An accepted flit takes the write port before a completion, so a cut channel
+completes only in a cycle in which no flit arrives on the port. A partner that
+streams on the other channel at one flit a cycle holds the completion off for
+as long as the stream lasts, and the cut packet keeps its output channel
+meanwhile. The liveness property cannot show this, because the environment
+may always pause the stream. A bench run should cut a packet on channel 0
+while channel 1 runs at full rate, and check that the completion is written in
+the first cycle without an arriving flit and that channel 0 credits return
+after it.
+
+Acceptance against the delayed up pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the two-cycle low time, two details of the input unit are needed: a flit
+is accepted against ``own_up`` delayed by one cycle and the registered
+``out_up``, as the pins stood when it was sent, and a credit decided in the
+last cycle before ``link_up`` falls is not driven on ``P_in_credit``.
+Accepting against ``link_up`` gives a protocol error on a legal flit, and
+driving the credit anyway gives A a credit that B does not count (see the
+changed copies above).
+
+Decisions
+---------
+
+* ``error_race`` in the link model lets an ``ENABLE`` write land in the cycle
+  after a protocol error. It is on, as the RTL allows it.
+* The pipeline model leaves out link credit stalls at the outputs. Each one
+  multiplied the state count by six to eight, and the queues still fill
+  through the grant-to-``oq_pop`` loop and the two channels sharing a link.
+* The pipeline model lets at most one flit enter the node a cycle. Heads still
+  meet in staging, because the allocator holds them back on free counts and
+  on the channel round-robin.
+* The pipeline model takes link credits of the parents as equal, so the
+  up-port choice compares free entries only. Every margin is covered by the
+  comparison at the start of the run.
+* The stored route of an input channel is cleared at its tail in the model to
+  merge states. The RTL keeps the old value, which no flit reads.
+
+Not modelled
+------------
+
+* The return direction of a link, which is the same logic with the ends
+  swapped, and misrouted packets, upstream ``err`` marks and the drop path of
+  a link that is down in the pipeline model.
+* Parent inputs, child outputs 1 to 3 and the fourth child input in the
+  pipeline model. Their logic is that of the modelled ones.
+* Throughput: that a backlogged channel sends a flit every cycle is measured by
+  the bench, not checked here.
+* The registered form of the parent comparisons (``lead``, ``margin_odd``) and
+  the pipeline register on the parents' link credits, which assertions in
+  ``switch_allocator`` check against the counts.
+* Sizes: buffers of 2 and 5 flits stand for 64, output queues of 2 entries for
+  ``OQ_DEPTH``, and packets of 1 or 2 flits for 1 to 64.
+
+Running
+-------
+
+::
+
+    make model
+
+The target stops with an error when ``rumur`` is missing, when a checker
+reports an error or does not finish within 600 s, and when a changed copy
+passes. Logs are in ``build/model``. The thread count is fixed when Rumur
+writes the checker (``rumur --threads 4``).

@@ -1,22 +1,50 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_THREADS ?= 4
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 600
 
-# A model passes when the checker ends with no error. The link model must also
-# fail on a copy whose up pin can drop for a single cycle.
-.PHONY: model
-model:
+# The thread count is fixed when rumur writes the checker, not when it runs.
+MODEL_GEN = rumur --threads $(MODEL_THREADS)
+
+# A model passes when its checker finishes within the time-out and reports no
+# error. Each model must also fail on a copy with one rule of the RTL undone.
+define model_pass
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || true
+	grep -A6 '^Status' $(MODEL_DIR)/$(1).log
+	grep -q 'No error found' $(MODEL_DIR)/$(1).log
+	grep -q 'states, .* rules fired' $(MODEL_DIR)/$(1).log
+endef
+
+define model_fail
+	if cmp -s $(2) $(MODEL_DIR)/$(1).m; then echo "model: $(1) is not a changed copy"; exit 1; fi
+	$(MODEL_GEN) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	if timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; then exit 1; fi
+	grep -A2 'error trace for' $(MODEL_DIR)/$(1).log
+	grep -Eq '$(3)' $(MODEL_DIR)/$(1).log
+endef
+
+.PHONY: model model-tool model-link model-pipeline
+model: model-link model-pipeline
+
+model-tool:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
-	rumur --output $(MODEL_DIR)/link.c model/murphi/link.m
+
+# link protocol, and a copy whose up pin can drop for a single cycle
+model-link: model-tool
+	$(MODEL_GEN) --output $(MODEL_DIR)/link.c model/murphi/link.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link $(MODEL_DIR)/link.c -lpthread
-	$(MODEL_DIR)/link --threads $(MODEL_THREADS) > $(MODEL_DIR)/link.log 2>&1 || true
-	grep -A4 '^Status' $(MODEL_DIR)/link.log
-	grep -q 'No error found' $(MODEL_DIR)/link.log
+	$(call model_pass,link)
 	sed 's/nb.own_up := b.enable & (b.own_up | !b.own_up_sent);/nb.own_up := b.enable;/' \
 	  model/murphi/link.m > $(MODEL_DIR)/link_dip.m
-	if cmp -s model/murphi/link.m $(MODEL_DIR)/link_dip.m; then exit 1; fi
-	rumur --output $(MODEL_DIR)/link_dip.c $(MODEL_DIR)/link_dip.m
-	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_dip $(MODEL_DIR)/link_dip.c -lpthread
-	if $(MODEL_DIR)/link_dip --threads $(MODEL_THREADS) > $(MODEL_DIR)/link_dip.log 2>&1; then exit 1; fi
-	grep -q 'error(s) found' $(MODEL_DIR)/link_dip.log
+	$(call model_fail,link_dip,model/murphi/link.m,ends with the port down|a head where the rest of a packet|flit without a credit on an up link)
+
+# allocator pipeline, and a copy that bypasses staging while a read is in flight
+model-pipeline: model-tool
+	$(MODEL_GEN) --output $(MODEL_DIR)/pipeline.c model/murphi/pipeline.m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/pipeline $(MODEL_DIR)/pipeline.c -lpthread
+	$(call model_pass,pipeline)
+	sed 's/& !read_return\[i\]\[c\] & chan\[i\]\[c\].stage_count != staging_depth;/\& chan[i][c].stage_count != staging_depth;/' \
+	  model/murphi/pipeline.m > $(MODEL_DIR)/pipeline_bypass.m
+	$(call model_fail,pipeline_bypass,model/murphi/pipeline.m,a body flit entered staging as a head)

@@ -1,7 +1,9 @@
 const
   buffer_depth: 2;
   queue_depth: 2;
+  -- cycles from one configuration write to the next at either end
   write_gap: 1;
+  -- a write may set the enable bit again in the cycle after a protocol error cleared it
   error_race: true;
 
 type
@@ -61,6 +63,8 @@ type
     held: depth_count;
     given: depth_count;
     occupancy: depth_count;
+    stored: depth_count;
+    left: boolean;
     remaining: 0..1;
     cut: boolean;
     credit_decided: boolean;
@@ -119,6 +123,8 @@ begin
   r.held := 0;
   r.given := 0;
   r.occupancy := 0;
+  r.stored := 0;
+  r.left := false;
   r.remaining := 0;
   r.cut := false;
   r.credit_decided := false;
@@ -209,7 +215,7 @@ function drained(): boolean;
 begin
   return a_link_up() & b_link_up() & b_port_link_up() & !b.violated
        & !a.open & !a.xbar_valid & a.count = 0 & !a.out_valid & !a.pop
-       & !b.port_valid & b.occupancy = 0 & b.remaining = 0 & !b.cut
+       & !b.port_valid & b.occupancy = 0 & !b.left & b.remaining = 0 & !b.cut
        & !b.credit_decided & !b.credit_seen & (a.fast | !a.credit_in)
        & a.credits = b.held & b.held = b.given & b.given >= b.limit
        & a.free = queue_depth;
@@ -254,7 +260,7 @@ rule "cycle"
   & (other != other_write | !b_accept())
   & (other != other_violation | (!b.port_valid & b_port_link_up() & !b.violated))
 
-  & (!drain | b.occupancy > 0)
+  & (!drain | b.stored > 0)
 ==>
 var
   na: sender;
@@ -379,21 +385,25 @@ begin
   endif;
   nb.cut := (b.cut | !b_up) & nb.remaining != 0;
 
-  -- receiver buffer
-  leave := drain;
-  if leave then
+  -- receiver buffer, whose counts take a flit off in the cycle after it leaves
+  if drain then
     deliver(b.buffer[0]);
     for i := 0 to buffer_depth - 2 do
       nb.buffer[i] := b.buffer[i + 1];
     endfor;
     undefine nb.buffer[buffer_depth - 1];
-    nb.occupancy := b.occupancy - 1;
+    nb.stored := b.stored - 1;
   endif;
   if write then
-    assert nb.occupancy < buffer_depth "receiver buffer overflow";
-    nb.buffer[nb.occupancy] := written;
-    nb.occupancy := nb.occupancy + 1;
+    assert nb.stored < buffer_depth "receiver buffer overflow";
+    nb.buffer[nb.stored] := written;
+    nb.stored := nb.stored + 1;
   endif;
+  leave := b.left;
+  nb.left := drain;
+  assert b.occupancy + (write ? 1 : 0) >= (leave ? 1 : 0) "occupancy below zero";
+  assert b.occupancy + (write ? 1 : 0) - (leave ? 1 : 0) <= buffer_depth "receiver buffer overflow";
+  nb.occupancy := b.occupancy + (write ? 1 : 0) - (leave ? 1 : 0);
 
   -- receiver credits
   credit := b_up & !b.violated & !b.cut & b.given < b.limit;

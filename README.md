@@ -64,8 +64,9 @@ Closed:
 
 Open:
 
-- the Murphi model of the allocator pipeline is not finished; `make model`
-  runs the link model alone (`doc/model_checking.rst`), outside CI
+- a completion of a cut packet waits while flits arrive on the port's other
+  channel, so a partner streaming at full rate can hold it off without bound
+  (found by reasoning in the model checking work; no bench test yet)
 - hold at FF passes with 0.3 ps to spare
 - skew and insertion delay are bounded by the sign-off's clock checks
   (38.9 ps skew at the registers, 261 ps latency at SS); the project has no
@@ -94,7 +95,7 @@ of the project's own scripts. Other targets:
 | `make bench` | the 12 testbench runs in Verilator |
 | `make xcheck` | four-state simulation from reset |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make model` | Murphi model of the link protocol (not in CI) |
+| `make model` | Murphi models of the link protocol and the allocator pipeline (not in CI) |
 | `make signoff` | every result from a clean checkout to GDS, and the whole sign-off |
 
 The project needs the installed `signoff` command, which is the project's
