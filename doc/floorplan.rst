@@ -17,11 +17,16 @@ those of run R7 in the run records (Runs), on the netlist of 54,964 cells.
 Die and core
 ------------
 
-The core is sized from the synthesized netlist so that its cells and the
-macros fill 48% of it. With a core margin *m* of 1.08 um on every side and a
-die of width 2*h* + 4*m* and height *h* + 2*m*, the core height *h* solves
-(2 *h* + 2 *m*) *h* = area / 0.48, rounded up to whole rows of 0.27 um. The
-core width is then rounded up to the 0.054 um site.
+The outline was frozen with the RTL at 230.094 x 115.020 um (26,465 um2), and
+the floorplan stage holds it whatever the netlist's area. It was sized then
+from the synthesized netlist so that its cells and the macros filled 48% of
+the core: with a core margin *m* of 1.08 um on every side and a die of width
+2*h* + 4*m* and height *h* + 2*m*, the core height *h* solved
+(2 *h* + 2 *m*) *h* = area / 0.48, rounded up to whole rows of 0.27 um, and
+the core width was rounded up to the 0.054 um site. The stage now reports the
+netlist's utilization of that core and stops above 52%, so a grown netlist
+shows up at the floorplan and not as a routing failure. ``scripts/check_layout.py``
+fails any DEF whose die differs from the frozen outline.
 
 ==============================  =====================
 Figure                          Value

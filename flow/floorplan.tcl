@@ -19,19 +19,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# the die is twice as wide as tall, so core height h solves (2h + 2m) h = area
+# the outline was frozen with the RTL, so the netlist no longer sizes it
 set site_width 0.054
 set row_height 0.27
 set margin $core_margin
-set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil((2.0 * $core_height + 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  fail "core $core_width x $core_height um is off the site grid"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization > $max_start_utilization} {
+  fail [format "the netlist fills %.1f%% of the frozen core, more than %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $max_start_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -34,9 +34,12 @@ foreach lib $slow_libs {
   lappend fast_libs [string map {_SS_ _FF_} $lib]
 }
 
-# floorplan
-set core_utilization 0.48
+# floorplan: the outline frozen at RTL freeze (2:1, sized then for 48% utilization)
+set die_width 230.094
+set die_height 115.020
 set die_aspect 2.0
+set core_utilization 0.48
+set max_start_utilization 0.52
 set core_margin 1.08
 set macro_row_bottom 55.08
 set macro_track_search 8

@@ -15,6 +15,7 @@ MACRO_ORIENT = {"child": ("FN", "N"), "parent": ("S", "FS")}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 RESET_PORTS = ["rst_n", "s_axi_aresetn"]
 EPSILON = 0.001
+DIE = (230.094, 115.020)
 
 
 class Report:
@@ -113,6 +114,8 @@ def read_def(path):
 def check_settings(settings, report):
     report.check(abs(float(settings["core_utilization"]) - 0.48) < 1e-6, "settings: starting utilization 48%")
     report.check(abs(float(settings["die_aspect"]) - 2.0) < 1e-6, "settings: die twice as wide as tall")
+    report.check((float(settings["die_width"]), float(settings["die_height"])) == DIE,
+                 "settings: die %.3f x %.3f um, the frozen outline" % DIE)
     report.check(settings["macro_pair_order"].split() == ["child0", "child1", "parent0", "parent1", "child2", "child3"],
                  "settings: macro pairs child0 child1 parent0 parent1 child2 child3")
     low, top = LAYERS.index(settings["signal_bottom_layer"]), LAYERS.index(settings["signal_top_layer"])
@@ -127,6 +130,8 @@ def check_settings(settings, report):
 def check_outline(design, settings, sizes, report):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
+    report.check(abs(width - DIE[0]) < 5e-4 and abs(height - DIE[1]) < 5e-4,
+                 f"die {width:.3f} x {height:.3f} um, frozen at {DIE[0]:.3f} x {DIE[1]:.3f} um")
     report.check(abs(width / height - 2.0) < 0.01, f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)

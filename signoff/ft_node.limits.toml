@@ -83,3 +83,9 @@ min = 100
 [[goal]]
 figure = "bench_head_latency_cycles"   # FIGURE head_latency_cycles: worst head flit, pin to pin, no contention
 max = 8
+
+# outline fixed at RTL freeze: 230.094 x 115.020 um, 2:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26465
+max = 26466

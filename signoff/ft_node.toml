@@ -1,10 +1,13 @@
 include = "signoff/ft_node.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ft_node.v"
-def = "build/layout/ft_node_final.def"
-gds = "build/layout/ft_node_final.gds"
+synth = "$build/synth/ft_node.v"
+def = "$build/layout/ft_node_final.def"
+gds = "$build/layout/ft_node_final.gds"
 
 [[mode]]
 name = "func"
