@@ -57,8 +57,8 @@
       "+test=axi_reset",
       "+test=link_fail",
       "+test=proto_error",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=holdoff",
+      "+test=random +rounds=2"
     ]
   },
   "spec": "doc/specification.rst",

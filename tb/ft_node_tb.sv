@@ -643,6 +643,7 @@ module ft_node_tb;
       board.core_reset();
       for (int p = 0; p < NUM_PORTS; p++) begin
         agents[p].clear_counts();
+        agents[p].forget_completions();
         for (int v = 0; v < NUM_VCS; v++) agents[p].limit_bound[v] = BUFFER_FLITS;
         expect_up(p, 1'b0, 0);
       end
@@ -2045,11 +2046,132 @@ module ft_node_tb;
       check_credits();
     endtask
 
+    // A completion owed at link-up must not wait for a partner that streams on
+    // the other channel. Its last write comes at most 63 cycles after link-up,
+    // the first credit two cycles after that write, and the flit leaves six
+    // cycles after its write (pipeline cycles 1 to 7).
+    localparam int HOLDOFF_CREDIT_BOUND = 63 + 2;
+    localparam int HOLDOFF_TAIL_BOUND = 63 + 6;
+    localparam int HOLDOFF_STREAM = 300;
+
+    int holdoff_credit_worst;
+    int holdoff_tail_worst;
+
+    task test_holdoff();
+      start_run(1, 8'h00);
+      clear_counters();
+      holdoff_credit_worst = 0;
+      holdoff_tail_worst = 0;
+      holdoff_case(1, 3, 0, 0);
+      holdoff_case(1, 3, 0, 1);
+      holdoff_case(4, 2, 1, 0);
+      holdoff_case(4, 2, 1, 1);
+      check_counters();
+      $display("FIGURE holdoff_credit_cycles %0d", holdoff_credit_worst);
+      $display("FIGURE holdoff_tail_cycles %0d", holdoff_tail_worst);
+    endtask
+
+    // Channel 1 carries single-flit packets, so that only channel 0 is left
+    // open by the cut.
+    task holdoff_case(int port, int cut_child, int stream_child, bit partner_reset);
+      packet cut_packet;
+      longint mark;
+      longint fall;
+      longint up;
+      longint base;
+      int owed;
+      int owed_at_up;
+      int resumed;
+      int credit_delay [NUM_VCS];
+      int tail_delay;
+      string cause;
+      cause = partner_reset ? "partner reset" : "ENABLE cleared";
+
+      // channel 1 streams, then a long packet starts on channel 0
+      add_stream(port, 1, stream_child, 1);
+      feeding = 1;
+      fork
+        feed();
+      join_none
+      cycles(40);
+      cut_packet = send(port, 0, to_child(cut_child), BUFFER_FLITS);
+      mark = now;
+      while (cut_packet.accepted == 0 && now - mark < 100) cycles(1);
+
+      // cut soon after the head, down as briefly as the means allow
+      mark = agents[port].link_fall_at;
+      if (partner_reset) begin
+        agents[port].want_up = 0;
+        cycles(2);
+        agents[port].want_up = 1;
+      end else begin
+        reg_write(REG_ENABLE, 32'h3f & ~(32'd1 << port));
+        reg_write(REG_ENABLE, 32'h0000_003f);
+      end
+      wait_links(6'(1 << port));
+      if (agents[port].link_fall_at == mark) fail($sformatf("port %0d: the link did not fall", port));
+      fall = agents[port].link_fall_at;
+      up = agents[port].link_up_at;
+
+      // Completion writes start at the earliest in the cycle after the fall,
+      // one a cycle, so this many are still owed at link-up.
+      owed = (cut_packet.cut_at < 0) ? 0 : cut_packet.length - cut_packet.cut_at;
+      owed_at_up = owed - int'(up - fall) + 1;
+      if (owed_at_up < 32)
+        fail($sformatf("port %0d: only %0d zero flits owed at link-up", port, owed_at_up));
+
+      // channel 1 streams on for a fixed time, and must go on at full rate
+      while (agents[port].first_credit[1] < 0 && now - up < HOLDOFF_STREAM) cycles(1);
+      if (agents[port].first_credit[1] >= 0) begin
+        cycles(4);
+        base = agents[port].in_vc_flits[1];
+        cycles(40);
+        resumed = int'(agents[port].in_vc_flits[1] - base);
+        if (resumed != 40)
+          fail($sformatf("port %0d: channel 1 took %0d flits in 40 cycles after its first credit",
+                         port, resumed));
+      end
+      while (now - up < HOLDOFF_STREAM) cycles(1);
+      stop_feeding();
+      clear_streams();
+      wait_done(cut_packet, 600);
+
+      // bounds at the pins
+      for (int v = 0; v < NUM_VCS; v++)
+        credit_delay[v] = (agents[port].first_credit[v] < 0) ? -1 :
+                          int'(agents[port].first_credit[v] - up);
+      tail_delay = cut_packet.done ? int'(cut_packet.tail_out - up) : -1;
+      $display("holdoff port %0d, %s: down %0d cycles, %0d zero flits owed, %0d at link-up", port,
+               cause, up - fall, owed, owed_at_up);
+      $display("holdoff port %0d, %s: first credits %0d and %0d cycles after link-up, last flit out %0d",
+               port, cause, credit_delay[0], credit_delay[1], tail_delay);
+      if (credit_delay[0] < 0 || credit_delay[0] > HOLDOFF_CREDIT_BOUND)
+        fail($sformatf("port %0d: first channel 0 credit %0d cycles after link-up, bound %0d",
+                       port, credit_delay[0], HOLDOFF_CREDIT_BOUND));
+      if (credit_delay[1] < credit_delay[0])
+        fail($sformatf("port %0d: channel 1 credit %0d cycles after link-up, before channel 0's",
+                       port, credit_delay[1]));
+      if (tail_delay < 0 || tail_delay > HOLDOFF_TAIL_BOUND)
+        fail($sformatf("port %0d: completed packet left %0d cycles after link-up, bound %0d", port,
+                       tail_delay, HOLDOFF_TAIL_BOUND));
+      if (credit_delay[0] > holdoff_credit_worst) holdoff_credit_worst = credit_delay[0];
+      if (tail_delay > holdoff_tail_worst) holdoff_tail_worst = tail_delay;
+
+      // both channels carry packets again
+      for (int i = 0; i < 4; i++) begin
+        void'(send(port, 0, to_child(cut_child), 1 + 9 * i));
+        void'(send(port, 1, to_child(stream_child), 2 + 5 * i));
+      end
+      drain();
+      check_credits();
+    endtask
+
     // random traffic, lengths, channels and stalls
     task test_random(int seed);
       int level;
       logic [7:0] prefix;
       int packets;
+      int delivered_before;
       longint mark;
       level = 1 + seed % 3;
       prefix = 8'(random_word());
@@ -2065,6 +2187,7 @@ module ft_node_tb;
         end
       end
       packets = 0;
+      delivered_before = board.delivered;
       mark = now;
       while (now - mark < 4000) begin
         int src;
@@ -2095,7 +2218,8 @@ module ft_node_tb;
         agents[p].credit_pause[1] = 0;
       end
       drain();
-      $display("random: %0d packets, %0d delivered", packets, board.delivered);
+      $display("random seed %0d: %0d packets, %0d delivered", seed, packets,
+               board.delivered - delivered_before);
       for (int p = 0; p < NUM_PORTS; p++) begin
         agents[p].consume_pct[0] = 100;
         agents[p].consume_pct[1] = 100;
@@ -2111,7 +2235,13 @@ module ft_node_tb;
   // run selection
   string test_name;
   int seed;
+  int rounds;
   bench run;
+
+  function automatic void seed_random(int value);
+    random_state = 32'h9e37_79b9 ^ (32'(value) * 32'h85eb_ca6b);
+    if (random_state == 0) random_state = 1;
+  endfunction
 
   initial begin
     build();
@@ -2160,8 +2290,11 @@ module ft_node_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
-    if (random_state == 0) random_state = 1;
+    seed_random(seed);
+
+    // sign-off takes twelve runs at most, so one random run may take several seeds in turn
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
 
     run = new();
     case (test_name)
@@ -2175,7 +2308,13 @@ module ft_node_tb;
       "axi_reset": run.test_axi_reset();
       "link_fail": run.test_link_fail();
       "proto_error": run.test_proto_error();
-      "random": run.test_random(seed);
+      "holdoff": run.test_holdoff();
+      "random": begin
+        for (int round = 0; round < rounds; round++) begin
+          seed_random(seed + round);
+          run.test_random(seed + round);
+        end
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

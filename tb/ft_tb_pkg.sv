@@ -296,6 +296,19 @@ package ft_tb_pkg;
       return count;
     endfunction
 
+    // Zero flits of cut packets from one input channel that have not come out.
+    // Some may already be written, so this is an upper bound on those owed.
+    function int zero_flits(int src, int vc);
+      int count;
+      count = 0;
+      foreach (open[id]) begin
+        packet pkt;
+        pkt = open[id];
+        if (pkt.src == src && pkt.vc == vc && pkt.cut_at >= 0) count += pkt.length - pkt.cut_at;
+      end
+      return count;
+    endfunction
+
     function int pending_count(int port, int vc);
       return accept_times[port][vc].size();
     endfunction
@@ -529,6 +542,12 @@ package ft_tb_pkg;
     int errors_sent;
     longint first_credit[NUM_VCS];
     bit junk_when_down;
+    longint link_up_at;
+    longint link_fall_at;
+    longint in_vc_flits[NUM_VCS];
+
+    // zero flits that the node owes on each channel since the link fell
+    int completion_owed[NUM_VCS];
 
     function new(int port, scoreboard board);
       this.port = port;
@@ -571,6 +590,9 @@ package ft_tb_pkg;
       up_fall_at = -1;
       up_rise_at = -1;
       error_delay = -1;
+      link_up_at = -1;
+      link_fall_at = -1;
+      forget_completions();
       pins_seen = 0;
       link_up = 0;
       link_was_up = 0;
@@ -604,6 +626,7 @@ package ft_tb_pkg;
       errors_sent = 0;
       discarded = 0;
       for (int v = 0; v < NUM_VCS; v++) begin
+        in_vc_flits[v] = 0;
         out_vc_flits[v] = 0;
         pin_flits[v] = 0;
         stall_low[v] = 0;
@@ -635,6 +658,11 @@ package ft_tb_pkg;
       return tx_queue[0].size() + tx_queue[1].size();
     endfunction
 
+    // a core reset empties the node, so nothing is owed after it
+    function void forget_completions();
+      for (int v = 0; v < NUM_VCS; v++) completion_owed[v] = 0;
+    endfunction
+
     function void link_fell();
       for (int v = 0; v < NUM_VCS; v++) begin
         if (tx_index[v] > 0) begin
@@ -644,6 +672,7 @@ package ft_tb_pkg;
         end
       end
       if (drive_valid && !drive_error_flit) board.inbound_cut(drive_packet);
+      for (int v = 0; v < NUM_VCS; v++) completion_owed[v] = board.zero_flits(port, v);
       board.link_changed(port, 0);
       for (int v = 0; v < NUM_VCS; v++) if (rx_packet[v] != null) board.outbound_cut(rx_packet[v]);
       clear_link();
@@ -695,11 +724,17 @@ package ft_tb_pkg;
       if (link_up) begin
         up_run++;
         down_run = 0;
-        if (!link_was_up) board.link_changed(port, 1);
+        if (!link_was_up) begin
+          link_up_at = now;
+          board.link_changed(port, 1);
+        end
       end else begin
         down_run++;
         up_run = 0;
-        if (link_was_up) link_fell();
+        if (link_was_up) begin
+          link_fall_at = now;
+          link_fell();
+        end
       end
       link_was_up = link_up;
 
@@ -717,6 +752,7 @@ package ft_tb_pkg;
           board.inbound_cut(drive_packet);
         end else begin
           in_flits++;
+          in_vc_flits[drive_vc]++;
           board.flit_accepted(drive_packet, drive_index);
         end
       end else if (drive_valid && drive_error_flit) begin
@@ -736,6 +772,22 @@ package ft_tb_pkg;
           if (held[v] > limit_bound[v])
             fail($sformatf("port %0d: partner holds %0d credits on channel %0d, limit %0d", port,
                            held[v], v, limit_bound[v]));
+        end
+      end
+
+      // A completion that fits in the buffer and under the limit holds back
+      // the credits of both channels until it is written, so the owing
+      // channel's first credit comes no later than the other's. The flits
+      // still inside and the zero flits owed bound the channel's fill.
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (!link_up || completion_owed[v] == 0) continue;
+        if (node_credit[v]) begin
+          completion_owed[v] = 0;
+        end else if (node_credit[1 - v] && board.held_inside(port, v) + completion_owed[v] <
+                                           board.model.credit_limit[port][v]) begin
+          fail($sformatf("port %0d: credit on channel %0d while channel %0d owes %0d zero flits", port,
+                         1 - v, v, completion_owed[v]));
+          completion_owed[v] = 0;
         end
       end
 
