@@ -173,6 +173,13 @@ software clearing the enable bit, or a protocol error. Then:
 * The channel returns no credit until this completion is written into its
   buffer. The credits given out then start at the number of flits still in the
   buffer, so the buffer never holds more than 64 flits and no credit is lost.
+* While the completion waits for room in the buffer, the port's other channel
+  returns credits. Otherwise the other channel returns no credit until the
+  completion is written, so a partner that streams on the other channel cannot
+  hold the completion off. With room in the buffer, the last completion flit is
+  written at most 63 cycles after the link comes up (126 cycles when both
+  channels were cut), and credits on either channel can return from two
+  cycles after the port's last completion write.
 
 Routing
 -------

@@ -105,7 +105,11 @@ down while a channel's ``remaining`` is above 0, the channel's ``cut`` flag is
 set. While ``cut`` is set the input unit writes zero flits into that channel,
 one a cycle, whatever the link state, marks the last with ``err`` and then
 clears ``cut``. Incoming flits take the write port before completion writes. A
-channel returns no credit while its ``cut`` flag is set.
+channel returns no credit while its ``cut`` flag is set, and while a completion
+is ready to be written (``cut`` set and fewer than 64 flits in its channel) the
+port's other channel returns no credit either. The partner then runs out of
+credits on both channels, and the completion takes the write port in every
+later cycle until it is written or its channel is full again.
 
 The two SRAMs of a port hold bits 63:0 and 127:64 of a flit, channel 0 at
 addresses 0 to 63 and channel 1 at 64 to 127. Each channel is a circular queue
@@ -133,14 +137,31 @@ and copied into the crossbar input register (``xbar_vc``, ``xbar_err``,
 ``xbar_flit``). The register may load on every cycle, since only the
 allocator's write enable makes it reach an output queue.
 
-A credit is returned on a channel (``P_in_credit`` from a flop) when the link
-is up, ``cut`` is clear and ``given`` is below the channel's limit.
+A credit is decided on a channel when the link is up, no protocol error has
+been seen since it came up, ``cut`` is clear, no completion of the port is
+ready and ``given`` is below the channel's limit. The decision is registered,
+and ``P_in_credit`` is that register gated with the link state, so a credit
+decided in the last cycle before the link falls is not driven.
 Each flit that leaves staging, by grant or by drop, lowers ``given`` and
 ``occupancy`` by one in the cycle after it leaves. The grant comes late in the
 cycle, so this keeps the count adders out of the allocation path, and the flit
 is only counted a cycle longer as held. While ``cut`` is set, a cut channel
-that already holds 64 flits waits with its completion until one leaves.
-When both channels of a port are cut, channel 0 is completed first.
+that already holds 64 flits waits with its completion until one leaves, and
+the other channel returns credits meanwhile. When both channels of a port are
+cut, channel 0 is completed first.
+
+The completion is bounded as follows. A packet is at most 64 flits long, so at
+most 63 completion flits are owed on a channel. Completion writes start in the
+cycle after the link falls, and the partner holds no credit when the link comes
+up again. If the cut channel's buffer has room throughout, its last completion
+flit is written at most 63 cycles after the link comes up, or 126 cycles when
+both channels of the port were cut (channel 1's completion follows channel
+0's). The first credit of either channel appears on ``P_in_credit`` two cycles
+after the port's last completion write, if the count of credits given out is
+below the limit. A completion that waits for a full buffer resumes at most two
+cycles plus the credits the partner still holds on the other channel after a
+flit leaves the cut channel, so at most 66 cycles, even where a lower credit
+limit was written after those credits were returned.
 
 Route unit
 ~~~~~~~~~~

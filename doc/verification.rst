@@ -93,6 +93,15 @@ Each partner checks the node's side of the link. The bench also knows which
 accepted flits of each input channel are still inside the node, so a run can
 bound the credits a partner holds against the room left in the buffer.
 
+After a link failure the partner takes the zero flits owed on each channel
+from the packets that the failure left open. Those flits and the channel's
+accepted flits still inside bound the channel's fill from above. While they are
+below the channel's credit limit, the completion is ready or written and the
+channel's own credit is not held back by the limit, so its first credit after
+the link comes up must come no later than the other channel's. Where they
+reach the limit the completion may be waiting for room, and the other channel
+may then return credits.
+
 =================================  ======================================================
 Check                              Rule
 =================================  ======================================================
@@ -113,6 +122,9 @@ up pin low time                    ``P_in_up`` stays low for at least two cycles
                                    time it falls
 partner's up pin low time          the bench's own ``P_out_up`` stays low for at least
                                    two cycles each time it falls
+credit beside an owed completion   no credit on the other channel before the owing
+                                   channel's first, while the owed and accepted flits
+                                   of the owing channel are below its limit
 framing and contents               see `Scoreboard`_
 credits after the run              with the node empty, the partner of every up link
                                    holds exactly the channel's credit limit
@@ -267,9 +279,11 @@ Counter                            Event at the offset                   Reading
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The runs ``random`` also take
-``+seed=N``. Every run starts with both resets and checks that no port comes up
-and no credit flows before ``ENABLE`` is written.
+Each run is selected by ``+test=NAME``. The run ``random`` also takes
+``+seed=N`` (1 unless given) and ``+rounds=N``, the number of seeds that it runs
+in turn from the first, each from both resets. Every run starts with both resets
+and checks that no port comes up and no credit flows before ``ENABLE`` is
+written.
 
 ============================  =================================================================
 Plusargs                      What it drives and checks
@@ -361,10 +375,23 @@ Plusargs                      What it drives and checks
                               write of ``ENABLE`` on child 2 and a write of 1 to ``ERROR`` on
                               parent 0, each at six offsets around the error (see `Requests
                               meeting on one register`_).
-``+test=random +seed=1``      Random level and prefix, random limits, partner rates, buffers
-``+test=random +seed=2``      and credit pauses, 4,000 cycles of random sources, channels,
-                              destinations, lengths and ``err`` marks, with every scoreboard
-                              and counter check.
+``+test=holdoff``             On child 1 and on parent 0, channel 1 streams single-flit
+                              packets into another child at one flit a cycle, a 64-flit packet
+                              starts on channel 0, and the link is cut soon after its head:
+                              by clearing and setting the port's ``ENABLE`` bit (down 12
+                              cycles), and by a partner reset (down 2 cycles). At least 32
+                              zero flits must still be owed at link-up, and channel 1's
+                              partner goes on streaming for 300 cycles after it. The first
+                              channel 0 credit must come within 65 cycles of link-up, with no
+                              channel 1 credit before it, and the completed packet's last
+                              flit must leave within 69 (see `Completion bound`_). Channel 1
+                              then takes a flit in each of 40 cycles, and both channels carry
+                              packets again. Prints ``FIGURE holdoff_credit_cycles`` and
+                              ``FIGURE holdoff_tail_cycles``, the worst of the four cases.
+``+test=random +rounds=2``    Seeds 1 and 2 in turn. Random level and prefix, random limits,
+                              partner rates, buffers and credit pauses, 4,000 cycles of
+                              random sources, channels, destinations, lengths and ``err``
+                              marks, with every scoreboard and counter check.
 ============================  =================================================================
 
 Each run stops with ``BENCH FAIL`` after 200 errors or at 60,000 cycles. In
@@ -603,7 +630,61 @@ a discarded packet stays discarded after the link comes back       ``link_fail``
 open inbound packet completed with zero flits and ``err``          ``link_fail``, ``proto_error``
 no credit until the completion is written                          ``link_fail``
 credits restart from the buffer's fill, none lost                  ``link_fail``, end of every run
+completion owed at link-up while the other channel streams         ``holdoff``
+no credit on the other channel while a completion is ready         ``holdoff``, ``link_fail``,
+                                                                   ``proto_error``
 =================================================================  ====================================
+
+Completion bound
+~~~~~~~~~~~~~~~~
+
+Incoming flits take the write port before a completion, so a completion is
+written only in cycles in which no flit is accepted on the port. While it is
+ready neither channel returns a credit. The partner holds no credit when the
+link comes up and gets none, so it sends nothing, and the completion is written
+in every cycle from the one after the link falls. The interface document bounds
+the result for a cut channel whose buffer has room: the last zero flit is
+written at most 63 cycles after the link comes up, and the first credit of
+either channel follows at most two cycles after that write.
+
+The write cannot be seen at the pins, so the ``holdoff`` run measures from the
+first cycle in which both up pins are high.
+
+=============================  =====  ==========================================================
+Event after link-up            Bound  Derivation
+=============================  =====  ==========================================================
+first channel 0 credit         65     63 cycles to the last write, then 2 to ``P_in_credit``
+completed packet's last flit   69     63 cycles to the last write, then 6 from the write (cycle 1
+                                      of the pipeline) to the output pins (cycle 7)
+=============================  =====  ==========================================================
+
+Where the partner drops, the node sees the fall and the rise one cycle after
+the pins. Completion writes start in the cycle after the node sees the fall,
+and the link stays down for at least two cycles, so the 63 cycles hold from the
+pins as well. The six cycles to the output assume that no other packet uses the
+output channel, which the run arranges. The holdoff run on the RTL gave these
+figures, in cycles after link-up.
+
+=========  ===============  ===============  =============  =============
+Port       Cut by           Zero flits owed  First credit   Last flit out
+=========  ===============  ===============  =============  =============
+child 1    ``ENABLE``       58               48             50
+child 1    partner reset    63               64             66
+parent 0   ``ENABLE``       59               49             51
+parent 0   partner reset    63               64             66
+=========  ===============  ===============  =============  =============
+
+Both channels returned their first credit in the same cycle in every case. In
+the partner-reset cases only the head was accepted and the link was down for
+two cycles, so the credit came one cycle inside the bound.
+
+The run was also built on the RTL as it stood before this rule, when an
+accepted flit took the write port ahead of a completion and the other channel
+kept returning credits. There it fails in all four cases. Channel 1 takes
+credits from the first cycles after link-up, and the completion waits until
+the stream ends 300 cycles later. The first channel 0 credit came 350 cycles
+after link-up in the ``ENABLE`` cases and 365 in the partner-reset cases, and
+the packet's last flit left two cycles after it.
 
 Results
 -------
@@ -617,13 +698,15 @@ Check                                       Result
 ==========================================  ===========================================
 bench, 12 runs                              12 passed; ``link_load_pct`` 100,
                                             ``head_latency_cycles`` 5,
-                                            ``up_two_channel_load_pct`` 100
+                                            ``up_two_channel_load_pct`` 100,
+                                            ``holdoff_credit_cycles`` 64,
+                                            ``holdoff_tail_cycles`` 66
 mutants over all modules                    28 of 30 caught (93%, bar 85%)
 mutants in control logic                    20 of 20 caught (bar 70%), one more proved
                                             equivalent
 RTL lines over all runs                     607 of 607 (100%)
 RTL branches over all runs                  166 of 166 (100%)
-RTL simulation time, 12 runs                0.8 s
+RTL simulation time, 12 runs                0.76 s
 four-state reset check                      passes, no control output unknown
 four-state check on the bad copy            fails as required, ``P_in_up`` unknown
 ==========================================  ===========================================
@@ -683,6 +766,15 @@ Run                       Change                                          First 
                           long
 ``link_fail``             bench: the shortest partner drop after its      the inbound packet not completed and the
                           packets have left                               outbound one not cut
+``holdoff``               an accepted flit takes the write port ahead of  a credit on channel 1 while channel 0 owes 58
+                          a completion, and the other channel keeps its   zero flits, then the first channel 0 credit 350
+                          credits (the RTL before the completion rule)    cycles after link-up (bound 65)
+``link_fail``             the same                                        a credit on channel 0 of child 0 while channel
+                                                                          1 owes 24 zero flits
+``holdoff``               bench: the partner reset left out               the link did not fall, and -11 zero flits owed
+                                                                          at link-up
+``holdoff``               bench: channel 1's partner paused for three     channel 1 took 37 flits in 40 cycles
+                          cycles after its first credit
 ========================  ==============================================  ================================================
 
 A copy whose counters clear and count in the same cycle, so that the event in
@@ -705,3 +797,15 @@ cannot be seen at the pins, so for heads of one cycle only the count on each
 parent is checked, not which head took which parent. The overflow bound of the
 restart test allows six output queue entries and the crossbar register, because
 the queue depth cannot be seen at the pins. Scan is not exercised.
+
+The completion bound is measured with one channel cut. When both channels of a
+port are cut, channel 0 is completed first and channel 1 after it, and neither
+channel returns a credit until both are written, so the interface document
+gives 126 cycles for that case. A copy of the bench that cut a 64-flit packet
+on each channel of child 1 right after its head and dropped the partner for two
+cycles saw both first credits 126 cycles after link-up, inside the 128 that
+follow from it, but no run of the list checks this case. Nor does any run
+measure the specification's bound for a completion that waited for a full
+buffer (two cycles plus the credits the partner holds on the other channel).
+The ``link_fail`` run only checks that such a completion waits and then comes
+out whole.

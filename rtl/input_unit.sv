@@ -144,7 +144,13 @@ module input_unit
     end
   end
 
-  assign write_valid = accept | (|completion_ready);
+  // An accepted flit takes the write port first, so while a completion waits
+  // the other channel returns no credit either. The partner then runs out of
+  // credits and the completion gets the port within its credit limit.
+  logic completion_pending;
+
+  assign completion_pending = |completion_ready;
+  assign write_valid = accept | completion_pending;
   assign write_vc = accept ? port_vc : ~completion_ready[0];
 
   always_comb begin
@@ -503,7 +509,7 @@ module input_unit
   always_comb begin
     for (int vc = 0; vc < NUM_VCS; vc++) begin
       occupancy_next[vc] = occupancy[vc] + CREDIT_WIDTH'(write_channel[vc]) - CREDIT_WIDTH'(left[vc]);
-      credit[vc] = link_up & ~violated & ~cut[vc] & (given[vc] < credit_limit[vc]);
+      credit[vc] = link_up & ~violated & ~cut[vc] & ~completion_pending & (given[vc] < credit_limit[vc]);
       accept_channel[vc] = accept & (port_vc == 1'(vc));
     end
   end
