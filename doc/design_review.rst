@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below was shown with a failing
 case, and the specification carries the fix. The last column names the bench
 run (``+test=NAME``), assertion or layout run that shows the fix holds. A
 second set of cases (S1 to S4) came from a later reading of the plan and the
-requirements.
+requirements. S5 came from the model checking work after the RTL was frozen,
+and its fix was reviewed on its own (see below).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,77 @@ requirements.
        of the fabric's AXI4-Lite clock. The bench drives its master from its
        own divider that follows this rule.
      - every run (the bench's master clock is its own divider)
+   * - S5
+     - high
+     - A packet is cut on channel 0 while the partner streams on channel 1 at
+       one flit a cycle. Accepted flits take the write port before the
+       completion, so the completion waits as long as the stream lasts, and
+       the cut packet keeps its output channel meanwhile.
+     - While a completion is ready (``cut`` set and room in its channel),
+       neither channel of the port returns a credit. The partner runs dry,
+       and the completion is written every cycle. Bounds in the
+       specification (input unit).
+     - ``holdoff`` (failed on the RTL before the change, first credit 350
+       cycles after link-up); partner check in every run; link model
+
+Review of the completion rule
+-----------------------------
+
+The change of S5 was reviewed from the requirements and the specification
+alone, by working six cases cycle by cycle through the input unit and by a
+stand-alone simulation of the input unit with a link partner that uses every
+credit as early as the interface allows, a random drain in place of the
+allocator and a scoreboard for every flit. The SRAM and route unit were
+stand-ins written from the specification. The simulation ran eleven directed
+scenarios and 200 random seeds of 60,000 cycles each (60,603 completions and
+5,530 injected protocol errors), and it caught four broken copies of the input
+unit, among them the RTL before the change (a completion held off 744 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 43 20
+
+   * - Case
+     - Verdict
+     - Result
+     - Covered by
+   * - Link down again during a completion
+     - holds
+     - Completion writes go on whatever the link state, and no credit returns
+       while one is ready. The last write came at most 61 cycles after
+       link-up, and the first credit two cycles after it.
+     - ``link_fail``, ``holdoff``
+   * - Cut channel full, other channel streaming
+     - holds
+     - After a flit leaves the cut channel the completion resumes within two
+       cycles plus the credits the partner holds on the other channel (66 at
+       a limit of 64).
+     - ``link_fail`` (completion over a full buffer)
+   * - Protocol error during a completion
+     - holds
+     - The flit finds no credit and is dropped. The completion does not
+       depend on the error state and goes on.
+     - ``proto_error``
+   * - Both channels cut at once
+     - holds; the specification's bound was short
+     - Channel 1 is completed after channel 0, so its last write came 124
+       cycles after link-up against the 63 first stated, and no credit came
+       before it. The specification and the interface now give 126 cycles
+       for this case.
+     - not in the run list (one bench copy, 126 cycles to the first credit)
+   * - Lower credit limit written during a completion
+     - holds; the specification's bound was short
+     - Credits returned under the earlier limit are still held by the
+       partner, so the resume bound follows them and not the new limit. The
+       specification now bounds it by the credits held.
+     - not in the run list
+   * - Link up at one side only
+     - holds
+     - No credit returns and the count of credits given out follows the
+       buffer's fill.
+     - ``link_fail``
+
+The review also found the specification's credit rule incomplete. It now
+names the protocol error and a ready completion among the conditions, and
+says that ``P_in_credit`` is the registered decision gated with the link
+state.

@@ -13,16 +13,16 @@ Port numbering
 
 Registers and this document number the link ports as follows.
 
-======  ===========  ==========
-Index   Pin prefix   Faces
-======  ===========  ==========
-0       ``child0_``  child 0
-1       ``child1_``  child 1
-2       ``child2_``  child 2
-3       ``child3_``  child 3
-4       ``parent0_`` parent 0
-5       ``parent1_`` parent 1
-======  ===========  ==========
+======  ============  ==========
+Index   Pin prefix    Faces
+======  ============  ==========
+0       ``child0_``   child 0
+1       ``child1_``   child 1
+2       ``child2_``   child 2
+3       ``child3_``   child 3
+4       ``parent0_``  parent 0
+5       ``parent1_``  parent 1
+======  ============  ==========
 
 Pins
 ----

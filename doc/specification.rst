@@ -20,24 +20,24 @@ The design is implemented flat, as the level ``ft_node`` with top module
 Units
 -----
 
-==================  ======  ===============================================================
-Module              Copies  Function
-==================  ======  ===============================================================
-``input_unit``      6       port register, link state, framing, SRAM buffer, staging,
-                            route, credit return, completion of cut packets
-``route_unit``      6       destination against level and prefix
-``switch_allocator`` 1      channel choice per input, up-port choice, arbitration per
-                            output, output hold, free-entry and parent-credit counts
-``crossbar``        1       128-bit multiplexer per output
-``output_unit``     6       output queue per channel, link credits, channel round-robin,
-                            port register, flit and stall counters
-``axi_lite_slave``  1       AXI4-Lite protocol in the AXI4-Lite clock domain
-``config_regs``     1       registers, counters and responses in the core domain
-``axi_clock_gate``  1       ``axi_phase`` register and the AXI4-Lite clock gate
-``sram_1r1w_128x64`` 12     wrapper of the kit macro ``fakeregfile_128x64``
-``clock_gate``      49      wrapper of the kit's integrated clock gate
-``reset_sync``      2       two-stage reset synchroniser
-==================  ======  ===============================================================
+====================  ======  ===============================================================
+Module                Copies  Function
+====================  ======  ===============================================================
+``input_unit``        6       port register, link state, framing, SRAM buffer, staging,
+                              route, credit return, completion of cut packets
+``route_unit``        6       destination against level and prefix
+``switch_allocator``  1       channel choice per input, up-port choice, arbitration per
+                              output, output hold, free-entry and parent-credit counts
+``crossbar``          1       128-bit multiplexer per output
+``output_unit``       6       output queue per channel, link credits, channel round-robin,
+                              port register, flit and stall counters
+``axi_lite_slave``    1       AXI4-Lite protocol in the AXI4-Lite clock domain
+``config_regs``       1       registers, counters and responses in the core domain
+``axi_clock_gate``    1       ``axi_phase`` register and the AXI4-Lite clock gate
+``sram_1r1w_128x64``  12      wrapper of the kit macro ``fakeregfile_128x64``
+``clock_gate``        49      wrapper of the kit's integrated clock gate
+``reset_sync``        2       two-stage reset synchroniser
+====================  ======  ===============================================================
 
 ``OQ_DEPTH`` (parameter of ``ft_node``) sets the depth of each output queue.
 
