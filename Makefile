@@ -163,7 +163,7 @@ VIEWS_RUN = VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/hando
 .PHONY: handoff
 handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
   $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP).gds \
-  $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py
+  $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py $(HANDOFF)/$(TOP)_scan_chains.txt
 
 $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: \
   $(FINAL_DEF) scripts/handoff_views.tcl
@@ -187,6 +187,10 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF)/$(TOP).spef scripts
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL_DEF)
+	mkdir -p $(@D)
+	cp $(BUILD)/layout/scan_chains.txt $@
+
 $(HANDOFF)/approved.txt: $(CELLS)/approved.txt
 	mkdir -p $(@D)
 	cp $< $@
@@ -194,6 +198,70 @@ $(HANDOFF)/approved.txt: $(CELLS)/approved.txt
 $(HANDOFF)/approved_cells.py: scripts/approved_cells.py
 	mkdir -p $(@D)
 	cp $< $@
+
+# read-back of the hand-off views against the routed DEF and the sign-off run
+# of the same layout
+# The views are not prerequisites, so that the check reads them as they were
+# handed off and never rebuilds them.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+READBACK_CORNERS := SS FF
+READBACK_MODES := func shift
+READBACK_TOLERANCE := 10
+READBACK_PORTS := child0_in_flit[5] child2_out_up parent1_out_up parent1_out_credit[0] \
+  parent0_in_credit[1] child1_out_flit[84] s_axi_aresetn s_axi_bready s_axi_wready
+READBACK = python3 scripts/handoff_readback.py
+READBACK_RUN = READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$(1) READBACK_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
+  READBACK_PORTS="$(READBACK_PORTS)" READBACK_OUT=$@ $(PNR_RUN) scripts/handoff_readback.tcl > $(@:.tsv=.log) 2>&1
+
+.PHONY: handoff-check
+handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MODES),\
+  $(HANDOFF_CHECK)/netlist_$(corner)_$(mode).tsv) $(HANDOFF_CHECK)/model_$(corner).tsv)
+	@failed=0; \
+	$(READBACK) abstract --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) --pins $(HANDOFF)/$(TOP)_pins.csv \
+	  --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds | tee $(HANDOFF_CHECK)/abstract.txt || failed=1; \
+	for mode in $(READBACK_MODES); do \
+	  $(READBACK) sdc --sdc $(HANDOFF)/$(TOP)_$$mode.sdc --mode $$mode --netlist $(HANDOFF)/$(TOP).v \
+	    --build $(BUILD) | tee $(HANDOFF_CHECK)/sdc_$$mode.txt || failed=1; \
+	done; \
+	echo "== approved list, built again by the hand-off script from the installed kit"; \
+	python3 $(HANDOFF)/approved_cells.py --lib-dir $(KIT_LIB_DIR) --lef-dir $(KIT_LEF_DIR) \
+	  --out-dir $(HANDOFF_CHECK)/cells > /dev/null || failed=1; \
+	if cmp $(HANDOFF)/approved.txt $(HANDOFF_CHECK)/cells/approved.txt; then \
+	  echo "ok    approved.txt: $$(grep -vc '^#' $(HANDOFF)/approved.txt) cells, as the script builds it"; \
+	else echo "FAIL  approved.txt differs from the list that its script builds"; failed=1; fi; \
+	cat $(HANDOFF_CHECK)/prepare.txt; grep -q -- '-- 0 failed' $(HANDOFF_CHECK)/prepare.txt || failed=1; \
+	$(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK) --corners $(READBACK_CORNERS) \
+	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
+	  --def-digest $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
+	echo "bad inputs, each must fail:"; \
+	python3 tests/cases/handoff_moved_pin.py $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECK)/moved_pin.lef; \
+	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(FINAL_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
+	  echo "FAIL  the abstract with a moved pin passed"; failed=1; \
+	else grep 'FAIL' $(HANDOFF_CHECK)/moved_pin.txt; grep -q 'differ: child0_in_flit\[5\]' $(HANDOFF_CHECK)/moved_pin.txt || failed=1; fi; \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/$(TOP)_func.sdc; } > $(HANDOFF_CHECK)/sourced.sdc; \
+	if $(READBACK) sdc --sdc $(HANDOFF_CHECK)/sourced.sdc --mode func --netlist $(HANDOFF)/$(TOP).v \
+	  --build $(BUILD) > $(HANDOFF_CHECK)/sourced.txt; then \
+	  echo "FAIL  the constraints with a source line passed"; failed=1; \
+	else grep 'FAIL' $(HANDOFF_CHECK)/sourced.txt; grep -q 'FAIL  no source command' $(HANDOFF_CHECK)/sourced.txt || failed=1; fi; \
+	if [ $$failed -eq 0 ]; then echo "handoff-check: passed"; else echo "handoff-check: FAILED"; fi; \
+	test $$failed -eq 0
+
+# A session that stops leaves no complete result, which the summary above
+# reports, so its error is let pass here to reach that summary.
+$(HANDOFF_CHECK)/netlist_%.tsv: FORCE
+	@mkdir -p $(@D)
+	-READBACK_KIND=netlist READBACK_MODE=$(lastword $(subst _, ,$*)) $(call READBACK_RUN,$(firstword $(subst _, ,$*)))
+
+$(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF_CHECK)/prepare.txt $(HANDOFF_CHECK)/netlist_%_func.tsv FORCE
+	-READBACK_KIND=model READBACK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v READBACK_PORT_TABLE=$(HANDOFF_CHECK)/ports.tsv \
+	  READBACK_REFERENCES=$(HANDOFF_CHECK)/netlist_$*_func.tsv \
+	  $(call READBACK_RUN,$*)
+
+$(HANDOFF_CHECK)/prepare.txt: FORCE
+	@mkdir -p $(@D)
+	-$(READBACK) prepare --sdc $(HANDOFF)/$(TOP)_func.sdc --netlist $(HANDOFF)/$(TOP).v \
+	  --ports $(foreach port,$(READBACK_PORTS),'$(port)') --out $(@D) > $@
 
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner

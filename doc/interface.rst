@@ -386,6 +386,6 @@ Scan
 
 With ``scan_en`` high every flip-flop shifts on one of the 32 chains, from
 ``scan_in[n]`` to ``scan_out[n]``, on ``clk`` alone; clock gates are open.
-Chain lengths and order are given in the hand-off's scan report. In functional
+Chain lengths and order are given in the hand-off's chain list. In functional
 operation ``scan_en`` is 0 and ``scan_out`` shows the last flip-flop of each
 chain.

@@ -1,0 +1,381 @@
+Integration of the fat-tree switch node
+=======================================
+
+The node ``ft_node`` is handed to chip integration as a hard block. Each of the
+four compute dies places 28 copies in its three-level fat tree, 112 in the
+package: 16 on level 1 below the leaf tiles, 8 on level 2 and 4 on level 3
+below the die-to-die adapters. Every copy is the same layout, and a copy learns
+its level and prefix from software. What the pins and registers do is given in
+the interface document (*Interface of the fat-tree switch node*), and the
+structure, clocks and budgets in the specification (*Fat-tree switch node
+specification*). This document gives what the chip must know to place, connect,
+clock, power and bring up the block.
+
+Figures that depend on the layout are collected in one table under `Figures`_,
+each with the run that produced it. They are those of layout run R7, whose
+whole sign-off passed (*Whole sign-off of layout run R7* in the run records),
+and of the read-back of its hand-off views (*Read-back of the hand-off views of
+R7* in the run records). The final layout run replaces them.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+design (``build/layout/ft_node_final.def`` and its GDS).
+
+============================  =============================================================
+File                          Contents
+============================  =============================================================
+``ft_node.gds``               routed layout; the SRAM macros are empty cells, as in the kit
+``ft_node.lef``               abstract: outline, pins, obstructions
+``ft_node.v``                 scan-inserted netlist of the routed design, without tap and
+                              filler cells
+``ft_node.spef``              parasitics extracted from the routed DEF with the kit's rules
+``ft_node_SS.lib``            timing model at SS, 0.63 V, 100 C
+``ft_node_TT.lib``            timing model at TT, 0.7 V, 25 C
+``ft_node_FF.lib``            timing model at FF, 0.77 V, 0 C
+``ft_node_func.sdc``          functional constraints as applied to the routed design
+``ft_node_shift.sdc``         scan shift constraints as applied to the routed design
+``ft_node_pins.csv``          every signal pin with edge, direction, layer and centre, in
+                              order along each edge
+``ft_node_scan_chains.txt``   the flops of the 32 chains in shift order
+``approved.txt``              the approved cell list of the build
+``approved_cells.py``         the script that builds that list from the installed kit
+============================  =============================================================
+
+One session of the router writes the SPEF, the netlist, the abstract and the
+pin list from the final DEF. The SPEF is extracted with the kit's RC rules and
+its via resistances. The views of R7 were extracted before the via resistances
+were added. Each timing model is then written in a session of its own,
+with that corner's libraries alone, because with several corners loaded every
+model takes the slow clock-to-output delay. That session reads the functional
+constraints without their ``set_driving_cell`` lines, so that the driver of the
+clock pin is not counted into every arc. The SRAM macro has a typical view
+only, which all three sessions read. The constraints of each mode are read in a
+session of their own on the routed design and written back with each port
+delay's reference register named, so that they stand alone. ``approved.txt``
+and ``approved_cells.py`` are copies of the build's list and script. The script
+builds the list again from the kit's Liberty and LEF files
+(``approved_cells.py --lib-dir DIR --lef-dir DIR --out-dir DIR``).
+
+Times in the constraints are in ps and capacitances in fF. The files carry no
+``set_units`` line, so they must be read after a library in those units, such as
+the kit's. The netlist holds the filler cells of the layout, which have no
+Liberty view and no pins. A timing tool reports them and takes them as empty
+cells.
+
+``make handoff-check`` reads the views back as integration uses them: the
+abstract and the GDS against the routed DEF, the netlist with the SPEF and each
+mode's constraints in a fresh timing session at SS and at FF, the timing models
+in a top of their own, and the approved list built again by its script. It
+fails on any difference beyond 10 ps from the sign-off run or between the views,
+and on any view that it cannot read.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 230.094 x 115.020 um with its origin at the lower
+left corner. The pin order below is given for orientation R0. Mirrored about
+the vertical axis (MY), ports and bits run from east to west instead, and any
+other orientation moves the child ports off the south edge.
+
+Signal pins are rectangles of 0.024 x 0.084 um at the die edge, on M5 on the
+north and south edges and on M4 on the west edge. The east edge has no pins.
+
+=============  =====  ======================  =====  ==========  ====
+Group          Edge   Span (um)               Layer  Pitch (um)  Pins
+=============  =====  ======================  =====  ==========  ====
+child0         south  3.132 to 54.396 (x)     M5     0.192       268
+child1         south  60.636 to 111.900 (x)   M5     0.192       268
+child2         south  118.188 to 169.452 (x)  M5     0.192       268
+child3         south  175.692 to 226.956 (x)  M5     0.192       268
+parent0        north  6.252 to 108.780 (x)    M5     0.384       268
+parent1        north  121.308 to 223.836 (x)  M5     0.384       268
+scan 0 to 19   west   2.364 to 52.764 (y)     M4     0.336       40
+control        west   10.428 to 11.436 (y)    M4     0.336       4
+AXI4-Lite      west   11.772 to 47.388 (y)    M4     0.336       107
+scan 20 to 31  west   91.308 to 113.388 (y)   M4     0.960       24
+=============  =====  ======================  =====  ==========  ====
+
+Within a link port the pins run from west to east in this order: for each bit
+*i* from 0 to 63 ``P_in_flit[i]`` and then ``P_out_flit[i]``, the twelve
+control pins, and bits 64 to 127 in the same way.
+
+====  =======================  ====  =====================================
+Slot  Pin                      Dir   Partner pin at the same position
+====  =======================  ====  =====================================
+1     ``P_in_valid``           in    partner's output valid
+2     ``P_in_vc``              in    partner's output channel
+3     ``P_in_err``             in    partner's output err mark
+4     ``P_in_credit[0]``       out   partner's credit input, channel 0
+5     ``P_in_credit[1]``       out   partner's credit input, channel 1
+6     ``P_in_up``              out   partner's input of this side's up
+7     ``P_out_up``             in    partner's own up
+8     ``P_out_credit[0]``      in    partner's credit output, channel 0
+9     ``P_out_credit[1]``      in    partner's credit output, channel 1
+10    ``P_out_err``            out   partner's input err mark
+11    ``P_out_vc``             out   partner's input channel
+12    ``P_out_valid``          out   partner's input valid
+====  =======================  ====  =====================================
+
+A leaf tile below a child port lines up wire for wire when it puts, at the x
+of each node pin, the pin of its own that connects to it, on M5 at the same
+pitch of 0.192 um: its flit output bit *i* under ``P_in_flit[i]``, its flit
+input bit *i* under ``P_out_flit[i]``, and its control pins under the slots
+above. Each link bit is then one straight M5 wire. ``ft_node_pins.csv`` gives
+every centre.
+
+A node's parent port meets a child port of the node one level up. Both ports
+use the same order, but the parent pitch is twice the child pitch, so the
+link is routed between them and cannot abut. The bits do not cross each other
+on the way, because both orders run west to east.
+
+The west edge holds, from south to north, ``scan_in[n]`` and ``scan_out[n]``
+in pairs for n from 0 to 11, ``rst_n``, ``clk``, ``scan_en``, ``axi_phase``,
+the AXI4-Lite pins from ``s_axi_aresetn`` on, and scan pairs 12 to 19. Scan
+pairs 20 to 31 lie above the macro row. ``clk`` is at y = 10.764 um.
+
+Obstructions and supplies
+-------------------------
+
+The abstract covers the whole outline with one obstruction on every layer from
+M1 to M9, and on the threshold voltage layers, so no top-level wire or via may
+cross the block. Pin shapes lie inside the obstruction of their layer, and a
+top-level router must reach them from outside the outline on the pin layer.
+This was not tried in a top-level route.
+
+The supplies ``VDD`` and ``VSS`` are pins on the M9 straps of the block's
+grid, which run the full height of the block. Each strap also ends in a short
+shape at the north and south edges, and the M8 mesh ends in short shapes at the
+east and west edges, which are part of the same pins.
+
+=====  =====  ===================  ===========  ===========  ==========================
+Pin    Layer  Straps               Width (um)   Pitch (um)   Positions (um)
+=====  =====  ===================  ===========  ===========  ==========================
+VDD    M9     21, full height      1.6          10.8         x = 7.48 to 223.48
+VSS    M9     21, full height      1.6          10.8         x = 4.28 to 220.28
+VDD    M8     20 edge shapes       1.6          10.8         y = 7.48 to 104.68
+VSS    M8     22 edge shapes       1.6          10.8         y = 4.28 to 112.28
+=====  =====  ===================  ===========  ===========  ==========================
+
+The chip connects the supplies from above M9 onto the straps, for example with
+the package's bumps on the pad layer. M9 is the top routing layer of the kit,
+so no wider mesh can cross the block below it.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.0 GHz, entering on the west edge. One tree inside
+the block reaches every register, clock gate and SRAM clock pin. The SRAM clock
+pins are clocked about 50 ps ahead of the register mean, for the macro's input
+hold, so the shortest insertion delay of the block belongs to an SRAM.
+
+The AXI4-Lite logic runs on ``axi_clk``, a gated branch of ``clk`` that passes
+every other pulse. It is a generated clock on the output of the clock gate in
+``u_axi_clock_gate`` (edges 1, 2 and 5 of ``clk``). The fabric's AXI4-Lite
+clock must be synchronous to ``clk``, at half its rate, and rise with a rising
+edge of ``clk``. The node is told the phase on ``axi_phase``, which must be
+high in the core cycle that immediately follows each rising edge of the
+fabric's AXI4-Lite clock and low in the cycle after. ``axi_phase`` is a core
+clock input with the 400 ps budget of the other ``clk`` inputs, so it must come
+from a register on the core clock. The node's AXI4-Lite clock then rises
+together with the fabric's.
+
+In scan shift mode ``scan_en`` is high, every clock gate is open and ``clk``
+alone runs, at 10 ns (100 MHz).
+
+The block's port budgets count from the mean clock arrival at its registers.
+The chip must clock every partner register of a link, and the fabric's
+AXI4-Lite registers, so that their mean clock arrival equals the block's at
+each corner, from the ``clk`` pin: the mean register arrival of ``clk`` and
+``axi_clk`` in `Figures`_. The spread between the earliest and latest register
+of the block is skew that the port budgets already cover.
+
+The timing models give the insertion delay as the minimum and maximum clock
+tree path of the ``clk`` pin, and the longest register path inside the block as
+its minimum period. Timed in a top with propagated clocks, the arcs of the
+models already hold the insertion delay. The models relate the AXI4-Lite pins
+to ``clk``, because ``axi_clk`` is made inside the block. A top that times them
+against its AXI4-Lite clock, or against ``clk``, must give them two cycles of
+``clk`` for setup and one for hold (multicycle 2 and 1), as the read-back
+does.
+
+Port budgets
+------------
+
+The block was closed to these budgets, in mode func at SS with 5% derates, a
+setup uncertainty of 30 ps and a hold uncertainty of 8 ps. Each budget is the
+time outside the block, from the mean register clock arrival to the pin for an
+input, and from the pin to the partner's capture for an output.
+
+=====================  ===========  =========  =========  ===================  ==========
+Ports                  Clock        Max delay  Min delay  Driver of inputs     Output load
+=====================  ===========  =========  =========  ===================  ==========
+``child*``             ``clk``      400 ps     0          BUFx4_ASAP7_75t_R    10 fF
+``parent*``            ``clk``      550 ps     0          BUFx4_ASAP7_75t_R    10 fF
+``s_axi_*``            ``axi_clk``  900 ps     0          BUFx4_ASAP7_75t_R    5 fF
+other ports            ``clk``      400 ps     0          BUFx4_ASAP7_75t_R    5 fF
+every port, shift      ``clk``      4000 ps    0          BUFx4_ASAP7_75t_R    5 fF
+=====================  ===========  =========  =========  ===================  ==========
+
+The parent budget is larger because the parent sits farther away. The chip
+must therefore deliver each input within the budget after the mean register
+clock arrival, through a driver no weaker than BUFx4, and load each output
+with no more than the figure above up to the partner's first cell.
+
+A minimum input delay of 0 lets an input change right at the mean register
+arrival. The block meets hold on that assumption with no margin at FF: the
+parent credit inputs into the output units' credit registers are the worst
+(port hold rows in `Figures`_), and the read-back of the views shows a miss of
+4.6 ps there. The chip must therefore keep every
+input of the block from changing earlier than 5 ps after the block's mean
+register arrival at FF, in effect a minimum input delay of 5 ps. A partner
+register clocked at the block's mean meets this with its own clock-to-output
+delay and the link wire, where its clock is not early. Otherwise the chip adds
+delay on the link. In the other direction the outputs of the block change no
+earlier than 8 ps plus their output hold slack after the mean register arrival,
+and the partner's own hold requirement must fit into that.
+
+Resets and bring-up
+-------------------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI4-Lite domain.
+Both are active low, pass a two-stage synchroniser of their own clock, and may
+be asserted alone. The clocks must run while a reset is asserted. What each
+reset alone does is stated in the interface document (section Resets). While
+the core is in reset every ``P_in_up``, ``P_in_credit`` and ``P_out_valid`` is
+low, so no link partner can send into logic that is in reset.
+
+After both resets the chip brings the node up in this order:
+
+1. Release ``rst_n`` and ``s_axi_aresetn``. The AXI4-Lite ready outputs rise
+   within 4 AXI4-Lite cycles.
+2. Write ``CTRL`` with the node's level (1 to 3) and prefix. The route unit
+   uses them for every head, so they must be set before any port is enabled.
+3. Write ``CREDIT_LIMIT`` of each port and channel where the reset value of 64
+   is not wanted.
+4. Write ``ENABLE`` with a bit for each connected port. ``P_in_up`` of each
+   enabled port rises within two cycles.
+5. Traffic may start once ``STATUS`` shows the link up (bit 16+p). A head for a
+   port whose link is down is discarded and counted in ``DROP_COUNT``, so all
+   ports that traffic can reach must be enabled first.
+
+A link partner must keep the link protocol of the interface document:
+
+* raise its up pin only while it can receive, and keep it low for at least two
+  cycles each time it falls;
+* send a flit on a channel only while it holds a credit of that channel, or
+  the node marks a protocol error, sets the port's bit in ``ERROR``, clears its
+  bit in ``ENABLE`` and takes the link down until software enables it again;
+* return at most one credit a cycle on each channel, and expect the node to
+  count none that it returns while the link is down;
+* set the err mark only with the last flit of a packet;
+* when the link goes down, complete a packet that it was receiving with zero
+  flits and the err mark on the last, and drop the rest of a packet that it
+  was sending, so that framing restarts at both ends, as the node does.
+
+Scan
+----
+
+Every flip-flop is a scan flop on one of 32 chains, from ``scan_in[n]`` to
+``scan_out[n]``. Shift mode holds ``scan_en`` high and runs ``clk`` at 10 ns.
+Every clock gate, the AXI4-Lite gate too, is open in shift mode, so ``clk``
+alone shifts every chain. The scan flops have only an inverting output, so a
+bit that passes a chain arrives inverted once for each flop of the chain.
+
+=====================  ==========================================
+Item                   Value
+=====================  ==========================================
+chains                 32, chain 0 at the south
+pins                   ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``
+length                 see `Figures`_
+shift clock            ``clk``, 10 ns, constraints ``ft_node_shift.sdc``
+functional mode        ``scan_en`` low; ``scan_out`` shows the last flop
+=====================  ==========================================
+
+The order of the flops in each chain is in ``ft_node_scan_chains.txt``, one
+line a flop with the chain, the position from ``scan_in`` and the instance.
+
+Power
+-----
+
+The supplies are ``VDD`` (0.7 V at TT, 0.63 V at SS, 0.77 V at FF) and
+``VSS`` on the M9 straps above. The grid
+runs from the rails on M1 and M2 through straps on M5 to M7 to a mesh on M8 and
+M9 at a pitch of 10.8 um, with a denser grid over each SRAM (*Floorplan of the
+fat-tree switch node*, section Power grid). The power and drop figures in
+`Figures`_ come from the sign-off run of the workload with the activity of the
+testbench. The drop was computed with ideal supplies on every M9 pin shape. The
+chip's own drop up to those shapes adds to it, so if the chip holds the
+specification's 2% on each rail for both levels together, its part may be at
+most 2% less the block's figure, which leaves 1.1% (7.7 mV at 0.7 V) with the
+drop of R7.
+
+Estimates and what was not checked
+----------------------------------
+
+The SRAM macro ``fakeregfile_128x64`` has a typical Liberty view only. Every
+timing figure of a path that starts or ends at a macro pin is an estimate: the
+read data into staging, the write data, address and enable into the macro with
+its 50 ps of input hold, and the macro's minimum period. These paths are timed
+at SS and FF with the typical view and a derate of 10% instead of 5%. The
+clock tree path of the timing models reaches the macro clock pins on the same
+view. No port path of the block passes through a macro.
+
+The power of each macro is its Liberty power and the specification's 4 mW, and
+the static drop rests on that power. Power counts no glitches, because the
+activity comes from a run without cell delays.
+
+The read-back finds differences between the views and sign-off, listed in its
+run record: the functional constraints name one reference register chosen at
+SS, which at FF is clocked about 3 ps before the register mean and leaves the
+worst port input a few ps short of hold there, and R7's SPEF comes from another
+extraction than sign-off's, without via resistance, which reads internal setup
+8 ps lower at SS.
+With the views, output slacks read 13 to 36 ps and AXI4-Lite input slacks 27
+to 42 ps below the sign-off figures. Part of it is the SPEF, and the rest was
+not explained.
+
+Not checked: a top-level route to the pins inside the obstruction, the TT
+timing model, timing models in scan shift mode (none is written), DRC and LVS
+of the hand-off GDS apart from its sign-off as the layout GDS, and simulation
+of the hand-off netlist with the filler cells in it.
+
+Figures
+-------
+
+Sign-off R7 is the whole sign-off of layout run R7, which passed. Read-back R7
+is ``make handoff-check`` on R7's hand-off views, with the hand-off constraints
+and SPEF and the kit's libraries. R7 timing models are values written in R7's
+Liberty views. Times are in ps. The clock arrivals are
+measured from the ``clk`` pin driven by BUFx4_ASAP7_75t_R, and the clock tree
+paths of the timing models at a clock pin slew of 0.
+
+====================================================  ==============  =============  ================
+Figure                                                SS              FF             Run
+====================================================  ==============  =============  ================
+mean register clock arrival, ``clk``, from the pin    253.9           162.9          sign-off R7
+mean register clock arrival, ``axi_clk``              260.7           169.7          sign-off R7
+mean register clock arrival, ``clk``, early / late    237.4 / 283.9   155.8 / 184.2  read-back R7
+register clock arrival, ``clk``, earliest / latest    220.1 / 309.2   139.5 / 211.6  read-back R7
+port register skew to the mean, ``clk``               16.1            14.8           sign-off R7
+clock skew, whole tree                                38.9                           sign-off R7
+clock slew at TT                                      29.8                           sign-off R7
+model clock tree path, min / max                      170.3 / 284.3   111.7 / 196.8  R7 timing models
+model minimum period                                  971.4           576.5          R7 timing models
+setup slack, func                                     +36.9           +237.2         sign-off R7
+hold slack, func                                      +20.1           +0.3           sign-off R7
+setup slack, func, hand-off views                     +28.6           +211.3         read-back R7
+hold slack, func, hand-off views                      +18.7           -4.6           read-back R7
+setup slack, shift                                    +5,556          +5,767         sign-off R7
+hold slack, shift                                     +20.2           +0.3           sign-off R7
+input hold, ``parent1_out_credit[0]`` (worst at FF)   +22.1           +0.3           sign-off R7
+output setup, ``parent0_in_credit[1]`` (worst at SS)  +79.1           +241.6         sign-off R7
+output hold, ``child1_out_flit[84]`` (worst at FF)    +107.1          +44.3          sign-off R7
+scan chain length                                     518 to 519                     R7, final DEF
+power, TT, workload run                               144.5 mW                       sign-off R7
+of it in the twelve SRAM macros                       114.1 mW                       sign-off R7
+supply current, TT (power at 0.7 V)                   206 mA                         sign-off R7
+static drop, VDD                                      0.60%, 4.22 mV                 sign-off R7
+static drop, VSS                                      0.89%, 6.23 mV                 sign-off R7
+====================================================  ==============  =============  ================
