@@ -162,7 +162,8 @@ VIEWS_RUN = VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/hando
 
 .PHONY: handoff
 handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
-  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP).gds \
+  $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
+  $(HANDOFF)/$(TOP).gds \
   $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py $(HANDOFF)/$(TOP)_scan_chains.txt
 
 $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: \
@@ -180,9 +181,14 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc scripts/han
 	VIEWS_KIND=$* VIEWS_SDC=$(HANDOFF)/views.sdc VIEWS_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
 	  $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/$*.log
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF)/$(TOP).spef scripts/handoff_views.tcl
-	VIEWS_KIND=sdc VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/sdc_$*.log
+# The port delays name the register nearest the mean clock arrival, which
+# differs by corner, so each mode's constraints are written for each corner.
+$(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF)/$(TOP)_shift_%.sdc &: $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/$(TOP).spef scripts/handoff_views.tcl
+	for mode in func shift; do \
+	  VIEWS_KIND=sdc VIEWS_MODE=$$mode VIEWS_CORNER=$* VIEWS_SDC=constraints/$(TOP)_$$mode.sdc \
+	    VIEWS_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" \
+	    $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/sdc_$${mode}_$*.log; \
+	done
 
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
@@ -220,10 +226,10 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	@failed=0; \
 	$(READBACK) abstract --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) --pins $(HANDOFF)/$(TOP)_pins.csv \
 	  --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds | tee $(HANDOFF_CHECK)/abstract.txt || failed=1; \
-	for mode in $(READBACK_MODES); do \
-	  $(READBACK) sdc --sdc $(HANDOFF)/$(TOP)_$$mode.sdc --mode $$mode --netlist $(HANDOFF)/$(TOP).v \
-	    --build $(BUILD) | tee $(HANDOFF_CHECK)/sdc_$$mode.txt || failed=1; \
-	done; \
+	for mode in $(READBACK_MODES); do for corner in $(READBACK_CORNERS); do \
+	  $(READBACK) sdc --sdc $(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc --mode $$mode --netlist $(HANDOFF)/$(TOP).v \
+	    --build $(BUILD) | tee $(HANDOFF_CHECK)/sdc_$${mode}_$$corner.txt || failed=1; \
+	done; done; \
 	echo "== approved list, built again by the hand-off script from the installed kit"; \
 	python3 $(HANDOFF)/approved_cells.py --lib-dir $(KIT_LIB_DIR) --lef-dir $(KIT_LEF_DIR) \
 	  --out-dir $(HANDOFF_CHECK)/cells > /dev/null || failed=1; \
@@ -239,7 +245,7 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(FINAL_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
 	  echo "FAIL  the abstract with a moved pin passed"; failed=1; \
 	else grep 'FAIL' $(HANDOFF_CHECK)/moved_pin.txt; grep -q 'differ: child0_in_flit\[5\]' $(HANDOFF_CHECK)/moved_pin.txt || failed=1; fi; \
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/$(TOP)_func.sdc; } > $(HANDOFF_CHECK)/sourced.sdc; \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/$(TOP)_func_SS.sdc; } > $(HANDOFF_CHECK)/sourced.sdc; \
 	if $(READBACK) sdc --sdc $(HANDOFF_CHECK)/sourced.sdc --mode func --netlist $(HANDOFF)/$(TOP).v \
 	  --build $(BUILD) > $(HANDOFF_CHECK)/sourced.txt; then \
 	  echo "FAIL  the constraints with a source line passed"; failed=1; \
@@ -260,7 +266,7 @@ $(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF_CHECK)/prepare.txt $(HANDOFF_CHECK)/netl
 
 $(HANDOFF_CHECK)/prepare.txt: FORCE
 	@mkdir -p $(@D)
-	-$(READBACK) prepare --sdc $(HANDOFF)/$(TOP)_func.sdc --netlist $(HANDOFF)/$(TOP).v \
+	-$(READBACK) prepare --sdc $(HANDOFF)/$(TOP)_func_SS.sdc --netlist $(HANDOFF)/$(TOP).v \
 	  --ports $(foreach port,$(READBACK_PORTS),'$(port)') --out $(@D) > $@
 
 # sign-off of the routed design: the project's own checks, then the whole

@@ -34,8 +34,9 @@ File                          Contents
 ``ft_node_SS.lib``            timing model at SS, 0.63 V, 100 C
 ``ft_node_TT.lib``            timing model at TT, 0.7 V, 25 C
 ``ft_node_FF.lib``            timing model at FF, 0.77 V, 0 C
-``ft_node_func.sdc``          functional constraints as applied to the routed design
-``ft_node_shift.sdc``         scan shift constraints as applied to the routed design
+``ft_node_func_SS.sdc``       functional constraints as applied to the routed design at
+                              SS, and ``_TT``, ``_FF`` for the other corners
+``ft_node_shift_SS.sdc``      scan shift constraints, likewise for each corner
 ``ft_node_pins.csv``          every signal pin with edge, direction, layer and centre, in
                               order along each edge
 ``ft_node_scan_chains.txt``   the flops of the 32 chains in shift order
@@ -52,8 +53,10 @@ model takes the slow clock-to-output delay. That session reads the functional
 constraints without their ``set_driving_cell`` lines, so that the driver of the
 clock pin is not counted into every arc. The SRAM macro has a typical view
 only, which all three sessions read. The constraints of each mode are read in a
-session of their own on the routed design and written back with each port
-delay's reference register named, so that they stand alone. ``approved.txt``
+session of their own for each corner on the routed design and written back
+with each port delay's reference register named, so that they stand alone.
+The port budgets count from the mean clock arrival at the registers, and the
+register nearest that mean differs by corner, so each corner has its own file. ``approved.txt``
 and ``approved_cells.py`` are copies of the build's list and script. The script
 builds the list again from the kit's Liberty and LEF files
 (``approved_cells.py --lib-dir DIR --lef-dir DIR --out-dir DIR``).
@@ -289,7 +292,7 @@ Item                   Value
 chains                 32, chain 0 at the south
 pins                   ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``
 length                 see `Figures`_
-shift clock            ``clk``, 10 ns, constraints ``ft_node_shift.sdc``
+shift clock            ``clk``, 10 ns, constraints ``ft_node_shift_*.sdc``
 functional mode        ``scan_en`` low; ``scan_out`` shows the last flop
 =====================  ==========================================
 
@@ -327,9 +330,10 @@ the static drop rests on that power. Power counts no glitches, because the
 activity comes from a run without cell delays.
 
 The read-back finds differences between the views and sign-off, listed in its
-run record: the functional constraints name one reference register chosen at
-SS, which at FF is clocked about 3 ps before the register mean and leaves the
-worst port input a few ps short of hold there, and R7's SPEF comes from another
+run record: R7's functional constraints named one reference register chosen at
+SS, which at FF is clocked about 3 ps before the register mean and left the
+worst port input a few ps short of hold there (the views now carry constraints
+for each corner), and R7's SPEF comes from another
 extraction than sign-off's, without via resistance, which reads internal setup
 8 ps lower at SS.
 With the views, output slacks read 13 to 36 ps and AXI4-Lite input slacks 27

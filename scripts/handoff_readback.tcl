@@ -51,7 +51,7 @@ if {$kind eq "netlist"} {
   read_verilog $views/$design.v
   link_design $design
   read_spef $views/$design.spef
-  read_sdc $views/${design}_$mode.sdc
+  read_sdc $views/${design}_${mode}_$corner.sdc
 
   # parasitics
   sta::redirect_string_begin
@@ -121,7 +121,7 @@ if {$kind eq "netlist"} {
   }
 
   # reference registers of the port delays
-  set handle [open $views/${design}_$mode.sdc]
+  set handle [open $views/${design}_${mode}_$corner.sdc]
   set sdc [read $handle]
   close $handle
   set references {}

@@ -66,7 +66,7 @@ if {$view eq "abstract"} {
   # constraints of one mode as applied, with the port delays resolved against the tree
   read_spef $view_dir/$design.spef
   read_sdc $::env(VIEWS_SDC)
-  write_sdc -no_timestamp $view_dir/${design}_$::env(VIEWS_MODE).sdc
+  write_sdc -no_timestamp $view_dir/${design}_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER).sdc
 } else {
   # timing view of one corner, in a session of its own
   read_spef $view_dir/$design.spef
