@@ -30,7 +30,9 @@ B (receiver)        enable bit, ``own_up`` and its delayed copy, registered
                     ``out_up``, ``violated``, ``error``, port register,
                     ``held``, ``given``, ``occupancy`` and its one-cycle
                     ``left`` correction, ``remaining``, ``cut``, credit flops,
-                    credit limit, buffer contents
+                    credit limit, buffer contents, credits given on the other
+                    channel, cycles in which a ready completion lost the write
+                    port
 Checker             framing of the flits that leave the buffer of B
 ==================  ============================================================
 
@@ -39,11 +41,12 @@ for each end, to keep its state, write its enable bit to the other value or
 apply a core reset, and at B also to write a new credit limit. It chooses
 whether A's allocator grants a flit to this output (a head of 1 or 2 flits, or
 the next flit of the open packet), whether a flit leaves B's buffer, and what
-the other channel does: take A's link for a cycle, take B's write port, or
-arrive at B without a credit. Software may write in any cycle, also in the
-cycle after a protocol error has cleared the enable bit. A is either this
-design or a partner that uses a credit one cycle after it sees it (the fastest
-that *Interface of the fat-tree switch node* allows), chosen at the start.
+the other channel does: take A's link for a cycle, take B's write port with a
+credit it was given, or arrive at B without a credit. Software may write in
+any cycle, also in the cycle after a protocol error has cleared the enable
+bit. A is either this design or a partner that uses a credit one cycle after
+it sees it (the fastest that *Interface of the fat-tree switch node* allows),
+chosen at the start.
 
 ============================  ====================================================
 Size                          Value
@@ -53,12 +56,19 @@ buffer of B                   2 flits
 credit limit                  1 or 2, changed in any cycle
 output queue of A             2 entries
 packet length                 1 or 2 flits
+credit limit, other channel   2
 ============================  ====================================================
 
 A buffer of two flits is the smallest that holds a whole packet and the head of
 the next one, which is where completion and credit return meet. The channels
-share only A's link and B's write port, and the model lets the other channel
-take either in any cycle, so one explicit channel covers both.
+share A's link, B's write port and the rule that stops credits while a
+completion is ready. The model lets the other channel take A's link in any
+cycle. Of the other channel at B it keeps only the count of credits given,
+which follows the credit rule of the RTL, and a flit of that channel may take
+B's write port in any cycle in which the count is above 0. Its buffer is left
+out, so its flits leave as they are written. This covers a partner that sends
+on every credit as early as it can, and every slower one. A limit of 2 is the
+smallest at which the other channel can take the write port in every cycle.
 
 Pipeline model
 --------------
@@ -120,6 +130,9 @@ Link model:
 * invariants: the credits given cover the buffered flits, a protocol error
   ends with the port down, and while the link is up and quiet A's credits
   equal B's ``held`` and ``given`` equals ``held`` plus ``occupancy``,
+* completion: a ready completion (``cut`` set and room in the buffer) loses
+  the write port to the other channel in at most 2 cycles in a row, which is
+  the other channel's credit limit,
 * deadlock: from every reachable state, once software stops, a state is
   reachable with the link up, everything empty and A holding credits up to
   the limit (a Rumur ``liveness`` property).
@@ -142,9 +155,10 @@ Pipeline model:
 * deadlock: once no new head arrives and open packets get their bodies as
   credits allow, some flit moves within 4 cycles, so the node drains.
 
-Each model must also fail on a copy with one rule of the RTL undone:
-the link model without the two-cycle low time of ``P_in_up``, and the
-pipeline model with a bypass that ignores a read in flight.
+Each model must also fail on a copy with one rule of the RTL undone. The link
+model has two such copies, one without the two-cycle low time of ``P_in_up``
+and one whose other channel returns credits while a completion is ready. The
+pipeline model has one with a bypass that ignores a read in flight.
 
 Results
 -------
@@ -152,24 +166,32 @@ Results
 Rumur 2025.02.02, checkers compiled with ``gcc -O2 -mcx16``, 4 threads, from
 ``make model`` on this RTL:
 
-=====================================  ==========  ===========  ======  ========================================
-Run                                    States      Rules        Time    Result
-=====================================  ==========  ===========  ======  ========================================
-link model                             678,682     33,351,169   176 s   no error, liveness proved
-pipeline model                         1,531,880   6,657,828    132 s   no error
-link, up pin without two-cycle low     8,095       71,348       < 1 s   error, as required
-pipeline, bypass during a read         37,596      62,793       18 s    error, as required
-=====================================  ==========  ===========  ======  ========================================
+======================================  ==========  ===========  ======  ========================================
+Run                                     States      Rules        Time    Result
+======================================  ==========  ===========  ======  ========================================
+link model                              991,866     31,672,011   222 s   no error, liveness proved
+pipeline model                          1,531,880   6,657,828    126 s   no error
+link, up pin without two-cycle low      109,680     1,452,575    3 s     error, as required
+link, credits while completion ready    387,918     8,316,048    21 s    error, as required
+pipeline, bypass during a read          34,845      58,362       17 s    error, as required
+======================================  ==========  ===========  ======  ========================================
 
-The whole target took 6 minutes. The pipeline time includes about 17 s for
+The whole target took 7 minutes. The pipeline time includes about 17 s for
 the comparison of the up-port choice. The copy without the two-cycle low time
 stops on either of the two traces under Findings, depending on the order in
-which the threads search, and the copy with the early bypass stops when a
-flit that bypasses staging overtakes the read of the flit before it.
+which the threads search. In this run it stopped after 9 cycles on the first,
+with the port left up after a protocol error. The copy that returns credits
+while a completion is ready stops when the other channel takes the write port
+from a ready completion in a third cycle in a row, and the copy with the early
+bypass stops when a flit that bypasses staging overtakes the read of the flit
+before it. Counts and times of the copies vary between runs for the same
+reason.
 
 Further copies, each with one rule changed, were run to see every check fail
 once. They are not part of ``make model``. Steps are rule firings in the
-trace, one per cycle.
+trace, one per cycle. The copy with the lower completion bound was run on the
+present link model. The other link copies were run before the other channel's
+credit count was added, and were not repeated.
 
 =================================================  ======================================================
 Change                                             Result
@@ -180,6 +202,7 @@ credit pin not gated by ``link_up``                credit lost or duplicated whi
 sender keeps its credits while the link is down    credit lost or duplicated while quiet, 10 steps
 credits returned while ``cut`` is set              credit lost or duplicated while quiet, 15 steps
 no completion of cut packets                       link does not drain (liveness), 19 steps, 453 s
+completion bound lowered to 1 cycle                completion lost the write port too long, 19 steps
 read ahead without counting a read in flight       staging written while full, 11 steps
 output channel not held by a head                  head written into a held output channel, 6 steps
 held parent still offering credits                 head written into a held output channel, 6 steps
@@ -232,15 +255,33 @@ input channel over a full buffer.
 Completion held off by the other channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted flit takes the write port before a completion, so a cut channel
-completes only in a cycle in which no flit arrives on the port. A partner that
-streams on the other channel at one flit a cycle holds the completion off for
-as long as the stream lasts, and the cut packet keeps its output channel
-meanwhile. The liveness property cannot show this, because the environment
-may always pause the stream. A bench run should cut a packet on channel 0
-while channel 1 runs at full rate, and check that the completion is written in
-the first cycle without an arriving flit and that channel 0 credits return
-after it.
+An accepted flit takes the write port before a completion, so in the earlier
+RTL a cut channel completed only in a cycle in which no flit arrived on the
+port. A partner that streamed on the other channel at one flit a cycle held
+the completion off for as long as the stream lasted, and the cut packet kept
+its output channel meanwhile. The liveness property could not show this,
+because the environment may always pause the stream.
+
+The input unit now returns no credit on either channel of the port while a
+completion is ready (``cut`` set and fewer than 64 flits in its channel). The
+other channel then can take the write port only with the credits that the
+partner already holds or has in flight, which its credit limit bounds, and the
+completion is written once they are used. The link model counts the other
+channel's credits under this rule and asserts that a ready completion loses
+the write port in at most 2 cycles in a row, the other channel's limit in the
+model. With ``make model`` the link model passes (991,866 states, see
+Results). The bound is tight, since a copy that lowers it to 1 cycle fails.
+
+The copy without the rule (``link_hold.m``, made and run by ``make model``)
+fails with ``a ready completion lost the write port for too long`` after 18
+cycles. A head of 2 flits arrives behind one buffered flit, the link falls with
+that packet cut and the buffer full, and both ends come up again. When a flit
+leaves, the completion is ready, and the other channel, still given a credit
+in every cycle, takes the write port in three cycles in a row. Its count of
+credits given stays at 1, so the stream and the hold-off can go on without
+end. The bench's ``holdoff`` run checks the bound of the specification at full
+size for a completion owed at link-up, see *Verification of the fat-tree
+switch node* (section Completion bound).
 
 Acceptance against the delayed up pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +310,14 @@ Decisions
   comparison at the start of the run.
 * The stored route of an input channel is cleared at its tail in the model to
   merge states. The RTL keeps the old value, which no flit reads.
+* The link model keeps only the credit count of the other channel at B. A
+  first version also held the other channel's credits at A, its flit in A's
+  output register and in B's port register, and a sender that chose in every
+  cycle whether to use a credit. Its search ended at 4.6 million states after
+  345 s, and its liveness proof was stopped unfinished at 701 s, so it was cut
+  down. The count lets a flit take the write port in the cycle after its
+  credit is decided, earlier than any partner can, which only widens what the
+  completion bound must hold against.
 
 Not modelled
 ------------
@@ -276,6 +325,9 @@ Not modelled
 * The return direction of a link, which is the same logic with the ends
   swapped, and misrouted packets, upstream ``err`` marks and the drop path of
   a link that is down in the pipeline model.
+* In the link model, the other channel's buffer, its sender and its packets.
+  It is never cut, so the order in which two cut channels complete is not
+  checked.
 * Parent inputs, child outputs 1 to 3 and the fourth child input in the
   pipeline model. Their logic is that of the modelled ones.
 * Throughput: that a backlogged channel sends a flit every cycle is measured by

@@ -31,7 +31,8 @@ model-tool:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 
-# link protocol, and a copy whose up pin can drop for a single cycle
+# link protocol, a copy whose up pin can drop for a single cycle, and a copy
+# whose other channel still returns credits while a completion is ready
 model-link: model-tool
 	$(MODEL_GEN) --output $(MODEL_DIR)/link.c model/murphi/link.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link $(MODEL_DIR)/link.c -lpthread
@@ -39,6 +40,8 @@ model-link: model-tool
 	sed 's/nb.own_up := b.enable & (b.own_up | !b.own_up_sent);/nb.own_up := b.enable;/' \
 	  model/murphi/link.m > $(MODEL_DIR)/link_dip.m
 	$(call model_fail,link_dip,model/murphi/link.m,ends with the port down|a head where the rest of a packet|flit without a credit on an up link)
+	sed 's/ & !completion_pending//' model/murphi/link.m > $(MODEL_DIR)/link_hold.m
+	$(call model_fail,link_hold,model/murphi/link.m,a ready completion lost the write port for too long)
 
 # allocator pipeline, and a copy that bypasses staging while a read is in flight
 model-pipeline: model-tool

@@ -5,17 +5,20 @@ const
   write_gap: 1;
   -- a write may set the enable bit again in the cycle after a protocol error cleared it
   error_race: true;
+  -- credit limit of the other channel, the smallest at which it can take the write port every cycle
+  other_limit: 2;
 
 type
   depth_count: 0..buffer_depth;
   queue_count: 0..queue_depth;
   gap_count: 0..write_gap - 1;
   limit_value: 1..buffer_depth;
+  other_count: 0..other_limit;
 
   -- keep, write the enable bit to its other value, core reset, write the credit limit
   control: enum { keep, toggle, reset, relimit };
 
-  -- the other channel takes the receiver's write port, or sends a flit without a credit
+  -- the other channel takes the receiver's write port on a credit, or sends a flit without one
   interference: enum { quiet, other_write, other_violation };
 
   flit: record
@@ -71,6 +74,12 @@ type
     credit_seen: boolean;
     limit: limit_value;
     buffer: array [0..buffer_depth - 1] of flit;
+
+    -- The other channel keeps only its count of credits given. Its flit may take
+    -- the write port in any cycle while that count is above 0, which covers a
+    -- sender that never pauses and every sender slower than that.
+    other_given: other_count;
+    held_off: other_count;
   end;
 
   checker: record
@@ -130,6 +139,8 @@ begin
   r.credit_decided := false;
   r.credit_seen := false;
   r.limit := buffer_depth;
+  r.other_given := 0;
+  r.held_off := 0;
 end;
 
 procedure reset_checker();
@@ -200,6 +211,11 @@ begin
   return b.port_valid & b_port_link_up() & !b.violated & b.held > 0;
 end;
 
+function completion_ready(): boolean;
+begin
+  return b.cut & b.occupancy < buffer_depth;
+end;
+
 -- allocator gates for a head and for the next flit of a held packet
 function head_open(): boolean;
 begin
@@ -218,7 +234,7 @@ begin
        & !b.port_valid & b.occupancy = 0 & !b.left & b.remaining = 0 & !b.cut
        & !b.credit_decided & !b.credit_seen & (a.fast | !a.credit_in)
        & a.credits = b.held & b.held = b.given & b.given >= b.limit
-       & a.free = queue_depth;
+       & a.free = queue_depth & b.other_given = other_limit;
 end;
 
 ruleset fast: boolean do
@@ -257,7 +273,7 @@ rule "cycle"
 
   -- the other channel
   & (!other_send | a_ready())
-  & (other != other_write | !b_accept())
+  & (other != other_write | (!b.port_valid & b_port_link_up() & !b.violated & b.other_given > 0))
   & (other != other_violation | (!b.port_valid & b_port_link_up() & !b.violated))
 
   & (!drain | b.stored > 0)
@@ -277,7 +293,9 @@ var
   write_queue: boolean;
   granted: flit;
   accept: boolean;
+  accept_other: boolean;
   violation: boolean;
+  completion_pending: boolean;
   complete: boolean;
   write: boolean;
   written: flit;
@@ -359,9 +377,18 @@ begin
 
   -- receiver write port, incoming flits before completion
   accept := b_accept();
+  accept_other := other = other_write;
   violation := other = other_violation;
-  complete := b.cut & b.occupancy < buffer_depth & !accept & other != other_write;
+  completion_pending := completion_ready();
+  complete := completion_pending & !accept & !accept_other;
   write := accept | complete;
+  -- with no new credits the other channel can take the port at most other_limit times
+  if completion_pending & !complete then
+    assert b.held_off < other_limit "a ready completion lost the write port for too long";
+    nb.held_off := b.held_off + 1;
+  else
+    nb.held_off := 0;
+  endif;
   if b.port_valid & b_port_link_up() & !b.violated & b.held = 0 then
     error "flit without a credit on an up link";
   endif;
@@ -405,9 +432,14 @@ begin
   assert b.occupancy + (write ? 1 : 0) - (leave ? 1 : 0) <= buffer_depth "receiver buffer overflow";
   nb.occupancy := b.occupancy + (write ? 1 : 0) - (leave ? 1 : 0);
 
-  -- receiver credits
-  credit := b_up & !b.violated & !b.cut & b.given < b.limit;
+  -- receiver credits, none on either channel while a completion is ready
+  credit := b_up & !b.violated & !b.cut & !completion_pending & b.given < b.limit;
   nb.credit_decided := credit;
+  if b_up then
+    nb.other_given := b.other_given + (!b.violated & !completion_pending & b.other_given < other_limit ? 1 : 0) - (accept_other ? 1 : 0);
+  else
+    nb.other_given := 0;
+  endif;
   nb.credit_seen := pin_credit;
   if b_up & !b.cut then
     assert b.given + (credit ? 1 : 0) >= (leave ? 1 : 0) "a flit left without a credit given";
