@@ -121,6 +121,8 @@ check-scripts: $(CELLS)/approved.txt
 	grep -q "FAIL: off-list" $(CELLS)/off_list_cell.txt
 	if $(COUNT_CELLS) tests/cases/slvt_share.v > $(CELLS)/slvt_share.txt; then exit 1; fi
 	grep -q "FAIL: SLVT share" $(CELLS)/slvt_share.txt
+	if python3 scripts/instance_classes.py tests/cases/off_list_cell.v > $(CELLS)/instance_classes.txt; then exit 1; fi
+	grep -q "FAIL: no COMPONENTS" $(CELLS)/instance_classes.txt
 
 .PHONY: lint
 lint:
@@ -272,8 +274,12 @@ $(HANDOFF_CHECK)/prepare.txt: FORCE
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner
 FINAL_NETLIST := $(BUILD)/layout/$(TOP)_final.v
-SIGNOFF_OWN := count-final scan-sim-final check-final
+SIGNOFF_OWN := count-final scan-sim-final check-final instances
 SO := $(BUILD)/signoff_steps
+
+.PHONY: signoff count-final scan-sim-final check-final instances
+instances: $(FINAL_DEF)
+	python3 scripts/instance_classes.py $(FINAL_DEF) | tee $(BUILD)/layout/instances.txt
 
 .PHONY: signoff count-final scan-sim-final check-final
 check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
