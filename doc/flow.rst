@@ -219,6 +219,70 @@ drives ``child0_in_credit[0]`` the opposite function (``NOR2`` becomes
 ``OR2``, an inverter a buffer) in a copy of the same netlist and runs the same
 job on it, which must end with exit code 1.
 
+ECO on the routed design
+------------------------
+
+The last layout stage (``make final``) times the routed design on extracted
+wires and repairs what misses the ECO margins before it writes the final
+database, DEF, netlist and SPEF. The parasitics are extracted with the kit's
+rules and read for each scene, and the constraints of both modes are read
+after them, as sign-off reads them. When every scene meets the margins, the
+design is left as routed, and the stage says so and still runs its checks.
+
+=============  ==================  ======================
+Margin         Value               Environment variable
+=============  ==================  ======================
+setup          0 ps                ``ECO_SETUP_MARGIN``
+hold           5 ps                ``ECO_HOLD_MARGIN``
+slew           5% of the limit     ``ECO_SLEW_MARGIN``
+capacitance    5% of the limit     ``ECO_CAP_MARGIN``
+=============  ==================  ======================
+
+The reasons for the margins stand in the settings. A variable set in the
+environment or on make's command line replaces its margin for one run, and
+the stage's stamp includes it, so that the stage runs again.
+
+Where a scene misses a margin, the fillers are removed and the repair runs on
+slew and load, then setup, then hold, with the do-not-use list in force.
+Hold repair also pads endpoints that meet hold narrowly whenever its margin
+is 0 or more, so a repair adds buffers well beyond the endpoints that miss.
+Cells that the repair left in place and unchanged are locked while detailed
+placement legalizes the new and resized ones. Every net whose pins changed,
+or whose cells moved or changed, loses its wires. The incremental global
+route and the detailed router then wire those nets around the others, and
+the fillers and supply connections are put back. The design is extracted
+and timed again for the report.
+
+The constraints are read once in the session, so a clock net that the ECO
+rewires is timed with the port delays of the routed design's clock
+arrivals. The report counts such nets.
+
+The stage fails when:
+
+* the router leaves a violation, or the rule check of the finished design
+  finds one,
+* the placement is not legal,
+* an added or changed cell is on the do-not-use list,
+* the outline, or the position, orientation or placement status of a macro,
+  differs from the routed database.
+
+``reports/12_eco.rpt`` gives, before and after the ECO, the worst setup and
+hold slack of each mode and corner with the number of endpoints that
+violate and that lie within the margin, and the slew and capacitance
+violations of each mode with the share of the limit left at the worst pin.
+It also lists the cells added by master and counts the resized, moved and
+removed cells and the rewired nets. ``make count-final`` counts off-list
+instances and the SLVT share of the final netlist, and ``make check-final``
+holds its DEF to the floorplan and scan targets.
+
+make's ``-o`` option takes the routed DEF as up to date, so that this stage
+alone runs on a copied build folder, for example ``make final BUILD=DIR -o
+DIR/layout/11_route.def``. Note that make passes ``-o`` to no recursive make:
+``scan-sim-final`` calls one and would rebuild the layout from the
+synthesized netlist, so on such a folder the shift simulation is run as
+``make scan-sim SCAN_NETLIST=DIR/layout/ft_node_final.v`` with ``-o`` on the
+final netlist and on ``scan_chains.txt``.
+
 Hand-off views
 --------------
 

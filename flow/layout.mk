@@ -108,9 +108,11 @@ $(STAMPS)/layout_11.sha: $(LAYOUT)/10_global_route.def FORCE
 $(LAYOUT)/11_route.odb $(LAYOUT)/11_route.def &: $(STAMPS)/layout_11.sha
 	$(call layout_run,flow/detail_route.tcl)
 
-# edits on the routed database, final views and extracted timing
+# ECO on the routed database, final views and extracted timing; the ECO
+# margins given in the environment count in the stamp
+ECO_MARGINS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
 $(STAMPS)/layout_12.sha: $(LAYOUT)/11_route.def FORCE
-	$(call layout_stamp,flow/final.tcl flow/eco.tcl,$(LAYOUT)/11_route.def $(SDC_FUNC) $(SDC_SHIFT))
+	$(call hash_stamp,$(LAYOUT_SCRIPTS) flow/final.tcl flow/eco.tcl $(LAYOUT)/11_route.def $(SDC_FUNC) $(SDC_SHIFT),$(PNR_RUN) eco $(ECO_MARGINS))
 
 $(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v $(LAYOUT)/$(TOP)_final.spef &: $(STAMPS)/layout_12.sha
 	$(call layout_run,flow/final.tcl)

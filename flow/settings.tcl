@@ -122,3 +122,27 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # timing report, and the placement's bar: 5% of the period
 set report_paths 20
 set wns_target_ps -50
+
+# eco on the routed database, on extracted wires
+# Setup keeps no margin, because sign-off has read setup a few ps better than
+# this extraction. Hold goes back to 5 ps, the margin of the repairs behind
+# the tree, which routing uses up at FF. Note that hold repair pads ends that
+# meet hold narrowly whenever its margin is 0 or more, so that any margin
+# costs about a thousand buffers here. Slew and load keep 5% for the
+# difference from sign-off's extraction, under 2% at the worst pin.
+set eco_setup_margin 0
+set eco_hold_margin 5
+set eco_slew_margin 5
+set eco_cap_margin 5
+
+# a trial with other margins takes them from the environment
+foreach {name variable} {
+  ECO_SETUP_MARGIN eco_setup_margin
+  ECO_HOLD_MARGIN eco_hold_margin
+  ECO_SLEW_MARGIN eco_slew_margin
+  ECO_CAP_MARGIN eco_cap_margin
+} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
