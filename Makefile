@@ -195,7 +195,7 @@ $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF)/$(TOP)_shift_%.sdc &: $(SDC_FUNC) $(SDC_
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL_DEF)
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL_DEF) $(BUILD)/layout/8_cts.def
 	mkdir -p $(@D)
 	cp $(BUILD)/layout/scan_chains.txt $@
 
@@ -282,14 +282,14 @@ instances: $(FINAL_DEF)
 	python3 scripts/instance_classes.py $(FINAL_DEF) | tee $(BUILD)/layout/instances.txt
 
 .PHONY: signoff count-final scan-sim-final check-final
-check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
+check-final: $(FINAL_DEF) $(BUILD)/layout/8_cts.def
 	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(BUILD)/layout/scan_chains.txt
 
 count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(FINAL_NETLIST)
 
 scan-sim-final: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(BUILD)/layout/scan_chains.txt
 
 signoff:
 	$(MAKE) --no-print-directory gds handoff

@@ -195,6 +195,75 @@ routed DEF in a whole run. Until that exists they run in the early mode, with
 ideal clocks and no parasitics. On the netlist of synth-2 and on the placed
 DEF built from it, all three passed in both modes at the three corners.
 
+Clock tree
+----------
+
+The tree stage builds one tree from ``clk`` over every register and clock
+gate, with the SRAM clock pins off the net, then hangs each SRAM on the tree
+and cuts the scan chains again by clock leaf. The floorplan describes the tree
+itself (Floorplan of the fat-tree switch node, section Clock tree).
+
+Each SRAM takes its clock through a buffer beside its clock pins, fed by a tap
+buffer beside a pin of the tree or beside the driver of a tree net, where the
+tap's load delays every branch of that net alike. Tap and cells are chosen by
+the arrival measured on each trial, so that the macro is clocked 50 ps ahead
+of the mean register arrival at SS, and the stage fails if a macro is more
+than 20 ps off that lead. The strong tap (``BUFx12f``) is taken only where it
+brings the lead 8 ps nearer than the light one (``BUFx4``), because it loads
+its net four times as much.
+
+The chains are first stitched by location after global placement. Behind the
+tree they are cut again so that the flops of one leaf follow each other: the
+leaves are taken from south to north by their centre and cut into 32 bands of
+equal flop counts, the runs of each leaf go east along the lower half of the
+band and back west along the upper half, and inside a run each link goes to
+the nearest flop. A link between two flops of one leaf shares the whole clock
+path, so it needs no hold buffer in shift mode. Each chain keeps its ports and
+port buffers, and buffers that served the old links alone are removed.
+``scan_chains.txt`` is written anew, and the placement's list stays in
+``scan_chains_placed.txt``.
+
+Two reports read a layout database. Neither depends on a stage, so that
+naming a stage never rebuilds it: ``make final clock-report`` reports the
+final design.
+
+======================  ==============================================================
+Target                  Report
+======================  ==============================================================
+``clock-report``        insertion delay and skew by group at SS and FF, one session a
+                        corner, in ``reports/clock_DB_CORNER.rpt``; ``CLOCK_DB`` and
+                        ``CLOCK_PARASITICS`` (a SPEF, or ``placement``) name a stage
+``check-clock-report``  the same script on the placed design, which it must refuse
+``hold-buffers``        hold buffers by class in ``reports/hold_buffers_DB.rpt``;
+                        ``HOLD_DB`` names a stage
+``check-hold-buffers``  the same script on the placed design, which it must refuse
+======================  ==============================================================
+
+``scripts/clock_report.tcl`` reads the database with the libraries of one
+corner, the SPEF or placement estimates, and the func constraints, and takes
+the derates off, so that arrivals are nominal. It reports the rising clock
+arrival of each group:
+
+* the port registers of each link (``child0`` to ``child3``, ``parent0`` and
+  ``parent1``): the first flip-flops that the port's inputs reach, and the
+  last ones ahead of its outputs,
+* ``sram``: the clock pins of the macros,
+* ``axi``: the flip-flops clocked by ``axi_clk``,
+* ``registers``: every flip-flop, and ``all``: the flip-flops and the macros.
+
+It fails when a group is empty, when an arrival is not a number, and when a
+clock pin hangs on the clock port's own net, which means that the database
+has no tree.
+
+``scripts/hold_buffers.tcl`` counts the instances named ``hold`` and a number,
+the name that hold repair gives its buffers. The approved list has no delay
+cell, so repair pads with plain buffers, and buffers of the other steps
+(``input``, ``output``, ``rebuffer``, the tree) are left out. Each buffer is
+classed by the endpoints behind it and the startpoints ahead of it, the first
+class that fits: scan (a scan input pin, or ``scan_in`` or ``scan_en``),
+SRAM (a macro pin), link inputs, AXI4-Lite inputs, other. The script fails on
+a database without any hold buffer and on a buffer that it cannot trace.
+
 Equivalence
 -----------
 

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+set scan_stitch_procedures 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 load_corner_stage ${design}_placed 0
 source $platform_dir/setRC.tcl
@@ -50,6 +52,15 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -78,8 +89,22 @@ estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk ss]
 set sram_target [expr {$register_arrival - $sram_clock_lead}]
 puts [format "registers: mean clock arrival %.1f ps at ss, SRAM target %.1f ps" $register_arrival $sram_target]
+
+# taps beside each input of the tree and beside the output of each driver
+set candidates {}
+set tapped {}
 foreach entry $tree {
-  dict set tap_arrival [lindex $entry 1] [pin_arrival [iterm_name [lindex $entry 1]] ss]
+  lassign $entry net iterm
+  dict set tap_arrival $iterm [pin_arrival [iterm_name $iterm] ss]
+  lappend candidates $entry
+  set driver [driver_of $net]
+  if {$driver eq "" || [$net getName] in $tapped} {
+    continue
+  }
+  lappend tapped [$net getName]
+  set output [$driver findITerm Y]
+  dict set tap_arrival $output [pin_arrival [iterm_name $output] ss]
+  lappend candidates [list $net $output]
 }
 
 proc hang {macro terms net tap location cell feeder_cell} {
@@ -112,9 +137,10 @@ proc unhang {buffers terms} {
 # the tree pin whose arrival brings the macro sram_clock_lead ahead of the
 # registers. The macro's inputs need 50 ps of hold, and the lead covers most
 # of it. The two clock pins load 50 fF, so that buffer drives no long wire,
-# and a second buffer beside the tree pin takes the wire between them, so
-# that the tree sees one more light load and keeps its balance. Taps and cells
-# are chosen by the arrival measured on each trial.
+# and a second buffer, the tap, takes the wire between them, so that the tree
+# sees one more light load. A tap stands beside a pin of the tree or beside
+# the driver of a net, where its load delays every branch of the net alike.
+# Taps and cells are chosen by the arrival measured on each trial.
 set hung {}
 dict for {macro terms} $sram_terms {
   set x 0
@@ -126,7 +152,7 @@ dict for {macro terms} $sram_terms {
   }
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set ranked {}
-  foreach entry $tree {
+  foreach entry $candidates {
     lassign $entry net iterm
     lassign [iterm_centre $iterm] ix iy
     set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
@@ -140,7 +166,7 @@ dict for {macro terms} $sram_terms {
   if {[llength $ranked] == 0} {
     fail "no tree pin within $sram_tap_reach um of the clock pins of macro $macro"
   }
-  set best ""
+  set best [dict create]
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
     lassign $candidate score net iterm arrival
     set tap [list [expr {[lindex [iterm_centre $iterm] 0] / double($dbu)}] [expr {[lindex [iterm_centre $iterm] 1] / double($dbu)}]]
@@ -148,14 +174,23 @@ dict for {macro terms} $sram_terms {
       foreach feeder_cell $sram_tap_buffers {
         lassign [hang $macro $terms $net $tap $location $cell $feeder_cell] buffer sram_arrival
         set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-          set best [list $miss $net $arrival $cell $tap $feeder_cell]
+        if {![dict exists $best $feeder_cell] || $miss < [lindex [dict get $best $feeder_cell] 0]} {
+          dict set best $feeder_cell [list $miss $net $arrival $cell $tap $feeder_cell]
         }
         unhang $buffer $terms
       }
     }
   }
-  lassign $best miss net arrival cell tap feeder_cell
+
+  # the strong tap buffer loads the tree pin four times as much as the
+  # light one, so it is taken only where it brings the lead clearly nearer
+  set choice [dict get $best [lindex $sram_tap_buffers 0]]
+  foreach feeder_cell [lrange $sram_tap_buffers 1 end] {
+    if {[lindex [dict get $best $feeder_cell] 0] + $sram_strong_tap_gain < [lindex $choice 0]} {
+      set choice [dict get $best $feeder_cell]
+    }
+  }
+  lassign $choice miss net arrival cell tap feeder_cell
   hang $macro $terms $net $tap $location $cell $feeder_cell
   lappend hung [list $macro [$net getName] $feeder_cell $cell $arrival [iterm_name [lindex $terms 0]]]
 }
@@ -180,6 +215,178 @@ puts [read [open $out_dir/reports/8_sram_clock.rpt]]
 if {$misses > 0} {
   fail "$misses SRAM clocks are off their lead by more than $sram_clock_tolerance ps"
 }
+
+# Scan chains by clock leaf. A chain link between two flops of one leaf
+# shares the whole clock path and needs no hold buffer in shift mode, while
+# half the links of the placement's chains joined two leaves and took about
+# 3,900 hold buffers. The flops are cut into chains again with each leaf's
+# flops in a row. The chain list is written anew, and the placement's list
+# stays in scan_chains_placed.txt.
+
+# Each chain keeps its ports: its head is the net that carries scan_in to the
+# first scan input, its tail the load on the last flop's output that leads to
+# scan_out, each behind the port buffers.
+set heads [dict create]
+set tails [dict create]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set net [[$block findBTerm $scan_in_port\[$index\]] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next ""
+        break
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [output_net [$iterm getInst]]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  dict set heads $index $net
+
+  set load [$block findBTerm $scan_out_port\[$index\]]
+  set net [$load getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      fail "$scan_out_port\[$index\] has no driver"
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      fail "$scan_out_port\[$index\] is not driven from the end of a chain"
+    }
+    set load [$driver findITerm A]
+    set net [$load getNet]
+  }
+  $load disconnect
+  dict set tails $index $load
+}
+
+# leaves from south to north by their centre, the flops of each leaf together
+set leaves [dict create]
+foreach unit [scan_units] {
+  set leaf [driver_of [[[lindex $unit 2 0] findITerm CLK] getNet]]
+  if {$leaf eq ""} {
+    fail "no clock driver at [[lindex $unit 2 0] getName]"
+  }
+  dict lappend leaves [$leaf getName] $unit
+}
+set ordered {}
+dict for {leaf units} $leaves {
+  set y 0
+  foreach unit $units {
+    set y [expr {$y + [lindex $unit 1]}]
+  }
+  lappend ordered [list [expr {$y / [llength $units]}] $leaf [lsort -integer -index 0 $units]]
+}
+set flat {}
+foreach entry [lsort -real -index 0 $ordered] {
+  foreach unit [lindex $entry 2] {
+    lappend flat [linsert $unit end [lindex $entry 1]]
+  }
+}
+
+# Within a band the runs of one leaf go east along its lower half and back
+# west along its upper half, as in the placement's chains. Inside a run each
+# link goes to the nearest flop not yet taken, which keeps the scan wire
+# near that of the placement's chains.
+proc nearest_path {units x y} {
+  set path {}
+  while {[llength $units] > 0} {
+    set best 0
+    set distance inf
+    set index 0
+    foreach unit $units {
+      set d [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $index
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    set units [lreplace $units $best $best]
+    lappend path $unit
+    lassign $unit x y
+  }
+  return $path
+}
+
+set chains {}
+foreach band [cut_bands $flat] {
+  set runs {}
+  set run {}
+  foreach unit $band {
+    if {[llength $run] > 0 && [lindex $unit 3] ne [lindex $run end 3]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $unit
+  }
+  lappend runs $run
+  set centres {}
+  foreach run $runs {
+    set x 0
+    set y 0
+    foreach unit $run {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $run]}] [expr {$y / [llength $run]}] $run]
+  }
+  set centres [lsort -real -index 1 $centres]
+  set half [expr {[llength $centres] / 2}]
+  set order [concat [lsort -real -index 0 [lrange $centres 0 [expr {$half - 1}]]] \
+    [lsort -real -decreasing -index 0 [lrange $centres $half end]]]
+  set flops {}
+  lassign [lindex $order 0] x y
+  foreach entry $order {
+    foreach unit [nearest_path [lindex $entry 2] $x $y] {
+      lappend flops {*}[lindex $unit 2]
+      lassign $unit x y
+    }
+  }
+  lappend chains $flops
+}
+stitch $chains $heads $tails [list $out_dir/scan_chains.txt]
+
+# buffers that served the old links alone
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "scan chains by clock leaf: [dict size $leaves] leaves, $removed unloaded buffers removed"
 
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $out_dir/reports/8_placement.rpt} message]} {

@@ -70,7 +70,7 @@ $(LAYOUT)/5_global_place.odb $(LAYOUT)/5_global_place.def &: $(STAMPS)/layout_5.
 $(STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
 	$(call layout_stamp,flow/scan_stitch.tcl,$(LAYOUT)/5_global_place.def)
 
-$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains.txt &: $(STAMPS)/layout_6.sha
+$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains.txt $(LAYOUT)/scan_chains_placed.txt &: $(STAMPS)/layout_6.sha
 	$(call layout_run,flow/scan_stitch.tcl)
 
 # detailed placement and placed timing
@@ -80,9 +80,9 @@ $(STAMPS)/layout_7.sha: $(LAYOUT)/6_scan_stitch.def FORCE
 $(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout_7.sha
 	$(call layout_run,flow/detail_place.tcl)
 
-# clock tree and SRAM clocks
+# clock tree, SRAM clocks and scan chains by clock leaf
 $(STAMPS)/layout_8.sha: $(PLACED_DEF) FORCE
-	$(call layout_stamp,flow/cts.tcl,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT))
+	$(call layout_stamp,flow/cts.tcl flow/scan_stitch.tcl,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT))
 
 $(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def &: $(STAMPS)/layout_8.sha
 	$(call layout_run,flow/cts.tcl)
@@ -125,8 +125,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	  --allow-empty '^fakeregfile_128x64$$' --out $@
 
 # floorplan and scan targets on the placed design, and once on a bad case
-check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains.txt
-	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains.txt
+# the clock tree stage stitches the chains again by clock leaf and rewrites
+# scan_chains.txt, so the placed design is held to the placement's list
+check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains_placed.txt
+	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains_placed.txt
 	if python3 scripts/check_layout.py --def tests/cases/layout_bad.def \
 	    --chains tests/cases/layout_bad_chains.txt > $(LAYOUT)/layout_bad.txt; then exit 1; fi
 	grep -q "FAIL" $(LAYOUT)/layout_bad.txt
@@ -136,3 +138,47 @@ layout-image: $(PLACED_DEF)
 
 final-image: $(FINAL_DEF)
 	python3 scripts/layout_image.py --power $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.png
+
+# Clock insertion delay and skew by group, each corner in a session of its
+# own, on the final database (make final clock-report). CLOCK_DB and
+# CLOCK_PARASITICS (placement for estimates) name another stage. The reports
+# depend on no stage, so that naming one never rebuilds it.
+CLOCK_DB ?= $(LAYOUT)/$(TOP)_final.odb
+CLOCK_PARASITICS ?= $(LAYOUT)/$(TOP)_final.spef
+CLOCK_REPORT_ENV = $(LAYOUT_ENV) CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(CLOCK_PARASITICS)
+
+.PHONY: clock-report check-clock-report hold-buffers check-hold-buffers
+clock-report:
+	mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
+	for corner in ss ff; do \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUT=$(LAYOUT)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$$corner.rpt \
+	    CLOCK_REPORT_SINKS=$(LAYOUT)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$${corner}_sinks.csv \
+	    $(CLOCK_REPORT_ENV) $(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT)/logs/clock_report_$$corner.log 2>&1 \
+	    || { tail -n 5 $(LAYOUT)/logs/clock_report_$$corner.log; exit 1; }; \
+	  cat $(LAYOUT)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$$corner.rpt; \
+	done
+
+# the placed design has no tree yet, and the report must refuse it
+check-clock-report:
+	mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
+	if CLOCK_REPORT_CORNER=ss CLOCK_REPORT_DB=$(LAYOUT)/$(TOP)_placed.odb CLOCK_REPORT_SPEF=placement \
+	    CLOCK_REPORT_OUT=$(LAYOUT)/reports/clock_placed_ss.rpt $(LAYOUT_ENV) $(PNR_RUN) scripts/clock_report.tcl \
+	    > $(LAYOUT)/logs/clock_report_placed.log 2>&1; then exit 1; fi
+	grep "layout check failed: .*no clock tree" $(LAYOUT)/logs/clock_report_placed.log
+
+# hold buffers by class, on the final database unless HOLD_DB names another
+HOLD_DB ?= $(LAYOUT)/$(TOP)_final.odb
+
+hold-buffers:
+	mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
+	HOLD_REPORT_DB=$(HOLD_DB) HOLD_REPORT_OUT=$(LAYOUT)/reports/hold_buffers_$(basename $(notdir $(HOLD_DB))).rpt \
+	  $(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT)/logs/hold_buffers.log 2>&1 \
+	  || { tail -n 5 $(LAYOUT)/logs/hold_buffers.log; exit 1; }
+	cat $(LAYOUT)/reports/hold_buffers_$(basename $(notdir $(HOLD_DB))).rpt
+
+# the placed design has no hold buffer yet, and the report must refuse it
+check-hold-buffers:
+	mkdir -p $(LAYOUT)/reports $(LAYOUT)/logs
+	if HOLD_REPORT_DB=$(LAYOUT)/$(TOP)_placed.odb HOLD_REPORT_OUT=$(LAYOUT)/reports/hold_buffers_placed.rpt \
+	    $(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT)/logs/hold_buffers_placed.log 2>&1; then exit 1; fi
+	grep "layout check failed: no hold buffer" $(LAYOUT)/logs/hold_buffers_placed.log

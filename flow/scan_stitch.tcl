@@ -1,10 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_global_place
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -39,75 +34,135 @@ proc flops_behind {net} {
   return $found
 }
 
-# the first stage of a reset synchroniser must be followed by its own second
-# stage, so that its output reaches no other flop and no chain ends on it
-set follower [dict create]
-foreach port {rst_n s_axi_aresetn} {
-  set net [[$block findBTerm $port] getNet]
-  foreach first [flops_behind $net] {
-    set second [flops_behind [output_net $first]]
-    if {[llength $second] != 1} {
-      fail "synchroniser stage [$first getName] feeds [llength $second] flops"
+# Units to order: every flop, a reset synchroniser counting as one. The first
+# stage of a synchroniser must be followed by its own second stage, so that
+# its output reaches no other flop and no chain ends on it. Each unit is
+# {x y members}, at the first member's centre.
+proc scan_units {} {
+  set block [ord::get_db_block]
+  set follower [dict create]
+  foreach port {rst_n s_axi_aresetn} {
+    set net [[$block findBTerm $port] getNet]
+    foreach first [flops_behind $net] {
+      set second [flops_behind [output_net $first]]
+      if {[llength $second] != 1} {
+        fail "synchroniser stage [$first getName] feeds [llength $second] flops"
+      }
+      dict set follower [$first getName] [lindex $second 0]
     }
-    dict set follower [$first getName] [lindex $second 0]
   }
-}
-if {[dict size $follower] != 2} {
-  fail "found [dict size $follower] reset synchronisers, expected 2"
-}
-set followers {}
-dict for {first second} $follower {
-  lappend followers [$second getName]
+  if {[dict size $follower] != 2} {
+    fail "found [dict size $follower] reset synchronisers, expected 2"
+  }
+  set followers {}
+  dict for {first second} $follower {
+    lappend followers [$second getName]
+  }
+
+  set units {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {$name in $followers} {
+      continue
+    }
+    set box [$inst getBBox]
+    set members [list $inst]
+    if {[dict exists $follower $name]} {
+      lappend members [dict get $follower $name]
+    }
+    lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+  }
+  return $units
 }
 
-# units to order: every flop, a synchroniser pair counting as one
-set units {}
-set flop_count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-    continue
+# cuts ordered units into scan_chains bands of equal flop counts
+proc cut_bands {units} {
+  set flop_count 0
+  foreach unit $units {
+    incr flop_count [llength [lindex $unit 2]]
   }
-  set name [$inst getName]
-  incr flop_count
-  if {$name in $followers} {
-    continue
+  set bands {}
+  set taken 0
+  set band {}
+  foreach unit $units {
+    lappend band $unit
+    incr taken [llength [lindex $unit 2]]
+    if {$taken * $::scan_chains >= ([llength $bands] + 1) * $flop_count} {
+      lappend bands $band
+      set band {}
+    }
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set members [list $inst]
-  if {[dict exists $follower $name]} {
-    lappend members [dict get $follower $name]
+  if {[llength $band] > 0} {
+    lappend bands $band
   }
-  lappend units [list $x $y $members]
+  if {[llength $bands] != $::scan_chains} {
+    fail "split the flops into [llength $bands] chains, expected $::scan_chains"
+  }
+  return $bands
 }
+
+# Links each chain, in the order given, from the net at its head to the load
+# at its tail (a port, or the buffer in front of it), and writes the chain
+# list to each file given.
+proc stitch {chains heads tails files} {
+  set block [ord::get_db_block]
+  set chain_file [open [lindex $files 0] w]
+  set lengths {}
+  set index 0
+  foreach flops $chains head [dict values $heads] tail [dict values $tails] {
+    set net $head
+    set position 0
+    foreach flop $flops {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $net
+      set qn [$flop findITerm QN]
+      set net [$qn getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_net_${index}_$position]
+        $qn connect $net
+      }
+      puts $chain_file "$index $position [$flop getName]"
+      incr position
+    }
+    $tail connect $net
+    lappend lengths [llength $flops]
+    incr index
+  }
+  close $chain_file
+  foreach file [lrange $files 1 end] {
+    file copy -force [lindex $files 0] $file
+  }
+
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "scan chains: $::scan_chains, [tcl::mathop::+ {*}$lengths] flops, lengths $shortest to $longest"
+  if {$longest > $::scan_max_length} {
+    fail "a chain holds $longest flops"
+  }
+  if {$longest - $shortest > $::scan_balance * $longest} {
+    fail "chains of $shortest to $longest flops are not balanced"
+  }
+}
+
+# the tree stage takes the procedures alone
+if {[info exists scan_stitch_procedures]} {
+  return
+}
+
+load_stage 5_global_place
+set block [ord::get_db_block]
 
 # Equal shares of flops in bands from south to north. Each chain runs east
 # along the lower half of its band and back west along the upper half, so
 # that both ends lie on the west edge.
-set units [lsort -integer -index 1 $units]
 set chains {}
-set taken 0
-set band {}
-foreach unit $units {
-  lappend band $unit
-  incr taken [llength [lindex $unit 2]]
-  if {$taken * $scan_chains >= ([llength $chains] + 1) * $flop_count} {
-    lappend chains $band
-    set band {}
-  }
-}
-if {[llength $band] > 0} {
-  lappend chains $band
-}
-if {[llength $chains] != $scan_chains} {
-  fail "split the flops into [llength $chains] chains, expected $scan_chains"
-}
-
-set chain_file [open $out_dir/scan_chains.txt w]
-set lengths {}
-set index 0
-foreach band $chains {
+foreach band [cut_bands [lsort -integer -index 1 [scan_units]]] {
   set half [expr {[llength $band] / 2}]
   set lower [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
   set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
@@ -115,31 +170,21 @@ foreach band $chains {
   foreach unit [concat $lower $upper] {
     lappend flops {*}[lindex $unit 2]
   }
+  lappend chains $flops
+}
 
+# the scan_out ports leave their constants for the last flops
+set heads [dict create]
+set tails [dict create]
+for {set index 0} {$index < $scan_chains} {incr index} {
   set in_term [$block findBTerm $scan_in_port\[$index\]]
   set net [$in_term getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $scan_in_port\[$index\]]
     $in_term connect $net
   }
-  set position 0
-  foreach flop $flops {
-    set si [$flop findITerm SI]
-    if {[$si getNet] ne "NULL"} {
-      $si disconnect
-    }
-    $si connect $net
-    set qn [$flop findITerm QN]
-    set net [$qn getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block scan_net_${index}_$position]
-      $qn connect $net
-    }
-    puts $chain_file "$index $position [$flop getName]"
-    incr position
-  }
+  dict set heads $index $net
 
-  # the port leaves its constant for the last flop
   set out_term [$block findBTerm $scan_out_port\[$index\]]
   set old [$out_term getNet]
   if {$old ne "NULL"} {
@@ -159,20 +204,9 @@ foreach band $chains {
       }
     }
   }
-  $out_term connect $net
-  lappend lengths [llength $flops]
-  incr index
+  dict set tails $index $out_term
 }
-close $chain_file
-
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan chains: $scan_chains, $flop_count flops, lengths $shortest to $longest"
-if {$longest > $scan_max_length} {
-  fail "a chain holds $longest flops"
-}
-if {$longest - $shortest > $scan_balance * $longest} {
-  fail "chains of $shortest to $longest flops are not balanced"
-}
+# the tree stage cuts the chains again and keeps this list as it was placed
+stitch $chains $heads $tails [list $out_dir/scan_chains.txt $out_dir/scan_chains_placed.txt]
 
 save_stage 6_scan_stitch

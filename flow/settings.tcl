@@ -106,6 +106,7 @@ set sram_clock_lead 50
 set sram_clock_tolerance 20
 set sram_tap_reach 120
 set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_strong_tap_gain 8
 set sram_tap_trials 6
 set sram_buffer_delay 85
 set sram_wire_delay 0.3

@@ -1,5 +1,5 @@
 SCAN_NETLIST ?= $(BUILD)/layout/$(TOP)_placed.v
-SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/layout/scan_chains_placed.txt
 SCAN_SDC := constraints/$(TOP)_shift.sdc
 SCAN_RUN_DIR = $(BUILD)/scan_sim/$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_FAULT_DIR = $(SCAN_RUN_DIR)_faults
