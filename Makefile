@@ -195,9 +195,9 @@ $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF)/$(TOP)_shift_%.sdc &: $(SDC_FUNC) $(SDC_
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL_DEF) $(BUILD)/layout/8_cts.def
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(BUILD)/layout/scan_chains.txt $(FINAL_DEF)
 	mkdir -p $(@D)
-	cp $(BUILD)/layout/scan_chains.txt $@
+	cp $< $@
 
 $(HANDOFF)/approved.txt: $(CELLS)/approved.txt
 	mkdir -p $(@D)
@@ -282,7 +282,7 @@ instances: $(FINAL_DEF)
 	python3 scripts/instance_classes.py $(FINAL_DEF) | tee $(BUILD)/layout/instances.txt
 
 .PHONY: signoff count-final scan-sim-final check-final
-check-final: $(FINAL_DEF) $(BUILD)/layout/8_cts.def
+check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
 	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(BUILD)/layout/scan_chains.txt
 
 count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt

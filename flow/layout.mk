@@ -70,7 +70,7 @@ $(LAYOUT)/5_global_place.odb $(LAYOUT)/5_global_place.def &: $(STAMPS)/layout_5.
 $(STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
 	$(call layout_stamp,flow/scan_stitch.tcl,$(LAYOUT)/5_global_place.def)
 
-$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains.txt $(LAYOUT)/scan_chains_placed.txt &: $(STAMPS)/layout_6.sha
+$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains_placed.txt &: $(STAMPS)/layout_6.sha
 	$(call layout_run,flow/scan_stitch.tcl)
 
 # detailed placement and placed timing
@@ -84,7 +84,7 @@ $(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout_
 $(STAMPS)/layout_8.sha: $(PLACED_DEF) FORCE
 	$(call layout_stamp,flow/cts.tcl flow/scan_stitch.tcl,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT))
 
-$(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def &: $(STAMPS)/layout_8.sha
+$(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def $(LAYOUT)/scan_chains.txt &: $(STAMPS)/layout_8.sha
 	$(call layout_run,flow/cts.tcl)
 
 # repair behind the tree, both modes and corners
@@ -125,7 +125,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	  --allow-empty '^fakeregfile_128x64$$' --out $@
 
 # floorplan and scan targets on the placed design, and once on a bad case
-# the clock tree stage stitches the chains again by clock leaf and rewrites
+# the clock tree stage stitches the chains again by clock leaf into
 # scan_chains.txt, so the placed design is held to the placement's list
 check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains_placed.txt
 	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains_placed.txt

@@ -206,7 +206,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   dict set tails $index $out_term
 }
-# the tree stage cuts the chains again and keeps this list as it was placed
-stitch $chains $heads $tails [list $out_dir/scan_chains.txt $out_dir/scan_chains_placed.txt]
+# the tree stage cuts the chains again by clock leaf and writes scan_chains.txt
+stitch $chains $heads $tails [list $out_dir/scan_chains_placed.txt]
 
 save_stage 6_scan_stitch
