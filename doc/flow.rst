@@ -20,8 +20,8 @@ synth        ``rtl/``, func constraints,     ``build/synth/ft_node.v`` and repor
              removed cells
 count        synthesized netlist             ``build/synth/count.txt``                    ``scripts/count_cells.py``
 place        synthesized netlist             ``build/layout/ft_node_placed.{v,def,odb}``  ``flow/``
-equiv      placed netlist, ``rtl/``        ``build/equiv/``                           ``tools/equiv.sh``
-check-equiv  placed netlist, ``rtl/``        ``build/equiv_swapped/``                   ``tests/cases/swap_gate.py``
+equiv        placed netlist, ``rtl/``        ``build/equiv/``                             ``tools/equiv.sh``
+check-equiv  placed netlist, ``rtl/``        ``build/equiv_swapped/``                     ``tests/cases/swap_gate.py``
 early        placed DEF                      ``build/signoff_early/``                     signoff
 ===========  ==============================  ===========================================  ==============================
 
@@ -47,7 +47,8 @@ Step               Check
 ``check-equiv``    the equivalence job on a netlist with one swapped gate
 ``early``          sign-off checks before routing, on the placed DEF
 ``check-layout``   floorplan and scan targets on the placed DEF, and on a bad case
-``check-scripts``  the cell count on its two bad cases
+``check-scripts``  the cell count on its two bad cases, the instance count on a
+                   file without components
 =================  ===============================================================
 
 Every step runs even after another has failed, so that one run shows every
@@ -219,9 +220,9 @@ equal flop counts, the runs of each leaf go east along the lower half of the
 band and back west along the upper half, and inside a run each link goes to
 the nearest flop. A link between two flops of one leaf shares the whole clock
 path, so it needs no hold buffer in shift mode. Each chain keeps its ports and
-port buffers, and buffers that served the old links alone are removed.
-``scan_chains.txt`` is written anew, and the placement's list stays in
-``scan_chains_placed.txt``.
+port buffers, and buffers that served the old links alone are removed. The
+placement's list is ``scan_chains_placed.txt``, and the tree stage writes
+``scan_chains.txt``.
 
 Two reports read a layout database. Neither depends on a stage, so that
 naming a stage never rebuilds it: ``make final clock-report`` reports the

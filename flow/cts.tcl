@@ -357,7 +357,7 @@ foreach band [cut_bands $flat] {
   }
   lappend chains $flops
 }
-stitch $chains $heads $tails [list $out_dir/scan_chains.txt]
+stitch $chains $heads $tails $out_dir/scan_chains.txt
 
 # buffers that served the old links alone
 set removed 0

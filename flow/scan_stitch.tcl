@@ -106,10 +106,10 @@ proc cut_bands {units} {
 
 # Links each chain, in the order given, from the net at its head to the load
 # at its tail (a port, or the buffer in front of it), and writes the chain
-# list to each file given.
-proc stitch {chains heads tails files} {
+# list.
+proc stitch {chains heads tails file} {
   set block [ord::get_db_block]
-  set chain_file [open [lindex $files 0] w]
+  set chain_file [open $file w]
   set lengths {}
   set index 0
   foreach flops $chains head [dict values $heads] tail [dict values $tails] {
@@ -135,9 +135,6 @@ proc stitch {chains heads tails files} {
     incr index
   }
   close $chain_file
-  foreach file [lrange $files 1 end] {
-    file copy -force [lindex $files 0] $file
-  }
 
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -207,6 +204,6 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   dict set tails $index $out_term
 }
 # the tree stage cuts the chains again by clock leaf and writes scan_chains.txt
-stitch $chains $heads $tails [list $out_dir/scan_chains_placed.txt]
+stitch $chains $heads $tails $out_dir/scan_chains_placed.txt
 
 save_stage 6_scan_stitch
