@@ -360,7 +360,9 @@ Resets
 ------
 
 Both resets are active low and pass a two-stage synchroniser of the domain
-they reset. The clocks run while a reset is asserted.
+they reset. The clocks run while a reset is asserted. The node's AXI4-Lite
+clock rises with the fabric's only after a core cycle with ``axi_phase`` high,
+so after power-up the fabric's first AXI4-Lite edge passes without one.
 
 A core reset alone (``rst_n`` low) takes every link down at once
 (``P_in_up`` low), empties every buffer and queue, discards every packet in
@@ -375,7 +377,8 @@ again within 4 AXI4-Lite cycles after ``rst_n`` rises. After a core reset
 every port stays down until software enables it.
 
 An AXI4-Lite reset alone (``s_axi_aresetn`` low) abandons the transaction in
-progress without an answer, drives the AXI4-Lite valid and ready outputs low,
+progress without an answer, drives the AXI4-Lite valid and ready outputs low
+from the third edge of the node's AXI4-Lite clock at which it is low,
 and leaves traffic, registers and counters untouched. A write abandoned so may
 or may not have taken effect. The ready pins rise within 4 AXI4-Lite cycles
 after ``s_axi_aresetn`` rises, and a master may present a transaction in the

@@ -584,7 +584,9 @@ R6      ``core_reset``,             link pins low from the fourth cycle of a cor
                                     after it; no credit while the partner is down; partners hold
                                     their limits after every restart
 R7      ``xcheck``, ``axi_reset``,  no unknown control output after reset; every AXI4-Lite valid
-        ``core_reset``              and ready low from the fourth edge of an AXI4-Lite reset; an
+        ``core_reset``              and ready low from the fourth edge of an AXI4-Lite reset at
+                                    which the node's AXI4-Lite clock can rise (not the first
+                                    edge after power-up); an
                                     access in the first cycle after each reset, taken within five
                                     edges; traffic and counters untouched by the AXI4-Lite reset
 R8      ``proto_error``             ``ERROR`` set, ``ENABLE`` cleared and the link down within four

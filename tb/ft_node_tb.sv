@@ -301,9 +301,14 @@ module ft_node_tb;
   int reads_open;
   int axi_reset_run;
 
+  // The node's AXI4-Lite clock gate takes axi_phase from the cycle after an
+  // edge, so after power-up the node's clock first rises at the second edge.
+  bit axi_clock_started;
+
   always @(posedge axi_clk) begin
-    if (s_axi_aresetn === 1'b0) axi_reset_run++;
-    else axi_reset_run = 0;
+    if (s_axi_aresetn !== 1'b0) axi_reset_run = 0;
+    else if (axi_clock_started) axi_reset_run++;
+    axi_clock_started = 1'b1;
     if (axi_reset_run >= 4) begin
       if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0 || s_axi_awready !== 1'b0 ||
           s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
