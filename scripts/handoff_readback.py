@@ -285,11 +285,11 @@ def abstract(args):
     # netlist against the placed instances
     if args.netlist:
         instances = netlist_instances(args.netlist)
-        placed = {name for name, master in components.items() if not master.startswith("TAPCELL")}
+        placed = {name for name, master in components.items() if not master.startswith(("TAPCELL", "FILLER"))}
         missing = placed - set(instances)
         extra = set(instances) - placed
         report.check(not missing and not extra,
-                     f"netlist: {len(instances)} instances, {len(placed)} placed in the DEF without taps"
+                     f"netlist: {len(instances)} instances, {len(placed)} placed in the DEF without taps and fillers"
                      + (f"; not in the netlist: {listed(missing)}" if missing else "")
                      + (f"; not in the DEF: {listed(extra)}" if extra else ""))
         fillers = sum(1 for master in instances.values() if master.startswith("FILLER"))
