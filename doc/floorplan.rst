@@ -12,7 +12,8 @@ configuration port, clock, resets and scan on the west edge.
 The layout is built by one Tcl script a stage in ``flow/``, with the sizes and
 margins of this document in ``flow/settings.tcl``. The tools that run each
 stage are listed in Tools (section Steps). Placed and routed figures below are
-those of run R7 in the run records (Runs), on the netlist of 54,964 cells.
+those of run R10 in the run records (Runs), on the netlist of 54,953 cells,
+where not marked as R7's.
 
 Die and core
 ------------
@@ -31,7 +32,7 @@ fails any DEF whose die differs from the frozen outline.
 ==============================  =====================
 Figure                          Value
 ==============================  =====================
-standard cells, synthesized     8,939.3 um2
+standard cells, synthesized     8,938.9 um2
 macros (12 x 8.36 x 33.6 um)    3,370.8 um2
 core area                       25,725 um2
 core                            227.934 x 112.860 um
@@ -186,8 +187,11 @@ more than 5% or one holds more than 800 flops.
 ``SDFH`` has only ``QN``, so every flop in a chain inverts. A bit shifted in at
 ``scan_in[n]`` leaves ``scan_out[n]`` inverted once for each flop it passed.
 
-The chain list ``build/layout/scan_chains.txt`` has one line per flop: chain
-number, position from ``scan_in`` (0 first) and instance name.
+The placement's chain list ``build/layout/scan_chains_placed.txt`` has one
+line per flop: chain number, position from ``scan_in`` (0 first) and instance
+name. Once the clock tree is built, the chains are cut again with the flops of
+each clock leaf in a row (see Clock tree), into ``build/layout/scan_chains.txt``
+in the same form, which the final checks and the hand-off use.
 
 Clock tree
 ----------
@@ -196,16 +200,27 @@ One tree from ``clk`` reaches every register and clock gate, the 49 gates of
 the RTL among them. It is built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at
 the root) with the SRAM clock pins taken off the net, so that the builder does
 not balance them as registers. The registers behind the AXI4-Lite clock gate
-(``axi_clk``) are balanced with the rest: in run R7 their mean clock arrival
-at the slow corner is 260.7 ps against 253.9 ps for ``clk``, with 39 ps of
-skew over the whole tree and 30 ps of clock slew at the typical corner. The
-stage fails if a register or gate is left on the clock port's net.
+(``axi_clk``) are balanced with the rest. The stage fails if a register or
+gate is left on the clock port's net. Insertion delay and skew by group (the
+registers of each port, the SRAM clock pins, the AXI4-Lite domain, every
+sink) are reported by ``make clock-report`` at SS and FF, each corner in a
+session of its own, and are given for the layout of record in its sign-off
+record.
 
-Each SRAM is then hung on the tree through two buffers: one beside a pin of
-the tree, which adds one load to the tree, and a BUFx4 to BUFx12f beside the
-macro's two clock pins (50 fF), chosen with the tap by the arrival measured on
-each trial. The buffer at the tap is a BUFx4 or a BUFx12f, whichever brings
-the macro nearer its lead. The macro is clocked 50 ps ahead of the mean register
+A scan link between two flops of one clock leaf shares the whole clock path
+and needs no hold buffer in shift mode, while a link between two leaves took
+about three hold buffers in R7. Once the SRAMs are hung, the stage therefore
+cuts the flops into 32 chains again, each leaf's flops in a row and the
+nearest flop next within a leaf, and removes the buffers that served only the
+old links. In R10 96% of the links stay within one leaf.
+
+Each SRAM is then hung on the tree through two buffers: one at a tap, which
+adds one load to the tree, and a BUFx4 to BUFx12f beside the macro's two clock
+pins (50 fF), chosen with the tap by the arrival measured on each trial. A tap
+stands beside an input pin of the tree or beside the driver of a tree net,
+where its load delays every branch of the net alike. The buffer at the tap is
+a BUFx4, or a BUFx12f where that brings the macro at least 8 ps nearer its
+lead, because the strong buffer loads the tree four times as much. The macro is clocked 50 ps ahead of the mean register
 arrival at the slow corner, because its inputs need 50 ps of hold: clocked at
 the mean, its write data missed hold by 39 ps at the fast corner. The stage
 fails if a macro's lead is more than 20 ps off, and
@@ -228,9 +243,12 @@ and legalizes. Note that the extracted wires of the routed layout read up to
 9 ps less hold than the global routes at the fast corner, on the paths from
 the link inputs, so the routed hold slack there is small. The case analysis on ``scan_en`` is lifted in both modes while
 slew and load are repaired, because the repair takes a constant net for one
-that never switches. Most hold buffers go to the port inputs and to the scan
-inputs: an input delay of 0 against the early arrival of the reference
-register leaves each port register about 66 ps short at the slow corner.
+that never switches. Most hold buffers go to the port inputs: an input delay
+of 0 against the early arrival of the reference register leaves each port
+register about 50 ps short at the slow corner, which the locked minimum input
+delay requires. ``make hold-buffers`` counts the hold buffers by class. The
+routed design then passes the ECO stage (Implementation flow, section ECO on
+the routed design).
 
 Routing and final views
 -----------------------

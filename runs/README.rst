@@ -34,6 +34,18 @@ R7     ``gds``           final, GDS            +36.9      0          +0.3       
                                                signoff               signoff
 R8     ``gds``           final, GDS            +27.8      0          +1.9         0         0            15,030      SRAM clocks
                                                signoff               signoff
+E1     ``final``         ECO on R7's routed    +37.0      0          +8.3         0         0            not kept    ECO on layout run R7
+                         database              signoff               signoff
+E2     ``final``         as E1, hold margin    +31.6      0          +9.8         0         0            not kept    ECO on layout run R7
+                         10 ps                                       signoff
+C0     ``gds``           final, GDS            +23.6      0          +4.8         0         0            not kept    Clock tree and hold
+                                               signoff               signoff                                         buffers
+C7     ``gds``           final, GDS            +33.1      0          +10.4        0         0            not kept    Clock tree and hold
+                                               signoff               signoff                                         buffers
+R9     ``gds``           final, GDS            +23.6      0          +4.8         0         0            14,644      Whole sign-off of layout
+                                               signoff               signoff                                         run R10
+R10    ``gds``           final, GDS            +33.1      0          +10.4        0         0            14,453      Whole sign-off of layout
+                                               signoff               signoff                                         run R10
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
@@ -55,3 +67,15 @@ checks of placement, macros, grid, routing, clocks, slack, electrical, power,
 static drop, DRC and LVS, passed with +1.9 ps of hold at FF against +0.3 ps in
 R7, for 1,753 more hold buffers (8,070) and 9 ps less setup slack. It had no
 whole sign-off run, and the flow stays at R7's settings.
+
+From E1 on, the RTL of each layout run is that of the current commit, with
+the completion rule of the input unit (54,953 synthesized cells), and the die
+is held to the outline frozen with the RTL. E1 and E2 ran only the ECO stage
+on a copy of R7's routed database, to build that stage (ECO on layout run
+R7). C0 to C7 were the clock tree trials at four threads (Clock tree and hold
+buffers): C0 is the flow of R7 with the ECO stage, and C7 the flow with the
+chains stitched by clock leaf and the SRAM taps beside net drivers. R9 and R10
+are those two flows at eight threads in the project's own build folder, each
+from synthesis to GDS, and both had whole sign-off runs (Whole sign-off of
+layout run R10). R9's passed and is kept for comparison; R10 is the layout of
+record.
