@@ -12,10 +12,11 @@ specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
 Figures that depend on the layout are collected in one table under `Figures`_,
-each with the run that produced it. They are those of layout run R7, whose
-whole sign-off passed (*Whole sign-off of layout run R7* in the run records),
-and of the read-back of its hand-off views (*Read-back of the hand-off views of
-R7* in the run records). The final layout run replaces them.
+each with the run that produced it. They are those of layout run R10, the
+layout of record, whose whole sign-off S10 passed (*Whole sign-off of layout
+run R10* in the run records), and of the read-back of its hand-off views
+(*Read-back of the hand-off views* in the run records, section Read-back of
+R10).
 
 Views
 -----
@@ -46,8 +47,7 @@ File                          Contents
 
 One session of the router writes the SPEF, the netlist, the abstract and the
 pin list from the final DEF. The SPEF is extracted with the kit's RC rules and
-its via resistances. The views of R7 were extracted before the via resistances
-were added. Each timing model is then written in a session of its own,
+its via resistances. Each timing model is then written in a session of its own,
 with that corner's libraries alone, because with several corners loaded every
 model takes the slow clock-to-output delay. That session reads the functional
 constraints without their ``set_driving_cell`` lines, so that the driver of the
@@ -63,9 +63,8 @@ builds the list again from the kit's Liberty and LEF files
 
 Times in the constraints are in ps and capacitances in fF. The files carry no
 ``set_units`` line, so they must be read after a library in those units, such as
-the kit's. The netlist holds the filler cells of the layout, which have no
-Liberty view and no pins. A timing tool reports them and takes them as empty
-cells.
+the kit's. The netlist leaves out the tap and filler cells of the layout, which
+have no Liberty view and no signal pins (66,456 instances remain in R10).
 
 ``make handoff-check`` reads the views back as integration uses them: the
 abstract and the GDS against the routed DEF, the netlist with the SPEF and each
@@ -227,15 +226,16 @@ clock arrival, through a driver no weaker than BUFx4, and load each output
 with no more than the figure above up to the partner's first cell.
 
 A minimum input delay of 0 lets an input change right at the mean register
-arrival. The block meets hold on that assumption with no margin at FF: the
-parent credit inputs into the output units' credit registers are the worst
-(port hold rows in `Figures`_), and the read-back of the views shows a miss of
-4.6 ps there. The chip must therefore keep every
-input of the block from changing earlier than 5 ps after the block's mean
-register arrival at FF, in effect a minimum input delay of 5 ps. A partner
-register clocked at the block's mean meets this with its own clock-to-output
-delay and the link wire, where its clock is not early. Otherwise the chip adds
-delay on the link. In the other direction the outputs of the block change no
+arrival. The block meets hold on that assumption with the least margin at FF
+(input hold rows in `Figures`_): +10.6 ps at ``scan_in[2]`` and +13.5 ps on
+the link inputs in sign-off, and +8.0 ps at ``s_axi_wdata[2]`` on the hand-off
+views, whose AXI4-Lite inputs read about 20 ps below sign-off at FF. The
+budget's minimum delay of 0 therefore stands, and the chip must keep every
+input of the block from changing before the block's mean register arrival at
+FF. A partner register clocked at the block's mean
+meets this with its own clock-to-output delay and the link wire, where its
+clock is not more than 8 ps early. Otherwise the chip adds delay on the
+link. In the other direction the outputs of the block change no
 earlier than 8 ps plus their output hold slack after the mean register arrival,
 and the partner's own hold requirement must fit into that.
 
@@ -312,7 +312,7 @@ testbench. The drop was computed with ideal supplies on every M9 pin shape. The
 chip's own drop up to those shapes adds to it, so if the chip holds the
 specification's 2% on each rail for both levels together, its part may be at
 most 2% less the block's figure, which leaves 1.1% (7.7 mV at 0.7 V) with the
-drop of R7.
+drop of R10.
 
 Estimates and what was not checked
 ----------------------------------
@@ -329,57 +329,60 @@ The power of each macro is its Liberty power and the specification's 4 mW, and
 the static drop rests on that power. Power counts no glitches, because the
 activity comes from a run without cell delays.
 
-The read-back finds differences between the views and sign-off, listed in its
-run record: R7's functional constraints named one reference register chosen at
-SS, which at FF is clocked about 3 ps before the register mean and left the
-worst port input a few ps short of hold there (the views now carry constraints
-for each corner), and R7's SPEF comes from another
-extraction than sign-off's, without via resistance, which reads internal setup
-8 ps lower at SS.
-With the views, output slacks read 13 to 36 ps and AXI4-Lite input slacks 27
-to 42 ps below the sign-off figures. Part of it is the SPEF, and the rest was
-not explained.
+The read-back of R10's views finds differences from sign-off, listed in its
+run record. Internal setup reads 9 ps lower at SS with the views' SPEF, which
+comes from another extraction than sign-off's. The link outputs read 16 to 33
+ps lower at SS and 11 to 19 ps at FF, and the AXI4-Lite inputs 33 ps lower at
+SS and 20 ps at FF, for setup and hold alike. The inputs on ``clk`` agree
+within 5 ps. The cause of the output and AXI4-Lite differences was not found,
+so a top that times the block from its views sees the smaller slacks. The
+timing models agree with the netlist of the views within 11 ps, except at
+``s_axi_wready``, which reads 10 to 18 ps worse in the model.
 
 Not checked: a top-level route to the pins inside the obstruction, the TT
 timing model, timing models in scan shift mode (none is written), DRC and LVS
-of the hand-off GDS apart from its sign-off as the layout GDS, and simulation
-of the hand-off netlist with the filler cells in it.
+of the hand-off GDS apart from its sign-off as the layout GDS, the TT
+constraints, and simulation of the hand-off netlist.
 
 Figures
 -------
 
-Sign-off R7 is the whole sign-off of layout run R7, which passed. Read-back R7
-is ``make handoff-check`` on R7's hand-off views, with the hand-off constraints
-and SPEF and the kit's libraries. R7 timing models are values written in R7's
-Liberty views. Times are in ps. The clock arrivals are
+Sign-off R10 is the whole sign-off S10 of layout run R10, which passed.
+Read-back R10 is ``make handoff-check`` on R10's hand-off views, with the
+hand-off constraints of each corner, the SPEF and the kit's libraries. R10
+timing models are values written in R10's Liberty views. The chain length is
+counted in the chain list written with R10's final DEF. Times are in ps. The clock arrivals are
 measured from the ``clk`` pin driven by BUFx4_ASAP7_75t_R, and the clock tree
-paths of the timing models at a clock pin slew of 0.
+paths of the timing models on the rising edge at a clock pin slew of 0. Each
+port slack is that of the worst path from the input or to the output.
 
-====================================================  ==============  =============  ================
-Figure                                                SS              FF             Run
-====================================================  ==============  =============  ================
-mean register clock arrival, ``clk``, from the pin    253.9           162.9          sign-off R7
-mean register clock arrival, ``axi_clk``              260.7           169.7          sign-off R7
-mean register clock arrival, ``clk``, early / late    237.4 / 283.9   155.8 / 184.2  read-back R7
-register clock arrival, ``clk``, earliest / latest    220.1 / 309.2   139.5 / 211.6  read-back R7
-port register skew to the mean, ``clk``               16.1            14.8           sign-off R7
-clock skew, whole tree                                38.9                           sign-off R7
-clock slew at TT                                      29.8                           sign-off R7
-model clock tree path, min / max                      170.3 / 284.3   111.7 / 196.8  R7 timing models
-model minimum period                                  971.4           576.5          R7 timing models
-setup slack, func                                     +36.9           +237.2         sign-off R7
-hold slack, func                                      +20.1           +0.3           sign-off R7
-setup slack, func, hand-off views                     +28.6           +211.3         read-back R7
-hold slack, func, hand-off views                      +18.7           -4.6           read-back R7
-setup slack, shift                                    +5,556          +5,767         sign-off R7
-hold slack, shift                                     +20.2           +0.3           sign-off R7
-input hold, ``parent1_out_credit[0]`` (worst at FF)   +22.1           +0.3           sign-off R7
-output setup, ``parent0_in_credit[1]`` (worst at SS)  +79.1           +241.6         sign-off R7
-output hold, ``child1_out_flit[84]`` (worst at FF)    +107.1          +44.3          sign-off R7
-scan chain length                                     518 to 519                     R7, final DEF
-power, TT, workload run                               144.5 mW                       sign-off R7
-of it in the twelve SRAM macros                       114.1 mW                       sign-off R7
-supply current, TT (power at 0.7 V)                   206 mA                         sign-off R7
-static drop, VDD                                      0.60%, 4.22 mV                 sign-off R7
-static drop, VSS                                      0.89%, 6.23 mV                 sign-off R7
-====================================================  ==============  =============  ================
+======================================================  ==============  =============  =================
+Figure                                                  SS              FF             Run
+======================================================  ==============  =============  =================
+mean register clock arrival, ``clk``, from the pin      245.1           151.0          sign-off R10
+mean register clock arrival, ``axi_clk``                236.1           145.8          sign-off R10
+mean register clock arrival, ``clk``, early / late      222.1 / 262.9   136.9 / 159.8  read-back R10
+register clock arrival, ``clk``, earliest / latest      211.9 / 284.7   126.0 / 177.7  read-back R10
+port register skew to the mean, ``clk``                 12.5            10.2           sign-off R10
+clock skew, whole tree                                  29.3                           sign-off R10
+clock slew at TT                                        32.9                           sign-off R10
+model clock tree path, min / max                        166.4 / 260.8   100.9 / 164.4  R10 timing models
+model minimum period                                    976.1           574.0          R10 timing models
+setup slack, func                                       +33.1           +247.6         sign-off R10
+hold slack, func                                        +32.0           +10.4          sign-off R10
+setup slack, func, hand-off views                       +23.9           +236.7         read-back R10
+hold slack, func, hand-off views                        +31.5           +8.0           read-back R10
+setup slack, shift                                      +5,552          +5,760         sign-off R10
+hold slack, shift                                       +32.0           +10.4          sign-off R10
+input hold, ``scan_in[2]`` (worst at FF)                +37.2           +10.6          sign-off R10
+input hold, ``parent1_in_flit[42]`` (worst link input)  +51.1           +13.5          sign-off R10
+output setup, ``parent0_in_credit[0]`` (worst at SS)    +96.2           +259.8         sign-off R10
+output hold, ``scan_out[0]`` (worst at FF)              +101.4          +47.2          sign-off R10
+output hold, ``child2_out_flit[2]`` (worst link)        +111.3          +48.1          sign-off R10
+scan chain length                                       518 to 519                     R10 final DEF
+power, TT, workload run                                 143.7 mW                       sign-off R10
+of it in the twelve SRAM macros                         114.1 mW                       sign-off R10
+supply current, TT (power at 0.7 V)                     205 mA                         sign-off R10
+static drop, VDD                                        0.60%, 4.22 mV                 sign-off R10
+static drop, VSS                                        0.89%, 6.23 mV                 sign-off R10
+======================================================  ==============  =============  =================

@@ -31,7 +31,7 @@ power assumed in the limits (power and IR drop).
 |---|---|---|---|
 | Setup | 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), func and shift | func +33.1 ps, shift +5,552 ps (*estimate* on macro paths) | sign-off R10 |
 | Hold, func | SS and FF | SS +32.0 ps, FF +10.4 ps (*estimate* on macro paths) | sign-off R10 |
-| Hold, shift | SS and FF | SS +32.0 ps, FF +10.4 ps | sign-off R10 |
+| Hold, shift | SS and FF | SS +32.0 ps, FF +10.4 ps (*estimate* on macro paths) | sign-off R10 |
 | Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | in the constraints and met with the slacks above; port registers within 12.5 ps of the mean clock arrival (limit 50 ps) | sign-off R10 |
 | Clock tree | (reported for integration) | skew 29.3 ps, insertion 245 ps at SS and 151 ps at FF | sign-off R10 |
 | Throughput | one flit a cycle on every link direction | `link_load_pct` 100 | bench `workload`, R10 run |
