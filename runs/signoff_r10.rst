@@ -19,13 +19,26 @@ Run    Command, commit                              Verdict
 S9     ``make signoff THREADS=8                     SIGNOFF PASS (27 passed), lock not applicable
        SIGNOFF_FLAGS=--record`` on R9, commit       because the run was made in a second working
        ``fefd8b1``                                  tree outside the project's folder
+S10-   the same on R10, commit ``56dbc74``          stopped: own check ``scan-sim-final`` failed
+                                                    on every chain
 S10a   the same on R10, commit ``b65a866``          stopped after ``gatesim`` failed (12 of 24)
 S10    the same on R10, commit ``928b631``          SIGNOFF PASS (28 passed)
+S11    ``make signoff THREADS=8                     SIGNOFF PASS (29 passed), release
+       SIGNOFF_FLAGS=--release``, clean clone of
+       commit ``c5b20af``
 =====  ===========================================  =============================================
 
 S10 started from the same inputs as R10 and rebuilt the layout from the
 floorplan on: its clock tree and final DEFs have the SHA-256 sums of R10's
 (``59f7e1b7...`` and ``364c6f33...``).
+
+The release run S11 (release 1.0) was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean clone of commit ``c5b20af`` into an
+empty build folder. It rebuilt R10 from synthesis (final DEF ``364c6f33...``
+again), passed the own checks, and its record check found all 17 recorded
+figures equal to S10's::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Verdict of S10::
 
@@ -34,6 +47,15 @@ Verdict of S10::
 ``antenna`` is not applicable because the kit has no antenna rules,
 ``levels`` because the design is flat, and ``record`` because this run wrote
 the figures. ``frozen`` and ``faults`` have no entry in the configuration.
+
+Chain list of S10-
+------------------
+
+In S10- the placement stage ran again on a changed make rule and wrote its
+own chain order back into ``scan_chains.txt``, beside a final netlist whose
+chains the tree stage had stitched by clock leaf, and the shift simulation
+failed on all 32 chains. Since commit ``c542725`` the placement writes only
+``scan_chains_placed.txt`` and the tree stage owns ``scan_chains.txt``.
 
 Gate-level runs of S10a
 -----------------------

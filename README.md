@@ -88,6 +88,7 @@ Closed:
 - a scripted ECO stage on the routed database with its margins in the
   settings; it had nothing to repair in R10 and was seen to repair on R7's
   database and with a tightened margin (`runs/eco.rst`)
+- release 1.0 (see Release)
 - the whole sign-off of R10 (`runs/signoff_r10.rst`); the first whole run on
   R10 failed in the gate-level runs from one random start state, on a bench
   check one AXI4-Lite edge too early after power-up, which is fixed
@@ -97,13 +98,13 @@ Closed:
 
 Open:
 
-- release 1.0: the release run from a clean checkout has not been made yet
 - the hand-off read-back (`make handoff-check`) on R10's views: the abstract, GDS, constraints and
   approved list read back clean and the netlist's hold at FF reads +8.0 ps
   against sign-off's +10.4 ps, but 23 timing comparisons differ by more than
   10 ps, mostly the timing models' output and AXI4-Lite arcs against
-  sign-off's port slacks (up to 33 ps lower), whose cause was not found
-  (`runs/handoff_readback.rst`)
+  sign-off's port slacks (up to 33 ps lower), whose cause was not found,
+  and one comparison the check cannot make, because sign-off keeps no path
+  for its port `child2_out_up` (`runs/handoff_readback.rst`)
 - the link inputs carry 2,199 hold buffers, which the locked minimum input
   delay of 0 ns requires; clocking the port input registers earlier cut them
   by 1,000 but put port registers 47 ps off the mean clock arrival (limit
@@ -129,6 +130,25 @@ Open:
 
 `signoff/pending` is empty. The design is flat, so no script for timing
 across a hierarchy is needed.
+
+## Release
+
+Release 1.0 is commit `c5b20af`, tagged `v1.0`. `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` ran once from a clean clone of that commit into an
+empty build folder, with nothing in `signoff/pending`. It rebuilt every result
+from synthesis to the hand-off views (the final DEF has the SHA-256 sum of
+R10's, `364c6f33...`), passed the project's own checks (off-list 0, SLVT
+5.0%, shift through all 32 chains, floorplan and scan check, instances by
+class), and ended:
+
+    SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared all 17 recorded figures with `runs/signoff.csv`
+and found each equal to R10's, so every figure of the targets table above
+holds for the release unchanged: setup +33.1 ps, hold +10.4 ps at FF and
++32.0 ps at SS, skew 29.3 ps, IR drop 0.89%, power 143.7 mW, 66,444 placed
+instances, throughput 100%, head latency 5 cycles, completion bound 64 and
+66 cycles. Later commits change documents only.
 
 ## Use
 
