@@ -285,26 +285,37 @@ instances: $(FINAL_DEF)
 check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
 	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(BUILD)/layout/scan_chains.txt
 
+# the count reads COUNT_NETLIST, so that a bad copy can be fed to it
+COUNT_NETLIST ?= $(FINAL_NETLIST)
 count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt
-	$(COUNT_CELLS) $(FINAL_NETLIST)
+	$(COUNT_CELLS) $(COUNT_NETLIST)
 
 scan-sim-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(BUILD)/layout/scan_chains.txt
 
+# The sign-off run goes ahead after a failed own check, so that its report is
+# written, and the target fails afterwards on either.
 signoff:
 	$(MAKE) --no-print-directory gds handoff
 	@mkdir -p $(SO)
-	@passed=0; failed=0; \
+	@rm -f $(SO)/steps.txt $(SO)/summary.txt
+	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step > $(SO)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step COUNT_NETLIST=$(COUNT_NETLIST) > $(SO)/$$step.log 2>&1; then \
 	    result=passed; passed=$$((passed + 1)); \
 	  else \
-	    result=FAILED; failed=$$((failed + 1)); \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
 	  fi; \
 	  echo "own check $$step $$result ($(SO)/$$step.log)" | tee -a $(SO)/steps.txt; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	echo "sign-off run: exit status $$status"; \
+	if [ $$failed -gt 0 ]; then \
+	  for step in $$failures; do echo "own check FAILED: $$step ($(SO)/$$step.log)"; done; \
+	fi; \
+	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 .PHONY: clean
 clean:
