@@ -168,10 +168,17 @@ handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
   $(HANDOFF)/$(TOP).gds \
   $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py $(HANDOFF)/$(TOP)_scan_chains.txt
 
-$(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: \
-  $(FINAL_DEF) scripts/handoff_views.tcl
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: $(FINAL_DEF) scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF)
 	VIEWS_KIND=abstract VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/abstract.log
+
+# The parasitics are extracted by OpenROAD's extractor, the sign-off's, which
+# the router's own extraction missed by up to 12 ps on a path (tools/README.rst).
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
+$(HANDOFF)/$(TOP).spef: $(FINAL_DEF) scripts/handoff_views.tcl
+	mkdir -p $(HANDOFF)
+	VIEWS_KIND=spef VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD_RUN) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF)/spef.log
 
 # Each corner's Liberty is written in a session of its own, without the input
 # drivers, which would else count into every arc.
@@ -219,8 +226,12 @@ READBACK_TOLERANCE := 10
 READBACK_PORTS := child0_in_flit[5] child2_out_up parent1_out_up parent1_out_credit[0] \
   parent0_in_credit[1] child1_out_flit[84] s_axi_aresetn s_axi_bready s_axi_wready
 READBACK = python3 scripts/handoff_readback.py
+# The functional netlist is timed by OpenSTA, the sign-off's timer, which
+# credits a port path with the clock path that its reference register shares
+# (tools/README.rst).
+STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 READBACK_RUN = READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$(1) READBACK_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
-  READBACK_PORTS="$(READBACK_PORTS)" READBACK_OUT=$@ $(PNR_RUN) scripts/handoff_readback.tcl > $(@:.tsv=.log) 2>&1
+  READBACK_PORTS="$(READBACK_PORTS)" READBACK_OUT=$@ $(2) scripts/handoff_readback.tcl > $(@:.tsv=.log) 2>&1
 
 .PHONY: handoff-check
 handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MODES),\
@@ -243,6 +254,12 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
 	  --def-digest $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
 	echo "bad inputs, each must fail:"; \
+	python3 tests/cases/handoff_model_shift.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/model_shift || failed=1; \
+	if $(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK)/model_shift --corners $(READBACK_CORNERS) \
+	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
+	  > $(HANDOFF_CHECK)/model_shift.txt; then \
+	  echo "FAIL  the model with a raised hold figure passed"; failed=1; \
+	else grep 'FAIL' $(HANDOFF_CHECK)/model_shift.txt; grep -q 'FAIL  model SS s_axi_bready hold' $(HANDOFF_CHECK)/model_shift.txt || failed=1; fi; \
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECK)/moved_pin.lef; \
 	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(FINAL_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
 	  echo "FAIL  the abstract with a moved pin passed"; failed=1; \
@@ -257,14 +274,20 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 
 # A session that stops leaves no complete result, which the summary above
 # reports, so its error is let pass here to reach that summary.
-$(HANDOFF_CHECK)/netlist_%.tsv: FORCE
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# high, so the shift mode is timed by the router's timer (tools/README.rst).
+$(HANDOFF_CHECK)/netlist_%_func.tsv: FORCE
 	@mkdir -p $(@D)
-	-READBACK_KIND=netlist READBACK_MODE=$(lastword $(subst _, ,$*)) $(call READBACK_RUN,$(firstword $(subst _, ,$*)))
+	-READBACK_KIND=netlist READBACK_MODE=func $(call READBACK_RUN,$*,$(STA_RUN))
+
+$(HANDOFF_CHECK)/netlist_%_shift.tsv: FORCE
+	@mkdir -p $(@D)
+	-READBACK_KIND=netlist READBACK_MODE=shift $(call READBACK_RUN,$*,$(PNR_RUN))
 
 $(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF_CHECK)/prepare.txt $(HANDOFF_CHECK)/netlist_%_func.tsv FORCE
 	-READBACK_KIND=model READBACK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v READBACK_PORT_TABLE=$(HANDOFF_CHECK)/ports.tsv \
 	  READBACK_REFERENCES=$(HANDOFF_CHECK)/netlist_$*_func.tsv \
-	  $(call READBACK_RUN,$*)
+	  $(call READBACK_RUN,$*,$(PNR_RUN))
 
 $(HANDOFF_CHECK)/prepare.txt: FORCE
 	@mkdir -p $(@D)
@@ -275,6 +298,8 @@ $(HANDOFF_CHECK)/prepare.txt: FORCE
 # sign-off run in both modes at every corner
 FINAL_NETLIST := $(BUILD)/layout/$(TOP)_final.v
 SIGNOFF_OWN := count-final scan-sim-final check-final instances
+# the read-back compares the views with the sign-off run, so it comes after it
+SIGNOFF_OWN_AFTER := handoff-check
 SO := $(BUILD)/signoff_steps
 
 .PHONY: signoff count-final scan-sim-final check-final instances
@@ -311,6 +336,14 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo "sign-off run: exit status $$status"; \
+	for step in $(SIGNOFF_OWN_AFTER); do \
+	  if $(MAKE) --no-print-directory $$step > $(SO)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(SO)/$$step.log)" | tee -a $(SO)/steps.txt; \
+	done; \
 	if [ $$failed -gt 0 ]; then \
 	  for step in $$failures; do echo "own check FAILED: $$step ($(SO)/$$step.log)"; done; \
 	fi; \

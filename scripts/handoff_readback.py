@@ -411,6 +411,7 @@ def signoff_facts(folder, mode, corner):
     path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
     references = {}
     ports = {}
+    ends = {}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "reference":
@@ -418,9 +419,10 @@ def signoff_facts(folder, mode, corner):
         elif fields[0] == "slack":
             _, delay, check, to_port, slack, end, start = fields[:7]
             port = end if to_port == "1" else start
-            key = (port, "setup" if delay == "max" else "hold")
-            ports[key] = min(ports.get(key, float("inf")), float(slack) * 1000)
-    return references, ports
+            check = "setup" if delay == "max" else "hold"
+            ports[(port, check)] = min(ports.get((port, check), float("inf")), float(slack) * 1000)
+            ends[(end, check)] = min(ends.get((end, check), float("inf")), float(slack) * 1000)
+    return references, ports, ends
 
 
 def prepare(args):
@@ -446,6 +448,9 @@ def prepare(args):
     period = clocks["clk"]
     setup_uncertainty = re.search(r"set_clock_uncertainty -setup ([\d.]+) clk", text).group(1)
     hold_uncertainty = re.search(r"set_clock_uncertainty -hold ([\d.]+) clk", text).group(1)
+    derates = dict(re.findall(r"^set_timing_derate (?:-cell_delay )?-(early|late) ([\d.]+)$", text, re.MULTILINE))
+    report.check(set(derates) == {"early", "late"},
+                 "cell derates of the whole design: " + ", ".join(f"{k} {v}" for k, v in sorted(derates.items())))
     rows = []
     for port in args.ports:
         found = {}
@@ -472,6 +477,7 @@ def prepare(args):
             "driver": found.get("driver", "BUFx4_ASAP7_75t_R"), "load": found.get("load", "0"),
             "cycles": cycles, "period": period,
             "setup_uncertainty": setup_uncertainty, "hold_uncertainty": hold_uncertainty,
+            "derate_early": derates.get("early"), "derate_late": derates.get("late"),
         }
         rows.append(row)
     with open(os.path.join(args.out, "ports.tsv"), "w") as handle:
@@ -523,9 +529,15 @@ def timing(args):
                 report.note(f"netlist {corner} {mode} reference register of {clock}: {pin}, "
                             f"{early} early, {late} late")
 
-    # ports: flat netlist and Liberty model against sign-off
+    # Ports: the netlist against sign-off, and the Liberty model against the
+    # netlist's same path with and without reconvergence credit, which a
+    # model of the whole block may or may not hold.
+    def figure(result, key):
+        found = result.get(key)
+        return None if not found or found[0][0] == "none" else float(found[0][0])
+
     for corner in args.corners:
-        references, signoff_ports = signoff_facts(args.signoff, "func", corner)
+        references, signoff_ports, signoff_ends = signoff_facts(args.signoff, "func", corner)
         for clock, arrival in sorted(references.items()):
             report.note(f"sign-off {corner} func reference arrival of {clock}: {arrival:.1f}")
         flat = read_result(os.path.join(args.results, f"netlist_{corner}_func.tsv")) or {}
@@ -535,13 +547,33 @@ def timing(args):
             model = {}
         for port in args.ports:
             for check in ("setup", "hold"):
+                netlist = figure(flat, f"port_{check}/{port}")
+                plain = figure(flat, f"plain_{check}/{port}")
+                value = figure(model, f"port_{check}/{port}")
                 signoff = signoff_ports.get((port, check))
-                found = model.get(f"port_{check}/{port}")
-                value = None if not found or found[0][0] == "none" else float(found[0][0])
-                found = flat.get(f"port_{check}/{port}")
-                netlist = None if not found or found[0][0] == "none" else float(found[0][0])
-                compare(f"model {corner} {port} {check} against sign-off", value, signoff)
-                compare(f"model {corner} {port} {check} against the netlist", value, netlist)
+                if signoff is None and flat.get(f"end_{check}/{port}"):
+                    # sign-off keeps the worst path of each endpoint, which may
+                    # start elsewhere: compare that endpoint instead
+                    endpoint = flat[f"end_{check}/{port}"][0][2]
+                    compare(f"netlist {corner} {port} {check}, endpoint {endpoint}, against sign-off",
+                            figure(flat, f"end_{check}/{port}"), signoff_ends.get((endpoint, check)))
+                else:
+                    compare(f"netlist {corner} {port} {check} against sign-off", netlist, signoff)
+                # A one-cell model can hold the credit or not: it must read
+                # between the netlist's figures without and with the credit.
+                if None in (value, netlist, plain):
+                    report.check(False, f"model {corner} {port} {check}: {value} against {plain} and "
+                                 f"{netlist}, not comparable")
+                else:
+                    low, high = min(plain, netlist), max(plain, netlist)
+                    ok = low - args.tolerance <= value <= high + args.tolerance and (value >= 0) == (low >= 0)
+                    side = "without" if abs(value - plain) <= abs(value - netlist) else "with"
+                    report.check(ok, f"model {corner} {port} {check}: {value:+.1f}, netlist {plain:+.1f} "
+                                 f"without and {netlist:+.1f} with credit, nearest {side}")
+                if None not in (netlist, plain, value):
+                    report.note(f"{corner} {port} {check}: reconvergence credit {netlist - plain:.1f}, "
+                                f"model {value:+.1f}, netlist {netlist:+.1f}"
+                                + ("" if signoff is None else f", sign-off {signoff:+.1f}"))
     return report.close()
 
 

@@ -29,15 +29,24 @@ proc record_path {name path} {
   }
 }
 
-proc record_port {name} {
+proc record_port {name {prefix port}} {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
     set through -from
   } else {
     set through -to
   }
-  record_path port_setup/$name [worst_path -path_delay max $through $port]
-  record_path port_hold/$name [worst_path -path_delay min $through $port]
+  foreach {check side} {setup max hold min} {
+    set path [worst_path -path_delay $side $through $port]
+    record_path ${prefix}_$check/$name $path
+
+    # the worst path into the same endpoint, for a port whose own path is
+    # not the one that sign-off keeps
+    if {$prefix eq "port" && $through eq "-from" && $path ne {}} {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      record_path end_$check/$name [worst_path -path_delay $side -to [get_pins $endpoint]]
+    }
+  }
 }
 
 # the kit's libraries of one corner, then the views
@@ -134,8 +143,22 @@ if {$kind eq "netlist"} {
       [format %.2f [get_property $pin arrival_max_rise]]
   }
 
-  foreach name $::env(READBACK_PORTS) {
-    record_port $name
+  # the ports are compared in the functional mode only
+  if {$mode eq "func"} {
+    foreach name $::env(READBACK_PORTS) {
+      record_port $name
+    }
+
+    # The same port paths without reconvergence credit. A port delay counts
+    # from a reference register, so the timer credits the clock path that this
+    # register shares with the capturing or launching register. A timing model
+    # of the whole block shares no clock path with its partner at the top, so
+    # its figure may lie anywhere between these and the credited ones.
+    sta::set_crpr_enabled 0
+    foreach name $::env(READBACK_PORTS) {
+      record_port $name plain
+    }
+    sta::set_crpr_enabled 1
   }
 } else {
   # the block as one Liberty cell in a top of its own, as integration times it
@@ -174,9 +197,15 @@ if {$kind eq "netlist"} {
   set_clock_uncertainty -hold [dict get $first hold_uncertainty] [get_clocks clk]
   set_driving_cell -lib_cell [dict get $first driver] -pin Y [get_ports clk]
 
+  # the model's arcs are nominal, so the block takes the design's cell derates
+  # as one instance, as it would at the top
+  set_timing_derate -early [dict get $first derate_early] -cell_delay
+  set_timing_derate -late [dict get $first derate_late] -cell_delay
+
   # The port delays count from the clock of a reference register, so the
-  # partner's register is taken to be clocked that late after the clock pin,
-  # late for the launch of an input and the hold of an output, early otherwise.
+  # partner's register is taken to be clocked that late after the clock pin.
+  # As in the netlist session, a setup check takes the reference register's
+  # late arrival and a hold check its early arrival, for inputs and outputs.
   foreach row $rows {
     set port [get_ports [dict get $row port]]
     lassign [dict get $references [dict get $row clock]] early late
@@ -186,8 +215,8 @@ if {$kind eq "netlist"} {
       set_input_delay -clock clk -min [expr {[dict get $row min] + $early}] $port
     } else {
       set_load [dict get $row load] $port
-      set_output_delay -clock clk -max [expr {[dict get $row max] - $early}] $port
-      set_output_delay -clock clk -min [expr {[dict get $row min] - $late}] $port
+      set_output_delay -clock clk -max [expr {[dict get $row max] - $late}] $port
+      set_output_delay -clock clk -min [expr {[dict get $row min] - $early}] $port
     }
 
     # The model relates the AXI4-Lite pins to clk. Their own clock has twice

@@ -17,14 +17,14 @@ read_def $def_file
 
 set clock_tree_built 1
 
-if {$view eq "abstract"} {
-  # parasitics, one RC set on this kit, with the kit's via resistance, which
-  # the technology LEF does not hold
+if {$view eq "spef"} {
+  # one RC set on this kit, with the kit's via resistance, which the
+  # technology LEF does not hold
   source $platform_dir/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_dir/$design.spef
-
+} elseif {$view eq "abstract"} {
   write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $view_dir/$design.v
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
