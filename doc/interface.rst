@@ -299,6 +299,25 @@ waiting, the node serves them alternately, starting with the write after an
 AXI4-Lite reset. A lone transaction does not change whose turn it is. A
 response follows the address handshake by three AXI4-Lite cycles. A read that is taken after a write sees that write's effect.
 
+A write takes effect at the node's next AXI4-Lite edge after its handshake,
+that is two core cycles after the edge at which ``s_axi_awready``,
+``s_axi_wready`` and both valid pins are high. Counting core edges from that
+handshake edge (edge 0), the new value acts at the pins as follows:
+
+==================  ==============================================================
+Register            First cycle that follows the new value
+==================  ==============================================================
+``ENABLE``          ``P_in_up`` rises or falls at edge 3
+``CREDIT_LIMIT``    a credit on ``P_in_credit`` in the cycle that begins at edge 3
+                    is the first decided against the new limit
+``CTRL``            on a channel whose buffer and staging are empty, a head flit on
+                    ``P_in_valid`` in the cycle that begins at edge 1 is the first
+                    routed by the new level and prefix
+==================  ==============================================================
+
+A head flit that waits in the buffer is routed when it leaves it, by the
+values in force then.
+
 A write answers SLVERR and changes nothing when its address is not in the
 register map, its register is read-only, its strobes are not all set, or its
 value is out of range. A read answers SLVERR with data 0 when its address is

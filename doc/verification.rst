@@ -30,8 +30,8 @@ File                        Contents
 The bench sets its own time unit (1 ns, precision 1 ps). It needs no data
 files and writes none.
 
-``make bench`` builds the bench with Verilator and runs the twelve runs that
-sign-off makes, from the list in ``design.json``. It prints each run's verdict
+``make bench`` builds the bench with Verilator and runs the twelve entries
+that sign-off makes, from the list in ``design.json``. It prints each run's verdict
 and a line ``N passed, N failed``, and fails when a run fails. Logs go to
 ``build/bench``.
 
@@ -86,8 +86,8 @@ packet, drive random ``err`` marks on flits other than the last, drive idle data
 on a down link, or send one flit without a credit. After such a flit the
 partner goes on sending, and every flit it sends until the link is down counts
 as discarded. A run can also plan a flit without a credit, the first flit of
-its queue or a single credit return for an exact core cycle, and the bench
-fails when the event does not happen in that cycle.
+its queue, a single credit return or the end of a credit pause for an exact
+core cycle, and the bench fails when the event does not happen in that cycle.
 
 Each partner checks the node's side of the link. The bench also knows which
 accepted flits of each input channel are still inside the node, so a run can
@@ -227,9 +227,11 @@ clear of its counter. Such a write is presented four AXI4-Lite edges after a
 marked edge of the bench's AXI4-Lite clock, and the event is planned in core
 cycles from the same mark.
 
-The pins do not show the cycle in which a write takes effect. A write of
+The cycle in which a write acts is checked at the pins for ``ENABLE``,
+``CREDIT_LIMIT`` and ``CTRL`` (see `Cycle in which a write acts`_), but a
+protocol error and a counter event show no cycle of their own there. A write of
 ``ENABLE`` and a protocol error both reach ``P_in_up`` through the port's
-enable bit, however, so the bench measures two delays to the fall of
+enable bit, so the bench measures two delays to the fall of
 ``P_in_up``: from the mark, for a write that clears the bit, and from a flit
 without a credit. Their difference places the error in the write's cycle
 exactly (offset 0). A write of ``ERROR`` is taken to act in the same cycle
@@ -276,10 +278,62 @@ Counter                            Event at the offset                   Reading
                                    wait of the last flit                 to 5
 =================================  ====================================  ==========================
 
+Cycle in which a write acts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document counts core edges from the edge of a write's handshake
+(edge 0) and gives, for ``ENABLE``, ``CREDIT_LIMIT`` and ``CTRL``, the first
+cycle at the pins that follows the new value. The bench numbers core edges
+and records the link pins of every core cycle at its falling edge, under the
+edge that begins the cycle. It takes as the handshake the AXI4-Lite edge that
+ends a core cycle in which ``s_axi_awvalid``, ``s_axi_wvalid``,
+``s_axi_awready`` and ``s_axi_wready`` are all high. The write_effect run
+compares the cycle from edge 2 with the cycle from edge 3 (edge 0 with edge 1
+for ``CTRL``), so a register that acts one cycle early or late fails.
+
+For ``CREDIT_LIMIT`` the partner sends nothing on the channel. Raised from 8
+while the partner holds 8, the channel can return a credit only under the new
+limit.
+Lowered from 64 while credits still return one a cycle, to a limit that the
+credits given out before the credit of edge 2 already reach, the credit of
+edge 2 comes only under the old limit and the credit of edge 3 only under the
+new one. The run fails when the count given out does not reach the lowered
+limit. For ``CTRL`` the run first measures how far a timed write's handshake
+lies from its mark (13 core cycles), then places a head on an idle channel of
+the input in the cycle from edge 0 or edge 1, and fails when the handshake or
+the head comes in another cycle. The head finds the channel's buffer and
+staging empty, which the interface document requires. The scoreboard predicts
+its output from the ``CTRL`` value that the interface document gives for its
+cycle.
+
+======================  ===========================================  ===========================================
+Write                   Port and what the pins show                  write_effect run, edge 2 / edge 3
+======================  ===========================================  ===========================================
+``ENABLE`` bit cleared  child 3, parent 1: ``P_in_up``               1 / 0 on both ports
+``ENABLE`` bit set      child 3, parent 1: ``P_in_up``               0 / 1 on both ports
+``CREDIT_LIMIT`` 8      child 0 channel 1, parent 1 channel 0:       no credit / credit on both
+to 64                   credit on ``P_in_credit``
+``CREDIT_LIMIT`` 64     the same, 19 credits given out before the    credit / no credit on both
+to 12                   credit of edge 2
+======================  ===========================================  ===========================================
+
+=============================  ==============================  ==================================================
+``CTRL`` write                 Head from                       Output, head in the cycle from edge 0 / edge 1
+=============================  ==============================  ==================================================
+level 2 to 1, prefix 00        child 2, destination 01         child 0 / child 1
+level 2 to 1, prefix 00        parent 0, destination 01        child 0 / child 1
+prefix 00 to 10, level 2       child 2, destination 14         parent 0 / child 1
+prefix 00 to 10, level 2       parent 0, destination 14        misrouted and counted / child 1
+=============================  ==============================  ==================================================
+
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The run ``random`` also takes
+Each run is selected by ``+test=NAME``, and several runs by their names with
+commas between them, run in turn in one simulation, each from its own reset
+of the node. Sign-off takes at most twelve bench entries, so the four
+completion and register runs (``holdoff``, ``both_cut``, ``full_cut`` and
+``write_effect``) form one entry. The run ``random`` also takes
 ``+seed=N`` (1 unless given) and ``+rounds=N``, the number of seeds that it runs
 in turn from the first, each from both resets. Every run starts with both resets
 and checks that no port comes up and no credit flows before ``ENABLE`` is
@@ -388,14 +442,43 @@ Plusargs                      What it drives and checks
                               then takes a flit in each of 40 cycles, and both channels carry
                               packets again. Prints ``FIGURE holdoff_credit_cycles`` and
                               ``FIGURE holdoff_tail_cycles``, the worst of the four cases.
+``+test=both_cut``            On child 1 and on parent 0, a 64-flit packet opens on each
+                              channel and the link is cut after the heads: by clearing and
+                              setting ``ENABLE`` (down 12 cycles) and by a partner reset (down
+                              2 cycles), while the other ports stream into outputs that the
+                              two packets do not use. More than 64 zero flits must be owed at
+                              link-up. Both first credits must come within 128 cycles of
+                              link-up, the completed packets' last flits within 69 (channel
+                              0) and 132 (channel 1), channel 1's after channel 0's, and no
+                              credit more than four cycles before channel 1's (see `Both
+                              channels cut`_). Prints ``FIGURE both_cut_credit_cycles`` and
+                              ``FIGURE both_cut_tail_cycles``, the worst of the four cases.
+``+test=full_cut``            On child 1 (channel 0) and parent 0 (channel 1), the channel is
+                              filled to 64 flits behind a stalled output, mid-way through a
+                              64-flit packet, and the link is cut by ``ENABLE`` or by a
+                              partner reset. The other channel must return its 64 credits,
+                              one a cycle, while the cut channel returns none. In two of the
+                              four cases its limit is then lowered to 8. The output is
+                              released in a planned cycle and the partner spends its 64
+                              credits on the other channel from the cycle in which the first
+                              flit leaves the cut channel. The completion must resume within
+                              66 cycles of that flit (see `Completion over a full buffer`_).
+                              Prints ``FIGURE full_cut_resume_cycles``.
+``+test=write_effect``        ``ENABLE`` cleared and set on child 3 and parent 1,
+                              ``CREDIT_LIMIT`` raised and lowered on child 0 and parent 1, and
+                              ``CTRL`` level and prefix changed with a head from child 2 and
+                              from parent 0 in the cycle from edge 0 and from edge 1, each
+                              checked in the exact cycle of the interface document (see
+                              `Cycle in which a write acts`_).
 ``+test=random +rounds=2``    Seeds 1 and 2 in turn. Random level and prefix, random limits,
                               partner rates, buffers and credit pauses, 4,000 cycles of
                               random sources, channels, destinations, lengths and ``err``
                               marks, with every scoreboard and counter check.
 ============================  =================================================================
 
-Each run stops with ``BENCH FAIL`` after 200 errors or at 60,000 cycles. In
-Verilator all twelve runs together take under two seconds on the RTL.
+Each simulation stops with ``BENCH FAIL`` after 200 errors or at 60,000
+cycles; the entry of four runs takes 12,069 cycles. In Verilator all twelve
+entries together take under two seconds on the RTL.
 
 Four-state reset check
 ----------------------
@@ -630,11 +713,17 @@ link down by a protocol error and enabled again in the next cycle  ``proto_error
 outbound queues and held packets discarded                         ``link_fail``
 a discarded packet stays discarded after the link comes back       ``link_fail``
 open inbound packet completed with zero flits and ``err``          ``link_fail``, ``proto_error``
-no credit until the completion is written                          ``link_fail``
+no credit until the completion is written                          ``link_fail``, ``both_cut``,
+                                                                   ``full_cut``
 credits restart from the buffer's fill, none lost                  ``link_fail``, end of every run
 completion owed at link-up while the other channel streams         ``holdoff``
 no credit on the other channel while a completion is ready         ``holdoff``, ``link_fail``,
-                                                                   ``proto_error``
+                                                                   ``proto_error``, ``both_cut``,
+                                                                   ``full_cut``
+both channels of a port cut at once, channel 0 completed first     ``both_cut``
+completion waiting for room in a full buffer                       ``full_cut``, ``link_fail``
+the other channel returns credits while the completion waits       ``full_cut``, ``link_fail``
+a lower credit limit written after the credits were returned       ``full_cut``
 =================================================================  ====================================
 
 Completion bound
@@ -688,27 +777,129 @@ the stream ends 300 cycles later. The first channel 0 credit came 350 cycles
 after link-up in the ``ENABLE`` cases and 365 in the partner-reset cases, and
 the packet's last flit left two cycles after it.
 
+Both channels cut
+~~~~~~~~~~~~~~~~~
+
+When both channels of a port are cut, channel 0 is completed first and
+channel 1 after it, and neither channel returns a credit until both are
+written. With room in the buffer, the interface document bounds the last
+write at 126 cycles after link-up. The both_cut run measures from link-up as
+the holdoff run does.
+
+=====================================  =====  ==================================================
+Event after link-up                    Bound  Derivation
+=====================================  =====  ==================================================
+first credit of either channel         128    126 cycles to the last write, then 2 to
+                                              ``P_in_credit``
+channel 0's completed packet, last     69     63 cycles to channel 0's last write, then 6 to the
+flit                                          output pins
+channel 1's completed packet, last     132    126 cycles to the last write, then 6 to the output
+flit                                          pins
+=====================================  =====  ==================================================
+
+Two checks follow from the order. Channel 1's packet must leave after channel
+0's. Because the last write lies at most six cycles before channel 1's last
+flit leaves and the first credit comes two cycles after that write, no credit
+may come more than four cycles before that flit. The six cycles hold because
+the two packets go to outputs that nothing else uses. The partner stops after
+the two heads, so the run also requires more than 64 zero flits to be owed at
+link-up, more than one channel's bound covers. The both_cut run on the RTL gave
+these figures, in cycles after link-up.
+
+=========  ===============  ===============  ==========  =============  =============
+Port       Cut by           Zero flits owed  Owed at     First credits  Last flits out,
+                            (channel 0, 1)   link-up     (0, 1)         (0, 1)
+=========  ===============  ===============  ==========  =============  =============
+child 1    ``ENABLE``       62, 63           114         115, 115       54, 117
+child 1    partner reset    63, 62           124         126, 126       66, 128
+parent 0   ``ENABLE``       63, 62           114         115, 115       55, 117
+parent 0   partner reset    62, 63           124         126, 126       65, 128
+=========  ===============  ===============  ==========  =============  =============
+
+As in the holdoff run, the partner-reset cases came within two cycles of the
+bound, and the last flit left two cycles after the first credit, because the
+zero flits bypass the SRAM once it is empty.
+
+Completion over a full buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion owed on a channel that holds 64 flits waits for room. By the
+specification it resumes at most two cycles plus the credits that the partner
+still holds on the other channel after a flit leaves the cut channel, so at
+most 66 cycles, even where a lower credit limit was written after those
+credits were returned. Neither the flit leaving nor the completion write is
+seen at the pins, so the full_cut run places both from pin events.
+
+The flit leaves when the allocator grants it. The stalled output's partner
+returns a credit in a planned cycle c. The credit is in the output's port
+register in c+1, the queue sends in that cycle, and the flit is on the output
+pins in c+2, which the run checks exactly. The allocator sees the freed queue
+entry one cycle later (the credit loop of the output queue in the
+specification), so it grants the first flit of the cut channel in c+3.
+
+The completion resumes at its first zero flit. The first credit of either
+channel after c+3 comes two cycles after the last completion write, and each
+of the n owed zero flits takes one write, so the first was written no later
+than n+1 cycles before that credit. The run takes that cycle as the resume.
+The figure can only overstate the resume, and is exact when nothing else takes
+the write port after it. The run then requires the resume to lie between 1 and
+2 + H cycles after c+3, where H is the credits the partner holds on the other
+channel at c+3. A credit earlier than that, before the completion could have
+been written, fails too.
+
+The partner holds the other channel's whole limit (64 credits) and spends it
+from cycle c+3 without a gap, which the run checks, so its flits take the write
+port in every cycle from the one in which the completion becomes ready. This is
+the longest hold-off that the specification allows. It has 96 flits queued on
+that channel, so a credit returned while the completion is ready would be spent
+at once. The full_cut run on the RTL gave these figures.
+
+=================  ===============  ============  ===============  ========  ======
+Port and channel   Cut by           Other         Other channel's  H         Resume
+                                    channel's     first credit
+                                    limit         after link-up
+=================  ===============  ============  ===============  ========  ======
+child 1, 0         ``ENABLE``       64            1                64        65
+child 1, 0         partner reset    lowered to 8  2                64        65
+parent 0, 1        ``ENABLE``       lowered to 8  1                64        65
+parent 0, 1        partner reset    64            2                64        65
+=================  ===============  ============  ===============  ========  ======
+
+In every case 32 zero flits were owed, and the other channel returned its 64
+credits in the 64 cycles from its first. A build of the run that also timed
+the completed packet's first zero flit at the output saw it leave 130 cycles
+after c+3 in every case. It waits behind the cut channel's buffered flits,
+which share the input's crossbar slot with the other channel's flits and so
+leave at half rate, so its departure bounds nothing and the run does not time
+it.
+
 Results
 -------
 
-The figures below come from the sign-off command on the RTL with this bench
-(``signoff run signoff/ft_node.toml --only lock,design,bench,coverage,mutants``),
-and from ``make xcheck``.
+The bench, mutant and coverage figures below come from the sign-off command on
+the RTL with this bench and its twelve entries
+(``signoff run signoff/ft_node.toml --only design,bench,coverage,mutants``),
+whose design check passed. The four-state rows come from ``make xcheck``
+before the three newest runs were added. Neither the RTL nor that bench has
+changed since, and it was not run again.
 
 ==========================================  ===========================================
 Check                                       Result
 ==========================================  ===========================================
-bench, 12 runs                              12 passed; ``link_load_pct`` 100,
+bench, 12 entries (15 runs)                 12 passed; ``link_load_pct`` 100,
                                             ``head_latency_cycles`` 5,
                                             ``up_two_channel_load_pct`` 100,
                                             ``holdoff_credit_cycles`` 64,
-                                            ``holdoff_tail_cycles`` 66
+                                            ``holdoff_tail_cycles`` 66,
+                                            ``both_cut_credit_cycles`` 126,
+                                            ``both_cut_tail_cycles`` 128,
+                                            ``full_cut_resume_cycles`` 65
 mutants over all modules                    28 of 30 caught (93%, bar 85%)
 mutants in control logic                    20 of 20 caught (bar 70%), one more proved
                                             equivalent
 RTL lines over all runs                     607 of 607 (100%)
 RTL branches over all runs                  166 of 166 (100%)
-RTL simulation time, 12 runs                0.76 s
+RTL simulation time, 12 entries             0.90 s
 four-state reset check                      passes, no control output unknown
 four-state check on the bad copy            fails as required, ``P_in_up`` unknown
 ==========================================  ===========================================
@@ -777,7 +968,31 @@ Run                       Change                                          First 
                                                                           at link-up
 ``holdoff``               bench: channel 1's partner paused for three     channel 1 took 37 flits in 40 cycles
                           cycles after its first credit
+``both_cut``              channel 1 completed before channel 0            channel 0's packet left 117 cycles after
+                                                                          link-up (bound 69), before channel 1's
+``both_cut``              only channel 0's ready completion holds back    a credit on channel 0 while channel 1 owes 63
+                          credits                                         zero flits, then a credit 52 cycles after
+                                                                          link-up, before channel 1's completion was
+                                                                          written, and 136 (bound 128) after a partner
+                                                                          reset
+``full_cut``              the other channel keeps returning credits       a credit on channel 1 while channel 0 owes 32
+                          while a completion is ready                     zero flits, then a credit 28 cycles before the
+                                                                          completion could have been written
+                                                                          (``holdoff`` and ``both_cut`` fail too)
+``full_cut``              a completion waits until its channel holds      the same in the cases with limit 64, and in the
+                          fewer than 16 flits                             lower-limit cases the completion resumed 84
+                                                                          cycles after the flit left (bound 66)
+``full_cut``              a completion owed on either channel holds back  the partner holds 0 credits on the other
+                          the credits of both, even over a full buffer    channel while the completion waits
+``write_effect``          ``P_in_up`` one cycle late                      ``P_in_up`` 1 from edge 2 and from edge 3 of a
+                                                                          write that clears ``ENABLE``
+``write_effect``          ``P_in_up`` one cycle early                     ``P_in_up`` 0 from edge 2 and from edge 3
+``write_effect``          the credit limit through one more register      no credit from edge 3 of a raised limit
+``write_effect``          level and prefix through one more register      the heads from edge 1 leave by the old route
 ========================  ==============================================  ================================================
+
+A copy whose completion is ready over a full buffer is stopped by the design's
+own occupancy assertion in the full_cut run before any bench check.
 
 A copy whose counters clear and count in the same cycle, so that the event in
 the clear's cycle is counted, passes (``DROP_COUNT`` tried). It reads the same
@@ -786,28 +1001,26 @@ as a node that follows the rule with its clear one cycle earlier.
 Not checked
 -----------
 
-The cycle in which a write takes effect is not visible at the pins. A protocol
-error is placed against a write of ``ENABLE`` through the fall of ``P_in_up``,
-and a write of ``ERROR`` is taken to act in the same cycle after its handshake
-as a write of ``ENABLE``. A counter event is only swept across its clear, so a
-counter that counts the event in the cycle of its clear, with the clear one
-cycle earlier than the interface document gives, is not told apart from one
-that keeps the rule. The bench writes ``CREDIT_LIMIT`` only with bits above the
-limit at 0. It measures head latency only on an idle node, so the 7-cycle path
+The cycle in which a write acts is checked for ``ENABLE``, ``CREDIT_LIMIT``
+and ``CTRL`` only. A protocol error is placed against a write of ``ENABLE``
+through the fall of ``P_in_up``, and a write of ``ERROR`` is taken to act in
+the same cycle after its handshake as a write of ``ENABLE``. A counter event is
+only swept across its clear, so a counter that counts the event in the cycle
+of its clear, with the clear one cycle earlier than the interface document
+gives, is not told apart from one that keeps the rule. A ``CTRL`` write is
+checked only against a head on an idle channel, not against a head that waits
+in the buffer and is routed when it leaves, and a ``CREDIT_LIMIT`` write only
+while the partner sends nothing on the channel. The bench writes
+``CREDIT_LIMIT`` only with bits above the limit at 0. It measures head latency only on an idle node, so the 7-cycle path
 through the SRAM is not measured on its own. The allocator's rotating order
 cannot be seen at the pins, so for heads of one cycle only the count on each
 parent is checked, not which head took which parent. The overflow bound of the
 restart test allows six output queue entries and the crossbar register, because
 the queue depth cannot be seen at the pins. Scan is not exercised.
 
-The completion bound is measured with one channel cut. When both channels of a
-port are cut, channel 0 is completed first and channel 1 after it, and neither
-channel returns a credit until both are written, so the interface document
-gives 126 cycles for that case. A copy of the bench that cut a 64-flit packet
-on each channel of child 1 right after its head and dropped the partner for two
-cycles saw both first credits 126 cycles after link-up, inside the 128 that
-follow from it, but no run of the list checks this case. Nor does any run
-measure the specification's bound for a completion that waited for a full
-buffer (two cycles plus the credits the partner holds on the other channel).
-The ``link_fail`` run only checks that such a completion waits and then comes
-out whole.
+The full-buffer bound rests on the specification's output pipeline for the
+cycle in which the flit leaves, and only its first two cycles (credit to flit
+on the output pins) are seen at the pins. It is measured with 32 zero flits
+owed and with the partner holding its whole limit, and the first credit of the
+other channel after link-up (1 or 2 cycles) is reported but not bounded,
+because the interface document gives no bound for it.

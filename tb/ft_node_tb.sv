@@ -336,6 +336,38 @@ module ft_node_tb;
     end
   end
 
+  // Pins of each core cycle, indexed by the edge that begins it, for the runs
+  // that place an event in one exact cycle. The write handshake is the edge
+  // that ends a core cycle with both valid and both ready pins high, taken
+  // only where that edge is an AXI4-Lite edge.
+  localparam int PIN_LOG = 1024;
+
+  logic log_in_up [NUM_PORTS][PIN_LOG];
+  logic [1:0] log_in_credit [NUM_PORTS][PIN_LOG];
+  logic log_in_valid [NUM_PORTS][PIN_LOG];
+  logic log_in_vc [NUM_PORTS][PIN_LOG];
+  logic log_out_valid [NUM_PORTS][PIN_LOG];
+  logic log_out_vc [NUM_PORTS][PIN_LOG];
+  logic [1:0] log_out_credit [NUM_PORTS][PIN_LOG];
+  longint handshake_edge = -1;
+
+  always @(negedge clk) begin
+    int slot;
+    slot = int'(now % PIN_LOG);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      log_in_up[p][slot] = in_up[p];
+      log_in_credit[p][slot] = in_credit[p];
+      log_in_valid[p][slot] = in_valid[p];
+      log_in_vc[p][slot] = in_vc[p];
+      log_out_valid[p][slot] = out_valid[p];
+      log_out_vc[p][slot] = out_vc[p];
+      log_out_credit[p][slot] = out_credit[p];
+    end
+    if (!axi_edge && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1 &&
+        s_axi_wready === 1'b1)
+      handshake_edge = now + 1;
+  end
+
   // Procedures live in a class so that the simulator keeps each one as a
   // single routine instead of copying it into every caller.
   class bench;
@@ -2171,6 +2203,490 @@ module ft_node_tb;
       check_credits();
     endtask
 
+    // pin log access
+    function int slot(longint cycle);
+      return int'(cycle % PIN_LOG);
+    endfunction
+
+    function bit in_log(longint cycle);
+      if (cycle >= 0 && cycle < now && now - cycle < PIN_LOG - 8) return 1;
+      fail($sformatf("cycle %0d is not in the pin log at cycle %0d", cycle, now));
+      return 0;
+    endfunction
+
+    // Both channels of a port cut at once. Channel 0 is completed first and
+    // channel 1 after it, so the last write comes at most 126 cycles after
+    // link-up, the first credit of either channel two cycles after that write,
+    // and each completed packet's last flit at most six cycles after its own.
+    localparam int BOTH_CUT_CREDIT_BOUND = 126 + 2;
+    localparam int BOTH_CUT_TAIL_BOUND [NUM_VCS] = '{63 + 6, 126 + 6};
+
+    int both_cut_credit_worst;
+    int both_cut_tail_worst;
+
+    task test_both_cut();
+      start_run(1, 8'h00);
+      clear_counters();
+      both_cut_credit_worst = 0;
+      both_cut_tail_worst = 0;
+      both_cut_case(1, 3, 2, 0);
+      both_cut_case(1, 3, 2, 1);
+      both_cut_case(4, 2, 3, 0);
+      both_cut_case(4, 2, 3, 1);
+      check_counters();
+      $display("FIGURE both_cut_credit_cycles %0d", both_cut_credit_worst);
+      $display("FIGURE both_cut_tail_cycles %0d", both_cut_tail_worst);
+    endtask
+
+    task both_cut_case(int port, int target0, int target1, bit partner_reset);
+      packet cut_packets [NUM_VCS];
+      int targets [NUM_VCS];
+      longint mark;
+      longint fall;
+      longint up;
+      int owed [NUM_VCS];
+      int owed_at_up;
+      int credit_delay [NUM_VCS];
+      int tail_delay [NUM_VCS];
+      int first_credit;
+      string cause;
+      cause = partner_reset ? "partner reset" : "ENABLE cleared";
+      targets[0] = target0;
+      targets[1] = target1;
+
+      // the other ports stream into outputs that the cut packets do not use
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (port < NUM_CHILDREN) begin
+          add_stream(0, v, -1, -8);
+          add_stream(2, v, 0, -8);
+          add_stream(3, v, -1, -8);
+          add_stream(4, v, 0, -8);
+          add_stream(5, v, 0, -8);
+        end else begin
+          add_stream(0, v, 1, -8);
+          add_stream(1, v, 0, -8);
+          add_stream(2, v, 0, -8);
+          add_stream(3, v, 1, -8);
+          add_stream(5, v, 0, -8);
+        end
+      end
+      feeding = 1;
+      fork
+        feed();
+      join_none
+      cycles(40);
+
+      // a 64-flit packet opens on each channel, and the partner stops after the heads
+      for (int v = 0; v < NUM_VCS; v++)
+        cut_packets[v] = send(port, v, to_child(targets[v]), BUFFER_FLITS);
+      for (int i = 0; i < 2; i++)
+        for (int v = 0; v < NUM_VCS; v++) void'(send(port, v, to_child(targets[v]), 3 + 4 * i));
+      mark = now;
+      while ((cut_packets[0].accepted == 0 || cut_packets[1].accepted == 0) && now - mark < 100)
+        cycles(1);
+      agents[port].tx_pause = 1;
+
+      // cut, down as briefly as the means allow
+      mark = agents[port].link_fall_at;
+      if (partner_reset) begin
+        agents[port].want_up = 0;
+        cycles(2);
+        agents[port].want_up = 1;
+      end else begin
+        reg_write(REG_ENABLE, 32'h3f & ~(32'd1 << port));
+        reg_write(REG_ENABLE, 32'h0000_003f);
+      end
+      wait_links(6'(1 << port));
+      agents[port].tx_pause = 0;
+      if (agents[port].link_fall_at == mark)
+        fail($sformatf("port %0d: the link did not fall", port));
+      fall = agents[port].link_fall_at;
+      up = agents[port].link_up_at;
+
+      // Completion writes go one a cycle from the cycle after the fall, so
+      // this many are still owed at link-up. More than one channel's worth
+      // must be left, or the case does not reach past the one-channel bound.
+      for (int v = 0; v < NUM_VCS; v++)
+        owed[v] = (cut_packets[v].cut_at < 0) ? 0 : cut_packets[v].length - cut_packets[v].cut_at;
+      owed_at_up = owed[0] + owed[1] - int'(up - fall) + 1;
+      if (owed[0] == 0 || owed[1] == 0 || owed_at_up <= BUFFER_FLITS)
+        fail($sformatf("port %0d: %0d and %0d zero flits owed, %0d at link-up", port, owed[0],
+                       owed[1], owed_at_up));
+
+      mark = now;
+      while ((!cut_packets[0].done || !cut_packets[1].done) && now - mark < 400) cycles(1);
+      stop_feeding();
+      clear_streams();
+
+      // bounds at the pins
+      for (int v = 0; v < NUM_VCS; v++) begin
+        credit_delay[v] = (agents[port].first_credit[v] < 0) ? -1 :
+                          int'(agents[port].first_credit[v] - up);
+        tail_delay[v] = cut_packets[v].done ? int'(cut_packets[v].tail_out - up) : -1;
+      end
+      $display("both_cut port %0d, %s: down %0d cycles, %0d and %0d zero flits owed, %0d at link-up",
+               port, cause, up - fall, owed[0], owed[1], owed_at_up);
+      $display("both_cut port %0d, %s: first credits %0d and %0d cycles after link-up, last flits out %0d and %0d",
+               port, cause, credit_delay[0], credit_delay[1], tail_delay[0], tail_delay[1]);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (credit_delay[v] < 0 || credit_delay[v] > BOTH_CUT_CREDIT_BOUND)
+          fail($sformatf("port %0d: first channel %0d credit %0d cycles after link-up, bound %0d",
+                         port, v, credit_delay[v], BOTH_CUT_CREDIT_BOUND));
+        if (tail_delay[v] < 0 || tail_delay[v] > BOTH_CUT_TAIL_BOUND[v])
+          fail($sformatf("port %0d: channel %0d's completed packet left %0d cycles after link-up, bound %0d",
+                         port, v, tail_delay[v], BOTH_CUT_TAIL_BOUND[v]));
+      end
+      if (tail_delay[1] <= tail_delay[0])
+        fail($sformatf("port %0d: channel 1's completed packet left at %0d, not after channel 0's at %0d",
+                       port, tail_delay[1], tail_delay[0]));
+
+      // The last write lies at most six cycles before channel 1's last flit
+      // leaves, and no credit comes before two cycles after it.
+      first_credit = (credit_delay[0] < credit_delay[1]) ? credit_delay[0] : credit_delay[1];
+      if (first_credit < tail_delay[1] - 4)
+        fail($sformatf("port %0d: a credit %0d cycles after link-up, before channel 1's completion was written",
+                       port, first_credit));
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (credit_delay[v] > both_cut_credit_worst) both_cut_credit_worst = credit_delay[v];
+        if (tail_delay[v] > both_cut_tail_worst) both_cut_tail_worst = tail_delay[v];
+      end
+      drain();
+      check_credits();
+    endtask
+
+    // A completion that waits for a full buffer resumes at most two cycles,
+    // plus the credits that the partner holds on the other channel, after a
+    // flit leaves the cut channel.
+    localparam int FULL_CUT_BOUND = 2 + BUFFER_FLITS;
+    localparam int FULL_CUT_LOWER_LIMIT = 8;
+
+    int full_cut_worst;
+
+    task test_full_cut();
+      start_run(1, 8'h00);
+      clear_counters();
+      full_cut_worst = 0;
+      full_cut_case(1, 0, 3, 2, 0, 0);
+      full_cut_case(1, 0, 3, 2, 1, 1);
+      full_cut_case(4, 1, 2, 0, 0, 1);
+      full_cut_case(4, 1, 2, 0, 1, 0);
+      check_counters();
+      $display("FIGURE full_cut_resume_cycles %0d", full_cut_worst);
+    endtask
+
+    task full_cut_case(int port, int vc, int stalled, int other_target, bit partner_reset,
+                       bit lower_limit);
+      int other;
+      packet open_packet;
+      longint mark;
+      longint up;
+      longint output_resume;
+      longint out_first;
+      longint leave;
+      longint stream_start;
+      longint credit_back;
+      int owed;
+      int held_other;
+      int returned;
+      int resume;
+      string cause;
+      other = 1 - vc;
+      cause = partner_reset ? "partner reset" : "ENABLE cleared";
+
+      // fill the channel behind a stalled output, stopping mid-packet
+      agents[stalled].credit_pause[vc] = 1;
+      for (int i = 0; i < 10; i++) void'(send(port, vc, to_child(stalled), 10));
+      open_packet = send(port, vc, to_child(stalled), BUFFER_FLITS);
+      mark = now;
+      while ((agents[port].held[vc] != 0 || open_packet.accepted == 0) && now - mark < 500)
+        cycles(1);
+      cycles(60);
+      if (agents[port].held[vc] != 0 || open_packet.accepted == 0 ||
+          open_packet.accepted == open_packet.length)
+        fail($sformatf("port %0d channel %0d was not left mid-packet behind a full buffer", port,
+                       vc));
+
+      // The other channel's packets wait in the partner for a planned cycle.
+      // They are more than its credits, so any credit returned while the
+      // completion is ready would be spent and hold the completion off longer.
+      agents[port].send_from = now + 100000;
+      for (int i = 0; i < 12; i++) void'(send(port, other, to_child(other_target), 8));
+
+      // cut
+      mark = agents[port].link_fall_at;
+      if (partner_reset) begin
+        agents[port].want_up = 0;
+        cycles(2);
+        agents[port].want_up = 1;
+      end else begin
+        reg_write(REG_ENABLE, 32'h3f & ~(32'd1 << port));
+        reg_write(REG_ENABLE, 32'h0000_003f);
+      end
+      wait_links(6'(1 << port));
+      if (agents[port].link_fall_at == mark)
+        fail($sformatf("port %0d: the link did not fall", port));
+      up = agents[port].link_up_at;
+      owed = (open_packet.cut_at < 0) ? 0 : open_packet.length - open_packet.cut_at;
+      if (owed == 0) fail($sformatf("port %0d: no completion owed", port));
+
+      // the other channel returns its credits, one a cycle, while the completion waits
+      cycles(BUFFER_FLITS + 16);
+      if (agents[port].first_credit[vc] >= 0)
+        fail($sformatf("port %0d channel %0d: a credit at cycle %0d over a full buffer", port, vc,
+                       agents[port].first_credit[vc]));
+      if (agents[port].first_credit[other] < 0 ||
+          agents[port].held[other] != model.credit_limit[port][other]) begin
+        fail($sformatf("port %0d channel %0d: partner holds %0d credits while the completion waits",
+                       port, other, agents[port].held[other]));
+      end else begin
+        returned = 0;
+        for (longint c = agents[port].first_credit[other] - 1;
+             c < agents[port].first_credit[other] - 1 + BUFFER_FLITS; c++)
+          if (in_log(c) && log_in_credit[port][slot(c)][other] === 1'b1) returned++;
+        if (returned != BUFFER_FLITS)
+          fail($sformatf("port %0d channel %0d: %0d credits in the %0d cycles from the first", port,
+                         other, returned, BUFFER_FLITS));
+      end
+      $display("full_cut port %0d, %s: %0d zero flits owed, channel %0d credits from %0d cycles after link-up",
+               port, cause, owed, other, agents[port].first_credit[other] - up);
+
+      // a lower limit written now leaves the partner the credits it holds
+      if (lower_limit) reg_write(credit_limit_addr(port, other), 32'(FULL_CUT_LOWER_LIMIT));
+      held_other = agents[port].held[other];
+
+      // The stalled output takes credits again from a planned cycle. Its queue
+      // sends two cycles later, and the allocator sees the free entry one cycle
+      // after that, when the first flit leaves the cut channel. The partner
+      // starts spending its held credits on the other channel in that cycle.
+      output_resume = now + 4;
+      agents[stalled].resume_at[vc] = output_resume;
+      agents[port].send_from = output_resume + 3;
+      mark = now;
+      while (!open_packet.done && now - mark < 600) cycles(1);
+      cycles(4);
+      agents[port].send_from = -1;
+      agents[stalled].resume_at[vc] = -1;
+
+      // events at the pins, by the edge that begins their cycle
+      out_first = -1;
+      stream_start = -1;
+      credit_back = -1;
+      for (longint c = output_resume; c < now && in_log(c); c++) begin
+        if (out_first < 0 && log_out_valid[stalled][slot(c)] === 1'b1 &&
+            log_out_vc[stalled][slot(c)] === 1'(vc))
+          out_first = c;
+        if (stream_start < 0 && log_in_valid[port][slot(c)] === 1'b1 &&
+            log_in_vc[port][slot(c)] === 1'(other))
+          stream_start = c;
+        if (credit_back < 0 && out_first >= 0 && c > out_first + 1 &&
+            log_in_credit[port][slot(c)] !== 2'b00)
+          credit_back = c;
+      end
+      if (log_out_credit[stalled][slot(output_resume)][vc] !== 1'b1)
+        fail($sformatf("port %0d: no credit in the planned cycle %0d", stalled, output_resume));
+      if (out_first != output_resume + 2)
+        fail($sformatf("port %0d: first flit after the stall at cycle %0d, credit at %0d", stalled,
+                       out_first, output_resume));
+      leave = out_first + 1;
+      if (stream_start != leave)
+        fail($sformatf("port %0d: channel %0d stream began at cycle %0d, planned %0d", port, other,
+                       stream_start, leave));
+      for (longint c = leave; c < leave + held_other; c++)
+        if (in_log(c) && !(log_in_valid[port][slot(c)] === 1'b1 &&
+                           log_in_vc[port][slot(c)] === 1'(other)))
+          fail($sformatf("port %0d: channel %0d stream broken at cycle %0d", port, other, c));
+
+      // The first credit comes two cycles after the last completion write, and
+      // the owed zero flits take one write each, so the first of them was
+      // written no later than this.
+      resume = (credit_back < 0) ? 9999 : int'(credit_back - 2 - (owed - 1) - leave);
+      if (lower_limit) cause = {cause, ", lower limit"};
+      $display("full_cut port %0d, %s: flit left at cycle %0d, first credit after it at %0d, %0d credits held on channel %0d",
+               port, cause, leave, credit_back, held_other, other);
+      $display("full_cut port %0d, %s: completion resumed %0d cycles after a flit left", port, cause, resume);
+      if (resume < 1 || resume > 2 + held_other || resume > FULL_CUT_BOUND)
+        fail($sformatf("port %0d: completion resumed %0d cycles after a flit left, bound %0d", port,
+                       resume, 2 + held_other));
+      if (resume < 9999 && resume > full_cut_worst) full_cut_worst = resume;
+
+      drain();
+      if (!open_packet.done || open_packet.cut_at < 0)
+        fail($sformatf("port %0d: packet cut over a full buffer not completed", port));
+      if (lower_limit) reg_write(credit_limit_addr(port, other), 32'd64);
+      check_credits();
+    endtask
+
+    // The cycle in which a register write acts, counted at the pins from the
+    // edge of its handshake (edge 0).
+    localparam logic [31:0] CTRL_LEVEL_2 = 32'h0000_0002;
+    localparam logic [31:0] CTRL_LEVEL_1 = 32'h0000_0001;
+    localparam logic [31:0] CTRL_PREFIX_10 = 32'h0000_1002;
+    localparam int RAISED_FROM = 8;
+    localparam int LOWERED_TO = 12;
+
+    int handshake_delay;
+
+    task test_write_effect();
+      reset_node();
+      reg_write(REG_CTRL, CTRL_LEVEL_2);
+      reg_write(credit_limit_addr(0, 1), 32'(RAISED_FROM));
+      reg_write(credit_limit_addr(5, 0), 32'(RAISED_FROM));
+      reg_write(REG_ENABLE, 32'h0000_003f);
+      wait_links(6'h3f);
+      cycles(70);
+      clear_counters();
+
+      enable_effect(3);
+      enable_effect(5);
+      limit_effect(0, 1);
+      limit_effect(5, 0);
+
+      // level 2 to 1 moves destination 01 from child 0 to child 1, prefix 00
+      // to 10 moves destination 14 from outside the subtree to child 1
+      calibrate_handshake();
+      for (int offset = 0; offset < 2; offset++) begin
+        ctrl_effect(2, 0, offset, CTRL_LEVEL_2, CTRL_LEVEL_1, 8'h01);
+        ctrl_effect(4, 1, offset, CTRL_LEVEL_2, CTRL_LEVEL_1, 8'h01);
+        ctrl_effect(2, 1, offset, CTRL_LEVEL_2, CTRL_PREFIX_10, 8'h14);
+        ctrl_effect(4, 0, offset, CTRL_LEVEL_2, CTRL_PREFIX_10, 8'h14);
+      end
+      drain();
+      check_counters();
+      check_credits();
+    endtask
+
+    // P_in_up falls, then rises, at edge 3
+    task enable_effect(int port);
+      longint previous;
+      longint taken;
+      logic ahead;
+      logic at;
+      for (int rise = 0; rise < 2; rise++) begin
+        previous = handshake_edge;
+        reg_write(REG_ENABLE, (rise == 1) ? 32'h0000_003f : 32'h3f & ~(32'd1 << port));
+        taken = handshake_edge;
+        if (taken == previous) begin
+          fail("ENABLE write without a handshake at the pins");
+        end else if (in_log(taken + 2) && in_log(taken + 3)) begin
+          ahead = log_in_up[port][slot(taken + 2)];
+          at = log_in_up[port][slot(taken + 3)];
+          $display("ENABLE port %0d to %0d: P_in_up %b in the cycle from edge 2, %b from edge 3", port,
+                   rise, ahead, at);
+          if (ahead !== 1'(1 - rise) || at !== 1'(rise))
+            fail($sformatf("port %0d: P_in_up %b from edge 2 and %b from edge 3 of an ENABLE write to %0d",
+                           port, ahead, at, rise));
+        end
+        cycles(20);
+      end
+      wait_links(6'(1 << port));
+      cycles(70);
+    endtask
+
+    // A limit raised over the credits given out returns a credit from edge 3.
+    // Lowered below them while credits still return one a cycle, the credit
+    // of edge 2 still comes and the one of edge 3 does not.
+    task limit_effect(int port, int vc);
+      longint raised;
+      longint lowered;
+      int given;
+      logic ahead;
+      logic at;
+      if (agents[port].held[vc] != RAISED_FROM)
+        fail($sformatf("port %0d channel %0d: partner holds %0d credits before the raise", port, vc,
+                       agents[port].held[vc]));
+      reg_write(credit_limit_addr(port, vc), 32'd64);
+      raised = handshake_edge;
+      reg_write(credit_limit_addr(port, vc), 32'(LOWERED_TO));
+      lowered = handshake_edge;
+      cycles(20);
+      if (in_log(raised + 2) && in_log(raised + 3)) begin
+        ahead = log_in_credit[port][slot(raised + 2)][vc];
+        at = log_in_credit[port][slot(raised + 3)][vc];
+        $display("CREDIT_LIMIT port %0d channel %0d %0d to 64: credit %b in the cycle from edge 2, %b from edge 3",
+                 port, vc, RAISED_FROM, ahead, at);
+        if (ahead !== 1'b0 || at !== 1'b1)
+          fail($sformatf("port %0d channel %0d: credit %b from edge 2 and %b from edge 3 of a raised limit",
+                         port, vc, ahead, at));
+      end
+
+      // credits given out before the decision of edge 2's credit
+      given = RAISED_FROM;
+      for (longint c = raised + 3; c < lowered + 2; c++)
+        if (in_log(c) && log_in_credit[port][slot(c)][vc] === 1'b1) given++;
+      if (given < LOWERED_TO || given >= BUFFER_FLITS - 1)
+        fail($sformatf("port %0d channel %0d: %0d credits given out before edge 2 of the lowering",
+                       port, vc, given));
+      if (in_log(lowered + 2) && in_log(lowered + 3)) begin
+        ahead = log_in_credit[port][slot(lowered + 2)][vc];
+        at = log_in_credit[port][slot(lowered + 3)][vc];
+        $display("CREDIT_LIMIT port %0d channel %0d 64 to %0d with %0d given out: credit %b in the cycle from edge 2, %b from edge 3",
+                 port, vc, LOWERED_TO, given, ahead, at);
+        if (ahead !== 1'b1 || at !== 1'b0)
+          fail($sformatf("port %0d channel %0d: credit %b from edge 2 and %b from edge 3 of a lowered limit",
+                         port, vc, ahead, at));
+      end
+      if (agents[port].held[vc] != given + 1)
+        fail($sformatf("port %0d channel %0d: partner holds %0d credits after the lowering, expected %0d",
+                       port, vc, agents[port].held[vc], given + 1));
+
+      // traffic takes the partner below the limit, then 64 again
+      void'(send(port, vc, to_child(1), 40));
+      drain();
+      reg_write(credit_limit_addr(port, vc), 32'd64);
+      cycles(80);
+    endtask
+
+    task calibrate_handshake();
+      longint start;
+      logic [1:0] resp;
+      mark_axi_edge(start);
+      timed_write(REG_CTRL, model.ctrl_value(), resp);
+      handshake_delay = int'(handshake_edge - start);
+      $display("a timed write's handshake comes %0d cycles after its mark", handshake_delay);
+      cycles(20);
+    endtask
+
+    // A head on an idle channel in the cycle from edge 0 is routed by the old
+    // CTRL, and one in the cycle from edge 1 by the new.
+    task ctrl_effect(int src, int vc, int offset, logic [31:0] old_ctrl, logic [31:0] new_ctrl,
+                     logic [7:0] dest);
+      packet pkt;
+      longint start;
+      longint plan;
+      logic [1:0] resp;
+      logic [5:0] expected;
+      reg_write(REG_CTRL, old_ctrl);
+      cycles(20);
+      agents[src].send_from = now + 100000;
+      pkt = send(src, vc, dest, 2);
+      mark_axi_edge(start);
+      plan = start + longint'(handshake_delay + offset);
+      agents[src].send_from = plan;
+      if (offset >= 1) void'(model.write(REG_CTRL, new_ctrl, 4'hf, kind_scratch, port_scratch, vc_scratch));
+      expected = model.legal_outputs(src, dest);
+      timed_write(REG_CTRL, new_ctrl, resp);
+      if (offset < 1) void'(model.write(REG_CTRL, new_ctrl, 4'hf, kind_scratch, port_scratch, vc_scratch));
+      agents[src].send_from = -1;
+      if (handshake_edge != start + handshake_delay)
+        fail($sformatf("CTRL write taken at edge %0d, planned %0d", handshake_edge,
+                       start + handshake_delay));
+      if (pkt.head_in != plan + 1)
+        fail($sformatf("head from port %0d sent in the cycle from edge %0d, planned %0d", src,
+                       pkt.head_in - 1, plan));
+      if (expected == 0) begin
+        cycles(40);
+        if (pkt.started) fail($sformatf("misrouted head from port %0d came out", src));
+      end else begin
+        wait_done(pkt);
+        if (pkt.done && !expected[pkt.out_port])
+          fail($sformatf("head from port %0d at edge %0d of a CTRL write left by port %0d, expected %b",
+                         src, offset, pkt.out_port, expected));
+      end
+      $display("CTRL %h to %h, head for %h from port %0d in the cycle from edge %0d: %s %0d", old_ctrl,
+               new_ctrl, dest, src, offset, pkt.started ? "left by port" : "misrouted, port",
+               pkt.started ? pkt.out_port : -1);
+    endtask
+
     // random traffic, lengths, channels and stalls
     task test_random(int seed);
       int level;
@@ -2239,6 +2755,7 @@ module ft_node_tb;
 
   // run selection
   string test_name;
+  string names[$];
   int seed;
   int rounds;
   bench run;
@@ -2301,27 +2818,58 @@ module ft_node_tb;
     rounds = 1;
     void'($value$plusargs("rounds=%d", rounds));
 
+    // sign-off takes twelve runs at most, so one entry may name several runs,
+    // with commas between them; each starts from a reset of the node
     run = new();
-    case (test_name)
-      "workload": run.test_workload();
-      "stall": run.test_stall();
-      "upport": run.test_upport();
-      "misroute": run.test_misroute();
-      "credit": run.test_credit();
-      "axi": run.test_axi();
-      "core_reset": run.test_core_reset();
-      "axi_reset": run.test_axi_reset();
-      "link_fail": run.test_link_fail();
-      "proto_error": run.test_proto_error();
-      "holdoff": run.test_holdoff();
-      "random": begin
-        for (int round = 0; round < rounds; round++) begin
-          seed_random(seed + round);
-          run.test_random(seed + round);
+    names = {};
+    begin
+      string rest;
+      int comma;
+      rest = test_name;
+      comma = 0;
+      while (comma >= 0) begin
+        comma = -1;
+        for (int i = 0; i < rest.len(); i++) begin
+          if (rest[i] == ",") begin
+            comma = i;
+            break;
+          end
+        end
+        if (comma < 0) begin
+          names.push_back(rest);
+        end else begin
+          names.push_back(rest.substr(0, comma - 1));
+          rest = rest.substr(comma + 1, rest.len() - 1);
         end
       end
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    end
+    foreach (names[n]) begin
+      string name;
+      name = names[n];
+      case (name)
+        "workload": run.test_workload();
+        "stall": run.test_stall();
+        "upport": run.test_upport();
+        "misroute": run.test_misroute();
+        "credit": run.test_credit();
+        "axi": run.test_axi();
+        "core_reset": run.test_core_reset();
+        "axi_reset": run.test_axi_reset();
+        "link_fail": run.test_link_fail();
+        "proto_error": run.test_proto_error();
+        "holdoff": run.test_holdoff();
+        "both_cut": run.test_both_cut();
+        "full_cut": run.test_full_cut();
+        "write_effect": run.test_write_effect();
+        "random": begin
+          for (int round = 0; round < rounds; round++) begin
+            seed_random(seed + round);
+            run.test_random(seed + round);
+          end
+        end
+        default: fail($sformatf("no run named %s", name));
+      endcase
+    end
 
     $display("%s: %0d cycles, %0d packets delivered", test_name, now, board.delivered);
     if (error_count == 0) begin

@@ -477,6 +477,7 @@ package ft_tb_pkg;
     longint send_from;
     longint credit_once_at[NUM_VCS];
     longint credit_once_sent[NUM_VCS];
+    longint resume_at[NUM_VCS];
 
     // sending side
     packet tx_queue[NUM_VCS][$];
@@ -572,6 +573,7 @@ package ft_tb_pkg;
         tx_index[v] = 0;
         credit_once_at[v] = -1;
         credit_once_sent[v] = -1;
+        resume_at[v] = -1;
       end
       drive_valid = 0;
       drive_junk = 0;
@@ -876,6 +878,7 @@ package ft_tb_pkg;
       partner_up = link_up && drive_up;
       for (int v = 0; v < NUM_VCS; v++) begin
         bit once;
+        if (now == resume_at[v]) credit_pause[v] = 0;
         once = now == credit_once_at[v];
         drive_credit[v] = 0;
         if (partner_up && (!credit_pause[v] || once) && rx_given[v] < rx_limit[v]) begin
