@@ -88,6 +88,8 @@ partner goes on sending, and every flit it sends until the link is down counts
 as discarded. A run can also plan a flit without a credit, the first flit of
 its queue, a single credit return or the end of a credit pause for an exact
 core cycle, and the bench fails when the event does not happen in that cycle.
+A partner can also record every flit on the node's output pins with its cycle,
+so that a run can check what came out around a link change.
 
 Each partner checks the node's side of the link. The bench also knows which
 accepted flits of each input channel are still inside the node, so a run can
@@ -333,11 +335,12 @@ Each run is selected by ``+test=NAME``, and several runs by their names with
 commas between them, run in turn in one simulation, each from its own reset
 of the node. Sign-off takes at most twelve bench entries, so the four
 completion and register runs (``holdoff``, ``both_cut``, ``full_cut`` and
-``write_effect``) form one entry. The run ``random`` also takes
-``+seed=N`` (1 unless given) and ``+rounds=N``, the number of seeds that it runs
-in turn from the first, each from both resets. Every run starts with both resets
-and checks that no port comes up and no credit flows before ``ENABLE`` is
-written.
+``write_effect``) form one entry. The run ``dip`` is not among the twelve
+entries that sign-off makes, so ``make bench`` does not run it either. The run
+``random`` also takes ``+seed=N`` (1 unless given) and ``+rounds=N``, the
+number of seeds that it runs in turn from the first, each from both resets.
+Every run starts with both resets and checks that no port comes up and no
+credit flows before ``ENABLE`` is written.
 
 ============================  =================================================================
 Plusargs                      What it drives and checks
@@ -474,11 +477,25 @@ Plusargs                      What it drives and checks
                               partner rates, buffers and credit pauses, 4,000 cycles of
                               random sources, channels, destinations, lengths and ``err``
                               marks, with every scoreboard and counter check.
+``+test=dip``                 Not a sign-off entry. On child 2 (packets from child 0) and on
+                              parent 0 (from child 1, with parent 1 left down), the partner
+                              withholds credits on one channel, so the head of a 48-flit
+                              packet leaves on the last credit and the flits behind it wait in
+                              the output queue. The link then goes down by the partner's up
+                              pin for two cycles, by ``ENABLE`` cleared and set with the second
+                              write presented while the first waits for its answer, and by the
+                              partner for 10 cycles as a control, each from its own reset.
+                              Credits return after link-up and a new packet follows on each
+                              channel. No flit of a packet sent before link-up may appear
+                              after it, the first flit on each channel after link-up must be
+                              the head of a new packet, and the scoreboard must hold the old
+                              packet as cut at the output. Fails on the RTL (see `Failing
+                              runs`_).
 ============================  =================================================================
 
 Each simulation stops with ``BENCH FAIL`` after 200 errors or at 60,000
-cycles; the entry of four runs takes 12,069 cycles. In Verilator all twelve
-entries together take under two seconds on the RTL.
+cycles; the entry of four runs takes 12,069 cycles and the ``dip`` run 4,273.
+In Verilator all twelve entries together take under two seconds on the RTL.
 
 Four-state reset check
 ----------------------
@@ -709,6 +726,8 @@ link down by a protocol error                                      ``proto_error
 link down by the partner                                           ``link_fail``, ``misroute``, ``upport``,
                                                                    ``stall``
 link down by the partner for two cycles, the shortest time it may  ``link_fail``
+the same, with flits waiting in the output queue for that port     ``dip`` (fails on the RTL)
+link down by ``ENABLE`` cleared and set, output queue full         ``dip``
 link down by a protocol error and enabled again in the next cycle  ``proto_error``
 outbound queues and held packets discarded                         ``link_fail``
 a discarded packet stays discarded after the link comes back       ``link_fail``
@@ -913,6 +932,73 @@ can see only at an address that is written in the same cycle. That address
 would have to be both the read and the write position of a channel's queue,
 which needs 64 flits in the SRAM alone, and the credit limit never allows that.
 
+Failing runs
+------------
+
+The ``dip`` run fails on the RTL. The bench was built with Verilator as
+``make bench`` builds it, outside sign-off, and run alone (``+test=dip
++period_ns=1``). It stopped with ``BENCH FAIL`` after 10 errors in 4,273
+cycles. Cycle numbers are the bench's, and a link change is placed in the
+first cycle in which the pins show it. In every case the node had accepted all
+48 flits of the old packet and sent only its head before the link fell.
+
+=========  =======  =========================  ==========================================
+Port       Channel  Link down                  After link-up, in cycles after it
+=========  =======  =========================  ==========================================
+child 2    0        partner, 2 cycles          flits 3 and 4 of the old packet at 4 and
+                    (249 and 250)              5, the new heads at 11 (channel 1) and 50
+child 2    1        ``ENABLE``, 10 cycles      new heads only, at 12 and 41
+child 2    0        partner, 10 cycles         new heads only, at 11 and 42
+parent 0   1        partner, 2 cycles          flits 3 and 4 of the old packet at 4 and
+                    (2387 and 2388)            5, the new heads at 11 (channel 0) and 50
+parent 0   0        ``ENABLE``, 10 cycles      new heads only, at 12 and 41
+parent 0   1        partner, 10 cycles         new heads only, at 11 and 42
+=========  =======  =========================  ==========================================
+
+.. code-block:: text
+
+   ERROR cycle 255: port 2 vc 0: packet 2 comes out again or after being discarded
+   dip port 2, partner down 2 cycles: flit 3 of 48 of packet 2 on channel 0 at cycle 255, 4 after link-up
+   dip port 2, partner down 2 cycles: flit 4 of 48 of packet 2 on channel 0 at cycle 256, 5 after link-up
+   ERROR cycle 463: port 2 channel 0: first flit after link-up is flit 3 of 48 of packet 2, not a new head
+
+On child 2 the partner's ``P_out_up`` is low in cycles 249 and 250, channel 1
+credits return from cycle 252 and channel 0 credits from 253, and the two old
+flits leave in 255 and 256. Flits 1 and 2 never appear. Of the four flits in
+the queue the node discards two, one for each cycle that the link was down,
+and sends the other two when credits come back. This is the output unit as
+the specification describes it (*Fat-tree switch node specification*, *Output
+unit*), where a down link drains each queue one entry a cycle, and it breaks
+the rule of the interface document (*Link failure*) that the outbound side
+discards every flit waiting in its output queues for the port and every
+further flit of the packet that held the output. The scoreboard held the old
+packet as cut at the output in every case, as that rule requires.
+
+A copy of the run outside the repository, with the partner down for 3, 4 and
+5 cycles on child 2, saw one old flit (flit 4) after a 3-cycle drop and none
+after 4 or 5. A 3-cycle drop on parent 0 let flit 4 out as well. Each cycle
+down thus removes one queue entry, and a drop shorter than the queue depth
+lets the rest out.
+
+The new packet on the cut channel comes from the same input as the old one,
+so it follows the discarding of the rest of the old packet, one flit a
+cycle. ``ENABLE`` cannot make a drop this short. The node took the clearing
+and the setting write 10 core cycles apart, so ``P_in_up`` was low for 10
+cycles and the queue was empty by then.
+
+In each failing case the bench's receiver takes the first old flit for a head
+and skips as many flits as its length field names. The new packet on that
+channel, which the pin record shows whole, is then reported as never having
+come out whole, and the traffic as still open after 600 cycles. These two
+errors follow from the first.
+
+A copy of the output unit that goes on discarding after the link fell until
+the queue is empty, built outside the repository, passes the run in 2,773
+cycles, and the twelve entries as well. This shows only that the run fails for
+the reason above. The twelve entries were also run with this bench, built in
+the same way, on the RTL, and all passed with the same cycle counts as
+before.
+
 Checks seen failing
 -------------------
 
@@ -1017,6 +1103,13 @@ cannot be seen at the pins, so for heads of one cycle only the count on each
 parent is checked, not which head took which parent. The overflow bound of the
 restart test allows six output queue entries and the crossbar register, because
 the queue depth cannot be seen at the pins. Scan is not exercised.
+
+The ``dip`` run cannot see how many flits wait in the output queue when the
+link falls. It only requires that the node holds all 47 flits of the old
+packet behind its head. The node's own up pin is low for only two cycles
+where a protocol error is followed within a cycle by a write that sets the
+enable bit again (`Requests meeting on one register`_). That way to a short
+drop is not run with flits waiting in an output queue.
 
 The full-buffer bound rests on the specification's output pipeline for the
 cycle in which the flit leaves, and only its first two cycles (credit to flit

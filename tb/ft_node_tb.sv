@@ -2687,6 +2687,229 @@ module ft_node_tb;
                pkt.started ? pkt.out_port : -1);
     endtask
 
+    // A short link dip while an output queue holds flits. The partner
+    // withholds credits, so the head of a long packet leaves on the last one
+    // and the flits behind it fill the output queue. The link then goes down
+    // as briefly as each side allows, and credits return after link-up.
+    localparam logic [5:0] DIP_PORTS = 6'h1f;
+    localparam int DIP_LENGTH = 48;
+    localparam int DIP_WATCH = 200;
+
+    task test_dip();
+      dip_case(2, 0, 4, 0, 0, 2);
+      dip_case(2, 0, 4, 1, 1, 0);
+      dip_case(2, 0, 4, 0, 0, 10);
+      dip_case(4, 1, 3, 1, 0, 2);
+      dip_case(4, 1, 3, 0, 1, 0);
+      dip_case(4, 1, 3, 1, 0, 10);
+    endtask
+
+    function logic [7:0] dest_of(int port);
+      return (port < NUM_CHILDREN) ? to_child(port) : to_outside();
+    endfunction
+
+    function string describe(flit_t flit);
+      int unsigned id;
+      int index;
+      packet pkt;
+      id = flit_id(flit);
+      if (flit === '0) return "zero flit";
+      if (!board.by_id.exists(id)) return $sformatf("flit %h of no packet", flit);
+      pkt = board.by_id[id];
+      if (flit === pkt.flit(0)) return $sformatf("head of packet %0d (%0d flits)", id, pkt.length);
+      index = int'(flit[95:90]);
+      if (index > 0 && index < pkt.length && flit === pkt.flit(index))
+        return $sformatf("flit %0d of %0d of packet %0d", index, pkt.length, id);
+      return $sformatf("flit %h naming packet %0d", flit, id);
+    endfunction
+
+    // The set is presented while the clear still waits for its answer, so
+    // the node takes it at the first edge at which it takes any write.
+    task enable_pulse(int port, logic [5:0] ports);
+      logic [31:0] data [2];
+      logic [1:0] expected [2];
+      int taken;
+      int answered;
+      int waited;
+      longint taken_at [2];
+      data[0] = {26'd0, ports & ~6'(1 << port)};
+      data[1] = {26'd0, ports};
+      for (int p = 0; p < NUM_PORTS; p++) up_check_from[p] = -1;
+      for (int i = 0; i < 2; i++)
+        expected[i] = model.write(REG_ENABLE, data[i], 4'hf, kind_scratch, port_scratch, vc_scratch);
+      @(posedge axi_clk);
+      master_awaddr <= REG_ENABLE;
+      master_wdata <= data[0];
+      master_wstrb <= 4'hf;
+      master_awvalid <= 1'b1;
+      master_wvalid <= 1'b1;
+      taken = 0;
+      answered = 0;
+      waited = 0;
+      while (answered < 2 && waited < 100) begin
+        @(posedge axi_clk);
+        waited++;
+        if (s_axi_bvalid === 1'b1) begin
+          if (s_axi_bresp !== expected[answered])
+            fail($sformatf("ENABLE write of %h answered %b", data[answered], s_axi_bresp));
+          answered++;
+        end
+        if (taken < 2 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+          taken_at[taken] = now;
+          taken++;
+          if (taken == 1) begin
+            master_wdata <= data[1];
+          end else begin
+            master_awvalid <= 1'b0;
+            master_wvalid <= 1'b0;
+          end
+        end
+      end
+      master_awvalid <= 1'b0;
+      master_wvalid <= 1'b0;
+      if (answered < 2) fail($sformatf("ENABLE pulse on port %0d: %0d writes taken, %0d answered",
+                                       port, taken, answered));
+      else $display("ENABLE of port %0d cleared and set by writes taken %0d cycles apart", port,
+                    taken_at[1] - taken_at[0]);
+      written(KIND_ENABLE, 0, 0, data[1]);
+    endtask
+
+    task dip_case(int port, int src, int other_src, int vc, bit by_enable, int partner_low);
+      string cause;
+      packet filler;
+      packet held;
+      packet fresh [NUM_VCS];
+      int credits;
+      int received_before;
+      longint mark;
+      longint fall_before;
+      longint fall;
+      longint up;
+      int unsigned first_new;
+      bit first_seen [NUM_VCS];
+      int old_after;
+      longint fresh_at [NUM_VCS];
+      int fresh_flits [NUM_VCS];
+      cause = by_enable ? "ENABLE cleared and set" : $sformatf("partner down %0d cycles", partner_low);
+
+      // parent 1 stays down, so that upward packets take parent 0
+      start_run(1, 8'h00, DIP_PORTS);
+
+      // the head takes the last credit, and the packet backs up behind it
+      agents[port].credit_pause[vc] = 1;
+      cycles(4);
+      credits = agents[port].node_count[vc];
+      if (credits < 2 || credits > BUFFER_FLITS + 1) begin
+        fail($sformatf("port %0d channel %0d: node holds %0d credits before the dip", port, vc,
+                       credits));
+        return;
+      end
+      filler = send(src, vc, dest_of(port), credits - 1);
+      held = send(src, vc, dest_of(port), DIP_LENGTH);
+      mark = now;
+      while ((held.received == 0 || held.accepted < DIP_LENGTH) && now - mark < 400) cycles(1);
+      cycles(20);
+      if (!filler.done || held.received != 1 || held.accepted != DIP_LENGTH ||
+          agents[port].node_count[vc] != 0)
+        fail($sformatf("port %0d channel %0d: %0d of %0d flits accepted and %0d out, filler out %0b, %0d credits, before the dip",
+                       port, vc, held.accepted, DIP_LENGTH, held.received, filler.done,
+                       agents[port].node_count[vc]));
+      received_before = held.received;
+
+      // the dip
+      agents[port].start_recording();
+      fall_before = agents[port].link_fall_at;
+      if (by_enable) begin
+        enable_pulse(port, DIP_PORTS);
+      end else begin
+        agents[port].want_up = 0;
+        cycles(partner_low);
+        agents[port].want_up = 1;
+      end
+      mark = now;
+      while (agents[port].link_fall_at == fall_before && now - mark < 100) cycles(1);
+      wait_links(6'(1 << port));
+      agents[port].credit_pause[vc] = 0;
+      fall = agents[port].link_fall_at;
+      up = agents[port].link_up_at;
+      if (fall == fall_before) fail($sformatf("port %0d: the link did not fall", port));
+      if (!by_enable && up - fall != partner_low)
+        fail($sformatf("port %0d: partner's P_out_up low for %0d cycles, planned %0d", port,
+                       up - fall, partner_low));
+
+      // new packets on both channels, once the link counts as up
+      first_new = board.next_id;
+      cycles(4);
+      fresh[vc] = send(src, vc, dest_of(port), 6);
+      fresh[1 - vc] = send(other_src, 1 - vc, dest_of(port), 5);
+      mark = now;
+      while (!(fresh[0].done && fresh[1].done) && now - mark < DIP_WATCH) cycles(1);
+      cycles(8);
+      agents[port].recording = 0;
+
+      // Every flit at the pins from the fall on. After link-up the first flit
+      // of each channel must be the head of a packet sent after link-up.
+      old_after = 0;
+      first_seen = '{0, 0};
+      fresh_at = '{-1, -1};
+      fresh_flits = '{0, 0};
+      for (int i = 0; i < agents[port].seen_at.size(); i++) begin
+        longint at;
+        bit seen_vc;
+        flit_t flit;
+        bit fresh_head;
+        at = agents[port].seen_at[i];
+        seen_vc = agents[port].seen_vc[i];
+        flit = agents[port].seen_flit[i];
+        if (at < up) begin
+          $display("dip port %0d, %s: %s on channel %0d at cycle %0d, %0d after the fall, link %s",
+                   port, cause, describe(flit), seen_vc, at, at - fall,
+                   agents[port].seen_up[i] ? "up" : "down");
+          continue;
+        end
+        fresh_head = flit_id(flit) >= first_new && board.by_id.exists(flit_id(flit)) &&
+                     flit === board.by_id[flit_id(flit)].flit(0);
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (flit_id(flit) != fresh[v].id) continue;
+          if (fresh_head) fresh_at[v] = at;
+          fresh_flits[v]++;
+        end
+        if (flit_id(flit) < first_new) begin
+          old_after++;
+          $display("dip port %0d, %s: %s on channel %0d at cycle %0d, %0d after link-up", port,
+                   cause, describe(flit), seen_vc, at, at - up);
+        end
+        if (!first_seen[seen_vc]) begin
+          first_seen[seen_vc] = 1;
+          $display("dip port %0d, %s: first flit on channel %0d after link-up at cycle %0d, %0d after it: %s",
+                   port, cause, seen_vc, at, at - up, describe(flit));
+          if (!fresh_head)
+            fail($sformatf("port %0d channel %0d: first flit after link-up is %s, not a new head",
+                           port, seen_vc, describe(flit)));
+        end
+      end
+      $display("dip port %0d channel %0d, %s: link down %0d cycles at the pins (cycles %0d to %0d), packet %0d out %0d of %0d flits before it, %0d flits from before it after link-up",
+               port, vc, cause, up - fall, fall, up - 1, held.id, received_before, DIP_LENGTH,
+               old_after);
+      for (int v = 0; v < NUM_VCS; v++)
+        $display("dip port %0d, %s: new packet %0d on channel %0d, head at cycle %0d, %0d of %0d flits at the pins",
+                 port, cause, fresh[v].id, v, fresh_at[v], fresh_flits[v], fresh[v].length);
+      if (old_after > 0)
+        fail($sformatf("port %0d: %0d flits from before the dip came out after link-up", port,
+                       old_after));
+
+      // the scoreboard takes the packet as cut at the output, and discarded whole
+      if (!held.cut_out || held.done || held.received != received_before ||
+          board.open.exists(held.id))
+        fail($sformatf("port %0d: scoreboard holds packet %0d as cut %0b, done %0b, %0d flits out",
+                       port, held.id, held.cut_out, held.done, held.received));
+
+      drain(600);
+      reg_check(flit_count_addr(port, vc));
+      reg_check(REG_DROP_COUNT);
+      check_credits();
+    endtask
+
     // random traffic, lengths, channels and stalls
     task test_random(int seed);
       int level;
@@ -2861,6 +3084,7 @@ module ft_node_tb;
         "both_cut": run.test_both_cut();
         "full_cut": run.test_full_cut();
         "write_effect": run.test_write_effect();
+        "dip": run.test_dip();
         "random": begin
           for (int round = 0; round < rounds; round++) begin
             seed_random(seed + round);

@@ -550,6 +550,13 @@ package ft_tb_pkg;
     // zero flits that the node owes on each channel since the link fell
     int completion_owed[NUM_VCS];
 
+    // flits on the node's output pins while a run records them
+    bit recording;
+    longint seen_at[$];
+    bit seen_vc[$];
+    flit_t seen_flit[$];
+    bit seen_up[$];
+
     function new(int port, scoreboard board);
       this.port = port;
       this.board = board;
@@ -559,6 +566,7 @@ package ft_tb_pkg;
       random_err = 0;
       track_stalls = 0;
       junk_when_down = 0;
+      recording = 0;
       error_planned = -1;
       send_from = -1;
       last_vc = 1;
@@ -654,6 +662,14 @@ package ft_tb_pkg;
 
     function void send(packet pkt);
       tx_queue[pkt.vc].push_back(pkt);
+    endfunction
+
+    function void start_recording();
+      seen_at.delete();
+      seen_vc.delete();
+      seen_flit.delete();
+      seen_up.delete();
+      recording = 1;
     endfunction
 
     function int queued();
@@ -803,6 +819,12 @@ package ft_tb_pkg;
 
       // node flit
       for (int v = 0; v < NUM_VCS; v++) node_avail[v] += int'(returned_2[v]);
+      if (node_valid && recording) begin
+        seen_at.push_back(now);
+        seen_vc.push_back(node_vc);
+        seen_flit.push_back(node_flit);
+        seen_up.push_back(link_up);
+      end
       if (node_valid) begin
         pin_flits[node_vc]++;
         if (link_up) begin
