@@ -1,4 +1,7 @@
 name,figure,value
+ft_node,bench_both_cut_credit_cycles,126
+ft_node,bench_both_cut_tail_cycles,128
+ft_node,bench_full_cut_resume_cycles,65
 ft_node,bench_head_latency_cycles,5
 ft_node,bench_holdoff_credit_cycles,64
 ft_node,bench_holdoff_tail_cycles,66
