@@ -7,7 +7,8 @@ case, and the specification carries the fix. The last column names the bench
 run (``+test=NAME``), assertion or layout run that shows the fix holds. A
 second set of cases (S1 to S4) came from a later reading of the plan and the
 requirements. S5 came from the model checking work after the RTL was frozen,
-and its fix was reviewed on its own (see below).
+and its fix was reviewed on its own (see below). S6 came from the same work
+later, was confirmed by a bench run, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +177,21 @@ and its fix was reviewed on its own (see below).
        specification (input unit).
      - ``holdoff`` (failed on the RTL before the change, first credit 350
        cycles after link-up); partner check in every run; link model
+   * - S6
+     - high
+     - An output queue holds flits of a packet whose head has left, and the
+       partner's up pin is low for two cycles, the shortest drop the
+       interface allows. The down link drains the queue one entry a cycle,
+       so two of four entries remain and leave after link-up: the partner
+       receives body flits of a packet from before the drop.
+     - Open, not fixed in the released RTL. Planned as an ECO: each queue
+       entry gets a flag set while the link is down, and the queue drains
+       flagged entries one a cycle, after link-up too, before it sends; the
+       allocator keeps its count of free entries, which still rises by one
+       a cycle.
+     - ``dip`` (fails on the RTL: flits 3 and 4 of the old packet 4 and 5
+       cycles after link-up); link model with a queue of three or more
+       entries
 
 Review of the completion rule
 -----------------------------

@@ -79,3 +79,25 @@ are those two flows at eight threads in the project's own build folder, each
 from synthesis to GDS, and both had whole sign-off runs (Whole sign-off of
 layout run R10). R9's passed and is kept for comparison; R10 is the layout of
 record.
+
+Check runs
+----------
+
+These runs checked the sign-off target and the hand-off views on R10's
+layout, without a new layout.
+
+=====  ==========================================================  ==========================================================
+Run    Command, commit                                             Result
+=====  ==========================================================  ==========================================================
+H2     ``make handoff-check THREADS=4`` on R10's views written     passed: every timing comparison within 1 ps of sign-off,
+       again with the hand-off SPEF from OpenROAD's extractor,     the three bad inputs failed (Read-back of the hand-off
+       commit ``63b2696``                                          views)
+S12    ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``,          SIGNOFF PASS, 28 passed; own checks 5 passed, 0 failed
+       commit ``d21aece``                                          (the read-back among them); the record gained the
+                                                                   figures of the runs ``both_cut`` and ``full_cut``
+B1     ``make signoff THREADS=8 SO=build/signoff_demo/steps        own check ``count-final`` failed on the copy
+       COUNT_NETLIST=COPY SIGNOFF_FLAGS="--only design --out       (``FAIL: off-list instances present``), the sign-off run
+       build/signoff_demo/run"``, where COPY is the final          ended PARTIAL with status 0, the other four own checks
+       netlist with one NAND2x1 changed to the off-list NAND2xp5   passed, and the target printed ``own check FAILED:
+       by ``tests/cases/off_list_swap.py``, commit ``f50b71b``     count-final`` after the verdict and failed
+=====  ==========================================================  ==========================================================
