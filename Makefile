@@ -350,6 +350,15 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# power of the sign-off's power run, by group (reads the sign-off folder)
+.PHONY: power-groups
+power-groups:
+	mkdir -p $(BUILD)/power
+	POWER_OUT=$(BUILD)/power $(OPENROAD_RUN) scripts/power_groups.tcl > $(BUILD)/power/power_groups.log 2>&1 || \
+	  { tail -n 5 $(BUILD)/power/power_groups.log; exit 1; }
+	python3 scripts/power_groups.py --reports $(BUILD)/power --limits signoff/$(TOP).limits.toml \
+	  --record runs/signoff.csv | tee $(BUILD)/power/power_groups.txt
+
 .PHONY: clean
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(BUILD)/equiv $(BUILD)/equiv_swapped $(CI) $(HANDOFF) $(STAMPS)

@@ -45,8 +45,9 @@ File                          Contents
 ``approved_cells.py``         the script that builds that list from the installed kit
 ============================  =============================================================
 
-One session of the router writes the SPEF, the netlist, the abstract and the
-pin list from the final DEF. The SPEF is extracted with the kit's RC rules and
+One session of the router writes the netlist, the abstract and the pin list
+from the final DEF. The SPEF is extracted in a session of its own by
+OpenROAD's extractor, which the sign-off uses too, with the kit's RC rules and
 its via resistances. Each timing model is then written in a session of its own,
 with that corner's libraries alone, because with several corners loaded every
 model takes the slow clock-to-output delay. That session reads the functional
@@ -314,6 +315,32 @@ specification's 2% on each rail for both levels together, its part may be at
 most 2% less the block's figure, which leaves 1.1% (7.7 mV at 0.7 V) with the
 drop of R10.
 
+Of the 143.7 mW that the block draws at TT in the workload run, 66.1 mW rest on
+the SRAM macro's own typical view, 48.0 mW are the macro power that the limits
+add (4.0 mW to each of the twelve macros), and 29.6 mW are drawn by the logic.
+The macro's view charges 1.345 pJ on every edge of its clock pins and 129 uW of
+leakage, whether the macro is read or written or not, so that part does not
+follow the traffic. In the workload run no macro is read or written, because
+the input units pass flits around an empty buffer. The specification takes
+4 mW for each macro, and with that as the whole power of each macro the block
+would draw 77.6 mW. The split is that of *Power of layout run R10 by group* in
+the run records.
+
+===================================  ========  ==================================================
+Part                                 mW, TT    Rests on
+===================================  ========  ==================================================
+SRAM macros, own view                66.1      the macro's typical view: 5.38 mW on the clock
+                                               pins and 0.13 mW of leakage in each macro
+SRAM macros, power of the limits     48.0      4.0 mW added to each macro by the sign-off
+clock tree and clock gates           6.0       kit cells at TT, activity of the workload run
+flip-flops                           15.3      the same, 12.4 mW of it on their clock pins
+other logic                          8.3       the same
+total                                143.7     sign-off R10
+===================================  ========  ==================================================
+
+The workload run carries flits on each link for about half of its time, so
+these figures are not the power at full load.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -329,15 +356,16 @@ The power of each macro is its Liberty power and the specification's 4 mW, and
 the static drop rests on that power. Power counts no glitches, because the
 activity comes from a run without cell delays.
 
-The read-back of R10's views finds differences from sign-off, listed in its
-run record. Internal setup reads 9 ps lower at SS with the views' SPEF, which
-comes from another extraction than sign-off's. The link outputs read 16 to 33
-ps lower at SS and 11 to 19 ps at FF, and the AXI4-Lite inputs 33 ps lower at
-SS and 20 ps at FF, for setup and hold alike. The inputs on ``clk`` agree
-within 5 ps. The cause of the output and AXI4-Lite differences was not found,
-so a top that times the block from its views sees the smaller slacks. The
-timing models agree with the netlist of the views within 11 ps, except at
-``s_axi_wready``, which reads 10 to 18 ps worse in the model.
+The read-back of R10's views agrees with sign-off within 1 ps for the
+netlist, its SPEF and constraints in both modes at SS and FF, timed by
+OpenSTA. A timer that gives no reconvergence credit to a port path for the
+clock path that the reference register shares with the capturing register
+reads the AXI4-Lite ports 33 ps lower at SS and 20 ps at FF than sign-off,
+because those registers share the AXI4-Lite clock gate and leaf buffer with
+the reference register. The timing models read the AXI4-Lite inputs without
+that credit, so at the top they read 33 ps (SS) and 20 ps (FF) below
+sign-off, and ``s_axi_wready`` with it, equal to sign-off. The link ports of
+the models agree with sign-off within 1 ps.
 
 Not checked: a top-level route to the pins inside the obstruction, the TT
 timing model, timing models in scan shift mode (none is written), DRC and LVS
@@ -361,17 +389,17 @@ Figure                                                  SS              FF      
 ======================================================  ==============  =============  =================
 mean register clock arrival, ``clk``, from the pin      245.1           151.0          sign-off R10
 mean register clock arrival, ``axi_clk``                236.1           145.8          sign-off R10
-mean register clock arrival, ``clk``, early / late      222.1 / 262.9   136.9 / 159.8  read-back R10
-register clock arrival, ``clk``, earliest / latest      211.9 / 284.7   126.0 / 177.7  read-back R10
+mean register clock arrival, ``clk``, early / late      224.6 / 265.7   139.4 / 162.6  read-back R10
+register clock arrival, ``clk``, earliest / latest      215.4 / 285.9   127.5 / 179.5  read-back R10
 port register skew to the mean, ``clk``                 12.5            10.2           sign-off R10
 clock skew, whole tree                                  29.3                           sign-off R10
 clock slew at TT                                        32.9                           sign-off R10
-model clock tree path, min / max                        166.4 / 260.8   100.9 / 164.4  R10 timing models
-model minimum period                                    976.1           574.0          R10 timing models
+model clock tree path, min / max                        169.6 / 262.2   103.9 / 166.2  R10 timing models
+model minimum period                                    968.6           570.4          R10 timing models
 setup slack, func                                       +33.1           +247.6         sign-off R10
 hold slack, func                                        +32.0           +10.4          sign-off R10
-setup slack, func, hand-off views                       +23.9           +236.7         read-back R10
-hold slack, func, hand-off views                        +31.5           +8.0           read-back R10
+setup slack, func, hand-off views                       +33.1           +247.8         read-back R10
+hold slack, func, hand-off views                        +32.0           +10.4          read-back R10
 setup slack, shift                                      +5,552          +5,760         sign-off R10
 hold slack, shift                                       +32.0           +10.4          sign-off R10
 input hold, ``scan_in[2]`` (worst at FF)                +37.2           +10.6          sign-off R10
