@@ -20,9 +20,11 @@ each step and their versions are listed in `tools/README.rst`.
 
 ## Targets
 
-Figures are from commit `928b631` (RTL, bench and flow) and layout run R10,
-whose whole sign-off ended in SIGNOFF PASS (`runs/signoff_r10.rst`; figures in
-`runs/signoff.csv`). Bench figures come from the same run's bench step.
+Figures are from layout run R10 (RTL and flow of commit `928b631`), whose
+whole sign-off ended in SIGNOFF PASS (`runs/signoff_r10.rst`). The sign-off
+run S12 of the same layout at commit `d21aece`, with the newer bench, passed
+with the same figures and recorded three more (`runs/signoff.csv`, check runs
+in `runs/README.rst`). Bench figures come from the sign-off's bench step.
 Figures marked *estimate* rest on the SRAM's typical-only timing view (every
 timing path through a macro, timed there with a 10% derate) or on the SRAM
 power assumed in the limits (power and IR drop).
@@ -36,7 +38,11 @@ power assumed in the limits (power and IR drop).
 | Clock tree | (reported for integration) | skew 29.3 ps, insertion 245 ps at SS and 151 ps at FF | sign-off R10 |
 | Throughput | one flit a cycle on every link direction | `link_load_pct` 100 | bench `workload`, R10 run |
 | Head latency | at most 8 cycles, pin to pin | 5 cycles | bench `workload`, R10 run |
-| Completion of a cut packet | bounded (specification, input unit) | first credit 64 cycles after link-up (bound 65), last flit out at 66 (bound 69) | bench `holdoff`, R10 run |
+| Completion of a cut packet | bounded (specification, input unit) | first credit 64 cycles after link-up (bound 65), last flit out at 66 (bound 69) | bench `holdoff`, S12 |
+| Completion, both channels cut | first credit within 128 cycles of link-up | 126 cycles; channel 1's last flit out at 128 (bound 132), after channel 0's | bench `both_cut`, S12 |
+| Completion over a full buffer | resumes within 66 cycles of a flit leaving | 65 cycles, also with a lower limit written after the credits returned | bench `full_cut`, S12 |
+| Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` each in the exact cycle | bench `write_effect`, S12 |
+| Link drop with flits queued | every waiting flit of the port discarded (interface, Link failure) | **not met**: after a two-cycle drop two flits of an old packet leave after link-up | bench `dip`, outside sign-off (S6) |
 | Up-port choice and credit decrement | one cycle | allocator assertions hold in every run; `up_two_channel_load_pct` 100 | bench `upport`, R10 run |
 | Size | about 48,000 instances, 12 SRAMs | planned size corrected by the first synthesis to about 55,000 cells at `OQ_DEPTH` 4, the floor set by the output-queue loop (`runs/synthesis.rst`); 54,953 synthesized; after layout see below | synthesis, R10 |
 | Off-list instances | 0 | 0 in the final netlist, after the ECO stage | `make signoff` own check, R10 |
@@ -75,11 +81,17 @@ die of 230.094 x 115.020 um with a core of 227.934 x 112.860 um.
 Closed:
 
 - every unit at full size, `OQ_DEPTH` 4 set from the counted cells
-- the testbench with all 12 runs passing, coverage and mutants in CI
+- the testbench with its 12 sign-off entries passing (15 runs, the four
+  completion and register runs in one entry), coverage and mutants in CI
 - a completion of a cut packet can no longer be held off by the other
   channel: the bench run `holdoff` failed on the RTL before the change (first
   credit 350 cycles after link-up) and passes now; the link model checks it,
   and a copy without the rule fails there
+- the completion with both channels cut, the completion that waits for a full
+  buffer, and the cycle in which a write of `ENABLE`, `CREDIT_LIMIT` or `CTRL`
+  acts, each checked at the pins by a bench run on a child and a parent port
+  (`both_cut`, `full_cut`, `write_effect`), all passing on the released RTL;
+  the interface now gives the write cycle
 - the die is held to the frozen outline by the floorplan stage and by the
   layout check in CI and in `make signoff`
 - clock tree: scan chains stitched again by clock leaf after the tree, SRAM
@@ -88,23 +100,44 @@ Closed:
 - a scripted ECO stage on the routed database with its margins in the
   settings; it had nothing to repair in R10 and was seen to repair on R7's
   database and with a tightened margin (`runs/eco.rst`)
-- release 1.0 (see Release)
-- the whole sign-off of R10 (`runs/signoff_r10.rst`); the first whole run on
-  R10 failed in the gate-level runs from one random start state, on a bench
-  check one AXI4-Lite edge too early after power-up, which is fixed
-- hand-off views by `make handoff`, with the constraints written for each
-  mode and corner, and read back by `make handoff-check`
-  (`runs/handoff_readback.rst`)
+- the whole sign-off of R10 (`runs/signoff_r10.rst`), and again as S12 with
+  the newer bench
+- `make signoff` fails when an own check fails, after the sign-off run has
+  written its report, and lists the failed checks; seen failing on a netlist
+  copy with one off-list cell (run B1 in `runs/README.rst`)
+- hand-off views by `make handoff`, read back by `make handoff-check`, which
+  now passes and is an own check of `make signoff`: the views' timing had
+  read up to 33 ps below sign-off because the read-back's timer gave no
+  reconvergence credit to port paths and took an output's reference arrival
+  on the other side, and because the hand-off SPEF came from another
+  extractor; both now follow the sign-off's timer and extractor, and the
+  views agree with sign-off within 1 ps (`runs/handoff_readback.rst`)
+- where the power goes: of the 143.7 mW at TT in the workload run, 66.1 mW
+  rest on the SRAM's own typical view (almost all on its clock pins, since no
+  macro is read or written in that run), 48.0 mW on the macro power of the
+  limits, and 29.6 mW are drawn by the logic, 12.4 mW of it on the clock pins
+  of the flip-flops; 37.8% of the flip-flops sit behind a clock gate; the
+  largest recovery in the logic, a clock gate per staging slot, would take
+  about 6.7 mW (`runs/power_r10.rst`, `make power-groups`, integration notes)
+- the stage reruns from the floorplan seen once in an earlier session: a
+  stage's stamp holds the router's command line with its thread count, so a
+  call with another `THREADS` redoes every stage; layouts of record use
+  `THREADS=8`
 
 Open:
 
-- the hand-off read-back (`make handoff-check`) on R10's views: the abstract, GDS, constraints and
-  approved list read back clean and the netlist's hold at FF reads +8.0 ps
-  against sign-off's +10.4 ps, but 23 timing comparisons differ by more than
-  10 ps, mostly the timing models' output and AXI4-Lite arcs against
-  sign-off's port slacks (up to 33 ps lower), whose cause was not found,
-  and one comparison the check cannot make, because sign-off keeps no path
-  for its port `child2_out_up` (`runs/handoff_readback.rst`)
+- **S6, a fault of the released design**: an output queue discards one entry
+  a cycle while its link is down, so after the shortest link drop the
+  interface allows (two cycles) two flits of a packet from before the drop
+  leave after link-up. The bench run `dip` fails on the released RTL (flits
+  3 and 4 of the old packet 4 and 5 cycles after link-up); it is kept in the
+  bench and is not a sign-off entry, since it would stop every run. The fix
+  is planned as an ECO (design review, S6; `eco/`); the layout ECO on R10 and
+  its sign-off are not made
+- the timing models read the AXI4-Lite inputs without the reconvergence
+  credit that sign-off gives (20 to 33 ps below sign-off, the safe side) but
+  `s_axi_wready` with it; why the model writer treats inputs and outputs of
+  the AXI4-Lite clock differently was not found (`runs/handoff_readback.rst`)
 - the link inputs carry 2,199 hold buffers, which the locked minimum input
   delay of 0 ns requires; clocking the port input registers earlier cut them
   by 1,000 but put port registers 47 ps off the mean clock arrival (limit
@@ -114,26 +147,21 @@ Open:
 - the node's AXI4-Lite valid and ready outputs are undefined for the first
   three edges of its AXI4-Lite clock after power-up, because they are reset
   synchronously (interface, Resets)
-- no bench run checks the completion bound with both channels cut (a bench
-  copy saw 126 cycles to the first credit, within the stated 128) or after a
-  wait for a full buffer; the link model keeps the other channel uncut and
-  checks the bound only at its own small sizes
 - two mutants survive, both argued equivalent in the verification document
   (an ordering comparison equal for all four rotation values; an SRAM write
   on the falling edge, which the credit limit keeps from an address read in
   the same cycle)
-- not checked at the pins: the cycle in which a register write takes effect
 - the locked `macro_mw` of 4.0 is added by the sign-off to each macro's own
-  Liberty power (about 9.5 mW a macro in the analysis), while the
-  requirements take 4 mW per macro; the grid passes either way, so nothing is
-  pending
+  Liberty power, while the requirements take 4 mW per macro; the grid passes
+  either way, so nothing is pending
 
 `signoff/pending` is empty. The design is flat, so no script for timing
 across a hierarchy is needed.
 
 ## Release
 
-Release 1.0 is commit `c5b20af`, tagged `v1.0`. `make signoff THREADS=8
+A release is identified by its commit, named here; the repository carries no
+tags. Release 1.0 is commit `c5b20af`. `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` ran once from a clean clone of that commit into an
 empty build folder, with nothing in `signoff/pending`. It rebuilt every result
 from synthesis to the hand-off views (the final DEF has the SHA-256 sum of
@@ -175,6 +203,7 @@ Other targets:
 | `make model` | Murphi models of the link protocol and the allocator pipeline (not in CI) |
 | `make clock-report`, `make hold-buffers`, `make instances` | clock insertion and skew by group, hold buffers by class, instances by class |
 | `make handoff`, `make handoff-check` | hand-off views, and their read-back |
+| `make power-groups` | the sign-off's power of the workload run by group (after a sign-off run) |
 | `make signoff` | every result from a clean checkout to GDS, the own checks and the whole sign-off |
 
 The project needs the installed `signoff` command, which is the project's
