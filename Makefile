@@ -350,6 +350,25 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# ECO S6: the committed tree with the patches of eco/ applied, in a copy, and
+# the dip run among the bench entries (joined to link_fail: sign-off takes
+# twelve entries at most)
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := eco/s6_drain.patch eco/s6_bench.patch
+
+.PHONY: eco-src eco-bench
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive --format=tar HEAD | tar -x -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 -c 'import json, sys; path = sys.argv[1]; text = open(path).read(); \
+	  assert text.count("\"+test=link_fail\"") == 1; \
+	  open(path, "w").write(text.replace("\"+test=link_fail\"", "\"+test=link_fail,dip\""))' $(ECO_SRC)/design.json
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench THREADS=$(THREADS)
+
 # power of the sign-off's power run, by group (reads the sign-off folder)
 .PHONY: power-groups
 power-groups:

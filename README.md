@@ -131,9 +131,13 @@ Open:
   interface allows (two cycles) two flits of a packet from before the drop
   leave after link-up. The bench run `dip` fails on the released RTL (flits
   3 and 4 of the old packet 4 and 5 cycles after link-up); it is kept in the
-  bench and is not a sign-off entry, since it would stop every run. The fix
-  is planned as an ECO (design review, S6; `eco/`); the layout ECO on R10 and
-  its sign-off are not made
+  bench and is not a sign-off entry, since it would stop every run
+  (`make bench-dip`). The fix is an ECO. Its RTL change is a patch in `eco/`
+  (a stale flag for each output queue entry, 48 flops and about 90 to 120
+  gates): on a patched copy every bench entry and `dip` pass, with coverage
+  614 of 614 lines and 168 of 168 branches and mutants 28 of 30 and 20 of 20
+  (`make eco-bench`, `eco/README.rst`). The layout ECO on R10's routed
+  database and its own sign-off configuration and run are not made
 - the timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (20 to 33 ps below sign-off, the safe side) but
   `s_axi_wready` with it; why the model writer treats inputs and outputs of
@@ -203,6 +207,8 @@ Other targets:
 | `make model` | Murphi models of the link protocol and the allocator pipeline (not in CI) |
 | `make clock-report`, `make hold-buffers`, `make instances` | clock insertion and skew by group, hold buffers by class, instances by class |
 | `make handoff`, `make handoff-check` | hand-off views, and their read-back |
+| `make bench-dip` | the `dip` run on the released RTL, a listed miss that fails (S6) |
+| `make eco-bench` | every bench entry and `dip` on a copy with the patches of `eco/` applied |
 | `make power-groups` | the sign-off's power of the workload run by group (after a sign-off run) |
 | `make signoff` | every result from a clean checkout to GDS, the own checks and the whole sign-off |
 
