@@ -31,9 +31,11 @@ B (receiver)        enable bit, ``own_up`` and its delayed copy, registered
                     ``held``, ``given``, ``occupancy`` and its one-cycle
                     ``left`` correction, ``remaining``, ``cut``, credit flops,
                     credit limit, buffer contents, credits given on the other
-                    channel, cycles in which a ready completion lost the write
-                    port
-Checker             framing of the flits that leave the buffer of B
+                    channel, its cut flag with its index in the port, cycles in
+                    which a ready completion lost the write port
+Checker             framing of the flits that leave the buffer of B, completion
+                    flits still owed since the cut, the cycle after the port's
+                    last completion write
 ==================  ============================================================
 
 Each rule firing is one core cycle. In every cycle the environment chooses,
@@ -42,16 +44,20 @@ apply a core reset, and at B also to write a new credit limit. It chooses
 whether A's allocator grants a flit to this output (a head of 1 or 2 flits, or
 the next flit of the open packet), whether a flit leaves B's buffer, and what
 the other channel does: take A's link for a cycle, take B's write port with a
-credit it was given, or arrive at B without a credit. Software may write in
-any cycle, also in the cycle after a protocol error has cleared the enable
-bit. A is either this design or a partner that uses a credit one cycle after
-it sees it (the fastest that *Interface of the fat-tree switch node* allows),
-chosen at the start.
+credit it was given, arrive at B without a credit, or have a packet open when
+the link falls (see `Both channels cut`_). Software may write in any cycle,
+also in the cycle after a protocol error has cleared the enable bit. A is
+either this design or a partner that uses a credit one cycle after it sees it
+(the fastest that *Interface of the fat-tree switch node* allows), set by the
+constant ``fast_partner``. The choice holds for a whole run, so ``make model``
+runs the model once for each partner, the second time as a copy with the
+constant changed.
 
 ============================  ====================================================
 Size                          Value
 ============================  ====================================================
 channels                      1, and the other channel as interference
+completion flits owed         1 per cut channel
 buffer of B                   2 flits
 credit limit                  1 or 2, changed in any cycle
 output queue of A             2 entries
@@ -69,6 +75,24 @@ B's write port in any cycle in which the count is above 0. Its buffer is left
 out, so its flits leave as they are written. This covers a partner that sends
 on every credit as early as it can, and every slower one. A limit of 2 is the
 smallest at which the other channel can take the write port in every cycle.
+
+Both channels cut
+~~~~~~~~~~~~~~~~~
+
+A link that falls while the modelled channel has a packet open at B can cut a
+packet on the other channel as well. The environment chooses this in the first
+cycle in which the link is down, at whose end the input unit sets ``cut``, and
+chooses whether the other channel is channel 0 or channel 1 of the port. The
+other channel's packets are not framed, so it then owes one completion flit,
+which is all that a packet of 2 flits can owe. Its buffer is left out, so its
+completion stays ready until it is written. The write port takes an accepted
+flit first, then the completion of channel 0, then that of channel 1, as
+``write_vc`` in ``input_unit`` does, and neither channel decides a credit
+while a completion of the port is ready. The index is dropped when the other
+channel's completion is written, because with one channel cut the input unit
+treats both channels alike. A fall at which only the other channel has a
+packet open is the one-channel case with the channels swapped, so the model
+does not offer it.
 
 Pipeline model
 --------------
@@ -133,9 +157,32 @@ Link model:
 * completion: a ready completion (``cut`` set and room in the buffer) loses
   the write port to the other channel in at most 2 cycles in a row, which is
   the other channel's credit limit,
+* order: a completion flit of channel 1 is written only in a cycle in which
+  channel 0 has no completion ready, which means that channel 0 is not cut or
+  its buffer is full,
+* completion bound: while every cut channel has room in its buffer, the owed
+  completion flits are written one a cycle from the cycle after the cut, so
+  the last one is written at most 1 cycle after the cut with one channel cut
+  and at most 2 cycles after it with both,
+* credits after completion: in the cycle after the port's last completion
+  write, with the link up and no protocol error, each channel whose credits
+  given are below its limit decides a credit, which is on ``P_in_credit`` in
+  the next cycle,
 * deadlock: from every reachable state, once software stops, a state is
   reachable with the link up, everything empty and A holding credits up to
   the limit (a Rumur ``liveness`` property).
+
+The specification bounds the last completion write at 63 cycles after link-up
+with one channel cut and 126 cycles with both, that is one write a cycle for
+the at most 63 flits that a packet of 64 flits can owe on each cut channel.
+With packets of at most 2 flits a cut channel owes at most 1 flit, so the
+same rule gives 1 cycle per cut channel and 2 cycles with both. The model
+counts from the cycle after the cut, in which the completion writes start,
+and not from link-up. That cycle is never later than link-up, so this count
+is the stricter one and implies the bound of the specification. A completion
+whose channel is full in some cycle is left out of the count, since the
+hold-off bound covers it. The two cycles from the last completion write to
+``P_in_credit`` do not depend on the packet length.
 
 Pipeline model:
 
@@ -156,42 +203,58 @@ Pipeline model:
   credits allow, some flit moves within 4 cycles, so the node drains.
 
 Each model must also fail on a copy with one rule of the RTL undone. The link
-model has two such copies, one without the two-cycle low time of ``P_in_up``
-and one whose other channel returns credits while a completion is ready. The
-pipeline model has one with a bypass that ignores a read in flight.
+model has three such copies: one without the two-cycle low time of
+``P_in_up``, one whose other channel returns credits while a completion is
+ready, and one that writes the completion of channel 1 without waiting for
+that of channel 0. The pipeline model has one with a bypass that ignores a
+read in flight.
 
 Results
 -------
 
-Rumur 2025.02.02, checkers compiled with ``gcc -O2 -mcx16``, 4 threads, from
-``make model`` on this RTL:
+Rumur 2025.02.02 with unpacked states, checkers compiled with
+``gcc -O2 -mcx16``, one thread each, from ``make model MODEL_THREADS=1`` on
+this RTL. Other jobs shared the machine, at a load of 4 to 8 on 15 cores.
 
-======================================  ==========  ===========  ======  ========================================
-Run                                     States      Rules        Time    Result
-======================================  ==========  ===========  ======  ========================================
-link model                              991,866     31,672,011   222 s   no error, liveness proved
-pipeline model                          1,531,880   6,657,828    126 s   no error
-link, up pin without two-cycle low      109,680     1,452,575    3 s     error, as required
-link, credits while completion ready    387,918     8,316,048    21 s    error, as required
-pipeline, bypass during a read          34,845      58,362       17 s    error, as required
-======================================  ==========  ===========  ======  ========================================
+=======================================  ==========  ===========  ======  ========================================
+Run                                      States      Rules        Time    Result
+=======================================  ==========  ===========  ======  ========================================
+link model, this design as sender        601,974     18,331,850   214 s   no error, liveness proved
+link model, fastest partner as sender    619,940     18,949,437   230 s   no error, liveness proved
+pipeline model                           1,531,880   6,657,828    373 s   no error
+link, up pin without two-cycle low       77,225      1,083,945    8 s     error, as required
+link, credits while completion ready     492,457     13,400,787   103 s   error, as required
+link, channel 1 before channel 0         145,936     2,264,811    17 s    error, as required
+pipeline, bypass during a read           378,140     840,056      59 s    error, as required
+=======================================  ==========  ===========  ======  ========================================
 
-The whole target took 7 minutes. The pipeline time includes about 17 s for
-the comparison of the up-port choice. The copy without the two-cycle low time
-stops on either of the two traces under Findings, depending on the order in
-which the threads search. In this run it stopped after 9 cycles on the first,
-with the port left up after a protocol error. The copy that returns credits
-while a completion is ready stops when the other channel takes the write port
-from a ready completion in a third cycle in a row, and the copy with the early
-bypass stops when a flit that bypasses staging overtakes the read of the flit
-before it. Counts and times of the copies vary between runs for the same
-reason.
+The whole target took 17 minutes and at most 262 MB. Each link run spends
+about a third of its time on the liveness proof (about 70 s of the 214 s with
+this design as sender). An earlier run of the same target at a load of about
+9 took 282 s and 277 s for the two link runs. The pipeline model runs past
+five minutes on one thread.
+With the default of four threads an earlier ``make model`` took 126 s for it,
+including about 17 s for the comparison of the up-port choice. On one thread
+the search order is fixed, so states, rules and traces repeat from run to run,
+and only the times vary with the load.
+
+The copy without the two-cycle low time stops after 8 cycles on the first
+trace under Findings, with the port left up after a protocol error. The copy
+that returns credits while a completion is ready stops after 14 cycles, when
+the other channel takes the write port from a ready completion in a third
+cycle in a row. The copy that writes channel 1's completion without waiting
+stops after 10 cycles: a packet of 2 flits is open on both channels when B's
+enable bit is cleared, the other channel is channel 0, and in the next cycle
+both completion flits are ready and both are written. The copy with the early
+bypass stops after 10 cycles, when a flit that bypasses staging overtakes the
+read of the flit before it.
 
 Further copies, each with one rule changed, were run to see every check fail
 once. They are not part of ``make model``. Steps are rule firings in the
-trace, one per cycle. The copy with the lower completion bound was run on the
-present link model. The other link copies were run before the other channel's
-credit count was added, and were not repeated.
+trace, one per cycle. The two copies on both channels cut were run on the
+present link model, the copy with the lower hold-off bound on the model before
+both channels could be cut, and the other link copies before the other
+channel's credit count was added. They were not repeated.
 
 =================================================  ======================================================
 Change                                             Result
@@ -202,7 +265,9 @@ credit pin not gated by ``link_up``                credit lost or duplicated whi
 sender keeps its credits while the link is down    credit lost or duplicated while quiet, 10 steps
 credits returned while ``cut`` is set              credit lost or duplicated while quiet, 15 steps
 no completion of cut packets                       link does not drain (liveness), 19 steps, 453 s
-completion bound lowered to 1 cycle                completion lost the write port too long, 19 steps
+hold-off bound lowered to 1 cycle                  completion lost the write port too long, 19 steps
+bound with both channels cut lowered to 1 cycle    a completion was not written within the bound, 11 steps
+credit one cycle late after completion             no credit in the cycle after the last completion write, 11 steps
 read ahead without counting a read in flight       staging written while full, 11 steps
 output channel not held by a head                  head written into a held output channel, 6 steps
 held parent still offering credits                 head written into a held output channel, 6 steps
@@ -269,13 +334,13 @@ partner already holds or has in flight, which its credit limit bounds, and the
 completion is written once they are used. The link model counts the other
 channel's credits under this rule and asserts that a ready completion loses
 the write port in at most 2 cycles in a row, the other channel's limit in the
-model. With ``make model`` the link model passes (991,866 states, see
-Results). The bound is tight, since a copy that lowers it to 1 cycle fails.
+model. With ``make model`` the link model passes (see Results). The bound is
+tight, since a copy that lowers it to 1 cycle fails.
 
 The copy without the rule (``link_hold.m``, made and run by ``make model``)
-fails with ``a ready completion lost the write port for too long`` after 18
+fails with ``a ready completion lost the write port for too long`` after 14
 cycles. A head of 2 flits arrives behind one buffered flit, the link falls with
-that packet cut and the buffer full, and both ends come up again. When a flit
+that packet cut and the buffer full, and the link comes up again. When a flit
 leaves, the completion is ready, and the other channel, still given a credit
 in every cycle, takes the write port in three cycles in a row. Its count of
 credits given stays at 1, so the stream and the hold-off can go on without
@@ -293,6 +358,45 @@ last cycle before ``link_up`` falls is not driven on ``P_in_credit``.
 Accepting against ``link_up`` gives a protocol error on a legal flit, and
 driving the credit anyway gives A a credit that B does not count (see the
 changed copies above).
+
+Order of two completions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both channels cut the model finds no error. Two statements of the
+specification describe the RTL only in part, and the model follows the RTL.
+The specification says that channel 0 is completed first. The input unit
+gives channel 0 the write port only while its completion is ready, so while
+channel 0 waits for room in a full buffer, channel 1 completes first. The
+order property is written in this form.
+
+The specification also bounds the resume of a completion that waits for a
+full buffer at two cycles plus the credits that the partner still holds on the
+other channel. A channel 1 whose buffer gets room while channel 0 is still
+being completed waits for the rest of channel 0's completion, up to 63 cycles
+with no credit held, which stays within the 66 cycles given as the total. In
+the model channel 0 owes one flit, so this wait is one cycle and lies inside
+the hold-off bound of 2 cycles. The case follows from the RTL and is not
+checked by the model.
+
+Queued flits outlive a short link fall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is finding S6 of *Design review*. The output queue drops one entry a
+cycle while the link is down, and an up pin that falls stays low for at least
+two cycles, so only two entries of a channel are certain to be dropped. With
+``queue_depth`` set to 3 the link model fails with ``a body flit arrived where
+a head was expected`` after 12 cycles (655,110 states, 140 s on one thread,
+the link model otherwise unchanged). A holds a single-flit packet and the head
+of a 2-flit packet in its queue and the body in the crossbar register when a
+core reset of B, followed by an ``ENABLE`` write, keeps B's up pin low for
+exactly two cycles. A's link is down for two cycles and drops the single-flit
+packet and the head. The body stays in the queue and is sent on the first
+credit after link-up, where B expects a head.
+
+The link model in ``make model`` has 2 entries, which always drain in the two
+cycles, so it cannot show the fault. The released RTL keeps it, and the ECO of
+*ECO for stale output queue entries* drops stale entries after link-up too.
+The link model has not been run against that change.
 
 Decisions
 ---------
@@ -318,6 +422,21 @@ Decisions
   down. The count lets a flit take the write port in the cycle after its
   credit is decided, earlier than any partner can, which only widens what the
   completion bound must hold against.
+* The partner of the link model is a constant rather than a choice at the
+  start, and ``make model`` runs the model once for each value. One run over
+  both partners took 444 s on one thread for the model before both channels
+  could be cut (991,866 states, packed states).
+* The other channel can be cut only by a fall that cuts the modelled channel's
+  packet too, and its index is kept only while its own completion is owed. A
+  first version let it be cut at any fall and kept the index until both
+  channels were completed. On one thread its search had passed 1.33 million
+  states after 586 s when it was stopped.
+* The cycle rule takes a single choice where a core reset overrides the
+  others: no flit leaves B's buffer and the other channel stays quiet in a
+  cycle in which B is reset, and the other channel does not take A's link in a
+  cycle in which A is reset. With the guard terms ordered so that the cheap
+  ones come first, this lowered the run time by about an eighth at the same
+  state count.
 
 Not modelled
 ------------
@@ -326,8 +445,13 @@ Not modelled
   swapped, and misrouted packets, upstream ``err`` marks and the drop path of
   a link that is down in the pipeline model.
 * In the link model, the other channel's buffer, its sender and its packets.
-  It is never cut, so the order in which two cut channels complete is not
-  checked.
+  Its completion is one flit and never waits for room, so two channels that
+  wait for room at once, and a channel 1 that waits behind a longer completion
+  of channel 0, are not checked. Both channels are cut only by one fall, not
+  by a second fall while the modelled channel still waits for room. Since the
+  index is dropped with the other channel's completion, a fault that depends
+  on the index of a single cut channel is not seen (for example credits held
+  back only for channel 0's completion).
 * Parent inputs, child outputs 1 to 3 and the fourth child input in the
   pipeline model. Their logic is that of the modelled ones.
 * Throughput: that a backlogged channel sends a flit every cycle is measured by
@@ -336,7 +460,9 @@ Not modelled
   the pipeline register on the parents' link credits, which assertions in
   ``switch_allocator`` check against the counts.
 * Sizes: buffers of 2 and 5 flits stand for 64, output queues of 2 entries for
-  ``OQ_DEPTH``, and packets of 1 or 2 flits for 1 to 64.
+  ``OQ_DEPTH``, and packets of 1 or 2 flits for 1 to 64. On the link, 2
+  entries hide the fault under Findings (Queued flits outlive a short link
+  fall).
 
 Running
 -------
@@ -348,4 +474,5 @@ Running
 The target stops with an error when ``rumur`` is missing, when a checker
 reports an error or does not finish within 600 s, and when a changed copy
 passes. Logs are in ``build/model``. The thread count is fixed when Rumur
-writes the checker (``rumur --threads 4``).
+writes the checker. It is 4 unless ``MODEL_THREADS`` is given, and the figures
+under Results come from ``MODEL_THREADS=1``.

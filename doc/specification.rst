@@ -148,7 +148,9 @@ cycle, so this keeps the count adders out of the allocation path, and the flit
 is only counted a cycle longer as held. While ``cut`` is set, a cut channel
 that already holds 64 flits waits with its completion until one leaves, and
 the other channel returns credits meanwhile. When both channels of a port are
-cut, channel 0 is completed first.
+cut, channel 0's completion takes the write port first: channel 1 is completed
+only in cycles in which channel 0 has no completion ready, so while channel 0
+waits for room, channel 1 completes.
 
 The completion is bounded as follows. A packet is at most 64 flits long, so at
 most 63 completion flits are owed on a channel. Completion writes start in the

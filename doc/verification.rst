@@ -336,7 +336,8 @@ commas between them, run in turn in one simulation, each from its own reset
 of the node. Sign-off takes at most twelve bench entries, so the four
 completion and register runs (``holdoff``, ``both_cut``, ``full_cut`` and
 ``write_effect``) form one entry. The run ``dip`` is not among the twelve
-entries that sign-off makes, so ``make bench`` does not run it either. The run
+entries that sign-off makes, so ``make bench`` does not run it either;
+``make bench-dip`` runs it alone. The run
 ``random`` also takes ``+seed=N`` (1 unless given) and ``+rounds=N``, the
 number of seeds that it runs in turn from the first, each from both resets.
 Every run starts with both resets and checks that no port comes up and no

@@ -4,7 +4,8 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 600
 
 # The thread count is fixed when rumur writes the checker, not when it runs.
-MODEL_GEN = rumur --threads $(MODEL_THREADS)
+# Unpacked states check the link model faster, and every model fits in memory.
+MODEL_GEN = rumur --threads $(MODEL_THREADS) --pack-state off
 
 # A model passes when its checker finishes within the time-out and reports no
 # error. Each model must also fail on a copy with one rule of the RTL undone.
@@ -31,17 +32,26 @@ model-tool:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 
-# link protocol, a copy whose up pin can drop for a single cycle, and a copy
-# whose other channel still returns credits while a completion is ready
+# link protocol with this design and with the fastest partner as sender, a copy
+# whose up pin can drop for a single cycle, a copy whose other channel still
+# returns credits while a completion is ready, and a copy that completes
+# channel 1 without waiting for channel 0
 model-link: model-tool
 	$(MODEL_GEN) --output $(MODEL_DIR)/link.c model/murphi/link.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link $(MODEL_DIR)/link.c -lpthread
 	$(call model_pass,link)
+	sed 's/^  fast_partner: false;/  fast_partner: true;/' model/murphi/link.m > $(MODEL_DIR)/link_fast.m
+	if cmp -s model/murphi/link.m $(MODEL_DIR)/link_fast.m; then echo "model: link_fast is not a changed copy"; exit 1; fi
+	$(MODEL_GEN) --output $(MODEL_DIR)/link_fast.c $(MODEL_DIR)/link_fast.m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_fast $(MODEL_DIR)/link_fast.c -lpthread
+	$(call model_pass,link_fast)
 	sed 's/nb.own_up := b.enable & (b.own_up | !b.own_up_sent);/nb.own_up := b.enable;/' \
 	  model/murphi/link.m > $(MODEL_DIR)/link_dip.m
 	$(call model_fail,link_dip,model/murphi/link.m,ends with the port down|a head where the rest of a packet|flit without a credit on an up link)
 	sed 's/ & !completion_pending//' model/murphi/link.m > $(MODEL_DIR)/link_hold.m
 	$(call model_fail,link_hold,model/murphi/link.m,a ready completion lost the write port for too long)
+	sed 's/ & !accept_other & !zero_ready;/ \& !accept_other;/' model/murphi/link.m > $(MODEL_DIR)/link_order.m
+	$(call model_fail,link_order,model/murphi/link.m,channel 1 completed while channel 0 had a completion ready)
 
 # allocator pipeline, and a copy that bypasses staging while a read is in flight
 model-pipeline: model-tool

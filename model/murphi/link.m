@@ -7,6 +7,8 @@ const
   error_race: true;
   -- credit limit of the other channel, the smallest at which it can take the write port every cycle
   other_limit: 2;
+  -- the partner uses a credit one cycle after seeing it (the fastest allowed), not two as this design does
+  fast_partner: false;
 
 type
   depth_count: 0..buffer_depth;
@@ -15,11 +17,17 @@ type
   limit_value: 1..buffer_depth;
   other_count: 0..other_limit;
 
-  -- keep, write the enable bit to its other value, core reset, write the credit limit
+  -- keep, write the enable bit to its other value, core reset, and at the receiver write the credit limit
   control: enum { keep, toggle, reset, relimit };
+  sender_control: enum { sender_keep, sender_toggle, sender_reset };
 
-  -- the other channel takes the receiver's write port on a credit, or sends a flit without one
-  interference: enum { quiet, other_write, other_violation };
+  -- The other channel takes the receiver's write port on a credit, sends a flit
+  -- without one, or has a packet open in the cycle in which the modelled
+  -- channel's packet is cut, as channel 0 or as channel 1 of the port.
+  interference: enum { quiet, other_write, other_violation, open_zero, open_one };
+
+  -- the other channel owes a completion flit, and its index in the port
+  other_state: enum { uncut, cut_zero, cut_one };
 
   flit: record
     index: 0..1;
@@ -29,7 +37,6 @@ type
   end;
 
   sender: record
-    fast: boolean;
     enable: boolean;
     wait: gap_count;
     own_up: boolean;
@@ -79,7 +86,14 @@ type
     -- the write port in any cycle while that count is above 0, which covers a
     -- sender that never pauses and every sender slower than that.
     other_given: other_count;
+    other_cut: other_state;
     held_off: other_count;
+
+    -- Packets of at most 2 flits owe at most one completion flit per cut channel.
+    -- The count runs from the cut while every cut channel has room.
+    budget: 0..2;
+    room_lost: boolean;
+    completion_done: boolean;
   end;
 
   checker: record
@@ -94,13 +108,10 @@ var
 
 procedure reset_sender(var s: sender);
 var
-  fast: boolean;
   credit_in: boolean;
 begin
-  fast := s.fast;
   credit_in := s.credit_in;
   undefine s;
-  s.fast := fast;
   s.enable := false;
   s.wait := write_gap - 1;
   s.own_up := false;
@@ -140,7 +151,9 @@ begin
   r.credit_seen := false;
   r.limit := buffer_depth;
   r.other_given := 0;
+  r.other_cut := uncut;
   r.held_off := 0;
+  r.completion_done := false;
 end;
 
 procedure reset_checker();
@@ -198,7 +211,7 @@ end;
 
 function a_credit_now(): boolean;
 begin
-  return a.fast ? b_pin_credit() : a.credit_in;
+  return fast_partner ? b_pin_credit() : a.credit_in;
 end;
 
 function a_ready(): boolean;
@@ -232,21 +245,18 @@ begin
   return a_link_up() & b_link_up() & b_port_link_up() & !b.violated
        & !a.open & !a.xbar_valid & a.count = 0 & !a.out_valid & !a.pop
        & !b.port_valid & b.occupancy = 0 & !b.left & b.remaining = 0 & !b.cut
-       & !b.credit_decided & !b.credit_seen & (a.fast | !a.credit_in)
+       & !b.credit_decided & !b.credit_seen & (fast_partner | !a.credit_in)
        & a.credits = b.held & b.held = b.given & b.given >= b.limit
-       & a.free = queue_depth & b.other_given = other_limit;
+       & a.free = queue_depth & b.other_given = other_limit & b.other_cut = uncut;
 end;
 
-ruleset fast: boolean do
 startstate
 begin
-  a.fast := fast;
   a.credit_in := false;
   reset_sender(a);
   reset_receiver(b);
   reset_checker();
   settled := false;
-end;
 end;
 
 rule "settle"
@@ -256,27 +266,33 @@ begin
   settled := true;
 end;
 
-ruleset a_control: control; b_control: control; offer: 0..2; drain: boolean;
+ruleset a_control: sender_control; b_control: control; offer: 0..2; drain: boolean;
         other_send: boolean; other: interference do
 rule "cycle"
-  -- software and resets
-  a_control != relimit
-  & (a_control != toggle | a.wait = 0)
-  & (b_control != toggle | b.wait = 0)
-  & (b_control != relimit | b.wait = 0)
-  & (!settled | (a_control != reset & b_control != reset & b_control != relimit
-                 & (a_control != toggle | !a.enable) & (b_control != toggle | !b.enable)
-                 & other != other_violation))
-
-  -- the allocator offers a head of 1 or 2 flits, or the next flit of the open packet
-  & (offer = 0 | (a_control != reset & (a.open ? offer = 1 & flit_open() : head_open())))
+  -- a flit leaves the receiver's buffer
+  (!drain | b.stored > 0)
 
   -- the other channel
+  & (other = quiet
+     | (other = other_write & !b.port_valid & b_port_link_up() & !b.violated & b.other_given > 0)
+     | (other = other_violation & !settled & !b.port_valid & b_port_link_up() & !b.violated)
+     | ((other = open_zero | other = open_one)
+        & b_control != reset & !b_link_up() & b.remaining != 0 & !b.cut & b.other_cut = uncut))
   & (!other_send | a_ready())
-  & (other != other_write | (!b.port_valid & b_port_link_up() & !b.violated & b.other_given > 0))
-  & (other != other_violation | (!b.port_valid & b_port_link_up() & !b.violated))
 
-  & (!drain | b.stored > 0)
+  -- the allocator offers a head of 1 or 2 flits, or the next flit of the open packet
+  & (offer = 0 | (a_control != sender_reset & (a.open ? offer = 1 & flit_open() : head_open())))
+
+  -- software and resets
+  & (a_control != sender_toggle | a.wait = 0)
+  & (b_control != toggle | b.wait = 0)
+  & (b_control != relimit | b.wait = 0)
+  & (!settled | (a_control != sender_reset & b_control != reset & b_control != relimit
+                 & (a_control != sender_toggle | !a.enable) & (b_control != toggle | !b.enable)))
+
+  -- a reset overrides these choices, so only one of each is taken
+  & (a_control != sender_reset | !other_send)
+  & (b_control != reset | (!drain & other = quiet))
 ==>
 var
   na: sender;
@@ -295,8 +311,15 @@ var
   accept: boolean;
   accept_other: boolean;
   violation: boolean;
+  this_ready: boolean;
+  zero_ready: boolean;
+  one_ready: boolean;
+  complete_zero: boolean;
+  complete_one: boolean;
   completion_pending: boolean;
   complete: boolean;
+  complete_other: boolean;
+  other_credit: boolean;
   write: boolean;
   written: flit;
   credit: boolean;
@@ -341,7 +364,7 @@ begin
   else
     na.credits := 0;
   endif;
-  na.credit_in := a.fast ? false : pin_credit;
+  na.credit_in := fast_partner ? false : pin_credit;
 
   -- allocator for this output channel
   head := !a.open;
@@ -375,15 +398,28 @@ begin
   endif;
   na.free := a.free - (write_queue ? 1 : 0) + (a.pop ? 1 : 0);
 
-  -- receiver write port, incoming flits before completion
+  -- receiver write port, incoming flits before completion, channel 0 before channel 1
   accept := b_accept();
   accept_other := other = other_write;
   violation := other = other_violation;
-  completion_pending := completion_ready();
-  complete := completion_pending & !accept & !accept_other;
+  this_ready := completion_ready();
+  if b.other_cut = cut_zero then
+    zero_ready := true;
+    one_ready := this_ready;
+  else
+    zero_ready := this_ready;
+    one_ready := b.other_cut = cut_one;
+  endif;
+  completion_pending := zero_ready | one_ready;
+  complete_zero := zero_ready & !accept & !accept_other;
+  complete_one := one_ready & !accept & !accept_other & !zero_ready;
+  assert !(complete_one & zero_ready) "channel 1 completed while channel 0 had a completion ready";
+  complete := b.other_cut = cut_zero ? complete_one : complete_zero;
+  complete_other := b.other_cut = cut_zero ? complete_zero : complete_one;
   write := accept | complete;
+
   -- with no new credits the other channel can take the port at most other_limit times
-  if completion_pending & !complete then
+  if this_ready & !complete then
     assert b.held_off < other_limit "a ready completion lost the write port for too long";
     nb.held_off := b.held_off + 1;
   else
@@ -412,6 +448,34 @@ begin
   endif;
   nb.cut := (b.cut | !b_up) & nb.remaining != 0;
 
+  -- the other channel's completion
+  if other = open_zero then
+    nb.other_cut := cut_zero;
+  elsif other = open_one then
+    nb.other_cut := cut_one;
+  elsif complete_other then
+    nb.other_cut := uncut;
+  endif;
+
+  -- with room throughout, one completion flit a cycle from the cut on
+  if b.cut | b.other_cut != uncut then
+    if b.room_lost | (b.cut & b.occupancy = buffer_depth) then
+      nb.room_lost := true;
+      undefine nb.budget;
+    else
+      assert b.budget > 0 "a completion was not written within the bound";
+      nb.budget := b.budget - 1;
+    endif;
+  endif;
+  if (nb.cut & !b.cut) | (nb.other_cut != uncut & b.other_cut = uncut) then
+    nb.budget := (nb.cut ? 1 : 0) + (nb.other_cut != uncut ? 1 : 0);
+    nb.room_lost := false;
+  endif;
+  if !nb.cut & nb.other_cut = uncut then
+    undefine nb.budget;
+    undefine nb.room_lost;
+  endif;
+
   -- receiver buffer, whose counts take a flit off in the cycle after it leaves
   if drain then
     deliver(b.buffer[0]);
@@ -434,12 +498,19 @@ begin
 
   -- receiver credits, none on either channel while a completion is ready
   credit := b_up & !b.violated & !b.cut & !completion_pending & b.given < b.limit;
+  other_credit := b_up & !b.violated & b.other_cut = uncut & !completion_pending & b.other_given < other_limit;
   nb.credit_decided := credit;
-  if b_up then
-    nb.other_given := b.other_given + (!b.violated & !completion_pending & b.other_given < other_limit ? 1 : 0) - (accept_other ? 1 : 0);
+  if b_up & b.other_cut = uncut then
+    nb.other_given := b.other_given + (other_credit ? 1 : 0) - (accept_other ? 1 : 0);
   else
     nb.other_given := 0;
   endif;
+
+  -- both channels decide a credit in the cycle after the port's last completion write
+  if b.completion_done & b_up & !b.violated then
+    assert (credit | b.given >= b.limit) & (other_credit | b.other_given = other_limit) "no credit in the cycle after the last completion write";
+  endif;
+  nb.completion_done := (b.cut | b.other_cut != uncut) & !nb.cut & nb.other_cut = uncut;
   nb.credit_seen := pin_credit;
   if b_up & !b.cut then
     assert b.given + (credit ? 1 : 0) >= (leave ? 1 : 0) "a flit left without a credit given";
@@ -467,8 +538,8 @@ begin
   na.partner_up := b.own_up;
 
   -- configuration writes, the protocol error winning over a write
-  na.enable := a_control = toggle ? !a.enable : a.enable;
-  na.wait := wait_next(a.wait, a_control = toggle);
+  na.enable := a_control = sender_toggle ? !a.enable : a.enable;
+  na.wait := wait_next(a.wait, a_control = sender_toggle);
   if b.fault then
     nb.enable := false;
   elsif b_control = toggle then
@@ -480,7 +551,7 @@ begin
   endif;
 
   -- core resets
-  if a_control = reset then
+  if a_control = sender_reset then
     reset_sender(na);
   endif;
   if b_control = reset then
@@ -502,7 +573,7 @@ invariant "a protocol error ends with the port down"
 invariant "no credit lost or duplicated while the link is quiet"
   (a_link_up() & b_link_up() & b_port_link_up() & !b.violated & !b.cut
    & !a.out_valid & !b.port_valid & !b.credit_decided & !b.credit_seen
-   & (a.fast | !a.credit_in))
+   & (fast_partner | !a.credit_in))
   -> (a.credits = b.held & b.given = b.held + b.occupancy);
 
 liveness "the link drains once software stops"

@@ -86,7 +86,9 @@ Closed:
 - a completion of a cut packet can no longer be held off by the other
   channel: the bench run `holdoff` failed on the RTL before the change (first
   credit 350 cycles after link-up) and passes now; the link model checks it,
-  and a copy without the rule fails there
+  and a copy without the rule fails there; the link model now also cuts both
+  channels of the port at once and checks the order and the bound at its own
+  sizes (`doc/model_checking.rst`)
 - the completion with both channels cut, the completion that waits for a full
   buffer, and the cycle in which a write of `ENABLE`, `CREDIT_LIMIT` or `CTRL`
   acts, each checked at the pins by a bench run on a child and a parent port
