@@ -1,7 +1,8 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
+index 02d5348..336930e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -224,19 +224,31 @@ Output unit
+@@ -226,19 +226,32 @@ Output unit
  ~~~~~~~~~~~
  
  Each channel has a queue of ``OQ_DEPTH`` entries of flit and ``err``. Each
@@ -27,11 +28,12 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +down, and an entry's flag is cleared when the entry is written with the link
 +up. An entry written while the link is down keeps its flag, because its flit
 +was granted before the fall. A queue discards a stale head entry, one a cycle
-+with ``oq_pop`` as for a send, whether the link is still down or up again. So
-+every flit that waited when the link fell is discarded, however short the
++with ``oq_pop`` as for a send, whether the link is still down or up again,
++and while the link is down it discards its head entry whether stale or not.
++So every flit that waited when the link fell is discarded, however short the
 +drop, and a flit written after link-up leaves behind them. A drop lasts at
-+least two cycles and the discarding starts in its second, so at most
-+``OQ_DEPTH`` less one stale entries are left at link-up. Credits returned
++least two cycles and the discarding starts in its first, so at most
++``OQ_DEPTH`` less two stale entries are left at link-up. Credits returned
 +meanwhile are counted as usual.
  
  ``FLIT_COUNT`` counts sent flits. ``STALL_COUNT`` counts the cycles in which
@@ -45,6 +47,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  Credit loop of the output queue: a grant in cycle t writes the entry at the end
  of t+1, the entry is sent at the end of t+2 and ``oq_pop`` is seen by the
 diff --git a/rtl/output_unit.sv b/rtl/output_unit.sv
+index 43103bc..3a360f3 100644
 --- a/rtl/output_unit.sv
 +++ b/rtl/output_unit.sv
 @@ -28,6 +28,7 @@ module output_unit
@@ -71,7 +74,7 @@ diff --git a/rtl/output_unit.sv b/rtl/output_unit.sv
      end
    end
  
-@@ -88,19 +91,32 @@ module output_unit
+@@ -88,19 +91,34 @@ module output_unit
      for (int vc = 0; vc < NUM_VCS; vc++) begin
        not_empty[vc] = |entry_valid[vc];
        has_credit[vc] = (credit_count[vc] != '0) || credit_in[vc];
@@ -87,12 +90,14 @@ diff --git a/rtl/output_unit.sv b/rtl/output_unit.sv
  
 -  // a down link drains each queue one entry a cycle
 +  // Stale entries leave one a cycle, also after the link is up again, so
-+  // that pop keeps the allocator's count of free entries.
++  // that pop keeps the allocator's count of free entries. A down link
++  // discards the head also in the first cycle of a drop, before the flags
++  // are set, as the released unit did.
    always_comb begin
      for (int vc = 0; vc < NUM_VCS; vc++) begin
        sent[vc] = send && (send_vc == 1'(vc));
 -      leave[vc] = sent[vc] || (!link_up && not_empty[vc]);
-+      leave[vc] = sent[vc] || (not_empty[vc] && head_stale[vc]);
++      leave[vc] = sent[vc] || (not_empty[vc] && (head_stale[vc] || !link_up));
 +    end
 +  end
 +
