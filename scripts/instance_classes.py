@@ -11,6 +11,7 @@ CLASSES = [
     ("clock tree", r"clkbuf_|sram_tap_|sram_clock_|clk_"),
     ("hold buffers", r"hold\d|eco_hold"),
     ("port buffers", r"input\d|output\d"),
+    ("gates of ECO S6", r"eco_s6_"),
     ("timing and slew repair", r"rebuffer|load_slew|split|remap|gate_sizer|eco_"),
 ]
 MACRO = "fakeregfile_128x64"
@@ -43,7 +44,7 @@ def main():
     total = sum(counts.values())
     fill = counts["fill"]
     order = ["logic from synthesis", "timing and slew repair", "clock tree", "hold buffers",
-             "port buffers", "taps", "macros", "fill"]
+             "port buffers", "gates of ECO S6", "taps", "macros", "fill"]
     print(f"{'class':<24} {'instances':>10}")
     for cls in order:
         print(f"{cls:<24} {counts[cls]:>10}")
