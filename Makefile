@@ -429,11 +429,19 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
 eco-equiv: $(ECO_FINAL_NETLIST) eco-src
 	$(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(ECO_FINAL_NETLIST) $(BUILD)/eco_s6/equiv
 
+# the released netlist against the patched RTL must end as not equivalent
+# (exit 1), so that the job is seen to tell the change apart
+.PHONY: check-eco-equiv
+check-eco-equiv: $(FINAL_NETLIST) eco-src
+	status=0; $(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(FINAL_NETLIST) \
+	  $(BUILD)/eco_s6/equiv_released || status=$$?; \
+	  echo "equivalence of the released netlist with the patched RTL: exit $$status"; test $$status -eq 1
+
 # sign-off of the ECO: the own checks on its netlist, layout and chains, the
 # equivalence with the patched RTL, then the whole sign-off run of its
 # configuration; the target fails on either, after the run
 ECO_SO := $(BUILD)/eco_s6/signoff_steps
-ECO_OWN := eco-count eco-scan-sim eco-check eco-instances eco-equiv
+ECO_OWN := eco-count eco-scan-sim eco-check eco-instances eco-equiv check-eco-equiv
 .PHONY: eco-signoff eco-count eco-scan-sim eco-check eco-instances
 eco-count: $(ECO_FINAL_NETLIST) $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(ECO_FINAL_NETLIST)
