@@ -163,7 +163,8 @@ VIEW_CORNERS := SS TT FF
 VIEWS_RUN = VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/handoff_views.tcl
 
 .PHONY: handoff
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+handoff: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
   $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/$(TOP).gds \
   $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py $(HANDOFF)/$(TOP)_scan_chains.txt
@@ -423,6 +424,10 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach vt,L R SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty '^fakeregfile_128x64$$' --out $@
+
+.PHONY: eco-image
+eco-image: $(ECO_FINAL_DEF)
+	python3 scripts/layout_image.py --mark eco_s6_ --mark entry_stale $(ECO_FINAL_DEF) $(ECO_LAYOUT)/$(TOP)_final.png
 
 # equivalence of the ECO's netlist with the patched RTL
 .PHONY: eco-equiv
