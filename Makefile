@@ -353,18 +353,21 @@ signoff:
 
 # ECO S6: the committed tree with the patches of eco/ applied, in a copy, and
 # the dip run among the bench entries (joined to link_fail: sign-off takes
-# twelve entries at most). The copy is made again when the committed tree or
-# a patch changes, and its own build (synthesis) lies inside it.
+# twelve entries at most). The copy is made again when a patch or a committed
+# file that the copy builds from changes (documents and records aside), and
+# its own build (synthesis) lies inside it.
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/s6_drain.patch eco/s6_bench.patch
 ECO_DESIGN := $(BUILD)/eco/design_s6.json
+ECO_SOURCES := Makefile design.json rtl tb model sim constraints scripts flow signoff \
+  tools/tools.mk tools/synth.tcl tools/equiv.sh doc/specification.rst
 
 .PHONY: eco-src eco-bench eco-synth
 eco-src: $(ECO_SRC)/.made
 
 $(STAMPS)/eco_src.sha: FORCE
 	@mkdir -p $(@D)
-	@{ git archive --format=tar HEAD | sha256sum; sha256sum $(ECO_PATCHES); } | sha256sum > $@.new
+	@{ git ls-tree -r HEAD -- $(ECO_SOURCES); sha256sum $(ECO_PATCHES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/.made: $(STAMPS)/eco_src.sha
