@@ -8,7 +8,8 @@ run (``+test=NAME``), assertion or layout run that shows the fix holds. A
 second set of cases (S1 to S4) came from a later reading of the plan and the
 requirements. S5 came from the model checking work after the RTL was frozen,
 and its fix was reviewed on its own (see below). S6 came from the same work
-later, was confirmed by a bench run, and is open.
+later and was confirmed by a bench run. The released RTL keeps it, and its fix
+is an ECO on layout run R10, reviewed on its own as well.
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +185,16 @@ later, was confirmed by a bench run, and is open.
        interface allows. The down link drains the queue one entry a cycle,
        so two of four entries remain and leave after link-up: the partner
        receives body flits of a packet from before the drop.
-     - Open, not fixed in the released RTL. Planned as an ECO: each queue
-       entry gets a flag set while the link is down, and the queue drains
-       flagged entries one a cycle, after link-up too, before it sends; the
-       allocator keeps its count of free entries, which still rises by one
-       a cycle.
+     - Not fixed in the released RTL. Fixed by ECO S6 on R10: each queue
+       entry has a ``stale`` flag, set while the link is down or the core in
+       reset and cleared by a write with the link up. A stale head is
+       discarded one a cycle, after link-up too, and is neither sent nor
+       counted as a stall. The allocator's count of free entries still rises
+       by one a cycle.
      - ``dip`` (fails on the RTL: flits 3 and 4 of the old packet 4 and 5
-       cycles after link-up); link model with a queue of three or more
-       entries
+       cycles after link-up; passes on the ECO's RTL); equivalence of the
+       ECO's netlist with the patched RTL. Link model with the flags not
+       built
 
 Review of the completion rule
 -----------------------------
@@ -254,3 +257,65 @@ The review also found the specification's credit rule incomplete. It now
 names the protocol error and a ready completion among the conditions, and
 says that ``P_in_credit`` is the registered decision gated with the link
 state.
+
+Review of the discard rule
+--------------------------
+
+The change of S6 and its gate-level form (``eco/README.rst``) were reviewed
+from the requirements, the interface document and the specification alone.
+The cases were worked cycle by cycle from the first cycle with the link down.
+The patched output unit was then compared in lock step with a model of the
+gates over random inputs (200,000 cycles a seed at depths 2 to 6, with five
+broken copies of the gates all caught) and proved equal to it with Yosys's
+``equiv_induct``. A link model with an allocator that counts ``pop``, a
+partner that holds credits, resets and a scoreboard for every flit ran at
+depths 2 to 6, and at depth 4 it found no error in 11 seeds. The same model
+fails on the released unit. The node's bench, sign-off and the layout ECO
+were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 40 20
+
+   * - Case
+     - Verdict
+     - Result
+     - Covered by
+   * - Two-cycle drop with 1 to 4 entries queued
+     - holds
+     - The head leaves in each cycle of the drop, and any entry left is a
+       stale head after link-up and leaves without a send, a stall or a
+       credit. At most two stale entries are left at link-up.
+     - ``dip``, review's link model
+   * - Flit written in the first cycle after the fall
+     - holds
+     - It is stale from its write and is discarded.
+     - review's link model
+   * - Flit written after link-up behind stale entries
+     - holds; cannot occur at depth 4
+     - At depth 4 the last stale entry leaves in the cycle of the first new
+       write. At depths 5 and 6 order is kept and no new flit is lost.
+     - review's link model
+   * - Drop with no credit, drops on both channels, reset during a drop
+     - holds
+     - Discarding does not depend on credits, each channel discards with
+       its own ``pop``, and reset sets every flag.
+     - review's link model
+   * - Free entries, link credits, ``FLIT_COUNT``
+     - holds
+     - The allocator's count, the partner's credits and the flit count
+       matched in every cycle.
+     - review's link model
+   * - ``STALL_COUNT`` at ``OQ_DEPTH`` 5 and 6
+     - differs
+     - A new flit that waits behind stale entries with no credit is not
+       counted, so the register reads up to two below the interface's rule.
+       The release builds depth 4, where this cannot occur. Open.
+     - review's link model
+   * - First cycle of a core reset, gate-level form
+     - failed; fixed
+     - The first form gated the valid bits only out of reset, so it could
+       send where the patched RTL does not, and ``out_flit``, which has no
+       reset, differed. The equivalence job gave no answer on it. The gating
+       now holds in reset too, and the job passes.
+     - equivalence of the ECO's netlist with the patched RTL

@@ -1000,6 +1000,11 @@ the reason above. The twelve entries were also run with this bench, built in
 the same way, on the RTL, and all passed with the same cycle counts as
 before.
 
+The fix is ECO S6 (``eco/README.rst``). On its RTL the ``dip`` run passes in
+the sign-off's bench step, joined to the ``link_fail`` entry, and no flit
+from before a drop leaves after link-up. The released RTL keeps the fault, so
+``make bench-dip`` still fails and stays a listed miss.
+
 Checks seen failing
 -------------------
 

@@ -12,7 +12,8 @@ design review (*Design review*), and the bench run ``dip`` shows it on the
 released RTL (*Verification of the fat-tree switch node*, *Failing runs*).
 
 The fix is an RTL change to the output unit, kept as a patch so that the
-frozen RTL and the routed database of layout run R10 stay as they are.
+frozen RTL and layout run R10 stay as they are, and a layout ECO on R10's
+final database that makes the same change in gates.
 
 Change
 ------
@@ -27,18 +28,19 @@ Signal                        Rule
                               low or the core is in reset; a flag cleared when its entry is
                               written with ``link_up`` high
 ``head_stale``                the flag of the entry at the read pointer
-``leave`` (discard)           a stale head leaves, one entry a cycle, whether the link is down
-                              or up again, with ``oq_pop`` as for a send
+``leave`` (discard)           while the link is down the head leaves, as released; a stale head
+                              also leaves once the link is up again; one entry a cycle, with
+                              ``oq_pop`` as for a send
 ``ready``                     also requires the head not to be stale
 ``stall``                     also requires the head not to be stale
 ============================  ==================================================================
 
-The discarding after link-up keeps ``oq_pop`` at one entry a cycle for each
+Discarding after link-up keeps ``oq_pop`` at one entry a cycle for each
 channel, so the allocator's count of free entries and the parent credits of
-the up-port choice follow the queue as before. Flits written after link-up
-sit behind the stale entries and are sent once these have gone. The first
-stale entry leaves in the second cycle of a drop, so at most ``OQ_DEPTH`` less
-one are left at link-up.
+the up-port choice follow the queue as before. A flit written after link-up
+sits behind any stale entries and is sent once these have gone. Discarding
+starts in the first cycle of a drop and a drop lasts at least two cycles, so
+at most ``OQ_DEPTH`` less two stale entries are left at link-up.
 
 The following points were checked against the interface document.
 
@@ -52,166 +54,131 @@ The following points were checked against the interface document.
   the first cycle after it, is stale from its write.
 * ``FLIT_COUNT`` counts sent flits only, so discarded entries are not counted.
 * ``STALL_COUNT``. A stale head does not wait for a credit, because the
-  interface has already discarded it, so its cycles are not counted. The
-  register's own description (the head of the queue waited for a link credit
-  while the link was up) says the same, and the interface text stays as it
-  is.
+  interface has already discarded it, so its cycles are not counted.
 
-The review's plan set the flag only on valid entries. Here every flag is set
-while the link is down. That saves the gating with the valid bits and covers
-the flit written in the first cycle after the fall without relying on the
-two-cycle minimum of a drop. Both forms pass every bench run and the
-stand-alone simulation described below. The release also discarded an entry
-in the first cycle of a drop, before any flag is set. That term was left out
-of the discard rule, since the flags cover the same entries one cycle later,
-and with or without it the bench logs and the stand-alone simulation showed
-no difference.
+A first form of the patch dropped the release's discard while the link is
+down and relied on the flags alone. The form here keeps that term. Both pass
+every bench run, but with the term the change reduces exactly to gates around
+the released logic (below), with no gate of the routed design changed.
+
+Gate-level form
+---------------
+
+``flow/eco_s6.tcl`` adds the change to R10's routed netlist without changing
+any of its gates. The nets it needs are all flop outputs or clock-gate enables
+and are found by name: the valid bits, read pointers and ``pop`` of each
+channel, ``own_up`` and ``partner_up`` of the port (``link_up`` is their AND),
+the core reset synchroniser, and the ``ENA`` pin of each entry's clock gate,
+which is the entry's write.
+
+=====================  ========================================================================
+Gates                  Function
+=====================  ========================================================================
+head stale             two OAI22 (entries 0 and 1, 2 and 3) of the flags and read pointer bits
+valid bits, gated      each valid bit's functional loads moved to an AO221 that reads the bit
+                       as 0 while the link is up and the head stale; scan loads stay on the flop
+discard override       while the core is out of reset, the link up, the head stale and the
+                       queue not empty: read pointer turned, head's valid bit cleared (AO22 at
+                       each D pin) and ``pop`` set (OR2)
+stale flags            48 SDFH flops, next state NAND2 of reset-and-link-up and the
+                       flag-or-write; each put into the scan chain after the nearest pointer,
+                       valid or credit flop of its output unit, on that flop's clock leaf
+=====================  ========================================================================
+
+The gating holds in reset too, because ``out_flit`` has no reset and follows
+the send decision. A first form gated only out of reset and differed from the
+patched RTL in the first cycle of a core reset. The review found it, and the
+equivalence job gave no answer on it (exit 2, ``tools/logs/eco_s6_equiv.txt``)
+where the form here passes.
 
 Files
 -----
 
-==================  ====================================================================
-File                Contents
-==================  ====================================================================
-``s6_drain.patch``  ``rtl/output_unit.sv`` and the matching *Output unit* section of the
-                    specification (*Fat-tree switch node specification*)
-``s6_bench.patch``  ``tb/ft_tb_pkg.sv`` and ``tb/ft_node_tb.sv``: the ``dip`` run also
-                    reads ``STALL_COUNT`` of the cut channel. The ``dip`` row of the run
-                    table and a row of *Checks seen failing* in the verification
-                    document
-==================  ====================================================================
+==========================  ====================================================================
+File                        Contents
+==========================  ====================================================================
+``s6_drain.patch``          ``rtl/output_unit.sv`` and the matching *Output unit* section of the
+                            specification (*Fat-tree switch node specification*)
+``s6_bench.patch``          ``tb/ft_tb_pkg.sv`` and ``tb/ft_node_tb.sv``: the ``dip`` run also
+                            reads ``STALL_COUNT`` of the cut channel. The ``dip`` row of the run
+                            table and a row of *Checks seen failing* in the verification
+                            document
+``flow/eco_s6.tcl``         the edit on R10's final database, placed and routed
+``flow/eco_s6_final.tcl``   the stage-12 repair of the edited design and its final views
+``signoff/ft_node_s6.toml`` the ECO's sign-off configuration: the same limits, the patched
+                            copy's design file and a ``[frozen]`` table on R10's final DEF
+==========================  ====================================================================
 
-Both patches apply with ``patch -p1`` from the root of a copy of the
-repository, the RTL patch first. The sign-off of the patched design also needs
-the ``dip`` run among its bench entries. Sign-off takes at most twelve, so it
-joins the ``link_fail`` entry of ``design.json`` as ``+test=link_fail,dip``.
+``make eco-src`` copies the committed tree into ``build/eco/src``, applies both
+patches, joins ``dip`` to the ``link_fail`` bench entry (sign-off takes twelve
+entries at most) and writes the copy's design file with its paths from the
+project's root (``build/eco/design_s6.json``). ``make eco-layout`` runs the two
+layout steps, and ``make eco-signoff`` the ECO's own checks and then its whole
+sign-off run.
 
-::
+Checks of the RTL change
+------------------------
 
-  git clone REPO COPY
-  cd COPY
-  patch -p1 < eco/s6_drain.patch
-  patch -p1 < eco/s6_bench.patch
-
-The bench check of ``STALL_COUNT`` was added because a copy of the patched
-output unit that counts a stale head as a stall passed every bench run. After
-each two-cycle drop it reads 67, where the node held no credit for 64 cycles
-while the old packet waited before the fall and the register must read 63 to
-65. The patched RTL reads 65 there, and in the cases with ``ENABLE`` it reads
-73 after 73 cycles without a credit.
-
-Checks
-------
-
-Each check ran on a copy made by ``git clone`` of commit ``d21aece`` with the
-patches applied. The bench was built with Verilator as ``make bench`` builds it
-(``-j 4``), and each entry of ``design.json`` and ``+test=dip`` ran alone with
-``+period_ns=1``. The bench runs and synthesis were repeated on an unpatched
-copy for comparison. The release's sign-off figures are those of sign-off run
-S12.
-
-::
-
-  signoff run signoff/ft_node.toml --only design,bench,coverage,mutants -j 4 --out DIR
-  make synth count xcheck lint BUILD=DIR THREADS=4
+The sign-off checks of the patched copy ran as part of the ECO's sign-off
+runs (*Runs*, ``runs/eco_s6.rst``). The stand-alone checks below ran on
+copies outside the repository.
 
 =====================================  ==============================  ==============================
 Check                                  Released RTL                    With the change
 =====================================  ==============================  ==============================
-twelve bench entries                   all pass                        all pass, with the same
-                                                                       output
+twelve bench entries                   all pass                        all pass
 ``dip``                                fails: flits 3 and 4 of the     passes, no flit from before
-                                       old packet 4 and 5 cycles       the drop after link-up,
-                                       after link-up, 4,273 cycles     2,845 cycles
-sign-off bench step                    pass, 12 entries (run S12)      pass, 12 entries with
-                                                                       ``link_fail,dip``
-sign-off coverage, lines               607 of 607 (run S12)            614 of 614
-sign-off coverage, branches            166 of 166 (run S12)            168 of 168
+                                       old packet 4 and 5 cycles       the drop after link-up
+                                       after link-up
+sign-off coverage, lines               607 of 607                      614 of 614
+sign-off coverage, branches            166 of 166                      168 of 168
 sign-off mutants                       28 of 30, control 20 of 20      28 of 30, control 20 of 20
-                                       (run S12)
-four-state reset check                 pass                            pass
-lint                                   pass                            pass
 =====================================  ==============================  ==============================
 
 The two surviving mutants are the release's own (the child order of the
 up-port choice and an SRAM write clock, *Verification of the fat-tree switch
-node*). The sign-off's sample drew no mutant from the new logic, so the copies
-below were built by hand and run on all twelve entries and ``dip``. The copies
-that count a stale head as a stall and that set the flags only on valid
-entries were run with the bench patch, the others without it.
+node*). The sign-off's sample drew no mutant from the new logic, so copies of
+the first form of the patch were built by hand and run on all twelve entries
+and ``dip``. A stale head sent when a credit is there, a stale head counted as
+a stall, discarding only while the link is down (as released), a flag never
+cleared and a flag never set were each caught by ``dip`` or by every run. The
+bench check of ``STALL_COUNT`` was added because the copy that counts a stale
+head as a stall passed every run before it. After each two-cycle drop the
+patched RTL reads 65 where the node held no credit for 64 cycles while the old
+packet waited, and 73 after 73 cycles without a credit in the cases with
+``ENABLE``.
 
-======================================================  ========================================
-Copy of the patched output unit                         First failing run
-======================================================  ========================================
-stale head sent when a credit is there                  ``dip``
-stale head counted as a stall                           ``dip`` (``STALL_COUNT`` check above)
-discarding only while the link is down, as released     ``dip``
-flag never cleared                                      every run
-flag never set                                          ``link_fail``, ``dip``
-flag set only on valid entries, as first planned        none (a correct variant)
-======================================================  ========================================
+A stand-alone simulation of the first form, with random grants, credit
+returns and drops, passed seven seeds of 200,000 cycles and failed on the
+released unit. It was not repeated on the form here. The review below ran its
+own comparison of the form here with the gate-level construction, and a link
+model of the output unit at depths 2 to 6.
 
-A stand-alone simulation of the output unit, outside the repository, ran
-200,000 cycles per seed with random grants, credit returns and drops. Five
-seeds had drops of 2 to 6 cycles and a partner that holds at most three
-credits, and two had drops of 1 to 3 cycles, up times of at most 8 cycles and
-one credit. It checked that no flit written before or during a drop is sent,
-that every other flit is sent in order, that the node's credit count equals
-the partner's each cycle while the link is up, and that every entry is popped
-once. Seven seeds passed, with about 14,000 flits written behind a stale head
-in each of the first five. The same simulation fails on the released output
-unit.
+Review
+------
 
-Synthesis
----------
+The change and the gate-level form were reviewed from the requirements, the
+interface document and the specification alone, as S5 was (*Design review*,
+*Review of the discard rule*). The review worked the cases cycle by cycle,
+compared the patched unit in lock step with a model of the gates over random
+inputs, proved them equal with Yosys's ``equiv_induct`` and ran a link model
+with a counting allocator, a credit-holding partner and a scoreboard. It
+found the reset-cycle difference of the first gate-level form (fixed before
+the layout ECO ran), this note describing the first form of the patch (now
+rewritten), and a ``STALL_COUNT`` difference at ``OQ_DEPTH`` 5 and 6 that is
+listed as open.
 
-The patched copy was synthesized by ``make synth count`` with the release's
-script and approved list. The unpatched copy, synthesized the same way, gave a
-netlist identical to the release's.
+Open
+----
 
-====================  ==================  ==================  ==================
-Figure                Released RTL        With the change     Difference
-====================  ==================  ==================  ==================
-cells                 54,965              55,099              +134
-flops                 16,586              16,634              +48
-cell area (um2)       12,241.152          12,268.679          +27.527
-off-list instances    0                   0
-SLVT share            2.4%                2.5%
-====================  ==================  ==================  ==================
-
-The 48 new flops are the ``entry_stale`` flags (6 ports, 2 channels, 4
-entries), each a DFFHQN with its set merged into the next-state logic, like
-the other control flops. Synthesis re-optimized the flat design and changed
-the cell mix throughout, so the difference of 86 logic cells is a net figure
-and not a list of added gates. The layout ECO adds the change by hand: per
-channel four flags with their next-state gates, the four-way selection of the
-head's flag, one more input to ``ready`` and ``stall``, and the changed
-discard term, with one signal per port for reset or link down. None of the
-twenty worst paths that synthesis reports passes through the new logic.
-
-Still to do
------------
-
-* The layout ECO on the routed database of layout run R10: the 48 flags as
-  scan flops (SDFH) like every other flop, stitched into the 32 chains by
-  location (R10 has 518 or 519 flops a chain, so one or two more a chain keep
-  them within 5% and under 800), the new gates placed beside each output unit,
-  and the changed nets routed. Its netlist is then proved equal to the patched
-  RTL, and the off-list count must stay at zero.
-* Its sign-off configuration, with the same limits, a ``[frozen]`` table for
-  R10 and its own targets, and the bench entries above, and a ``make`` step
-  that applies these patches to a copy before the ECO runs.
-* A fresh review of the change from the requirements and the specification,
-  as for S5, and then the design review's S6 row and the verification
-  document's *Failing runs* section brought up to date.
-* The link model of the model checking with a queue of three or more entries
-  was not run against the change.
-
-Not checked
------------
-
-No run places a flit behind stale entries through the whole node: in ``dip``
-the new packets arrive 11 or more cycles after link-up, when the queue holds
-no stale entry. Only the stand-alone simulation covers that case. The bench
-does not drop the link in the ``random`` run. Timing of the change was seen
-only in synthesis, which uses ideal clocks and wires estimated by fan-out.
+* At ``OQ_DEPTH`` 5 and 6, which the parameter allows but the release does
+  not build, a new flit can wait behind stale entries with no credit, and
+  ``STALL_COUNT`` then reads up to two below the interface's rule. At depth 4
+  no new flit waits behind a stale entry.
+* The link model of the model checking (*Model checking of the link
+  protocol*) was not extended with the flags, so its run with a queue of three
+  or more entries still fails on the released rule and was not run against
+  the change.
+* No bench run places a flit behind stale entries through the whole node: at
+  depth 4 this cannot happen, and in ``dip`` the new packets arrive 11 or more
+  cycles after link-up.
