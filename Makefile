@@ -159,8 +159,12 @@ ci:
 HANDOFF := $(BUILD)/handoff
 FINAL_DEF := $(BUILD)/layout/$(TOP)_final.def
 FINAL_GDS := $(BUILD)/layout/$(TOP)_final.gds
+# the layout that the views are written from (the ECO names its own)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_GDS := $(FINAL_GDS)
+HANDOFF_CHAINS := $(BUILD)/layout/scan_chains.txt
 VIEW_CORNERS := SS TT FF
-VIEWS_RUN = VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/handoff_views.tcl
+VIEWS_RUN = VIEWS_DEF=$(HANDOFF_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/handoff_views.tcl
 
 .PHONY: handoff
 handoff: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv \
@@ -169,16 +173,16 @@ handoff: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv \
   $(HANDOFF)/$(TOP).gds \
   $(HANDOFF)/approved.txt $(HANDOFF)/approved_cells.py $(HANDOFF)/$(TOP)_scan_chains.txt
 
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: $(FINAL_DEF) scripts/handoff_views.tcl
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv &: $(HANDOFF_DEF) scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF)
 	VIEWS_KIND=abstract VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/abstract.log
 
 # The parasitics are extracted by OpenROAD's extractor, the sign-off's, which
 # the router's own extraction missed by up to 12 ps on a path (tools/README.rst).
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
-$(HANDOFF)/$(TOP).spef: $(FINAL_DEF) scripts/handoff_views.tcl
+$(HANDOFF)/$(TOP).spef: $(HANDOFF_DEF) scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF)
-	VIEWS_KIND=spef VIEWS_DEF=$(FINAL_DEF) VIEWS_OUT=$(HANDOFF) VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	VIEWS_KIND=spef VIEWS_DEF=$(HANDOFF_DEF) VIEWS_OUT=$(HANDOFF) VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD_RUN) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF)/spef.log
 
 # Each corner's Liberty is written in a session of its own, without the input
@@ -200,10 +204,10 @@ $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF)/$(TOP)_shift_%.sdc &: $(SDC_FUNC) $(SDC_
 	    $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/sdc_$${mode}_$*.log; \
 	done
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_scan_chains.txt: $(BUILD)/layout/scan_chains.txt $(FINAL_DEF)
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF_DEF)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -238,7 +242,7 @@ READBACK_RUN = READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$(1) READBACK_LIBS="$(c
 handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MODES),\
   $(HANDOFF_CHECK)/netlist_$(corner)_$(mode).tsv) $(HANDOFF_CHECK)/model_$(corner).tsv)
 	@failed=0; \
-	$(READBACK) abstract --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) --pins $(HANDOFF)/$(TOP)_pins.csv \
+	$(READBACK) abstract --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF_DEF) --pins $(HANDOFF)/$(TOP)_pins.csv \
 	  --netlist $(HANDOFF)/$(TOP).v --gds $(HANDOFF)/$(TOP).gds | tee $(HANDOFF_CHECK)/abstract.txt || failed=1; \
 	for mode in $(READBACK_MODES); do for corner in $(READBACK_CORNERS); do \
 	  $(READBACK) sdc --sdc $(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc --mode $$mode --netlist $(HANDOFF)/$(TOP).v \
@@ -253,7 +257,7 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	cat $(HANDOFF_CHECK)/prepare.txt; grep -q -- '-- 0 failed' $(HANDOFF_CHECK)/prepare.txt || failed=1; \
 	$(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK) --corners $(READBACK_CORNERS) \
 	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
-	  --def-digest $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
+	  --def-digest $$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
 	echo "bad inputs, each must fail:"; \
 	python3 tests/cases/handoff_model_shift.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/model_shift || failed=1; \
 	if $(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK)/model_shift --corners $(READBACK_CORNERS) \
@@ -262,7 +266,7 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	  echo "FAIL  the model with a raised hold figure passed"; failed=1; \
 	else grep 'FAIL' $(HANDOFF_CHECK)/model_shift.txt; grep -q 'FAIL  model SS s_axi_bready hold' $(HANDOFF_CHECK)/model_shift.txt || failed=1; fi; \
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECK)/moved_pin.lef; \
-	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(FINAL_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
+	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(HANDOFF_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
 	  echo "FAIL  the abstract with a moved pin passed"; failed=1; \
 	else grep 'FAIL' $(HANDOFF_CHECK)/moved_pin.txt; grep -q 'differ: child0_in_flit\[5\]' $(HANDOFF_CHECK)/moved_pin.txt || failed=1; fi; \
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/$(TOP)_func_SS.sdc; } > $(HANDOFF_CHECK)/sourced.sdc; \
@@ -428,6 +432,19 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	  $(foreach vt,L R SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty '^fakeregfile_128x64$$' --out $@
 
+# hand-off views of the ECO's layout, and their read-back against its
+# sign-off run
+ECO_HANDOFF := $(BUILD)/eco_s6/handoff
+ECO_HANDOFF_VARS := HANDOFF=$(ECO_HANDOFF) HANDOFF_DEF=$(ECO_FINAL_DEF) HANDOFF_GDS=$(ECO_FINAL_GDS) \
+  HANDOFF_CHAINS=$(ECO_CHAINS)
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_VARS) HANDOFF_CHECK=$(BUILD)/eco_s6/handoff_check \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_s6
+
 .PHONY: eco-image
 eco-image: $(ECO_FINAL_DEF)
 	python3 scripts/layout_image.py --mark eco_s6_ --mark entry_stale $(ECO_FINAL_DEF) $(ECO_LAYOUT)/$(TOP)_final.png
@@ -460,8 +477,10 @@ eco-check: $(ECO_FINAL_DEF) $(ECO_CHAINS)
 eco-instances: $(ECO_FINAL_DEF)
 	python3 scripts/instance_classes.py $(ECO_FINAL_DEF) | tee $(BUILD)/eco_s6/instances.txt
 
+ECO_OWN_AFTER := eco-handoff-check
+
 eco-signoff:
-	$(MAKE) --no-print-directory eco-gds eco-synth
+	$(MAKE) --no-print-directory eco-gds eco-synth eco-handoff
 	@mkdir -p $(ECO_SO)
 	@rm -f $(ECO_SO)/steps.txt $(ECO_SO)/summary.txt
 	@passed=0; failed=0; failures=""; \
@@ -475,6 +494,14 @@ eco-signoff:
 	done; \
 	status=0; signoff run signoff/$(TOP)_s6.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo "sign-off run: exit status $$status"; \
+	for step in $(ECO_OWN_AFTER); do \
+	  if $(MAKE) --no-print-directory $$step > $(ECO_SO)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(ECO_SO)/$$step.log)" | tee -a $(ECO_SO)/steps.txt; \
+	done; \
 	if [ $$failed -gt 0 ]; then \
 	  for step in $$failures; do echo "own check FAILED: $$step ($(ECO_SO)/$$step.log)"; done; \
 	fi; \

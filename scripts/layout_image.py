@@ -26,11 +26,12 @@ STYLE = [
     ("LVT", 0x40a040, 0),
     ("SLVT", 0xd04040, 0),
     ("SRAM", 0xe0c040, 0),
+    ("MARKED", 0x000000, 0),
 ]
 POWER = [("M8", 0xb070e0, 5), ("M9", 0x70b070, 5)]
 
 
-def read_def(path, power):
+def read_def(path, power, names):
     kit = os.path.join(os.environ["FLOW_HOME"], KIT_LEF)
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -42,12 +43,14 @@ def read_def(path, power):
     config.produce_pins = False
     config.produce_via_geometry = False
     config.macro_resolution_mode = 1
+    if names:
+        config.instance_property_name = 1
     layout = db.Layout()
     layout.read(path, options)
     return layout
 
 
-def flat_picture(layout, power):
+def flat_picture(layout, power, marks):
     """One box per instance, on a layer by kind, plus blockages and the mesh."""
     picture = db.Layout()
     picture.dbu = layout.dbu
@@ -57,7 +60,10 @@ def flat_picture(layout, power):
     top.shapes(layers["DIE"]).insert(source.bbox())
     for instance in source.each_inst():
         name = instance.cell.name
-        if name.startswith(MACRO):
+        instance_name = str(instance.property(1) or "").replace("\\", "") if marks else ""
+        if any(mark in instance_name for mark in marks):
+            kind = "MARKED"
+        elif name.startswith(MACRO):
             kind = "SRAM"
         elif name.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
@@ -83,9 +89,16 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200, help="image width in pixels")
     parser.add_argument("--power", action="store_true", help="draw the M8 and M9 mesh too")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="draw instances whose name holds this text in black (repeatable)")
     args = parser.parse_args()
 
-    layout = flat_picture(read_def(args.def_file, args.power), args.power)
+    layout = flat_picture(read_def(args.def_file, args.power, args.mark), args.power, args.mark)
+    marked = layout.top_cell().shapes(layout.layer(db.LayerInfo("MARKED"))).size()
+    if args.mark:
+        print(f"marked instances: {marked}")
+        if marked == 0:
+            sys.exit("no instance matches --mark")
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
