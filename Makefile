@@ -257,7 +257,7 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	cat $(HANDOFF_CHECK)/prepare.txt; grep -q -- '-- 0 failed' $(HANDOFF_CHECK)/prepare.txt || failed=1; \
 	$(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK) --corners $(READBACK_CORNERS) \
 	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
-	  --def-digest $$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
+	  --def-path $(HANDOFF_DEF) --def-digest $$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1) | tee $(HANDOFF_CHECK)/timing.txt || failed=1; \
 	echo "bad inputs, each must fail:"; \
 	python3 tests/cases/handoff_model_shift.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/model_shift || failed=1; \
 	if $(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK)/model_shift --corners $(READBACK_CORNERS) \

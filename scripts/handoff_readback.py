@@ -491,9 +491,12 @@ def timing(args):
     report = Report(f"timing read back, tolerance {args.tolerance:g} ps")
     summary = json.load(open(os.path.join(args.signoff, "report.json")))
     figures = summary["figures"]
-    digest = summary.get("inputs", {}).get("build/layout/ft_node_final.def")
-    if digest and args.def_digest:
-        report.check(digest == args.def_digest, f"sign-off report is of this DEF (sha256 {digest[:12]})")
+    if args.def_digest:
+        digest = summary.get("inputs", {}).get(args.def_path)
+        if digest is None:
+            report.check(False, f"sign-off report lists no input {args.def_path}")
+        else:
+            report.check(digest == args.def_digest, f"sign-off report is of this DEF (sha256 {digest[:12]})")
 
     def compare(label, readback, signoff):
         if readback is None or signoff is None:
@@ -611,6 +614,8 @@ def main():
     command.add_argument("--ports", nargs="+", required=True)
     command.add_argument("--tolerance", type=float, required=True)
     command.add_argument("--def-digest")
+    command.add_argument("--def-path", default="build/layout/ft_node_final.def",
+                         help="the DEF as the sign-off report names it among its inputs")
     command.set_defaults(run=timing)
 
     args = parser.parse_args()
