@@ -22,7 +22,13 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-design (``build/layout/ft_node_final.def`` and its GDS).
+design (``build/layout/ft_node_final.def`` and its GDS). ``make eco-handoff``
+writes the same set into ``build/eco_s6/handoff/`` from layout E3, which is
+R10 with ECO S6, the fix for a link drop that leaves flits in an output queue
+(*ECO S6 on layout run R10* in the run records). E3 keeps R10's outline, pins
+and pin order, which its sign-off checks against R10, so the abstracts agree.
+Its netlist, parasitics and timing models differ, and its sign-off and
+read-back figures are given in that record.
 
 ============================  =============================================================
 File                          Contents

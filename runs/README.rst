@@ -46,6 +46,8 @@ R9     ``gds``           final, GDS            +23.6      0          +4.8       
                                                signoff               signoff                                         run R10
 R10    ``gds``           final, GDS            +33.1      0          +10.4        0         0            14,453      Whole sign-off of layout
                                                signoff               signoff                                         run R10
+E3     ``eco-gds``       ECO S6 on R10's       +19.4       0          +10.2          0         0            14,527        ECO S6 on layout run
+                         final database        signoff               signoff                                         R10
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
@@ -80,11 +82,16 @@ from synthesis to GDS, and both had whole sign-off runs (Whole sign-off of
 layout run R10). R9's passed and is kept for comparison; R10 is the layout of
 record.
 
+E3 is not a layout from synthesis. It is ECO S6 made by ``make eco-layout`` on
+R10's final database, with the patched RTL's change added as gates and the
+stage-12 repair run after it (ECO S6 on layout run R10). Its figures are
+those of its own sign-off run S13.
+
 Check runs
 ----------
 
-These runs checked the sign-off target and the hand-off views on R10's
-layout, without a new layout.
+These runs checked the sign-off targets and the hand-off views on R10's
+layout and on layout E3 (ECO S6).
 
 =====  ==========================================================  ==========================================================
 Run    Command, commit                                             Result
@@ -100,4 +107,13 @@ B1     ``make signoff THREADS=8 SO=build/signoff_demo/steps        own check ``c
        build/signoff_demo/run"``, where COPY is the final          ended PARTIAL with status 0, the other four own checks
        netlist with one NAND2x1 changed to the off-list NAND2xp5   passed, and the target printed ``own check FAILED:
        by ``tests/cases/off_list_swap.py``, commit ``f50b71b``     count-final`` after the verdict and failed
+V1     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a     SIGNOFF PASS, 29 passed, with R10's final DEF rebuilt
+       clean clone of commit ``c6836b8`` in an empty build         (same SHA-256 sum); own checks 4 passed, 1 failed: the
+       folder                                                      read-back found no hand-off netlist or abstract, which
+                                                                   ``make handoff`` did not name; no release
+S13    ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record`` on    SIGNOFF PASS ft_node_s6, 29 passed; own checks 6 passed,
+       layout E3, commit ``6f568b3``                               0 failed; the record gained the ECO's figures
+H3     ``make eco-handoff eco-handoff-check THREADS=8`` on E3's    passed: views written from E3, every timing comparison
+       views and S13, commit ``e4d36ae`` with the read-back's      within the tolerance, the bad inputs failed; a DEF that
+       DEF check naming the ECO's DEF                              the report does not list fails the DEF check
 =====  ==========================================================  ==========================================================

@@ -19,3 +19,23 @@ ft_node,setup_slack_ns,0.033058
 ft_node,synth_cells,54953
 ft_node,timed_endpoints,70112
 ft_node,wire_length_um,540330
+ft_node_s6,bench_both_cut_credit_cycles,126
+ft_node_s6,bench_both_cut_tail_cycles,128
+ft_node_s6,bench_full_cut_resume_cycles,65
+ft_node_s6,bench_head_latency_cycles,5
+ft_node_s6,bench_holdoff_credit_cycles,64
+ft_node_s6,bench_holdoff_tail_cycles,66
+ft_node_s6,bench_link_load_pct,100
+ft_node_s6,bench_up_two_channel_load_pct,100
+ft_node_s6,cell_area_um2,11155.8
+ft_node_s6,core_area_um2,25724.6
+ft_node_s6,die_area_um2,26465.4
+ft_node_s6,excepted_endpoints,0
+ft_node_s6,exceptions,2
+ft_node_s6,hold_slack_ns,0.010228
+ft_node_s6,period_ns,1
+ft_node_s6,power_mw,143.843
+ft_node_s6,setup_slack_ns,0.019401
+ft_node_s6,synth_cells,56787
+ft_node_s6,timed_endpoints,70304
+ft_node_s6,wire_length_um,544050

@@ -42,7 +42,7 @@ power assumed in the limits (power and IR drop).
 | Completion, both channels cut | first credit within 128 cycles of link-up | 126 cycles; channel 1's last flit out at 128 (bound 132), after channel 0's | bench `both_cut`, S12 |
 | Completion over a full buffer | resumes within 66 cycles of a flit leaving | 65 cycles, also with a lower limit written after the credits returned | bench `full_cut`, S12 |
 | Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` each in the exact cycle | bench `write_effect`, S12 |
-| Link drop with flits queued | every waiting flit of the port discarded (interface, Link failure) | **not met**: after a two-cycle drop two flits of an old packet leave after link-up | bench `dip`, outside sign-off (S6) |
+| Link drop with flits queued | every waiting flit of the port discarded (interface, Link failure) | **not met** in the released RTL and R10: after a two-cycle drop two flits of an old packet leave after link-up; met by ECO S6 (below) | bench `dip`: outside sign-off on the released RTL, in the sign-off bench of ECO S6 |
 | Up-port choice and credit decrement | one cycle | allocator assertions hold in every run; `up_two_channel_load_pct` 100 | bench `upport`, R10 run |
 | Size | about 48,000 instances, 12 SRAMs | planned size corrected by the first synthesis to about 55,000 cells at `OQ_DEPTH` 4, the floor set by the output-queue loop (`runs/synthesis.rst`); 54,953 synthesized; after layout see below | synthesis, R10 |
 | Off-list instances | 0 | 0 in the final netlist, after the ECO stage | `make signoff` own check, R10 |
@@ -69,6 +69,32 @@ recognised by the instance names that its stage gives):
 | SRAM macros | 12 |
 | all but fill | 68,801 |
 | fill | 368,559 |
+
+### ECO S6
+
+ECO S6 (`eco/README.rst`, `runs/eco_s6.rst`) adds a stale flag to each
+output queue entry, so that a link drop discards every waiting flit. Its
+layout E3 is R10's final database with 540 cells added by a script and 84
+buffers from the repair, every other R10 cell in place but two that the
+repair resized and legalized. Its own sign-off configuration
+(`signoff/ft_node_s6.toml`, same limits, a frozen table on R10's final DEF)
+passed its whole sign-off run S13 (`make eco-signoff`). Figures from S13,
+where they differ from R10's:
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Setup | as above | func +19.4 ps, shift +5,553 ps | sign-off S13 |
+| Hold, func and shift | SS and FF | SS +31.6 ps, FF +10.2 ps | sign-off S13 |
+| Link drop with flits queued | every waiting flit discarded | met: no flit from before a two-cycle drop after link-up | bench `dip` in the `link_fail` entry, S13 |
+| Coverage | 90% lines and branches | 100% (614 of 614) and 100% (168 of 168) | S13 |
+| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | S13 |
+| Off-list instances, SLVT share | 0, at most 32% | 0; 4.9% (3,289 of 67,080) | ECO own checks |
+| Scan chains | 32, within 5%, none over 800 | 518 to 527 flops, all shifting | ECO own checks |
+| Equivalence | the layout's netlist equals the RTL | equal to the patched RTL; R10's netlist is not | ECO own checks |
+| Frozen | pins, pin order, outline, placement and clock tree of R10 | kept; 624 cells added, 118 resized, 2 moved (listed), 0 removed | sign-off S13 |
+| Power | (reported) | 143.8 mW at TT in the workload run (*estimate*) | sign-off S13 |
+| Static IR drop | at most 2% per rail | 0.89% on the worse rail (*estimate*) | sign-off S13 |
+| Instances | about 48,000, 12 SRAMs | 69,425 placed, all but fill | ECO own checks |
 
 ## Status
 
@@ -121,6 +147,18 @@ Closed:
   of the flip-flops; 37.8% of the flip-flops sit behind a clock gate; the
   largest recovery in the logic, a clock gate per staging slot, would take
   about 6.7 mW (`runs/power_r10.rst`, `make power-groups`, integration notes)
+- ECO S6 for fault S6: the RTL change is a patch in `eco/` applied to a
+  copy; `flow/eco_s6.tcl` makes the same change in gates on R10's routed
+  database (540 cells, the released gates unchanged) and the stage-12 repair
+  closes its timing; the ECO's netlist is proved equal to the patched RTL
+  (and R10's is not); its own configuration passed its whole sign-off run
+  S13, its own checks passed, and its hand-off views were written and read
+  back; the change and its gates had a fresh review, which found a
+  reset-cycle difference in the first gate-level form, fixed before the
+  layout ECO ran (`eco/README.rst`, `runs/eco_s6.rst`, design review)
+- a release run from a clean clone found that `make handoff` never wrote
+  the hand-off netlist, abstract and pin table, so that the read-back failed
+  in a clean build; the target now names them (run V1 in `runs/README.rst`)
 - the stage reruns from the floorplan seen once in an earlier session: a
   stage's stamp holds the router's command line with its thread count, so a
   call with another `THREADS` redoes every stage; layouts of record use
@@ -128,18 +166,21 @@ Closed:
 
 Open:
 
-- **S6, a fault of the released design**: an output queue discards one entry
-  a cycle while its link is down, so after the shortest link drop the
-  interface allows (two cycles) two flits of a packet from before the drop
-  leave after link-up. The bench run `dip` fails on the released RTL (flits
-  3 and 4 of the old packet 4 and 5 cycles after link-up); it is kept in the
-  bench and is not a sign-off entry, since it would stop every run
-  (`make bench-dip`). The fix is an ECO. Its RTL change is a patch in `eco/`
-  (a stale flag for each output queue entry, 48 flops and about 90 to 120
-  gates): on a patched copy every bench entry and `dip` pass, with coverage
-  614 of 614 lines and 168 of 168 branches and mutants 28 of 30 and 20 of 20
-  (`make eco-bench`, `eco/README.rst`). The layout ECO on R10's routed
-  database and its own sign-off configuration and run are not made
+- S6 in the released RTL and in R10: an output queue discards one entry a
+  cycle while its link is down, so after a two-cycle drop two flits of an
+  old packet leave after link-up. `make bench-dip` fails on the released RTL
+  and stays a listed miss; the fix is ECO S6 (closed above)
+- with ECO S6, at `OQ_DEPTH` 5 and 6 (allowed by the parameter, not built) a
+  new flit can wait behind stale entries with no credit, and `STALL_COUNT`
+  then reads up to two below the interface's rule; at depth 4 this cannot
+  occur (design review, Review of the discard rule)
+- the Murphi link model has no stale flags: with a queue of three or more
+  entries it still fails on the released discard rule and was not run
+  against ECO S6; no bench run places a flit behind stale entries through the
+  whole node, which at depth 4 cannot happen
+- the specification's resume bound for a cut over a full buffer was argued
+  for one cut channel; with both channels cut, channel 1's completion waits
+  behind channel 0's, and no run checks the resume bound in that case
 - the timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (20 to 33 ps below sign-off, the safe side) but
   `s_axi_wready` with it; why the model writer treats inputs and outputs of
@@ -182,7 +223,19 @@ and found each equal to R10's, so every figure of the targets table above
 holds for the release unchanged: setup +33.1 ps, hold +10.4 ps at FF and
 +32.0 ps at SS, skew 29.3 ps, IR drop 0.89%, power 143.7 mW, 66,444 placed
 instances, throughput 100%, head latency 5 cycles, completion bound 64 and
-66 cycles. Later commits change documents only.
+66 cycles. Release 1.0 is R10 with the released RTL, and keeps fault S6.
+
+A first run for release 1.1, the same command on a clean clone of commit
+`c6836b8` (before the ECO's configuration was made), rebuilt R10 with the
+same final DEF and ended `SIGNOFF PASS ft_node: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, but its own checks ended 4
+passed, 1 failed: the read-back found no hand-off netlist or abstract,
+because `make handoff` did not name them. The target failed, so that commit
+is no release (run V1 in `runs/README.rst`).
+
+Release 1.1 is to be R10 with ECO S6, layout E3, built and signed off by
+`make signoff` and `make eco-signoff` with `SIGNOFF_FLAGS=--release` from one
+clean clone. Until that run is recorded here, 1.1 is not claimed.
 
 ## Use
 
@@ -211,6 +264,9 @@ Other targets:
 | `make handoff`, `make handoff-check` | hand-off views, and their read-back |
 | `make bench-dip` | the `dip` run on the released RTL, a listed miss that fails (S6) |
 | `make eco-bench` | every bench entry and `dip` on a copy with the patches of `eco/` applied |
+| `make eco-layout`, `make eco-gds`, `make eco-image` | layout E3: ECO S6 on R10's final database, its GDS and picture |
+| `make eco-handoff`, `make eco-handoff-check` | hand-off views of E3 in `build/eco_s6/handoff`, and their read-back |
+| `make eco-signoff` | the ECO's own checks, the whole sign-off of `signoff/ft_node_s6.toml` and the read-back of its views (R10 is built first where it is missing) |
 | `make power-groups` | the sign-off's power of the workload run by group (after a sign-off run) |
 | `make signoff` | every result from a clean checkout to GDS, the own checks and the whole sign-off |
 
