@@ -116,4 +116,9 @@ S13    ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--record`` on    SIGNOFF PASS 
 H3     ``make eco-handoff eco-handoff-check THREADS=8`` on E3's    passed: views written from E3, every timing comparison
        views and S13, commit ``e4d36ae`` with the read-back's      within the tolerance, the bad inputs failed; a DEF that
        DEF check naming the ECO's DEF                              the report does not list fails the DEF check
+V2     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R10: SIGNOFF PASS ft_node, 29 passed, own checks 5 passed,
+       ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--release``, on  0 failed. E3 (same final DEF as S13): own checks passed,
+       a clean clone of commit ``fba3e40``                         SIGNOFF FAIL ft_node_s6, 25 passed: the timing audit of
+                                                                   func at SS ran past its 60-minute limit, so clocks, sdc,
+                                                                   constrained, exceptions and the record failed; no release
 =====  ==========================================================  ==========================================================

@@ -178,6 +178,12 @@ Open:
   entries it still fails on the released discard rule and was not run
   against ECO S6; no bench run places a flit behind stale entries through the
   whole node, which at depth 4 cannot happen
+- **release 1.1 not claimed**: in the release run V2 the ECO's sign-off
+  failed only because its timing audit of mode func at SS ran past the
+  sign-off's 60-minute limit (clocks, sdc, constrained, exceptions and the
+  record's three figures); S13 finished the same audit on the same layout
+  within the limit. The release run is to be repeated with the machine
+  otherwise idle
 - the specification's resume bound for a cut over a full buffer was argued
   for one cut channel; with both channels cut, channel 1's completion waits
   behind channel 0's, and no run checks the resume bound in that case
@@ -233,9 +239,22 @@ passed, 1 failed: the read-back found no hand-off netlist or abstract,
 because `make handoff` did not name them. The target failed, so that commit
 is no release (run V1 in `runs/README.rst`).
 
-Release 1.1 is to be R10 with ECO S6, layout E3, built and signed off by
-`make signoff` and `make eco-signoff` with `SIGNOFF_FLAGS=--release` from one
-clean clone. Until that run is recorded here, 1.1 is not claimed.
+A second run for release 1.1, from a clean clone of commit `fba3e40` into an
+empty build folder with nothing in `signoff/pending`, first ran `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`. It rebuilt R10 (final DEF `364c6f33...`)
+and ended `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with its own checks 5 passed, 0 failed, the
+read-back among them. `make eco-signoff THREADS=8 SIGNOFF_FLAGS=--release`
+then made layout E3 with the same final DEF as S13 (`0d3e6dbd...`), passed
+its own checks before the sign-off run, and ended
+
+    SIGNOFF FAIL ft_node_s6 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off's timing audit of mode func at SS had not finished after its
+60-minute limit, so the four checks that read it failed, and the record
+missed its three figures. In S13 the same audit on the same layout finished
+inside the limit. Release 1.1 is therefore not claimed; the run is V2 in
+`runs/README.rst`, and the item stays open.
 
 ## Use
 
