@@ -1,5 +1,8 @@
 include = "signoff/ft_node.limits.toml"
 design = "design.json"
+# the timing audit of func at SS runs single-threaded and took close to an
+# hour in release runs, once past its limit; five times each time-out gives room
+patience = 5
 
 [vars]
 build = "build"

@@ -4,6 +4,9 @@
 include = "signoff/ft_node.limits.toml"
 name = "ft_node_s6"
 design = "$build/eco/design_s6.json"
+# the timing audit of func at SS runs single-threaded and took close to an
+# hour in release runs, once past its limit; five times each time-out gives room
+patience = 5
 
 [vars]
 build = "build"
