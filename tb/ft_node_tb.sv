@@ -2516,6 +2516,284 @@ module ft_node_tb;
       check_credits();
     endtask
 
+    // Both channels cut with at least one buffer full. Neither channel returns
+    // a credit before its own completion is written, and channel 1 gives way
+    // only to a ready completion of channel 0. With nothing else to write, a
+    // zero flit is written at most two cycles after the flit that made its
+    // room, so n zero flits behind flits that leave one a cycle end with a
+    // credit at most n + 3 cycles after the first flit left. A completion held
+    // off by the other channel's credits resumes within 2 + H cycles, and a
+    // channel with room is done within 63 cycles of link-up.
+    localparam int BOTH_FULL_RESUME_BOUND = 2 + BUFFER_FLITS;
+    localparam int BOTH_FULL_ROOM_CREDIT_BOUND = 63 + 2;
+    localparam int BOTH_FULL_ROOM_TAIL_BOUND = 63 + 6;
+
+    int both_full_credit_worst;
+    int both_full_resume_worst;
+    int both_full_room_worst;
+
+    task test_both_full();
+      start_run(1, 8'h00);
+      clear_counters();
+      both_full_credit_worst = 0;
+      both_full_resume_worst = 0;
+      both_full_room_worst = 0;
+      both_full_case(1, 3, 2, 0, 0, 0);
+      both_full_case(1, 3, 2, 1, 0, 1);
+      both_full_case(1, 3, 2, 1, 1, 0);
+      both_full_case(4, 2, 3, 0, 0, 1);
+      both_full_case(4, 2, 3, 1, 0, 0);
+      both_full_case(4, 2, 3, 1, 1, 1);
+      check_counters();
+      $display("FIGURE both_full_credit_cycles %0d", both_full_credit_worst);
+      $display("FIGURE both_full_resume_cycles %0d", both_full_resume_worst);
+      $display("FIGURE both_full_room_credit_cycles %0d", both_full_room_worst);
+    endtask
+
+    // The output of channel vc takes credits again from a planned cycle, and
+    // the partner spends the credits it holds on the other channel from the
+    // cycle in which the first flit leaves channel vc. The first credit after
+    // that flit places the completion's first write. Where steady is above 0,
+    // the output must send in that many cycles in a row, so that the flits of
+    // channel vc leave one a cycle.
+    task release_cut(int port, int vc, int target, int owed, int steady, string label,
+                     output int resume, output int credit_delay);
+      int other;
+      int held_other;
+      longint output_resume;
+      longint leave;
+      longint out_first;
+      longint stream_start;
+      longint credit_back;
+      other = 1 - vc;
+      held_other = agents[port].held[other];
+      output_resume = now + 4;
+      agents[target].resume_at[vc] = output_resume;
+      if (held_other > 0) agents[port].send_from = output_resume + 3;
+      while (now < output_resume + 3 + held_other + owed + 60) cycles(1);
+      agents[target].resume_at[vc] = -1;
+
+      // events at the pins, by the edge that begins their cycle
+      out_first = -1;
+      stream_start = -1;
+      credit_back = -1;
+      for (longint c = output_resume; c < now - 1 && in_log(c); c++) begin
+        if (out_first < 0 && log_out_valid[target][slot(c)] === 1'b1 &&
+            log_out_vc[target][slot(c)] === 1'(vc))
+          out_first = c;
+        if (stream_start < 0 && log_in_valid[port][slot(c)] === 1'b1 &&
+            log_in_vc[port][slot(c)] === 1'(other))
+          stream_start = c;
+        if (credit_back < 0 && out_first >= 0 && c > out_first + 1 &&
+            log_in_credit[port][slot(c)] !== 2'b00)
+          credit_back = c;
+      end
+      if (log_out_credit[target][slot(output_resume)][vc] !== 1'b1)
+        fail($sformatf("port %0d: no credit in the planned cycle %0d", target, output_resume));
+      if (out_first != output_resume + 2)
+        fail($sformatf("port %0d: first flit after the stall at cycle %0d, credit at %0d", target,
+                       out_first, output_resume));
+      leave = output_resume + 3;
+      for (longint c = output_resume + 2; c < output_resume + 2 + steady; c++)
+        if (!(log_out_valid[target][slot(c)] === 1'b1 && log_out_vc[target][slot(c)] === 1'(vc)))
+          fail($sformatf("port %0d: channel %0d sent nothing at cycle %0d, so flits did not leave one a cycle",
+                         target, vc, c));
+      if (held_other > 0) begin
+        if (stream_start != leave)
+          fail($sformatf("port %0d: channel %0d stream began at cycle %0d, planned %0d", port,
+                         other, stream_start, leave));
+        for (longint c = leave; c < leave + held_other; c++)
+          if (!(log_in_valid[port][slot(c)] === 1'b1 && log_in_vc[port][slot(c)] === 1'(other)))
+            fail($sformatf("port %0d: channel %0d stream broken at cycle %0d", port, other, c));
+        agents[port].send_from = -1;
+      end else if (stream_start >= 0) begin
+        fail($sformatf("port %0d: a flit at cycle %0d while the partner held no credit", port,
+                       stream_start));
+      end
+
+      // The first credit comes two cycles after the last completion write,
+      // and the owed zero flits take one write each.
+      if (credit_back < 0) begin
+        resume = 9999;
+        credit_delay = 9999;
+        fail($sformatf("port %0d, %s: no credit within %0d cycles of the flit leaving channel %0d",
+                       port, label, now - leave, vc));
+      end else begin
+        resume = int'(credit_back - 2 - (owed - 1) - leave);
+        credit_delay = int'(credit_back - leave);
+      end
+      $display("both_full port %0d, %s: channel %0d flit left at cycle %0d, first credit after it at %0d, %0d zero flits owed, %0d credits held on channel %0d",
+               port, label, vc, leave, credit_back, owed, held_other, other);
+      $display("both_full port %0d, %s: channel %0d completion resumed %0d cycles after a flit left",
+               port, label, vc, resume);
+      if (resume < 1 || resume > 2 + held_other || resume > BOTH_FULL_RESUME_BOUND)
+        fail($sformatf("port %0d, %s: channel %0d completion resumed %0d cycles after a flit left, bound %0d",
+                       port, label, vc, resume, 2 + held_other));
+    endtask
+
+    // Channel first is completed first: its output is released first, or in
+    // the room case its buffer has room and only channel 0 is full.
+    task both_full_case(int port, int target0, int target1, int first, bit room, bit partner_reset);
+      int second;
+      int targets [NUM_VCS];
+      packet open_packets [NUM_VCS];
+      packet later [$];
+      longint mark;
+      longint fall;
+      longint up;
+      int owed [NUM_VCS];
+      int returned;
+      int resume;
+      int credit_delay;
+      int room_delay;
+      int tail_delay;
+      string label;
+      second = 1 - first;
+      targets[0] = target0;
+      targets[1] = target1;
+      label = room ? "channel 1 with room" : $sformatf("channel %0d released first", first);
+      label = {label, partner_reset ? ", partner reset" : ", ENABLE cleared"};
+
+      // fill the full channels behind stalled outputs, stopping mid-packet
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (room && v == 1) continue;
+        agents[targets[v]].credit_pause[v] = 1;
+        for (int i = 0; i < 10; i++) void'(send(port, v, to_child(targets[v]), 10));
+        open_packets[v] = send(port, v, to_child(targets[v]), BUFFER_FLITS);
+      end
+      mark = now;
+      while (now - mark < 600 &&
+             (agents[port].held[0] != 0 || open_packets[0].accepted == 0 ||
+              (!room && (agents[port].held[1] != 0 || open_packets[1].accepted == 0))))
+        cycles(1);
+      cycles(60);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (room && v == 1) continue;
+        if (agents[port].held[v] != 0 || open_packets[v].accepted == 0 ||
+            open_packets[v].accepted == open_packets[v].length)
+          fail($sformatf("port %0d channel %0d was not left mid-packet behind a full buffer", port,
+                         v));
+      end
+
+      // channel 1 opens a packet into a free output
+      if (room) begin
+        open_packets[1] = send(port, 1, to_child(targets[1]), BUFFER_FLITS);
+        mark = now;
+        while (open_packets[1].accepted == 0 && now - mark < 100) cycles(1);
+        agents[port].tx_pause = 1;
+      end
+
+      // Packets behind the cut ones wait in the partner. The first channel's
+      // are more than its credits, so that they hold off the second
+      // completion as long as the credits allow.
+      agents[port].send_from = now + 100000;
+      for (int i = 0; i < 12; i++) later.push_back(send(port, first, to_child(targets[first]), 8));
+      later.push_back(send(port, second, to_child(targets[second]), 6));
+      later.push_back(send(port, second, to_child(targets[second]), 9));
+
+      // cut
+      mark = agents[port].link_fall_at;
+      if (partner_reset) begin
+        agents[port].want_up = 0;
+        cycles(2);
+        agents[port].want_up = 1;
+      end else begin
+        reg_write(REG_ENABLE, 32'h3f & ~(32'd1 << port));
+        reg_write(REG_ENABLE, 32'h0000_003f);
+      end
+      wait_links(6'(1 << port));
+      agents[port].tx_pause = 0;
+      if (agents[port].link_fall_at == mark)
+        fail($sformatf("port %0d: the link did not fall", port));
+      fall = agents[port].link_fall_at;
+      up = agents[port].link_up_at;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        owed[v] = (open_packets[v].cut_at < 0) ? 0 : open_packets[v].length - open_packets[v].cut_at;
+        if (owed[v] == 0) fail($sformatf("port %0d channel %0d: no completion owed", port, v));
+      end
+      $display("both_full port %0d, %s: down %0d cycles, %0d and %0d zero flits owed", port, label,
+               up - fall, owed[0], owed[1]);
+
+      if (room) begin
+        // channel 1 is completed while channel 0 waits for room
+        mark = now;
+        while (!open_packets[1].done && now - mark < 200) cycles(1);
+        room_delay = (agents[port].first_credit[1] < 0) ? 9999 :
+                     int'(agents[port].first_credit[1] - up);
+        tail_delay = open_packets[1].done ? int'(open_packets[1].tail_out - up) : 9999;
+        $display("both_full port %0d, %s: first channel 1 credit %0d cycles after link-up, last flit out %0d",
+                 port, label, room_delay, tail_delay);
+        if (room_delay > BOTH_FULL_ROOM_CREDIT_BOUND)
+          fail($sformatf("port %0d: first channel 1 credit %0d cycles after link-up, bound %0d", port,
+                         room_delay, BOTH_FULL_ROOM_CREDIT_BOUND));
+        if (tail_delay > BOTH_FULL_ROOM_TAIL_BOUND)
+          fail($sformatf("port %0d: channel 1's completed packet left %0d cycles after link-up, bound %0d",
+                         port, tail_delay, BOTH_FULL_ROOM_TAIL_BOUND));
+        if (room_delay < tail_delay - 4)
+          fail($sformatf("port %0d: a channel 1 credit %0d cycles after link-up, before its completion was written",
+                         port, room_delay));
+        if (room_delay < 9999 && room_delay > both_full_room_worst) both_full_room_worst = room_delay;
+      end else begin
+        // neither channel returns a credit while both wait for room
+        cycles(BUFFER_FLITS + 16);
+        if (agents[port].first_credit[0] >= 0 || agents[port].first_credit[1] >= 0)
+          fail($sformatf("port %0d: a credit at cycles %0d and %0d while both completions wait for room",
+                         port, agents[port].first_credit[0], agents[port].first_credit[1]));
+
+        // the first channel alone, its flits leaving one a cycle
+        release_cut(port, first, targets[first], owed[first], owed[first], label, resume,
+                    credit_delay);
+        if (credit_delay > owed[first] + 3)
+          fail($sformatf("port %0d, %s: first credit %0d cycles after the first flit left, bound %0d",
+                         port, label, credit_delay, owed[first] + 3));
+        if (agents[port].first_credit[second] >= 0)
+          fail($sformatf("port %0d: a channel %0d credit at cycle %0d before its completion", port,
+                         second, agents[port].first_credit[second]));
+        if (credit_delay < 9999 && credit_delay > both_full_credit_worst)
+          both_full_credit_worst = credit_delay;
+      end
+
+      // the first channel returns its whole limit while the second waits
+      mark = now;
+      while ((!open_packets[first].done ||
+              agents[port].held[first] != model.credit_limit[port][first]) && now - mark < 400)
+        cycles(1);
+      if (agents[port].first_credit[first] < 0 ||
+          agents[port].held[first] != model.credit_limit[port][first]) begin
+        fail($sformatf("port %0d channel %0d: partner holds %0d credits while channel %0d waits",
+                       port, first, agents[port].held[first], second));
+      end else if (room) begin
+        returned = 0;
+        for (longint c = agents[port].first_credit[first] - 1;
+             c < agents[port].first_credit[first] - 1 + BUFFER_FLITS; c++)
+          if (in_log(c) && log_in_credit[port][slot(c)][first] === 1'b1) returned++;
+        if (returned != BUFFER_FLITS)
+          fail($sformatf("port %0d channel %0d: %0d credits in the %0d cycles from the first", port,
+                         first, returned, BUFFER_FLITS));
+      end
+      if (agents[port].first_credit[second] >= 0)
+        fail($sformatf("port %0d: a channel %0d credit at cycle %0d over a full buffer", port,
+                       second, agents[port].first_credit[second]));
+
+      // the second channel against the first channel's held credits
+      release_cut(port, second, targets[second], owed[second], 0, label, resume, credit_delay);
+      if (resume < 9999 && resume > both_full_resume_worst) both_full_resume_worst = resume;
+
+      // nothing sent after link-up leaves ahead of a completed packet
+      agents[port].send_from = -1;
+      drain();
+      for (int v = 0; v < NUM_VCS; v++)
+        if (!open_packets[v].done || open_packets[v].cut_at < 0)
+          fail($sformatf("port %0d: packet cut on channel %0d not completed", port, v));
+      foreach (later[i]) begin
+        if (later[i].head_out >= 0 && later[i].head_out < open_packets[later[i].vc].tail_out)
+          fail($sformatf("port %0d: packet %0d on channel %0d left at cycle %0d, ahead of the completed packet's last flit at %0d",
+                         port, later[i].id, later[i].vc, later[i].head_out,
+                         open_packets[later[i].vc].tail_out));
+      end
+      check_credits();
+    endtask
+
     // The cycle in which a register write acts, counted at the pins from the
     // edge of its handshake (edge 0).
     localparam logic [31:0] CTRL_LEVEL_2 = 32'h0000_0002;
@@ -3083,6 +3361,7 @@ module ft_node_tb;
         "holdoff": run.test_holdoff();
         "both_cut": run.test_both_cut();
         "full_cut": run.test_full_cut();
+        "both_full": run.test_both_full();
         "write_effect": run.test_write_effect();
         "dip": run.test_dip();
         "random": begin
