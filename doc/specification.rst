@@ -165,6 +165,25 @@ cycles plus the credits the partner still holds on the other channel after a
 flit leaves the cut channel, so at most 66 cycles, even where a lower credit
 limit was written after those credits were returned.
 
+When both channels of a port are cut, neither returns a credit before its own
+completion is written, so the partner holds no credit and sends nothing until
+one of the two is written. A cut channel that holds 64 flits then resumes at
+most two cycles after a flit leaves it, except that channel 1 also waits while
+channel 0 has a completion ready. Each zero flit fills the place of a flit
+that has left, so it is written no sooner than the cycle after that flit
+leaves and at most two cycles after it. If the channel's flits leave one a
+cycle from cycle l, its n zero flits are written by cycle l + n + 1, and its
+first credit appears by cycle l + n + 3, provided that the other channel still
+waits for room and the count given out is below the limit. A channel with room
+is completed as if cut alone while the other channel waits for room, so its
+last write comes at most 63 cycles after the link comes up. Where channel 0
+does have a completion ready, channel 1's completion gives way to its writes.
+After a flit leaves channel 1, it then resumes at most two cycles plus either
+the credits that the partner holds on channel 0 or the zero flits that channel
+0 still owes. Channel 0 returns no credit before its own completion is
+written, so only one of the two can be above 0, and the bound stays at 66
+cycles.
+
 Route unit
 ~~~~~~~~~~
 
