@@ -57,7 +57,7 @@
       "+test=axi_reset",
       "+test=link_fail",
       "+test=proto_error",
-      "+test=holdoff,both_cut,full_cut,write_effect",
+      "+test=holdoff,both_cut,full_cut,both_full,write_effect",
       "+test=random +rounds=2"
     ]
   },

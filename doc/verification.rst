@@ -333,11 +333,11 @@ Runs
 
 Each run is selected by ``+test=NAME``, and several runs by their names with
 commas between them, run in turn in one simulation, each from its own reset
-of the node. Sign-off takes at most twelve bench entries, so the four
-completion and register runs (``holdoff``, ``both_cut``, ``full_cut`` and
-``write_effect``) form one entry. The run ``dip`` is not among the twelve
-entries that sign-off makes, so ``make bench`` does not run it either;
-``make bench-dip`` runs it alone. The run
+of the node. Sign-off takes at most twelve bench entries, so the five
+completion and register runs (``holdoff``, ``both_cut``, ``full_cut``,
+``both_full`` and ``write_effect``) form one entry. The run ``dip`` is not
+among the twelve entries that sign-off makes, so ``make bench`` does not run
+it either; ``make bench-dip`` runs it alone. The run
 ``random`` also takes ``+seed=N`` (1 unless given) and ``+rounds=N``, the
 number of seeds that it runs in turn from the first, each from both resets.
 Every run starts with both resets and checks that no port comes up and no
@@ -468,6 +468,24 @@ Plusargs                      What it drives and checks
                               flit leaves the cut channel. The completion must resume within
                               66 cycles of that flit (see `Completion over a full buffer`_).
                               Prints ``FIGURE full_cut_resume_cycles``.
+``+test=both_full``           On child 1 and on parent 0, both channels are cut at once, by
+                              ``ENABLE`` or by a partner reset, each mid-way through a 64-flit
+                              packet. In two cases per port both buffers hold 64 flits behind
+                              stalled outputs, and channel 0's output is released first in
+                              one and channel 1's in the other. In the third only channel 0
+                              is full and channel 1 opens its packet into a free output. No
+                              credit may come while both completions wait for room. The first
+                              channel released must return its first credit within 35 cycles
+                              of its first flit leaving (32 zero flits owed), with none on the
+                              other channel. A channel with room must return its first credit
+                              within 65 cycles of link-up and its packet's last flit must
+                              leave within 69. The other completion must then resume within
+                              66 cycles while the partner spends its 64 credits on the first
+                              channel. Packets sent on either channel after link-up must leave
+                              behind the completed packet (see `Both channels cut over full
+                              buffers`_). Prints ``FIGURE both_full_credit_cycles``, ``FIGURE
+                              both_full_resume_cycles`` and ``FIGURE
+                              both_full_room_credit_cycles``.
 ``+test=write_effect``        ``ENABLE`` cleared and set on child 3 and parent 1,
                               ``CREDIT_LIMIT`` raised and lowered on child 0 and parent 1, and
                               ``CTRL`` level and prefix changed with a head from child 2 and
@@ -495,7 +513,7 @@ Plusargs                      What it drives and checks
 ============================  =================================================================
 
 Each simulation stops with ``BENCH FAIL`` after 200 errors or at 60,000
-cycles; the entry of four runs takes 12,069 cycles and the ``dip`` run 4,273.
+cycles; the entry of five runs takes 17,593 cycles and the ``dip`` run 4,273.
 In Verilator all twelve entries together take under two seconds on the RTL.
 
 Four-state reset check
@@ -734,15 +752,19 @@ outbound queues and held packets discarded                         ``link_fail``
 a discarded packet stays discarded after the link comes back       ``link_fail``
 open inbound packet completed with zero flits and ``err``          ``link_fail``, ``proto_error``
 no credit until the completion is written                          ``link_fail``, ``both_cut``,
-                                                                   ``full_cut``
+                                                                   ``full_cut``, ``both_full``
 credits restart from the buffer's fill, none lost                  ``link_fail``, end of every run
 completion owed at link-up while the other channel streams         ``holdoff``
 no credit on the other channel while a completion is ready         ``holdoff``, ``link_fail``,
                                                                    ``proto_error``, ``both_cut``,
                                                                    ``full_cut``
 both channels of a port cut at once, channel 0 completed first     ``both_cut``
-completion waiting for room in a full buffer                       ``full_cut``, ``link_fail``
-the other channel returns credits while the completion waits       ``full_cut``, ``link_fail``
+both channels cut over full buffers, either output released first  ``both_full``
+channel 1 completed while channel 0 waits for room                 ``both_full``
+completion waiting for room in a full buffer                       ``full_cut``, ``link_fail``,
+                                                                   ``both_full``
+the other channel returns credits while the completion waits       ``full_cut``, ``link_fail``,
+                                                                   ``both_full``
 a lower credit limit written after the credits were returned       ``full_cut``
 =================================================================  ====================================
 
@@ -893,6 +915,74 @@ which share the input's crossbar slot with the other channel's flits and so
 leave at half rate, so its departure bounds nothing and the run does not time
 it.
 
+Both channels cut over full buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When both channels of a port are cut, neither returns a credit before its own
+completion is written, so with both buffers full no completion is ready, no
+credit flows and the partner sends nothing. The specification (*Input unit*)
+then bounds each zero flit of a full channel by the flit that made its room.
+It is written no sooner than the cycle after that flit leaves and at most two
+cycles after it, and channel 1 also gives way to a ready completion of channel
+0. The both_full run places the events as the full_cut run does.
+
+The outputs are released one at a time. The first output's partner returns a
+credit from a planned cycle c, so the first flit leaves the released channel in
+c+3 (l below). The other channel's output is still stalled, so nothing else
+takes the input's crossbar slot or that output, and the run requires a flit on
+the output pins in each of the n cycles from c+2, where n is the number of zero
+flits owed. The n flits that make room therefore leave one a cycle from l, the
+zero flits are written from l+1 to at most l+n+1, and the first credit comes
+n+2 or n+3 cycles after l, on the released channel only. The resume is taken
+from that credit as in the full_cut run and must be 1 or 2.
+
+The second output is released once the first channel has returned its whole
+limit, and the partner spends those 64 credits on the first channel from the
+cycle in which a flit first leaves the second channel. Channel 0 owes no zero
+flit by then, so the bound is 2 + H whichever channel comes second. In the case
+with room, channel 1 completes from the cycle after the fall while channel 0
+waits, as a channel cut alone does in the holdoff run. As in the both_cut run,
+no credit may come more than four cycles before its packet's last flit.
+
+=========================================  ========  ==================================================
+Event                                      Bound     Derivation
+=========================================  ========  ==================================================
+first credit after l, first channel        n + 3     n writes, each at most two cycles after the flit
+released                                   (35)      that made its room, the flits one a cycle, then 2
+                                                     to ``P_in_credit``
+second completion's resume after its       2 + H     the partner's H credits on the other channel take
+first flit leaves                          (66)      the write port first
+channel 1 with room, first credit after    65        63 cycles to the last write, then 2
+link-up
+channel 1 with room, last flit out after   69        63 cycles to the last write, then 6 to the output
+link-up                                              pins
+=========================================  ========  ==================================================
+
+The partner queues packets behind the cut ones on both channels, twelve
+8-flit packets on the first channel and two on the second, to the outputs of
+the cut packets. They can be written only behind the zero flits, so each must
+leave after the completed packet's last flit. The both_full run on the RTL gave
+these figures, with 32 zero flits owed on every full channel and 62 on
+channel 1 in the cases with room.
+
+=========  ===============  ====================  ==================  ==========
+Port       Cut by           Released first        First credit after  Resume of
+                                                  l                   the second
+=========  ===============  ====================  ==================  ==========
+child 1    ``ENABLE``       channel 0             35                  65
+child 1    partner reset    channel 1             35                  65
+child 1    ``ENABLE``       channel 1, with room  52 after link-up,   65
+                                                  last flit 54
+parent 0   partner reset    channel 0             35                  65
+parent 0   ``ENABLE``       channel 1             35                  65
+parent 0   partner reset    channel 1, with room  63 after link-up,   65
+                                                  last flit 65
+=========  ===============  ====================  ==================  ==========
+
+Every first credit after l came at the bound, so each zero flit was written
+two cycles after the flit that made its room. The partner held 64 credits at
+every second release.
+
 Results
 -------
 
@@ -901,7 +991,10 @@ the RTL with this bench and its twelve entries
 (``signoff run signoff/ft_node.toml --only design,bench,coverage,mutants``),
 whose design check passed. The four-state rows come from ``make xcheck``
 before the three newest runs were added. Neither the RTL nor that bench has
-changed since, and it was not run again.
+changed since, and it was not run again. The ``both_full`` run was added to
+the entry of completion runs later. Its row comes from ``make bench`` on the
+same RTL, and the sign-off command, with its coverage and mutants, has not
+been run with it.
 
 ==========================================  ===========================================
 Check                                       Result
@@ -914,6 +1007,9 @@ bench, 12 entries (15 runs)                 12 passed; ``link_load_pct`` 100,
                                             ``both_cut_credit_cycles`` 126,
                                             ``both_cut_tail_cycles`` 128,
                                             ``full_cut_resume_cycles`` 65
+bench, ``both_full`` alone and in its       passed; ``both_full_credit_cycles`` 35,
+entry (``make bench``)                      ``both_full_resume_cycles`` 65,
+                                            ``both_full_room_credit_cycles`` 63
 mutants over all modules                    28 of 30 caught (93%, bar 85%)
 mutants in control logic                    20 of 20 caught (bar 70%), one more proved
                                             equivalent
@@ -1076,6 +1172,14 @@ Run                       Change                                          First 
                                                                           cycles after the flit left (bound 66)
 ``full_cut``              a completion owed on either channel holds back  the partner holds 0 credits on the other
                           the credits of both, even over a full buffer    channel while the completion waits
+``both_full``             channel 1 completed only once channel 0's       no channel 1 credit within 92 cycles of its
+                          completion is written                           first flit leaving where it is released first
+                                                                          (bound 35), nor within 65 of link-up where it
+                                                                          has room. Every other entry passes
+``both_full``             a completion over a full buffer waits until     resumed 5 cycles after the first flit left
+                          three flits have left                           (bound 2), first credit 38 cycles after it
+                                                                          (bound 35), then a credit 28 cycles before
+                                                                          the second completion could be written
 ``write_effect``          ``P_in_up`` one cycle late                      ``P_in_up`` 1 from edge 2 and from edge 3 of a
                                                                           write that clears ``ENABLE``
 ``write_effect``          ``P_in_up`` one cycle early                     ``P_in_up`` 0 from edge 2 and from edge 3
@@ -1123,3 +1227,11 @@ on the output pins) are seen at the pins. It is measured with 32 zero flits
 owed and with the partner holding its whole limit, and the first credit of the
 other channel after link-up (1 or 2 cycles) is reported but not bounded,
 because the interface document gives no bound for it.
+
+The both_full run releases the second output only after the first channel's
+completion is written, so the case in which channel 1 gives way to channel 0's
+owed zero flits is not run. Where both completions are ready over full
+buffers, the order of their writes does not show at the pins, because both
+draw on the same write cycles and the flits that make their room share the
+input's crossbar slot. A copy in which channel 1 takes the write port ahead of
+channel 0 passes the both_full run, and the both_cut run fails on it.
