@@ -61,3 +61,34 @@ model-pipeline: model-tool
 	sed 's/& !read_return\[i\]\[c\] & chan\[i\]\[c\].stage_count != staging_depth;/\& chan[i][c].stage_count != staging_depth;/' \
 	  model/murphi/pipeline.m > $(MODEL_DIR)/pipeline_bypass.m
 	$(call model_fail,pipeline_bypass,model/murphi/pipeline.m,a body flit entered staging as a head)
+
+# ECO S6: the link model with the stale flags of the output queue, made from
+# eco/s6_model.patch in a copy, so that make model keeps the released rule.
+# It passes with 3 entries, and with 4 without the liveness property, whose
+# proof there takes longer than the time-out. Copies that must fail: the
+# released discard rule, on the old flit sent and, without that check, on the
+# framing at the receiver; flags that a write never clears; and with 4 entries
+# a stale head that is ready to send.
+ECO_MODEL_TIMEOUT := 900
+
+.PHONY: eco-model
+eco-model: MODEL_TIMEOUT = $(ECO_MODEL_TIMEOUT)
+eco-model: model-tool
+	patch -s -p1 -o $(MODEL_DIR)/link_s6.m model/murphi/link.m < eco/s6_model.patch
+	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6.c $(MODEL_DIR)/link_s6.m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6 $(MODEL_DIR)/link_s6.c -lpthread
+	$(call model_pass,link_s6)
+	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e '/^liveness "the link drains once software stops"/,$$d' \
+	  $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_four.m
+	if cmp -s $(MODEL_DIR)/link_s6.m $(MODEL_DIR)/link_s6_four.m; then echo "model: link_s6_four is not a changed copy"; exit 1; fi
+	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6_four.c $(MODEL_DIR)/link_s6_four.m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6_four $(MODEL_DIR)/link_s6_four.c -lpthread
+	$(call model_pass,link_s6_four)
+	sed 's/^  return a.count > 0 & a.entry\[0\].stale;/  return false;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_released.m
+	$(call model_fail,link_s6_released,$(MODEL_DIR)/link_s6.m,no flit from before a link fall is sent after link-up)
+	sed 's/^  !(a.out_valid & a.out_old);/  true;/' $(MODEL_DIR)/link_s6_released.m > $(MODEL_DIR)/link_s6_framing.m
+	$(call model_fail,link_s6_framing,$(MODEL_DIR)/link_s6_released.m,a body flit arrived where a head was expected)
+	sed 's/^    na.entry\[na.count\].stale := false;/    na.entry[na.count].stale := true;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_sticky.m
+	$(call model_fail,link_s6_sticky,$(MODEL_DIR)/link_s6.m,a flit granted after the last link fall was discarded)
+	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e 's/ & !a_head_stale() & / \& /' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_ready.m
+	$(call model_fail,link_s6_ready,$(MODEL_DIR)/link_s6.m,no flit from before a link fall is sent after link-up)
