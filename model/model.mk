@@ -67,8 +67,9 @@ model-pipeline: model-tool
 # It passes with 3 entries, and with 4 without the liveness property, whose
 # proof there takes longer than the time-out. Copies that must fail: the
 # released discard rule, on the old flit sent and, without that check, on the
-# framing at the receiver; flags that a write never clears; and with 4 entries
-# a stale head that is ready to send.
+# framing at the receiver (an old body or an old head, whichever the threads
+# find first); flags that a write never clears; and with 4 entries a stale
+# head that is ready to send.
 ECO_MODEL_TIMEOUT := 900
 
 .PHONY: eco-model
@@ -87,7 +88,7 @@ eco-model: model-tool
 	sed 's/^  return a.count > 0 & a.entry\[0\].stale;/  return false;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_released.m
 	$(call model_fail,link_s6_released,$(MODEL_DIR)/link_s6.m,no flit from before a link fall is sent after link-up)
 	sed 's/^  !(a.out_valid & a.out_old);/  true;/' $(MODEL_DIR)/link_s6_released.m > $(MODEL_DIR)/link_s6_framing.m
-	$(call model_fail,link_s6_framing,$(MODEL_DIR)/link_s6_released.m,a body flit arrived where a head was expected)
+	$(call model_fail,link_s6_framing,$(MODEL_DIR)/link_s6_released.m,a body flit arrived where a head was expected|a head where the rest of a packet was expected)
 	sed 's/^    na.entry\[na.count\].stale := false;/    na.entry[na.count].stale := true;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_sticky.m
 	$(call model_fail,link_s6_sticky,$(MODEL_DIR)/link_s6.m,a flit granted after the last link fall was discarded)
 	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e 's/ & !a_head_stale() & / \& /' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_ready.m
