@@ -193,8 +193,8 @@ is an ECO on layout run R10, reviewed on its own as well.
        by one a cycle.
      - ``dip`` (fails on the RTL: flits 3 and 4 of the old packet 4 and 5
        cycles after link-up; passes on the ECO's RTL); equivalence of the
-       ECO's netlist with the patched RTL. Link model with the flags not
-       built
+       ECO's netlist with the patched RTL; link model with the flags
+       (``make eco-model``, fails with the released rule)
 
 Review of the completion rule
 -----------------------------

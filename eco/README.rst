@@ -94,34 +94,41 @@ where the form here passes.
 Files
 -----
 
-==========================  ====================================================================
-File                        Contents
-==========================  ====================================================================
-``s6_drain.patch``          ``rtl/output_unit.sv`` and the matching *Output unit* section of the
-                            specification (*Fat-tree switch node specification*)
-``s6_bench.patch``          ``tb/ft_tb_pkg.sv`` and ``tb/ft_node_tb.sv``: the ``dip`` run also
-                            reads ``STALL_COUNT`` of the cut channel. The ``dip`` row of the run
-                            table and a row of *Checks seen failing* in the verification
-                            document
-``flow/eco_s6.tcl``         the edit on R10's final database, placed and routed
-``flow/eco_s6_final.tcl``   the stage-12 repair of the edited design and its final views
-``signoff/ft_node_s6.toml`` the ECO's sign-off configuration: the same limits, the patched
-                            copy's design file and a ``[frozen]`` table on R10's final DEF
-==========================  ====================================================================
+============================  ====================================================================
+File                          Contents
+============================  ====================================================================
+``s6_drain.patch``            ``rtl/output_unit.sv`` and the matching *Output unit* section of the
+                              specification (*Fat-tree switch node specification*)
+``s6_bench.patch``            ``tb/ft_tb_pkg.sv`` and ``tb/ft_node_tb.sv``: the ``dip`` run also
+                              reads ``STALL_COUNT`` of the cut channel. The ``dip`` row of the run
+                              table and a row of *Checks seen failing* in the verification
+                              document
+``s6_model.patch``            ``model/murphi/link.m``: the link model with the ``stale`` flags and
+                              3 output queue entries
+``flow/eco_s6.tcl``           the edit on R10's final database, placed and routed
+``flow/eco_s6_final.tcl``     the stage-12 repair of the edited design and its final views
+``signoff/ft_node_s6.toml``   the ECO's sign-off configuration: the same limits, the patched
+                              copy's design file and a ``[frozen]`` table on R10's final DEF
+============================  ====================================================================
 
-``make eco-src`` copies the committed tree into ``build/eco/src``, applies both
-patches, joins ``dip`` to the ``link_fail`` bench entry (sign-off takes twelve
-entries at most) and writes the copy's design file with its paths from the
-project's root (``build/eco/design_s6.json``). ``make eco-layout`` runs the two
-layout steps, and ``make eco-signoff`` the ECO's own checks and then its whole
-sign-off run.
+``make eco-src`` copies the committed tree into ``build/eco/src``, applies
+``s6_drain.patch`` and ``s6_bench.patch`` (``ECO_PATCHES``), joins ``dip`` to
+the ``link_fail`` bench entry (sign-off takes twelve entries at most) and
+writes the copy's design file with its paths from the project's root
+(``build/eco/design_s6.json``). ``make eco-layout`` runs the two layout steps,
+and ``make eco-signoff`` the ECO's own checks and then its whole sign-off run.
+``make eco-model`` applies ``s6_model.patch`` to a copy of the link model in
+``build/model`` and runs it with the copies that must fail. The model patch is
+left out of ``ECO_PATCHES``, so the patched tree, its synthesis and its bench
+do not depend on it, and ``make model`` keeps the released model.
 
 Checks of the RTL change
 ------------------------
 
 The sign-off checks of the patched copy ran as part of the ECO's sign-off
-runs (*Runs*, ``runs/eco_s6.rst``). The stand-alone checks below ran on
-copies outside the repository.
+runs (*Runs*, ``runs/eco_s6.rst``). The other checks below ran on copies
+outside the repository, except the link model, which ``make eco-model`` runs
+(*Model checking*, section Queued flits outlive a short link fall).
 
 =====================================  ==============================  ==============================
 Check                                  Released RTL                    With the change
@@ -133,6 +140,9 @@ twelve bench entries                   all pass                        all pass
 sign-off coverage, lines               607 of 607                      614 of 614
 sign-off coverage, branches            166 of 166                      168 of 168
 sign-off mutants                       28 of 30, control 20 of 20      28 of 30, control 20 of 20
+link model, 3 queue entries            fails: a flit from before the   passes, liveness proved
+                                       fall sent after link-up
+link model, 4 queue entries            not run                         passes, liveness not proved
 =====================================  ==============================  ==============================
 
 The two surviving mutants are the release's own (the child order of the
@@ -175,10 +185,9 @@ Open
   not build, a new flit can wait behind stale entries with no credit, and
   ``STALL_COUNT`` then reads up to two below the interface's rule. At depth 4
   no new flit waits behind a stale entry.
-* The link model of the model checking (*Model checking of the link
-  protocol*) was not extended with the flags, so its run with a queue of three
-  or more entries still fails on the released rule and was not run against
-  the change.
+* The link model with the flags proves liveness with 3 queue entries only.
+  With 4 its search finds no error, but the liveness proof did not finish in
+  10 minutes on two threads, so ``make eco-model`` runs that size without it.
 * No bench run places a flit behind stale entries through the whole node: at
   depth 4 this cannot happen, and in ``dip`` the new packets arrive 11 or more
   cycles after link-up.

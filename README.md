@@ -174,10 +174,12 @@ Open:
   new flit can wait behind stale entries with no credit, and `STALL_COUNT`
   then reads up to two below the interface's rule; at depth 4 this cannot
   occur (design review, Review of the discard rule)
-- the Murphi link model has no stale flags: with a queue of three or more
-  entries it still fails on the released discard rule and was not run
-  against ECO S6; no bench run places a flit behind stale entries through the
-  whole node, which at depth 4 cannot happen
+- the Murphi link model of `make model` keeps the released discard rule and
+  2 queue entries; its copy with ECO S6's stale flags (`make eco-model`)
+  proves liveness with 3 entries, and with 4 it is searched without the
+  liveness proof, which did not finish in 10 minutes on two threads; no bench
+  run places a flit behind stale entries through the whole node, which at
+  depth 4 cannot happen
 - **release 1.1 not claimed**: in the release run V2 the ECO's sign-off
   failed only because its timing audit of mode func at SS ran past the
   sign-off's 60-minute limit (clocks, sdc, constrained, exceptions and the
@@ -282,7 +284,8 @@ Other targets:
 | `make clock-report`, `make hold-buffers`, `make instances` | clock insertion and skew by group, hold buffers by class, instances by class |
 | `make handoff`, `make handoff-check` | hand-off views, and their read-back |
 | `make bench-dip` | the `dip` run on the released RTL, a listed miss that fails (S6) |
-| `make eco-bench` | every bench entry and `dip` on a copy with the patches of `eco/` applied |
+| `make eco-bench` | every bench entry and `dip` on a copy with the RTL and bench patches of `eco/` applied |
+| `make eco-model` | the link model with ECO S6's stale flags, and copies that must fail (not in CI) |
 | `make eco-layout`, `make eco-gds`, `make eco-image` | layout E3: ECO S6 on R10's final database, its GDS and picture |
 | `make eco-handoff`, `make eco-handoff-check` | hand-off views of E3 in `build/eco_s6/handoff`, and their read-back |
 | `make eco-signoff` | the ECO's own checks, the whole sign-off of `signoff/ft_node_s6.toml` and the read-back of its views (R10 is built first where it is missing) |
