@@ -60,7 +60,7 @@ channels                      1, and the other channel as interference
 completion flits owed         1 per cut channel
 buffer of B                   2 flits
 credit limit                  1 or 2, changed in any cycle
-output queue of A             2 entries
+output queue of A             2 entries (3 and 4 in the copy for ECO S6)
 packet length                 1 or 2 flits
 credit limit, other channel   2
 ============================  ====================================================
@@ -184,6 +184,16 @@ whose channel is full in some cycle is left out of the count, since the
 hold-off bound covers it. The two cycles from the last completion write to
 ``P_in_credit`` do not depend on the packet length.
 
+The copy of the link model for ECO S6 (see `Queued flits outlive a short link
+fall`_) marks every flit that was in A's crossbar register or output queue in
+a cycle with the link down, and every later flit of a packet whose head was
+granted in or before such a cycle. It adds two properties:
+
+* no marked flit is sent, so no flit of a packet from before a link fall is
+  sent after link-up (an invariant on A's output port register),
+* no unmarked flit leaves A's output queue without being sent while the link
+  is up.
+
 Pipeline model:
 
 * ownership: a head is written into an output channel only while no other
@@ -207,7 +217,8 @@ model has three such copies: one without the two-cycle low time of
 ``P_in_up``, one whose other channel returns credits while a completion is
 ready, and one that writes the completion of channel 1 without waiting for
 that of channel 0. The pipeline model has one with a bypass that ignores a
-read in flight.
+read in flight. The ECO copy of the link model has four, listed with its
+results.
 
 Results
 -------
@@ -277,6 +288,32 @@ allocator view loaded from the wrong entry         view does not match the stagi
 body flit needing an unheld output                 no flit moves for 4 cycles after new heads stop
 bypass during a read, single-flit packets only     flit lost, duplicated or out of order, 16 steps
 =================================================  ======================================================
+
+The ECO's copy of the link model ran through ``make eco-model
+MODEL_THREADS=2``, with two threads because a sign-off run shared the machine
+at a load of 8 to 10 on 15 cores. The whole target took 21 minutes and at
+most 142 MB. With two threads the search order varies from run to run. The
+passing runs repeat their states and rules, but a failing copy can stop at
+another state count and on another trace.
+
+=========================================  =======  ==========  ===========  ======  ===========================
+Run                                        Entries  States      Rules        Time    Result
+=========================================  =======  ==========  ===========  ======  ===========================
+ECO copy                                   3        1,140,222   35,837,856   486 s   no error, liveness proved
+ECO copy without the liveness property     4        2,148,542   69,692,061   529 s   no error
+released rule                              3        94,836      1,462,961    11 s    old flit sent, 12 steps
+released rule without the check on sends   3        680,479     14,945,915   110 s   old body flit, 12 steps
+flags never cleared by a write             3        3,543       17,188       0 s     new flit discarded, 6 steps
+stale head ready to send                   4        584,061     10,634,479   75 s    old flit sent, 11 steps
+=========================================  =======  ==========  ===========  ======  ===========================
+
+Three more runs were made by hand on the same copy and checker settings.
+With 4 entries and the liveness property the search ended without an error
+after about 520 s, and the time-out of 600 s stopped the liveness proof with
+1,071,992 of its 1,074,246 constraints left. The copy without the ready rule
+passed with 3 entries (1,140,222 states, 35,837,856 rules, 499 s). An earlier
+run of the copy without the check on sends stopped after 14 steps on an old
+head (696,636 states, 100 s).
 
 Findings
 --------
@@ -394,9 +431,62 @@ packet and the head. The body stays in the queue and is sent on the first
 credit after link-up, where B expects a head.
 
 The link model in ``make model`` has 2 entries, which always drain in the two
-cycles, so it cannot show the fault. The released RTL keeps it, and the ECO of
-*ECO for stale output queue entries* drops stale entries after link-up too.
-The link model has not been run against that change.
+cycles, so it cannot show the fault. The released RTL keeps it.
+
+ECO S6 (*ECO for stale output queue entries*) is checked on a copy of the link
+model that ``make eco-model`` makes from ``eco/s6_model.patch``, so that
+``make model`` keeps the released rule. The copy has 3 output queue entries
+and follows ``output_unit`` with the ECO's patch:
+
+* every ``stale`` flag of the port is set in a cycle with ``link_up`` low, and
+  the flag of an entry is cleared when the entry is written with ``link_up``
+  high, so an entry written in the first cycle of a fall is stale,
+* while the link is down the head leaves unsent, stale or not, and a stale
+  head also leaves once the link is up again, one entry a cycle with
+  ``oq_pop`` as for a send,
+* a stale head is not ready to send.
+
+The queue of the model is kept in order from its head, so each flag moves
+with its flit. Flags of empty entries are left undefined, because the write
+of an entry sets or clears its flag before the flag can be read. A core reset
+of A empties the queue and keeps the link down until software enables it,
+which covers the setting of every flag in reset. The stall term and
+``STALL_COUNT`` are left out, as the model has no counters.
+
+The framing check at B finds an old body flit but not an old packet that is
+sent whole, so the copy adds the properties of marked flits (see
+Properties). With 3 entries it finds no error and proves liveness. With 4
+entries, the depth that the release builds, the search of every reachable
+state ends without an error, but the liveness proof did not finish within
+10 minutes on two threads, and ``make eco-model`` runs that size without the
+liveness property.
+
+The copy with the released rule, in which a stale head neither leaves after
+link-up nor is kept from sending, fails with ``no flit from before a link
+fall is sent after link-up`` after 12 steps. A queues three single-flit
+packets, and the other channel takes the link in the one cycle in which A
+holds a credit. A core reset of B followed by an ``ENABLE`` write keeps A's
+link down for exactly two cycles, which drop the first two packets. The
+third, granted in the last cycle before the fall and written in its first
+cycle, is sent on the first credit, in the second cycle after link-up. B
+receives a whole packet, so the framing check alone misses this trace.
+Without the new invariant the same copy fails on the framing at B, either on
+the trace above (``a body flit arrived where a head was expected``) or on the
+head of a cut packet that is sent after link-up and followed by a new head
+(``a head where the rest of a packet was expected``), whichever the threads
+reach first. A copy whose flags a write never clears fails after 6 steps
+with ``a flit granted after the last link fall was discarded``, on the first
+flit written after link-up.
+
+The rule that a stale head is not ready decides nothing with 3 entries, and
+a copy without it passes with the same state count. At most one stale entry
+is left at link-up, and it leaves in the first cycle with the link up. A
+credit reaches A's send decision in the second cycle after A's link-up at
+the earliest, when B comes up one cycle before A, decides a credit in its
+first cycle up and drives it in the next. With 4 entries the second stale
+entry is the head in that cycle, and the copy without the rule fails with
+``no flit from before a link fall is sent after link-up`` after 11 steps.
+``make eco-model`` therefore runs this copy with 4 entries.
 
 Decisions
 ---------
@@ -462,7 +552,8 @@ Not modelled
 * Sizes: buffers of 2 and 5 flits stand for 64, output queues of 2 entries for
   ``OQ_DEPTH``, and packets of 1 or 2 flits for 1 to 64. On the link, 2
   entries hide the fault under Findings (Queued flits outlive a short link
-  fall).
+  fall). The ECO's copy of the link model has 3 entries, and 4 without the
+  liveness property.
 
 Running
 -------
@@ -475,4 +566,13 @@ The target stops with an error when ``rumur`` is missing, when a checker
 reports an error or does not finish within 600 s, and when a changed copy
 passes. Logs are in ``build/model``. The thread count is fixed when Rumur
 writes the checker. It is 4 unless ``MODEL_THREADS`` is given, and the figures
-under Results come from ``MODEL_THREADS=1``.
+of ``make model`` under Results come from ``MODEL_THREADS=1``.
+
+::
+
+    make eco-model
+
+The ECO's copy of the link model and its changed copies run in the same way,
+with a time-out of 900 s for each checker (``ECO_MODEL_TIMEOUT``), and their
+figures under Results come from ``MODEL_THREADS=2``. Neither ``make model``
+nor CI runs them.
