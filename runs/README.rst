@@ -46,7 +46,7 @@ R9     ``gds``           final, GDS            +23.6      0          +4.8       
                                                signoff               signoff                                         run R10
 R10    ``gds``           final, GDS            +33.1      0          +10.4        0         0            14,453      Whole sign-off of layout
                                                signoff               signoff                                         run R10
-E3     ``eco-gds``       ECO S6 on R10's       +19.4       0          +10.2          0         0            14,527        ECO S6 on layout run
+E3     ``eco-gds``       ECO S6 on R10's       +19.4      0          +10.2        0         0            14,527      ECO S6 on layout run
                          final database        signoff               signoff                                         R10
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
@@ -121,4 +121,16 @@ V2     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R10: SIGNOFF 
        a clean clone of commit ``fba3e40``                         SIGNOFF FAIL ft_node_s6, 25 passed: the timing audit of
                                                                    func at SS ran past its 60-minute limit, so clocks, sdc,
                                                                    constrained, exceptions and the record failed; no release
+V3     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R10 (final DEF ``364c6f33``): SIGNOFF PASS ft_node, 29
+       ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--release``, on  passed, record 22 of 22 equal, own checks 5 passed, 0
+       a clean clone of commit ``8c84525`` in an empty build       failed; 87 minutes. E3 (final DEF ``0d3e6dbd``): SIGNOFF
+       folder, with ``patience = 5`` in both configurations        PASS ft_node_s6, 30 passed, own checks 7 passed, 0
+                                                                   failed; 83 minutes. The func audit at SS took 58 and 55
+                                                                   minutes. Release 1.1
+S14    ``signoff run signoff/ft_node.toml --only bench --record``  bench 15 of 15 passed, the run ``both_full`` among them;
+       with its own ``--out``, commit ``25e7c4a``                  its three figures recorded (first credit 35, resume 65,
+                                                                   channel with room 63)
+S15    the same for ``signoff/ft_node_s6.toml`` after ``make       bench 15 of 15 passed on the patched copy (``dip`` and
+       eco-src``, commit ``25e7c4a``                               ``both_full`` among them); the same three figures
+                                                                   recorded for ft_node_s6
 =====  ==========================================================  ==========================================================

@@ -1,6 +1,9 @@
 name,figure,value
 ft_node,bench_both_cut_credit_cycles,126
 ft_node,bench_both_cut_tail_cycles,128
+ft_node,bench_both_full_credit_cycles,35
+ft_node,bench_both_full_resume_cycles,65
+ft_node,bench_both_full_room_credit_cycles,63
 ft_node,bench_full_cut_resume_cycles,65
 ft_node,bench_head_latency_cycles,5
 ft_node,bench_holdoff_credit_cycles,64
@@ -21,6 +24,9 @@ ft_node,timed_endpoints,70112
 ft_node,wire_length_um,540330
 ft_node_s6,bench_both_cut_credit_cycles,126
 ft_node_s6,bench_both_cut_tail_cycles,128
+ft_node_s6,bench_both_full_credit_cycles,35
+ft_node_s6,bench_both_full_resume_cycles,65
+ft_node_s6,bench_both_full_room_credit_cycles,63
 ft_node_s6,bench_full_cut_resume_cycles,65
 ft_node_s6,bench_head_latency_cycles,5
 ft_node_s6,bench_holdoff_credit_cycles,64
