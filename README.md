@@ -24,7 +24,9 @@ Figures are from layout run R10 (RTL and flow of commit `928b631`), whose
 whole sign-off ended in SIGNOFF PASS (`runs/signoff_r10.rst`). The sign-off
 run S12 of the same layout at commit `d21aece`, with the newer bench, passed
 with the same figures and recorded three more (`runs/signoff.csv`, check runs
-in `runs/README.rst`). Bench figures come from the sign-off's bench step.
+in `runs/README.rst`). Bench figures come from the sign-off's bench step;
+those of `both_full` from its run S14 at commit `25e7c4a`, which recorded
+them.
 Figures marked *estimate* rest on the SRAM's typical-only timing view (every
 timing path through a macro, timed there with a 10% derate) or on the SRAM
 power assumed in the limits (power and IR drop).
@@ -41,6 +43,7 @@ power assumed in the limits (power and IR drop).
 | Completion of a cut packet | bounded (specification, input unit) | first credit 64 cycles after link-up (bound 65), last flit out at 66 (bound 69) | bench `holdoff`, S12 |
 | Completion, both channels cut | first credit within 128 cycles of link-up | 126 cycles; channel 1's last flit out at 128 (bound 132), after channel 0's | bench `both_cut`, S12 |
 | Completion over a full buffer | resumes within 66 cycles of a flit leaving | 65 cycles, also with a lower limit written after the credits returned | bench `full_cut`, S12 |
+| Completion, both channels cut over full buffers | first credit within n + 3 cycles of the first flit leaving (n zero flits owed); resume within 66 cycles | 35 cycles with 32 owed (bound 35); resume 65 cycles; a channel with room: first credit 63 cycles after link-up (bound 65) | bench `both_full`, S14 |
 | Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` each in the exact cycle | bench `write_effect`, S12 |
 | Link drop with flits queued | every waiting flit of the port discarded (interface, Link failure) | **not met** in the released RTL and R10: after a two-cycle drop two flits of an old packet leave after link-up; met by ECO S6 (below) | bench `dip`: outside sign-off on the released RTL, in the sign-off bench of ECO S6 |
 | Up-port choice and credit decrement | one cycle | allocator assertions hold in every run; `up_two_channel_load_pct` 100 | bench `upport`, R10 run |
@@ -107,7 +110,7 @@ die of 230.094 x 115.020 um with a core of 227.934 x 112.860 um.
 Closed:
 
 - every unit at full size, `OQ_DEPTH` 4 set from the counted cells
-- the testbench with its 12 sign-off entries passing (15 runs, the four
+- the testbench with its 12 sign-off entries passing (16 runs, the five
   completion and register runs in one entry), coverage and mutants in CI
 - a completion of a cut packet can no longer be held off by the other
   channel: the bench run `holdoff` failed on the RTL before the change (first
@@ -120,6 +123,15 @@ Closed:
   acts, each checked at the pins by a bench run on a child and a parent port
   (`both_cut`, `full_cut`, `write_effect`), all passing on the released RTL;
   the interface now gives the write cycle
+- both channels of a port cut over full buffers: the specification now bounds
+  each completion write by the flit that made its room (first credit within
+  n + 3 cycles of the first flit leaving, with n zero flits owed) and keeps
+  the resume bound of 66 cycles; the bench run `both_full` checks it on a
+  child and a parent port, with either output released first and with one
+  channel that has room, and passes on the released RTL (first credit 35
+  cycles, bound 35; resume 65, bound 66); two changed copies of the RTL fail
+  it (*Verification of the fat-tree switch node*, Both channels cut over full
+  buffers)
 - the die is held to the frozen outline by the floorplan stage and by the
   layout check in CI and in `make signoff`
 - clock tree: scan chains stitched again by clock leaf after the tree, SRAM
@@ -156,6 +168,12 @@ Closed:
   back; the change and its gates had a fresh review, which found a
   reset-cycle difference in the first gate-level form, fixed before the
   layout ECO ran (`eco/README.rst`, `runs/eco_s6.rst`, design review)
+- the link model with ECO S6's stale flags (`make eco-model`, a patch of the
+  released model in `eco/`): no error with 3 queue entries, liveness proved
+  (1,140,222 states), and no error with 4 entries without the liveness
+  property; the copy with the released discard rule fails with an old flit
+  sent after link-up, and two copies with one ECO rule undone fail too
+  (*Model checking*)
 - a release run from a clean clone found that `make handoff` never wrote
   the hand-off netlist, abstract and pin table, so that the read-back failed
   in a clean build; the target now names them (run V1 in `runs/README.rst`)
@@ -180,15 +198,6 @@ Open:
   liveness proof, which did not finish in 10 minutes on two threads; no bench
   run places a flit behind stale entries through the whole node, which at
   depth 4 cannot happen
-- **release 1.1 not claimed**: in the release run V2 the ECO's sign-off
-  failed only because its timing audit of mode func at SS ran past the
-  sign-off's 60-minute limit (clocks, sdc, constrained, exceptions and the
-  record's three figures); S13 finished the same audit on the same layout
-  within the limit. The release run is to be repeated with the machine
-  otherwise idle
-- the specification's resume bound for a cut over a full buffer was argued
-  for one cut channel; with both channels cut, channel 1's completion waits
-  behind channel 0's, and no run checks the resume bound in that case
 - the timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (20 to 33 ps below sign-off, the safe side) but
   `s_axi_wready` with it; why the model writer treats inputs and outputs of
@@ -255,8 +264,39 @@ its own checks before the sign-off run, and ended
 The sign-off's timing audit of mode func at SS had not finished after its
 60-minute limit, so the four checks that read it failed, and the record
 missed its three figures. In S13 the same audit on the same layout finished
-inside the limit. Release 1.1 is therefore not claimed; the run is V2 in
-`runs/README.rst`, and the item stays open.
+inside the limit. Release 1.1 was therefore not claimed at that commit; the
+run is V2 in `runs/README.rst`.
+
+Release 1.1 is commit `8c84525`, which gives both sign-off configurations five
+times each tool's time-out (`patience = 5`) and changes nothing else. From a
+clean clone of that commit into an empty build folder, with nothing in
+`signoff/pending`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
+R10 (final DEF `364c6f33...`), passed its own checks (5 passed, 0 failed:
+off-list count, shift through the chains, layout check, instances by class
+and the read-back of the views) and ended
+
+    SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found all 22 recorded figures equal to R10's, so the
+targets table holds for 1.1 unchanged. `make eco-signoff THREADS=8
+SIGNOFF_FLAGS=--release` then rebuilt layout E3 (final DEF `0d3e6dbd...`,
+as in S13), passed its own checks (7 passed, 0 failed: off-list count and
+SLVT share, scan shift, layout check, instances, equivalence with the
+patched RTL, R10's netlist not equal to it, and the read-back of E3's views)
+and ended
+
+    SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the figures of S13 (setup +19.4 ps, hold +10.2 ps at FF, power 143.8
+mW). The func timing audit at SS took 58 and 55 minutes, and the two targets
+87 and 83 minutes. The run is V3 in `runs/README.rst`. Release 1.1 holds
+R10, the layout of release 1.0, and layout E3, which is R10 with ECO S6 and
+the layout that meets the interface's rule for a link drop with flits queued.
+
+The commits after `8c84525` add the bench run `both_full` with its bound in
+the specification, and the link model of ECO S6. They change no RTL,
+constraint or layout script. The release runs did not run `both_full`; the
+sign-off's bench step ran it at commit `25e7c4a`, in runs S14 and S15.
 
 ## Use
 
