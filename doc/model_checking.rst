@@ -413,7 +413,9 @@ being completed waits for the rest of channel 0's completion, up to 63 cycles
 with no credit held, which stays within the 66 cycles given as the total. In
 the model channel 0 owes one flit, so this wait is one cycle and lies inside
 the hold-off bound of 2 cycles. The case follows from the RTL and is not
-checked by the model.
+checked by the model. The bench run ``both_full`` checks it at full size
+(*Verification of the fat-tree switch node*, section Both channels cut over
+full buffers).
 
 Queued flits outlive a short link fall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
