@@ -289,31 +289,31 @@ body flit needing an unheld output                 no flit moves for 4 cycles af
 bypass during a read, single-flit packets only     flit lost, duplicated or out of order, 16 steps
 =================================================  ======================================================
 
-The ECO's copy of the link model ran through ``make eco-model
-MODEL_THREADS=2``, with two threads because a sign-off run shared the machine
-at a load of 8 to 10 on 15 cores. The whole target took 21 minutes and at
-most 142 MB. With two threads the search order varies from run to run. The
-passing runs repeat their states and rules, but a failing copy can stop at
-another state count and on another trace.
+The ECO's copy of the link model ran through ``make eco-model`` with the
+default of four threads. The whole target took 20 minutes and at most 160 MB.
+With several threads the search order varies from run to run. The passing
+runs repeat their states and rules, but a failing copy can stop at another
+state count and on another trace.
 
 =========================================  =======  ==========  ===========  ======  ===========================
 Run                                        Entries  States      Rules        Time    Result
 =========================================  =======  ==========  ===========  ======  ===========================
-ECO copy                                   3        1,140,222   35,837,856   486 s   no error, liveness proved
-ECO copy without the liveness property     4        2,148,542   69,692,061   529 s   no error
-released rule                              3        94,836      1,462,961    11 s    old flit sent, 12 steps
-released rule without the check on sends   3        680,479     14,945,915   110 s   old body flit, 12 steps
-flags never cleared by a write             3        3,543       17,188       0 s     new flit discarded, 6 steps
-stale head ready to send                   4        584,061     10,634,479   75 s    old flit sent, 11 steps
+ECO copy                                   3        1,140,222   35,837,856   370 s   no error, liveness proved
+ECO copy                                   4        2,148,542   69,692,061   689 s   no error, liveness proved
+released rule                              3        27,132      201,819      1 s     old flit sent, 13 rules
+released rule without the check on sends   3        9,322       57,840       0 s     old body flit, 13 rules
+flags never cleared by a write             3        2,808       15,114       0 s     new flit discarded, 8 rules
+stale head ready to send                   4        42,694      426,231      2 s     old flit sent, 21 rules
 =========================================  =======  ==========  ===========  ======  ===========================
 
-Three more runs were made by hand on the same copy and checker settings.
-With 4 entries and the liveness property the search ended without an error
-after about 520 s, and the time-out of 600 s stopped the liveness proof with
-1,071,992 of its 1,074,246 constraints left. The copy without the ready rule
-passed with 3 entries (1,140,222 states, 35,837,856 rules, 499 s). An earlier
-run of the copy without the check on sends stopped after 14 steps on an old
-head (696,636 states, 100 s).
+With 4 entries the search itself ends after about 270 s, and the liveness
+proof takes the rest. An earlier run of the target on two threads, while a
+sign-off run shared the machine, gave the same states and rules for the
+passing runs (486 s with 3 entries) and stopped its liveness proof with 4
+entries at a time-out of 600 s. The copy without the ready rule passed with 3
+entries (1,140,222 states, 35,837,856 rules, 499 s on two threads), which is
+why the target runs it with 4. One run of the copy without the check on sends
+stopped on an old head instead of an old body (696,636 states, 100 s).
 
 Findings
 --------
@@ -457,11 +457,8 @@ which covers the setting of every flag in reset. The stall term and
 
 The framing check at B finds an old body flit but not an old packet that is
 sent whole, so the copy adds the properties of marked flits (see
-Properties). With 3 entries it finds no error and proves liveness. With 4
-entries, the depth that the release builds, the search of every reachable
-state ends without an error, but the liveness proof did not finish within
-10 minutes on two threads, and ``make eco-model`` runs that size without the
-liveness property.
+Properties). With 3 entries and with 4, the depth that the release builds,
+it finds no error and proves liveness.
 
 The copy with the released rule, in which a stale head neither leaves after
 link-up nor is kept from sending, fails with ``no flit from before a link
@@ -554,8 +551,7 @@ Not modelled
 * Sizes: buffers of 2 and 5 flits stand for 64, output queues of 2 entries for
   ``OQ_DEPTH``, and packets of 1 or 2 flits for 1 to 64. On the link, 2
   entries hide the fault under Findings (Queued flits outlive a short link
-  fall). The ECO's copy of the link model has 3 entries, and 4 without the
-  liveness property.
+  fall). The ECO's copy of the link model has 3 and 4 entries.
 
 Running
 -------
@@ -575,6 +571,6 @@ of ``make model`` under Results come from ``MODEL_THREADS=1``.
     make eco-model
 
 The ECO's copy of the link model and its changed copies run in the same way,
-with a time-out of 900 s for each checker (``ECO_MODEL_TIMEOUT``), and their
-figures under Results come from ``MODEL_THREADS=2``. Neither ``make model``
+with a time-out of 1800 s for each checker (``ECO_MODEL_TIMEOUT``), and their
+figures under Results come from the default of four threads. Neither ``make model``
 nor CI runs them.

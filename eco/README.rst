@@ -142,7 +142,7 @@ sign-off coverage, branches            166 of 166                      168 of 16
 sign-off mutants                       28 of 30, control 20 of 20      28 of 30, control 20 of 20
 link model, 3 queue entries            fails: a flit from before the   passes, liveness proved
                                        fall sent after link-up
-link model, 4 queue entries            not run                         passes, liveness not proved
+link model, 4 queue entries            not run                         passes, liveness proved
 =====================================  ==============================  ==============================
 
 The two surviving mutants are the release's own (the child order of the
@@ -185,9 +185,6 @@ Open
   not build, a new flit can wait behind stale entries with no credit, and
   ``STALL_COUNT`` then reads up to two below the interface's rule. At depth 4
   no new flit waits behind a stale entry.
-* The link model with the flags proves liveness with 3 queue entries only.
-  With 4 its search finds no error, but the liveness proof did not finish in
-  10 minutes on two threads, so ``make eco-model`` runs that size without it.
 * No bench run places a flit behind stale entries through the whole node: at
   depth 4 this cannot happen, and in ``dip`` the new packets arrive 11 or more
   cycles after link-up.

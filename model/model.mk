@@ -64,23 +64,22 @@ model-pipeline: model-tool
 
 # ECO S6: the link model with the stale flags of the output queue, made from
 # eco/s6_model.patch in a copy, so that make model keeps the released rule.
-# It passes with 3 entries, and with 4 without the liveness property, whose
-# proof there takes longer than the time-out. Copies that must fail: the
+# It passes with 3 entries and with 4, liveness included; with 4 the
+# liveness proof takes longer than the search. Copies that must fail: the
 # released discard rule, on the old flit sent and, without that check, on the
 # framing at the receiver (an old body or an old head, whichever the threads
 # find first); flags that a write never clears; and with 4 entries a stale
 # head that is ready to send.
-ECO_MODEL_TIMEOUT := 900
+ECO_MODEL_TIMEOUT := 1800
 
 .PHONY: eco-model
 eco-model: MODEL_TIMEOUT = $(ECO_MODEL_TIMEOUT)
 eco-model: model-tool
-	patch -s -p1 -o $(MODEL_DIR)/link_s6.m model/murphi/link.m < eco/s6_model.patch
+	patch -s -p1 -o - model/murphi/link.m < eco/s6_model.patch > $(MODEL_DIR)/link_s6.m
 	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6.c $(MODEL_DIR)/link_s6.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6 $(MODEL_DIR)/link_s6.c -lpthread
 	$(call model_pass,link_s6)
-	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e '/^liveness "the link drains once software stops"/,$$d' \
-	  $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_four.m
+	sed 's/^  queue_depth: 3;/  queue_depth: 4;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_four.m
 	if cmp -s $(MODEL_DIR)/link_s6.m $(MODEL_DIR)/link_s6_four.m; then echo "model: link_s6_four is not a changed copy"; exit 1; fi
 	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6_four.c $(MODEL_DIR)/link_s6_four.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6_four $(MODEL_DIR)/link_s6_four.c -lpthread

@@ -169,9 +169,9 @@ Closed:
   reset-cycle difference in the first gate-level form, fixed before the
   layout ECO ran (`eco/README.rst`, `runs/eco_s6.rst`, design review)
 - the link model with ECO S6's stale flags (`make eco-model`, a patch of the
-  released model in `eco/`): no error with 3 queue entries, liveness proved
-  (1,140,222 states), and no error with 4 entries without the liveness
-  property; the copy with the released discard rule fails with an old flit
+  released model in `eco/`): no error and liveness proved with 3 queue
+  entries (1,140,222 states) and with 4, the built depth (2,148,542 states);
+  the copy with the released discard rule fails with an old flit
   sent after link-up, and two copies with one ECO rule undone fail too
   (*Model checking*)
 - a release run from a clean clone found that `make handoff` never wrote
@@ -193,11 +193,9 @@ Open:
   then reads up to two below the interface's rule; at depth 4 this cannot
   occur (design review, Review of the discard rule)
 - the Murphi link model of `make model` keeps the released discard rule and
-  2 queue entries; its copy with ECO S6's stale flags (`make eco-model`)
-  proves liveness with 3 entries, and with 4 it is searched without the
-  liveness proof, which did not finish in 10 minutes on two threads; no bench
-  run places a flit behind stale entries through the whole node, which at
-  depth 4 cannot happen
+  2 queue entries, where the fault cannot show (its ECO copy is closed
+  above); no bench run places a flit behind stale entries through the whole
+  node, which at depth 4 cannot happen
 - the timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (20 to 33 ps below sign-off, the safe side) but
   `s_axi_wready` with it; why the model writer treats inputs and outputs of
