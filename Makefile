@@ -37,8 +37,8 @@ SDC_FUNC := constraints/ft_node_func.sdc
 CELLS := $(BUILD)/cells
 SYNTH := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/$(TOP).v
-PLACED_NETLIST := $(BUILD)/layout/$(TOP)_placed.v
-PLACED_DEF := $(BUILD)/layout/$(TOP)_placed.def
+PLACED_NETLIST = $(LAYOUT)/$(TOP)_placed.v
+PLACED_DEF = $(LAYOUT)/$(TOP)_placed.def
 COUNT_CELLS = python3 scripts/count_cells.py --approved $(CELLS)/approved.txt \
   --physical $(CELLS)/physical.txt $(foreach macro,$(MACROS),--macro $(macro))
 
@@ -157,12 +157,12 @@ ci:
 
 # hand-off views of the routed design
 HANDOFF := $(BUILD)/handoff
-FINAL_DEF := $(BUILD)/layout/$(TOP)_final.def
-FINAL_GDS := $(BUILD)/layout/$(TOP)_final.gds
+FINAL_DEF := $(LAYOUT)/$(TOP)_final.def
+FINAL_GDS := $(LAYOUT)/$(TOP)_final.gds
 # the layout that the views are written from (the ECO names its own)
 HANDOFF_DEF := $(FINAL_DEF)
 HANDOFF_GDS := $(FINAL_GDS)
-HANDOFF_CHAINS := $(BUILD)/layout/scan_chains.txt
+HANDOFF_CHAINS := $(LAYOUT)/scan_chains.txt
 VIEW_CORNERS := SS TT FF
 VIEWS_RUN = VIEWS_DEF=$(HANDOFF_DEF) VIEWS_OUT=$(HANDOFF) $(PNR_RUN) scripts/handoff_views.tcl
 
@@ -301,7 +301,7 @@ $(HANDOFF_CHECK)/prepare.txt: FORCE
 
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner
-FINAL_NETLIST := $(BUILD)/layout/$(TOP)_final.v
+FINAL_NETLIST := $(LAYOUT)/$(TOP)_final.v
 SIGNOFF_OWN := count-final scan-sim-final check-final instances
 # the read-back compares the views with the sign-off run, so it comes after it
 SIGNOFF_OWN_AFTER := handoff-check
@@ -309,11 +309,11 @@ SO := $(BUILD)/signoff_steps
 
 .PHONY: signoff count-final scan-sim-final check-final instances
 instances: $(FINAL_DEF)
-	python3 scripts/instance_classes.py $(FINAL_DEF) | tee $(BUILD)/layout/instances.txt
+	python3 scripts/instance_classes.py $(FINAL_DEF) | tee $(LAYOUT)/instances.txt
 
 .PHONY: signoff count-final scan-sim-final check-final
-check-final: $(FINAL_DEF) $(BUILD)/layout/scan_chains.txt
-	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(BUILD)/layout/scan_chains.txt
+check-final: $(FINAL_DEF) $(LAYOUT)/scan_chains.txt
+	python3 scripts/check_layout.py --def $(FINAL_DEF) --chains $(LAYOUT)/scan_chains.txt $(CHECK_SETTINGS)
 
 # the count reads COUNT_NETLIST, so that a bad copy can be fed to it
 COUNT_NETLIST ?= $(FINAL_NETLIST)
@@ -321,7 +321,7 @@ count-final: $(FINAL_NETLIST) $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(COUNT_NETLIST)
 
 scan-sim-final: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(BUILD)/layout/scan_chains.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
 
 # The sign-off run goes ahead after a failed own check, so that its report is
 # written, and the target fails afterwards on either.
@@ -520,3 +520,94 @@ power-groups:
 .PHONY: clean
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(BUILD)/equiv $(BUILD)/equiv_swapped $(CI) $(HANDOFF) $(STAMPS)
+
+# compact derivative ft_node_compact: the patched copy's netlist (as for
+# ECO S6) laid out from synthesis on its own outline, with the shared stage
+# scripts, its own settings file and its own build folder
+COMPACT := $(BUILD)/compact
+COMPACT_LAYOUT := $(COMPACT)/layout
+COMPACT_SETTINGS := flow/settings_compact.tcl
+COMPACT_NETLIST := $(ECO_SRC)/build/synth/$(TOP).v
+COMPACT_VARS := LAYOUT=$(COMPACT_LAYOUT) LAYOUT_STAMPS=$(COMPACT)/stamps LAYOUT_NETLIST=$(COMPACT_NETLIST) \
+  LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
+COMPACT_STAGES := floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route \
+  final gds layout-image final-image clock-report hold-buffers
+COMPACT_DEF := $(COMPACT_LAYOUT)/$(TOP)_final.def
+COMPACT_FINAL_NETLIST := $(COMPACT_LAYOUT)/$(TOP)_final.v
+COMPACT_CHAINS := $(COMPACT_LAYOUT)/scan_chains.txt
+COMPACT_CHECK := python3 scripts/check_layout.py --settings flow/settings.tcl $(COMPACT_SETTINGS)
+
+.PHONY: $(addprefix compact-,$(COMPACT_STAGES))
+$(addprefix compact-,$(COMPACT_STAGES)): eco-synth
+	$(MAKE) --no-print-directory $(@:compact-%=%) $(COMPACT_VARS)
+
+# sign-off checks before routing, and the layout check on the placed design
+# and once on ft_node's placed design, which must fail its outline
+.PHONY: compact-early compact-check-layout
+compact-early: compact-place
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_LAYOUT)/$(TOP)_placed.def -j $(THREADS) \
+	  --out $(COMPACT)/signoff_early
+
+compact-check-layout: compact-place
+	$(COMPACT_CHECK) --def $(COMPACT_LAYOUT)/$(TOP)_placed.def --chains $(COMPACT_LAYOUT)/scan_chains_placed.txt
+	if $(COMPACT_CHECK) --def tests/cases/layout_bad.def --chains tests/cases/layout_bad_chains.txt \
+	    > $(COMPACT)/layout_bad.txt; then exit 1; fi
+	grep -q "FAIL  die 230.094 x 115.020 um" $(COMPACT)/layout_bad.txt
+
+# hand-off views of the derivative, and their read-back against its sign-off
+COMPACT_HANDOFF_VARS := HANDOFF=$(COMPACT)/handoff HANDOFF_DEF=$(COMPACT_DEF) \
+  HANDOFF_GDS=$(COMPACT_LAYOUT)/$(TOP)_final.gds HANDOFF_CHAINS=$(COMPACT_CHAINS)
+.PHONY: compact-handoff compact-handoff-check
+compact-handoff: compact-gds
+	$(MAKE) --no-print-directory handoff $(COMPACT_HANDOFF_VARS)
+
+compact-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(COMPACT_HANDOFF_VARS) HANDOFF_CHECK=$(COMPACT)/handoff_check \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_compact
+
+# sign-off of the derivative: its own checks, then its whole sign-off run;
+# the target fails on either, after the run
+COMPACT_SO := $(COMPACT)/signoff_steps
+COMPACT_OWN := compact-count compact-scan-sim compact-check compact-instances compact-equiv
+COMPACT_OWN_AFTER := compact-handoff-check
+.PHONY: compact-signoff compact-count compact-scan-sim compact-check compact-instances compact-equiv
+compact-count: $(CELLS)/approved.txt
+	$(COUNT_CELLS) $(COMPACT_FINAL_NETLIST)
+compact-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(COMPACT_FINAL_NETLIST) SCAN_CHAINS=$(COMPACT_CHAINS)
+compact-check:
+	$(COMPACT_CHECK) --def $(COMPACT_DEF) --chains $(COMPACT_CHAINS)
+compact-instances:
+	python3 scripts/instance_classes.py $(COMPACT_DEF) | tee $(COMPACT)/instances.txt
+compact-equiv: eco-src
+	$(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(COMPACT_FINAL_NETLIST) \
+	  $(COMPACT)/equiv
+
+compact-signoff:
+	$(MAKE) --no-print-directory compact-handoff
+	@mkdir -p $(COMPACT_SO)
+	@rm -f $(COMPACT_SO)/steps.txt $(COMPACT_SO)/summary.txt
+	@passed=0; failed=0; failures=""; \
+	for step in $(COMPACT_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(COMPACT_SO)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(COMPACT_SO)/$$step.log)" | tee -a $(COMPACT_SO)/steps.txt; \
+	done; \
+	status=0; signoff run signoff/$(TOP)_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	echo "sign-off run: exit status $$status"; \
+	for step in $(COMPACT_OWN_AFTER); do \
+	  if $(MAKE) --no-print-directory $$step > $(COMPACT_SO)/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(COMPACT_SO)/$$step.log)" | tee -a $(COMPACT_SO)/steps.txt; \
+	done; \
+	if [ $$failed -gt 0 ]; then \
+	  for step in $$failures; do echo "own check FAILED: $$step ($(COMPACT_SO)/$$step.log)"; done; \
+	fi; \
+	echo "own checks: $$passed passed, $$failed failed" | tee $(COMPACT_SO)/summary.txt; \
+	test $$status -eq 0 -a $$failed -eq 0

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a derivative's own settings, over the node's
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 foreach {name variable} {
   LAYOUT_NETLIST netlist
   LAYOUT_SDC sdc_file

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# the outline was frozen with the RTL, so the netlist no longer sizes it
+# the outline is fixed in the settings, so the netlist no longer sizes it
 set site_width 0.054
 set row_height 0.27
 set margin $core_margin
@@ -33,7 +33,7 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 if {$utilization > $max_start_utilization} {
-  fail [format "the netlist fills %.1f%% of the frozen core, more than %.0f%%" \
+  fail [format "the netlist fills %.1f%% of the core, more than %.0f%%" \
     [expr {100.0 * $utilization}] [expr {100.0 * $max_start_utilization}]]
 }
 
@@ -96,8 +96,8 @@ proc pin_tracks {inst} {
 }
 
 # The low macro is mirrored so that both face the channel, and parent
-# macros are flipped so that their read data pins face north to parent
-# staging. The pins are M4 squares of one track's width at the macro edge:
+# macros in a mid-die row are flipped so that their read data pins face
+# north to parent staging. The pins are M4 squares of one track's width at the macro edge:
 # the router reaches them on an M4 track, with an M5 track 14 to 20 nm
 # inside the edge (at other insets it left spacing faults at four macros).
 # Each macro moves by whole rows and, into its channel, by sites until both
@@ -118,7 +118,7 @@ foreach inst [macros] {
     set x [expr {$x + $slot_width + $macro_channel}]
     set inward [expr {-$site_width}]
   }
-  if {[string match parent* $port_name]} {
+  if {$parent_macro_flip && [string match parent* $port_name]} {
     set orientation [expr {$half eq "low" ? "R180" : "MX"}]
   } else {
     set orientation [expr {$half eq "low" ? "MY" : "R0"}]
@@ -129,8 +129,12 @@ foreach inst [macros] {
   }
   set found 0
   foreach rows $row_steps {
+    set y [expr {$row_bottom + $rows * $row_height}]
+    if {$y < $core_bottom - 1e-6 || $y + $macro_height > $core_top + 1e-6} {
+      continue
+    }
     for {set sites 0} {$sites < 8 && !$found} {incr sites} {
-      set location [list [expr {$x + $sites * $inward}] [expr {$row_bottom + $rows * $row_height}]]
+      set location [list [expr {$x + $sites * $inward}] $y]
       $inst setPlacementStatus PLACED
       place_macro -macro_name $name -location $location -orientation $orientation -exact
       lassign [pin_tracks $inst] row_offset inset
@@ -160,6 +164,16 @@ foreach inst [macros] {
 
 # row keep-outs and channel blockages between the macros of each pair
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# rows between a row on the north edge and the core edge would hold cells
+# cut off from the logic, so they are removed, in the gaps as well
+if {$macro_row_edge eq "north"} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= round($row_top * $dbu)} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 set pair_box [dict create]
 foreach inst [macros] {
   regexp {g_port\\?\[([0-5])\\?\].*u_sram_(low|high)} [$inst getName] -> port half

@@ -1,10 +1,15 @@
-LAYOUT := $(BUILD)/layout
+# A derivative names its own netlist, settings file, build folder and stamps.
+LAYOUT ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SETTINGS ?=
+LAYOUT_STAMPS ?= $(STAMPS)
 FINAL_DEF := $(LAYOUT)/$(TOP)_final.def
 FINAL_GDS := $(LAYOUT)/$(TOP)_final.gds
-LAYOUT_SCRIPTS := flow/settings.tcl flow/common.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
+CHECK_SETTINGS := --settings flow/settings.tcl $(LAYOUT_SETTINGS)
 SDC_SHIFT := constraints/ft_node_shift.sdc
-LAYOUT_ENV := LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SHIFT_SDC=$(SDC_SHIFT) \
-  LAYOUT_DONT_USE=$(CELLS)/dont_use.txt LAYOUT_OUT=$(LAYOUT)
+LAYOUT_ENV := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SHIFT_SDC=$(SDC_SHIFT) \
+  LAYOUT_DONT_USE=$(CELLS)/dont_use.txt LAYOUT_OUT=$(LAYOUT) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # stamp of a stage: its script, the shared scripts and its inputs
 define layout_stamp
@@ -32,89 +37,89 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # floorplan, macros and pins
-$(STAMPS)/layout_1.sha: $(SYNTH_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt FORCE
-	$(call layout_stamp,flow/floorplan.tcl flow/pin_order.tcl,$(SYNTH_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt)
+$(LAYOUT_STAMPS)/layout_1.sha: $(LAYOUT_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt FORCE
+	$(call layout_stamp,flow/floorplan.tcl flow/pin_order.tcl,$(LAYOUT_NETLIST) $(SDC_FUNC) $(CELLS)/dont_use.txt)
 
-$(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def &: $(STAMPS)/layout_1.sha
+$(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def &: $(LAYOUT_STAMPS)/layout_1.sha
 	$(call layout_run,flow/floorplan.tcl)
 
 # power grid
-$(STAMPS)/layout_2.sha: $(LAYOUT)/1_floorplan.def FORCE
+$(LAYOUT_STAMPS)/layout_2.sha: $(LAYOUT)/1_floorplan.def FORCE
 	$(call layout_stamp,flow/pdn.tcl,$(LAYOUT)/1_floorplan.def)
 
-$(LAYOUT)/2_pdn.odb $(LAYOUT)/2_pdn.def &: $(STAMPS)/layout_2.sha
+$(LAYOUT)/2_pdn.odb $(LAYOUT)/2_pdn.def &: $(LAYOUT_STAMPS)/layout_2.sha
 	$(call layout_run,flow/pdn.tcl)
 
 # taps and supplies
-$(STAMPS)/layout_3.sha: $(LAYOUT)/2_pdn.def FORCE
+$(LAYOUT_STAMPS)/layout_3.sha: $(LAYOUT)/2_pdn.def FORCE
 	$(call layout_stamp,flow/tapcell.tcl,$(LAYOUT)/2_pdn.def)
 
-$(LAYOUT)/3_tapcell.odb $(LAYOUT)/3_tapcell.def &: $(STAMPS)/layout_3.sha
+$(LAYOUT)/3_tapcell.odb $(LAYOUT)/3_tapcell.def &: $(LAYOUT_STAMPS)/layout_3.sha
 	$(call layout_run,flow/tapcell.tcl)
 
 # scan flops
-$(STAMPS)/layout_4.sha: $(LAYOUT)/3_tapcell.def FORCE
+$(LAYOUT_STAMPS)/layout_4.sha: $(LAYOUT)/3_tapcell.def FORCE
 	$(call layout_stamp,flow/scan_swap.tcl,$(LAYOUT)/3_tapcell.def)
 
-$(LAYOUT)/4_scan_swap.odb $(LAYOUT)/4_scan_swap.def &: $(STAMPS)/layout_4.sha
+$(LAYOUT)/4_scan_swap.odb $(LAYOUT)/4_scan_swap.def &: $(LAYOUT_STAMPS)/layout_4.sha
 	$(call layout_run,flow/scan_swap.tcl)
 
 # global placement
-$(STAMPS)/layout_5.sha: $(LAYOUT)/4_scan_swap.def FORCE
+$(LAYOUT_STAMPS)/layout_5.sha: $(LAYOUT)/4_scan_swap.def FORCE
 	$(call layout_stamp,flow/global_place.tcl,$(LAYOUT)/4_scan_swap.def $(SDC_FUNC))
 
-$(LAYOUT)/5_global_place.odb $(LAYOUT)/5_global_place.def &: $(STAMPS)/layout_5.sha
+$(LAYOUT)/5_global_place.odb $(LAYOUT)/5_global_place.def &: $(LAYOUT_STAMPS)/layout_5.sha
 	$(call layout_run,flow/global_place.tcl)
 
 # scan chains
-$(STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
+$(LAYOUT_STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
 	$(call layout_stamp,flow/scan_stitch.tcl,$(LAYOUT)/5_global_place.def)
 
-$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains_placed.txt &: $(STAMPS)/layout_6.sha
+$(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains_placed.txt &: $(LAYOUT_STAMPS)/layout_6.sha
 	$(call layout_run,flow/scan_stitch.tcl)
 
 # detailed placement and placed timing
-$(STAMPS)/layout_7.sha: $(LAYOUT)/6_scan_stitch.def FORCE
+$(LAYOUT_STAMPS)/layout_7.sha: $(LAYOUT)/6_scan_stitch.def FORCE
 	$(call layout_stamp,flow/detail_place.tcl,$(LAYOUT)/6_scan_stitch.def $(SDC_FUNC))
 
-$(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout_7.sha
+$(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_STAMPS)/layout_7.sha
 	$(call layout_run,flow/detail_place.tcl)
 
 # clock tree, SRAM clocks and scan chains by clock leaf
-$(STAMPS)/layout_8.sha: $(PLACED_DEF) FORCE
+$(LAYOUT_STAMPS)/layout_8.sha: $(PLACED_DEF) FORCE
 	$(call layout_stamp,flow/cts.tcl flow/scan_stitch.tcl,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT))
 
-$(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def $(LAYOUT)/scan_chains.txt &: $(STAMPS)/layout_8.sha
+$(LAYOUT)/8_cts.odb $(LAYOUT)/8_cts.def $(LAYOUT)/scan_chains.txt &: $(LAYOUT_STAMPS)/layout_8.sha
 	$(call layout_run,flow/cts.tcl)
 
 # repair behind the tree, both modes and corners
-$(STAMPS)/layout_9.sha: $(LAYOUT)/8_cts.def FORCE
+$(LAYOUT_STAMPS)/layout_9.sha: $(LAYOUT)/8_cts.def FORCE
 	$(call layout_stamp,flow/post_cts.tcl,$(LAYOUT)/8_cts.def $(SDC_FUNC) $(SDC_SHIFT))
 
-$(LAYOUT)/9_post_cts.odb $(LAYOUT)/9_post_cts.def &: $(STAMPS)/layout_9.sha
+$(LAYOUT)/9_post_cts.odb $(LAYOUT)/9_post_cts.def &: $(LAYOUT_STAMPS)/layout_9.sha
 	$(call layout_run,flow/post_cts.tcl)
 
 # global route and repair on its wires
-$(STAMPS)/layout_10.sha: $(LAYOUT)/9_post_cts.def FORCE
+$(LAYOUT_STAMPS)/layout_10.sha: $(LAYOUT)/9_post_cts.def FORCE
 	$(call layout_stamp,flow/global_route.tcl,$(LAYOUT)/9_post_cts.def $(SDC_FUNC) $(SDC_SHIFT))
 
-$(LAYOUT)/10_global_route.odb $(LAYOUT)/10_global_route.def &: $(STAMPS)/layout_10.sha
+$(LAYOUT)/10_global_route.odb $(LAYOUT)/10_global_route.def &: $(LAYOUT_STAMPS)/layout_10.sha
 	$(call layout_run,flow/global_route.tcl)
 
 # detailed route and fill
-$(STAMPS)/layout_11.sha: $(LAYOUT)/10_global_route.def FORCE
+$(LAYOUT_STAMPS)/layout_11.sha: $(LAYOUT)/10_global_route.def FORCE
 	$(call layout_stamp,flow/detail_route.tcl,$(LAYOUT)/10_global_route.def)
 
-$(LAYOUT)/11_route.odb $(LAYOUT)/11_route.def &: $(STAMPS)/layout_11.sha
+$(LAYOUT)/11_route.odb $(LAYOUT)/11_route.def &: $(LAYOUT_STAMPS)/layout_11.sha
 	$(call layout_run,flow/detail_route.tcl)
 
 # ECO on the routed database, final views and extracted timing; the ECO
 # margins given in the environment count in the stamp
 ECO_MARGINS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)
-$(STAMPS)/layout_12.sha: $(LAYOUT)/11_route.def FORCE
+$(LAYOUT_STAMPS)/layout_12.sha: $(LAYOUT)/11_route.def FORCE
 	$(call hash_stamp,$(LAYOUT_SCRIPTS) flow/final.tcl flow/eco.tcl $(LAYOUT)/11_route.def $(SDC_FUNC) $(SDC_SHIFT),$(PNR_RUN) eco $(ECO_MARGINS))
 
-$(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v $(LAYOUT)/$(TOP)_final.spef &: $(STAMPS)/layout_12.sha
+$(LAYOUT)/$(TOP)_final.odb $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.v $(LAYOUT)/$(TOP)_final.spef &: $(LAYOUT_STAMPS)/layout_12.sha
 	$(call layout_run,flow/final.tcl)
 
 # GDS: the DEF with the kit's cell layouts; the SRAM model has none
@@ -128,7 +133,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # the clock tree stage stitches the chains again by clock leaf into
 # scan_chains.txt, so the placed design is held to the placement's list
 check-layout: $(PLACED_DEF) $(LAYOUT)/scan_chains_placed.txt
-	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains_placed.txt
+	python3 scripts/check_layout.py --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains_placed.txt $(CHECK_SETTINGS)
 	if python3 scripts/check_layout.py --def tests/cases/layout_bad.def \
 	    --chains tests/cases/layout_bad_chains.txt > $(LAYOUT)/layout_bad.txt; then exit 1; fi
 	grep -q "FAIL" $(LAYOUT)/layout_bad.txt

@@ -42,19 +42,32 @@ proc axi_order {} {
   return $order
 }
 
-# child ports west to east, one quarter of the south edge each
+# child ports west to east on the south edge, parent ports on the north
+# edge, in the spans of the settings or else in quarters and halves of it
 set quarter [expr {$die_width / 4.0}]
-set pin_groups {}
-foreach port {child0 child1 child2 child3} index {0 1 2 3} {
-  lappend pin_groups [list south [expr {$index * $quarter}] [expr {($index + 1) * $quarter}] [link_order $port]]
+if {[llength $child_pin_spans] == 0} {
+  foreach index {0 1 2 3} {
+    lappend child_pin_spans [list [expr {$index * $quarter}] [expr {($index + 1) * $quarter}]]
+  }
 }
-
-# parent ports, west and east halves of the north edge
-lappend pin_groups [list north 0 [expr {$die_width / 2.0}] [link_order parent0]]
-lappend pin_groups [list north [expr {$die_width / 2.0}] $die_width [link_order parent1]]
+if {[llength $parent_pin_spans] == 0} {
+  set parent_pin_spans [list [list 0 [expr {$die_width / 2.0}]] [list [expr {$die_width / 2.0}] $die_width]]
+}
+set pin_groups {}
+foreach port {child0 child1 child2 child3} span $child_pin_spans {
+  lappend pin_groups [list south {*}$span [link_order $port]]
+}
+foreach port {parent0 parent1} span $parent_pin_spans {
+  lappend pin_groups [list north {*}$span [link_order $port]]
+}
 
 # west edge, kept clear of the macro row, south to north
 set below_row [list $core_bottom [expr {$row_bottom - 1.0}]]
 set above_row [list [expr {$row_top + 1.0}] $core_top]
-lappend pin_groups [list west {*}$below_row [concat [scan_order 0 11] rst_n clk scan_en axi_phase [axi_order] [scan_order 12 19]]]
-lappend pin_groups [list west {*}$above_row [scan_order 20 31]]
+set west_below [concat [scan_order 0 11] rst_n clk scan_en axi_phase [axi_order] [scan_order 12 19]]
+if {[lindex $above_row 1] - [lindex $above_row 0] < 10.0} {
+  lappend pin_groups [list west {*}$below_row [concat $west_below [scan_order 20 31]]]
+} else {
+  lappend pin_groups [list west {*}$below_row $west_below]
+  lappend pin_groups [list west {*}$above_row [scan_order 20 31]]
+}

@@ -1,5 +1,6 @@
 # design and inputs
 set design ft_node
+set level ft_node
 set netlist build/synth/ft_node.v
 set sdc_file constraints/ft_node_func.sdc
 set shift_sdc_file constraints/ft_node_shift.sdc
@@ -42,6 +43,7 @@ set core_utilization 0.48
 set max_start_utilization 0.52
 set core_margin 1.08
 set macro_row_bottom 55.08
+set macro_row_edge middle
 set macro_track_search 8
 set macro_pin_inset {0.014 0.020}
 set macro_channel 14.256
@@ -49,11 +51,14 @@ set min_tapped_row 14.0
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set macro_pair_order {child0 child1 parent0 parent1 child2 child3}
+set parent_macro_flip 1
 set max_placed_utilization 0.70
 
-# pins
+# pins, link ports in quarters and halves of the die unless spans are given
 set pin_hor_layer M4
 set pin_ver_layer M5
+set child_pin_spans {}
+set parent_pin_spans {}
 
 # routing layers
 set signal_bottom_layer M2

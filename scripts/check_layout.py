@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed ft_node DEF and the layout settings to the floorplan and scan targets."""
+"""Hold a placed ft_node DEF and the layout settings to the floorplan and scan targets of its level."""
 
 import argparse
 import collections
@@ -15,7 +15,12 @@ MACRO_ORIENT = {"child": ("FN", "N"), "parent": ("S", "FS")}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 RESET_PORTS = ["rst_n", "s_axi_aresetn"]
 EPSILON = 0.001
-DIE = (230.094, 115.020)
+# the outline of each level: ft_node's frozen with the RTL, the compact
+# derivative's bounded by its limits
+LEVELS = {
+    "ft_node": {"die": (230.094, 115.020), "utilization": 0.48},
+    "ft_node_compact": {"die_area": 21300.0, "utilization": 0.60},
+}
 
 
 class Report:
@@ -28,8 +33,9 @@ class Report:
             self.misses += 1
 
 
-def read_settings(path):
-    script = f"source {{{path}}}\nforeach name [lsort [info vars]] {{\n" \
+def read_settings(paths):
+    sources = "".join(f"source {{{path}}}\n" for path in paths)
+    script = sources + "foreach name [lsort [info vars]] {\n" \
              "  if {[array exists $name]} continue\n  puts \"$name\\t[set $name]\"\n}\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
@@ -111,11 +117,18 @@ def read_def(path):
                 routed_layers=routed_layers, special_layers=special_layers, blockages=blockages)
 
 
-def check_settings(settings, report):
-    report.check(abs(float(settings["core_utilization"]) - 0.48) < 1e-6, "settings: starting utilization 48%")
-    report.check(abs(float(settings["die_aspect"]) - 2.0) < 1e-6, "settings: die twice as wide as tall")
-    report.check((float(settings["die_width"]), float(settings["die_height"])) == DIE,
-                 "settings: die %.3f x %.3f um, the frozen outline" % DIE)
+def check_settings(settings, level, report):
+    target = LEVELS[level]
+    report.check(abs(float(settings["core_utilization"]) - target["utilization"]) < 1e-6,
+                 f"settings: starting utilization {100 * target['utilization']:.0f}%")
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    report.check(abs(float(settings["die_aspect"]) - 2.0) < 1e-6 and abs(width / height - 2.0) < 0.01,
+                 "settings: die twice as wide as tall")
+    if "die" in target:
+        report.check((width, height) == target["die"], "settings: die %.3f x %.3f um, the frozen outline" % target["die"])
+    else:
+        report.check(width * height <= target["die_area"],
+                     f"settings: die {width:.3f} x {height:.3f} um, {width * height:.1f} um2, at most {target['die_area']:.0f}")
     report.check(settings["macro_pair_order"].split() == ["child0", "child1", "parent0", "parent1", "child2", "child3"],
                  "settings: macro pairs child0 child1 parent0 parent1 child2 child3")
     low, top = LAYERS.index(settings["signal_bottom_layer"]), LAYERS.index(settings["signal_top_layer"])
@@ -127,11 +140,19 @@ def check_settings(settings, report):
                  "settings: chains at most 800 flops, balanced within 5%")
 
 
-def check_outline(design, settings, sizes, report):
+def check_outline(design, settings, level, sizes, report):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    report.check(abs(width - DIE[0]) < 5e-4 and abs(height - DIE[1]) < 5e-4,
-                 f"die {width:.3f} x {height:.3f} um, frozen at {DIE[0]:.3f} x {DIE[1]:.3f} um")
+    target = LEVELS[level]
+    if "die" in target:
+        die = target["die"]
+        report.check(abs(width - die[0]) < 5e-4 and abs(height - die[1]) < 5e-4,
+                     f"die {width:.3f} x {height:.3f} um, frozen at {die[0]:.3f} x {die[1]:.3f} um")
+    else:
+        report.check(width * height <= target["die_area"] + 1e-6,
+                     f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2, at most {target['die_area']:.0f}")
+        report.check(abs(width - float(settings["die_width"])) < 5e-4 and abs(height - float(settings["die_height"])) < 5e-4,
+                     f"die as in the settings, {float(settings['die_width']):.3f} x {float(settings['die_height']):.3f} um")
     report.check(abs(width / height - 2.0) < 0.01, f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
@@ -163,7 +184,7 @@ def check_macros(design, settings, sizes, pin_rows, report):
         port = PORT_NAMES[int(match.group(1))]
         half = match.group(2)
         found[(port, half)] = (x, y, orient)
-        kind = "parent" if port.startswith("parent") else "child"
+        kind = "parent" if port.startswith("parent") and settings["parent_macro_flip"] == "1" else "child"
         expected = MACRO_ORIENT[kind][0 if half == "low" else 1]
         report.check(orient == expected, f"macro {port} {half} at ({x:.3f}, {y:.3f}) faces {orient}, expected {expected}")
     report.check(len(found) == 12, f"{len(found)} of 12 macros found")
@@ -330,7 +351,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=[os.path.join(ROOT, "flow", "settings.tcl")],
+                        help="settings files, sourced in order")
     args = parser.parse_args()
 
     report = Report()
@@ -339,8 +361,13 @@ def main():
     sizes = lef_sizes(lefs)
     design = read_def(args.def_file)
 
-    check_settings(settings, report)
-    check_outline(design, settings, sizes, report)
+    level = settings.get("level", "")
+    if level not in LEVELS:
+        print(f"FAIL: the settings name level '{level}', which has no targets here")
+        sys.exit(1)
+    print(f"level {level}")
+    check_settings(settings, level, report)
+    check_outline(design, settings, level, sizes, report)
     check_macros(design, settings, sizes, lef_pin_rows(settings["macro_lef"], settings["macro_master"]), report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
