@@ -315,3 +315,125 @@ M9, and the 32 chains as stitched in the DEF. ``make check-layout`` runs it on
 the placed design and on the bad case in ``tests/cases/``, which must fail.
 ``scripts/layout_image.py`` draws a DEF as a PNG: ``make layout-image`` the
 placed design, ``make final-image`` the routed one with the M8 and M9 mesh.
+
+Compact derivative
+------------------
+
+The derivative ``ft_node_compact`` is the RTL of layout E3 (the released RTL
+with ECO S6, built from the patched copy), ``OQ_DEPTH`` 4, on a smaller
+outline. Ports, clocks, modes, pin edges, pin order and every other target are
+those of ``ft_node``. Its sizes are in ``flow/settings_compact.tcl``, which the
+stage scripts read over ``flow/settings.tcl``, and its layout is built in
+``build/compact/``.
+
+Die and core
+~~~~~~~~~~~~
+
+The outline comes from the core formula above at 60% starting utilization.
+The patched netlist holds 9,051.2 um2 of cells and the macros 3,370.8 um2,
+12,422.0 um2 in all, so *h* solves (2 *h* + 2.16) *h* = 20,703 um2 at
+*h* = 101.204 um. Rounded up to 375 rows the die would be 21,387 um2, over the
+bound of 21,300 um2 in the limits, so the core has 374 rows.
+
+==============================  =====================
+Figure                          Value
+==============================  =====================
+core                            204.120 x 100.980 um
+die                             206.280 x 103.140 um
+die area                        21,275.7 um2 (bound 21,300)
+rows                            374
+starting utilization            60.3%
+==============================  =====================
+
+Macro row
+~~~~~~~~~
+
+The mid-die row of ``ft_node`` does not fit. Six pairs with 14.256 um
+channels take 186 of the 204.1 um of core width, which leaves two gaps of
+about 9 um and no tapped rows in them. The crossbar buses that cross the row
+in those gaps have no other way south of the row below M5.
+
+The twelve macros therefore stand in one row along the north edge of the core,
+in the same pair order (child0, child1, parent0, parent1, child2, child3) and
+with the same pin-track rules, but every macro upright (``MY`` low, ``R0``
+high), so that every read data pin faces the logic below the row. No bus needs
+to cross the row between its ends. All logic lies in one band of 65.3 um below
+the row and in the two pockets between the groups of pairs. The highest row
+position at which the macro pins meet the M4 tracks is 66.96 um, which leaves
+1.5 um between the macros and the core edge. The floorplan stage removes the
+rows there, because cells in them would be cut off from the logic.
+
+==========================  =====================  ==========================
+Figure                      ``ft_node``            ``ft_node_compact``
+==========================  =====================  ==========================
+row                         mid-die, 55.08 um      north edge, 66.96 um
+pair channel                14.256 um              10.8 um
+pair                        30.996 um              27.54 um
+gaps between the groups     20.952, 21.006 um      19.44, 19.44 um (pockets)
+logic band below the row    53.5 um                65.3 um
+logic band above the row    23.6 to 24.7 um        none
+==========================  =====================  ==========================
+
+The channels of R10 hold only 11 to 19 um2 of cells each, so they are
+narrowed to 10.8 um. Each channel has the 420 signal pins of its two macros
+(210 each). They leave it to the south on M3, M5 and M7 (300, 225 and 168
+tracks across 10.8 um, 693 in all, less the core straps), or over the macros
+on M6. The macro moves into its channel by up to seven sites (0.378 um) when
+its pins are put on the tracks, so a channel is 10.4 to 10.8 um wide.
+
+Placement of the logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow sets the places. Child staging and the child output queues lie
+along the south edge, under their quarters of the pins. The allocator and the
+crossbar lie in the middle of the band. Parent staging and the parent output
+queues lie under the parent pairs, at the top of the band and in the pockets.
+The input units' write data and read data meet their macros at the bottom of
+each channel. The placer is given a target density of 70%.
+
+Pins
+~~~~
+
+The link pins stay on M5 on their edges, in the same order. At 0.192 um the
+1,072 child pins would need 205.8 um of the 206.28 um south edge, so the first
+and last pins would lie outside the core with 0.15 um to the die corner. The
+pitch is three M5 tracks (0.144 um) instead.
+
+========  =====  =======================  =====  ===========
+Group     Edge   Span (um)                Layer  Pitch (um)
+========  =====  =======================  =====  ===========
+child0    south  about 7.4 to 45.8        M5     0.144
+child1    south  about 58.4 to 96.8       M5     0.144
+child2    south  about 109.4 to 147.9     M5     0.144
+child3    south  about 160.5 to 198.9     M5     0.144
+parent0   north  about 64.3 to 102.7      M5     0.144
+parent1   north  about 103.5 to 142.0     M5     0.144
+west      west   1.08 to about 60         M4     0.336
+========  =====  =======================  =====  ===========
+
+Each child port is centred in its quarter of the core. The parent ports are
+centred side by side over the parent pairs, so that their wires cross the row
+over the parent macros and the west pocket. The 536 parent wires cross the
+row on M5 and M7 over the 77.7 um of their span, where the two layers have
+1,619 and 1,214 tracks before the straps (about 2,200 after them). The west
+pins all lie below the row, in the order of ``ft_node``, with scan pairs 20 to
+31 following pair 19.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of ``ft_node``, with the same layers, widths and pitches,
+over the macros too. The node's power is about the same, so the current per
+unit area rises by a quarter. The static drop of R10 (0.60% on ``VDD`` and
+0.89% on ``VSS``, sign-off R10) would scale to about 0.75% and 1.1%, under the
+2% of each rail. Each macro keeps its own grid and its own current.
+
+Timing
+~~~~~~
+
+The paths that set the clock in ``ft_node`` are the allocation cycle (the
+switch allocator and the staging counts) and the SRAM read into staging. Both
+lie within the band, and the smaller die shortens the longest wires. The
+parent link paths grow by the row's height (about 35 um) on M5 and M7, within
+their 550 ps budgets. The ports, clocks and constraints are those of
+``ft_node``.
