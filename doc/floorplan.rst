@@ -204,8 +204,7 @@ not balance them as registers. The registers behind the AXI4-Lite clock gate
 gate is left on the clock port's net. Insertion delay and skew by group (the
 registers of each port, the SRAM clock pins, the AXI4-Lite domain, every
 sink) are reported by ``make clock-report`` at SS and FF, each corner in a
-session of its own, and are given for the layout of record in its sign-off
-record.
+session of its own, and are given for R10 in its sign-off record.
 
 A scan link between two flops of one clock leaf shares the whole clock path
 and needs no hold buffer in shift mode, while a link between two leaves took

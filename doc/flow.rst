@@ -356,35 +356,11 @@ final netlist and on ``scan_chains.txt``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views for chip integration into
-``build/handoff/`` from the routed design (``build/layout/ft_node_final.def``
-and its GDS). The routed flow is not written yet, so the target cannot run.
-Its script, ``scripts/handoff_views.tcl``, was run on the placed DEF to try
-its commands, and those views were not kept.
-
-======================  ===========================================================
-File                    Contents
-======================  ===========================================================
-``ft_node.gds``         the routed layout
-``ft_node.v``           the scan-inserted netlist, without tap cells
-``ft_node.lef``         abstract of the block, with its pins and obstructions
-``ft_node.spef``        parasitics extracted with the kit's RC rules
-``ft_node_SS.lib``      timing model at SS, 0.63 V, 100 C
-``ft_node_TT.lib``      timing model at TT, 0.7 V, 25 C
-``ft_node_FF.lib``      timing model at FF, 0.77 V, 0 C
-``ft_node_func.sdc``    func constraints as applied to the routed design
-``ft_node_shift.sdc``   shift constraints as applied to the routed design
-``ft_node_pins.csv``    every signal pin with its edge, layer and position, in
-                        order along each edge
-``approved.txt``        the approved cell list of the build
-``approved_cells.py``   the script that builds that list
-======================  ===========================================================
-
-Each timing model is written in a session of its own, with the libraries of
-that corner alone, because with several corners loaded every model takes the
-slow corner's clock-to-output delay. The session reads the func constraints
-without their ``set_driving_cell`` lines, since the driver of the clock port
-would otherwise add its delay to every arc of the model. The SRAM macro has a
-typical view only, which all three sessions read. The written constraints name
-each port delay's reference pin explicitly, so that they can be read without
-the sign-off helper that the committed files source.
+``make handoff`` writes the views with ``scripts/handoff_views.tcl`` into
+``build/handoff/`` from R10's routed design (``build/layout/ft_node_final.def``
+and its GDS), and ``make eco-handoff`` writes the same set into
+``build/eco_s6/handoff/`` from layout E3, which is R10 with ECO S6. From
+release 1.1 on, chip integration takes E3's views. The files, the sessions
+that write them and their read-back by ``make handoff-check`` and ``make
+eco-handoff-check`` are described in the integration notes (*Integration of
+the fat-tree switch node*, section Views).

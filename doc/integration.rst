@@ -11,24 +11,27 @@ structure, clocks and budgets in the specification (*Fat-tree switch node
 specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
+From release 1.1 on, chip integration takes layout E3 and its views. E3 is
+layout run R10 with ECO S6, which makes a link drop discard every flit waiting
+in the port's output queues (*ECO S6 on layout run R10* in the run records).
+R10 is the routed database that E3 starts from, and make rebuilds it for E3
+where it is missing. R10 by itself was the layout of release 1.0, and keeps
+fault S6.
+
 Figures that depend on the layout are collected in one table under `Figures`_,
-each with the run that produced it. They are those of layout run R10, the
-layout of record, whose whole sign-off S10 passed (*Whole sign-off of layout
-run R10* in the run records), and of the read-back of its hand-off views
-(*Read-back of the hand-off views* in the run records, section Read-back of
-R10).
+each with the run that produced it. They are those of E3's sign-off run S13,
+which passed, and of the read-back of E3's views, run H3 (*Runs*, sections
+Check runs and Release runs). The release run V3 of release 1.1 signed off the
+same final DEF (``0d3e6dbd...``).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed
-design (``build/layout/ft_node_final.def`` and its GDS). ``make eco-handoff``
-writes the same set into ``build/eco_s6/handoff/`` from layout E3, which is
-R10 with ECO S6, the fix for a link drop that leaves flits in an output queue
-(*ECO S6 on layout run R10* in the run records). E3 keeps R10's outline, pins
-and pin order, which its sign-off checks against R10, so the abstracts agree.
-Its netlist, parasitics and timing models differ, and its sign-off and
-read-back figures are given in that record.
+``make eco-handoff`` writes the views into ``build/eco_s6/handoff/`` from
+layout E3 (``build/eco_s6/layout/ft_node_final.def`` and its GDS). ``make
+handoff`` writes the same set for R10 into ``build/handoff/``. E3 keeps R10's
+outline, pins and pin order, which its sign-off checks against R10, so the two
+abstracts agree. The netlist, parasitics and timing models differ.
 
 ============================  =============================================================
 File                          Contents
@@ -71,14 +74,15 @@ builds the list again from the kit's Liberty and LEF files
 Times in the constraints are in ps and capacitances in fF. The files carry no
 ``set_units`` line, so they must be read after a library in those units, such as
 the kit's. The netlist leaves out the tap and filler cells of the layout, which
-have no Liberty view and no signal pins (66,456 instances remain in R10).
+have no Liberty view and no signal pins (67,080 instances remain in E3).
 
-``make handoff-check`` reads the views back as integration uses them: the
+``make eco-handoff-check`` reads the views back as integration uses them: the
 abstract and the GDS against the routed DEF, the netlist with the SPEF and each
 mode's constraints in a fresh timing session at SS and at FF, the timing models
 in a top of their own, and the approved list built again by its script. It
 fails on any difference beyond 10 ps from the sign-off run or between the views,
-and on any view that it cannot read.
+on a sign-off report of another DEF, and on any view that it cannot read.
+``make handoff-check`` does the same for R10's views.
 
 Outline and pins
 ----------------
@@ -234,9 +238,10 @@ with no more than the figure above up to the partner's first cell.
 
 A minimum input delay of 0 lets an input change right at the mean register
 arrival. The block meets hold on that assumption with the least margin at FF
-(input hold rows in `Figures`_): +10.6 ps at ``scan_in[2]`` and +13.5 ps on
-the link inputs in sign-off, and +8.0 ps at ``s_axi_wdata[2]`` on the hand-off
-views, whose AXI4-Lite inputs read about 20 ps below sign-off at FF. The
+(input hold rows in `Figures`_): +15.4 ps at ``scan_in[24]`` and +15.7 ps on
+the link inputs in sign-off, and +10.0 ps at ``s_axi_aresetn`` in the timing
+model, the least of the ports that the read-back times, because the model's
+AXI4-Lite inputs read 20 ps below sign-off at FF. The
 budget's minimum delay of 0 therefore stands, and the chip must keep every
 input of the block from changing before the block's mean register arrival at
 FF. A partner register clocked at the block's mean
@@ -319,18 +324,20 @@ testbench. The drop was computed with ideal supplies on every M9 pin shape. The
 chip's own drop up to those shapes adds to it, so if the chip holds the
 specification's 2% on each rail for both levels together, its part may be at
 most 2% less the block's figure, which leaves 1.1% (7.7 mV at 0.7 V) with the
-drop of R10.
+drop of E3.
 
-Of the 143.7 mW that the block draws at TT in the workload run, 66.1 mW rest on
+Of the 143.8 mW that the block draws at TT in the workload run, 66.1 mW rest on
 the SRAM macro's own typical view, 48.0 mW are the macro power that the limits
-add (4.0 mW to each of the twelve macros), and 29.6 mW are drawn by the logic.
+add (4.0 mW to each of the twelve macros), and 29.7 mW are drawn by the logic.
 The macro's view charges 1.345 pJ on every edge of its clock pins and 129 uW of
 leakage, whether the macro is read or written or not, so that part does not
 follow the traffic. In the workload run no macro is read or written, because
 the input units pass flits around an empty buffer. The specification takes
 4 mW for each macro, and with that as the whole power of each macro the block
-would draw 77.6 mW. The split is that of *Power of layout run R10 by group* in
-the run records.
+would draw 77.7 mW. The parts below are those of sign-off S13. The flip-flops'
+clock pins were split out only on R10 (*Power of layout run R10 by group* in
+the run records), where they drew 12.4 mW of 15.3 mW, and E3 adds 48 flops to
+R10's 16,586.
 
 ===================================  ========  ==================================================
 Part                                 mW, TT    Rests on
@@ -339,9 +346,9 @@ SRAM macros, own view                66.1      the macro's typical view: 5.38 mW
                                                pins and 0.13 mW of leakage in each macro
 SRAM macros, power of the limits     48.0      4.0 mW added to each macro by the sign-off
 clock tree and clock gates           6.0       kit cells at TT, activity of the workload run
-flip-flops                           15.3      the same, 12.4 mW of it on their clock pins
-other logic                          8.3       the same
-total                                143.7     sign-off R10
+flip-flops                           15.4      the same
+other logic                          8.4       the same
+total                                143.8     sign-off S13
 ===================================  ========  ==================================================
 
 The workload run carries flits on each link for about half of its time, so
@@ -362,16 +369,19 @@ The power of each macro is its Liberty power and the specification's 4 mW, and
 the static drop rests on that power. Power counts no glitches, because the
 activity comes from a run without cell delays.
 
-The read-back of R10's views agrees with sign-off within 1 ps for the
+The read-back of E3's views (H3) agrees with sign-off within 1 ps for the
 netlist, its SPEF and constraints in both modes at SS and FF, timed by
-OpenSTA. A timer that gives no reconvergence credit to a port path for the
-clock path that the reference register shares with the capturing register
-reads the AXI4-Lite ports 33 ps lower at SS and 20 ps at FF than sign-off,
+OpenSTA, as that of R10 did. A timer that gives no reconvergence credit to a
+port path for the clock path that the reference register shares with the
+capturing register reads the AXI4-Lite ports 33 ps lower at SS and 20 ps at
+FF than sign-off,
 because those registers share the AXI4-Lite clock gate and leaf buffer with
 the reference register. The timing models read the AXI4-Lite inputs without
 that credit, so at the top they read 33 ps (SS) and 20 ps (FF) below
 sign-off, and ``s_axi_wready`` with it, equal to sign-off. The link ports of
-the models agree with sign-off within 1 ps.
+the models agree with sign-off within 1 ps. The read-back times nine chosen
+ports, not every port: four link inputs, two link outputs and three AXI4-Lite
+pins.
 
 Not checked: a top-level route to the pins inside the obstruction, the TT
 timing model, timing models in scan shift mode (none is written), DRC and LVS
@@ -381,42 +391,49 @@ constraints, and simulation of the hand-off netlist.
 Figures
 -------
 
-Sign-off R10 is the whole sign-off S10 of layout run R10, which passed.
-Read-back R10 is ``make handoff-check`` on R10's hand-off views, with the
-hand-off constraints of each corner, the SPEF and the kit's libraries. R10
-timing models are values written in R10's Liberty views. The chain length is
-counted in the chain list written with R10's final DEF. Times are in ps. The clock arrivals are
-measured from the ``clk`` pin driven by BUFx4_ASAP7_75t_R, and the clock tree
-paths of the timing models on the rising edge at a clock pin slew of 0. Each
-port slack is that of the worst path from the input or to the output.
+Sign-off S13 is the whole sign-off run of E3's own configuration (``make
+eco-signoff`` at commit ``6f568b3``), which passed. Read-back H3 is ``make
+eco-handoff-check`` on E3's hand-off views, with S13 as reference, the
+hand-off constraints of each corner, the SPEF and the kit's libraries. H3
+timing models are values written in E3's Liberty views by ``make
+eco-handoff`` in H3. The chain length is counted in E3's chain list. Times are
+in ps. The clock arrivals are measured from the ``clk`` pin driven by
+BUFx4_ASAP7_75t_R, and the clock tree paths of the timing models on the rising
+edge at a clock pin slew of 0. Each port slack is that of the worst path from
+the input or to the output. Every figure is E3's, and R10's are in the run
+records (*Whole sign-off of layout run R10*, *Read-back of the hand-off
+views*).
 
 ======================================================  ==============  =============  =================
 Figure                                                  SS              FF             Run
 ======================================================  ==============  =============  =================
-mean register clock arrival, ``clk``, from the pin      245.1           151.0          sign-off R10
-mean register clock arrival, ``axi_clk``                236.1           145.8          sign-off R10
-mean register clock arrival, ``clk``, early / late      224.6 / 265.7   139.4 / 162.6  read-back R10
-register clock arrival, ``clk``, earliest / latest      215.4 / 285.9   127.5 / 179.5  read-back R10
-port register skew to the mean, ``clk``                 12.5            10.2           sign-off R10
-clock skew, whole tree                                  29.3                           sign-off R10
-clock slew at TT                                        32.9                           sign-off R10
-model clock tree path, min / max                        169.6 / 262.2   103.9 / 166.2  R10 timing models
-model minimum period                                    968.6           570.4          R10 timing models
-setup slack, func                                       +33.1           +247.6         sign-off R10
-hold slack, func                                        +32.0           +10.4          sign-off R10
-setup slack, func, hand-off views                       +33.1           +247.8         read-back R10
-hold slack, func, hand-off views                        +32.0           +10.4          read-back R10
-setup slack, shift                                      +5,552          +5,760         sign-off R10
-hold slack, shift                                       +32.0           +10.4          sign-off R10
-input hold, ``scan_in[2]`` (worst at FF)                +37.2           +10.6          sign-off R10
-input hold, ``parent1_in_flit[42]`` (worst link input)  +51.1           +13.5          sign-off R10
-output setup, ``parent0_in_credit[0]`` (worst at SS)    +96.2           +259.8         sign-off R10
-output hold, ``scan_out[0]`` (worst at FF)              +101.4          +47.2          sign-off R10
-output hold, ``child2_out_flit[2]`` (worst link)        +111.3          +48.1          sign-off R10
-scan chain length                                       518 to 519                     R10 final DEF
-power, TT, workload run                                 143.7 mW                       sign-off R10
-of it in the twelve SRAM macros                         114.1 mW                       sign-off R10
-supply current, TT (power at 0.7 V)                     205 mA                         sign-off R10
-static drop, VDD                                        0.60%, 4.22 mV                 sign-off R10
-static drop, VSS                                        0.89%, 6.23 mV                 sign-off R10
+mean register clock arrival, ``clk``, from the pin      245.4           151.1          sign-off S13
+mean register clock arrival, ``axi_clk``                236.5           146.0          sign-off S13
+mean register clock arrival, ``clk``, early / late      224.8 / 265.9   139.5 / 162.7  read-back H3
+register clock arrival, ``clk``, earliest / latest      215.8 / 286.0   127.6 / 179.6  read-back H3
+port register skew to the mean, ``clk``                 12.2            10.0           sign-off S13
+clock skew, whole tree                                  28.9                           sign-off S13
+clock slew at TT                                        37.7                           sign-off S13
+model clock tree path, min / max                        169.6 / 262.3   103.9 / 166.2  H3 timing models
+model minimum period                                    980.8           574.5          H3 timing models
+setup slack, func                                       +19.4           +235.4         sign-off S13
+hold slack, func                                        +31.6           +10.2          sign-off S13
+setup slack, func, hand-off views                       +19.4           +235.2         read-back H3
+hold slack, func, hand-off views                        +31.6           +10.2          read-back H3
+setup slack, shift                                      +5,553          +5,759         sign-off S13
+hold slack, shift                                       +31.6           +10.2          sign-off S13
+input hold, ``scan_in[24]`` (worst at FF)               +60.2           +15.4          sign-off S13
+input hold, ``parent0_in_flit[35]`` (worst link input)  +61.2           +15.7          sign-off S13
+input hold, ``s_axi_aresetn``, timing model             +48.0           +10.0          read-back H3
+output setup, ``parent0_in_credit[0]`` (worst at SS)    +75.8           +250.4         sign-off S13
+output setup, ``parent1_in_credit[1]`` (worst at FF)    +76.0           +235.4         sign-off S13
+output hold, ``scan_out[0]`` (worst at FF)              +101.5          +47.5          sign-off S13
+output hold, ``child2_out_flit[2]`` (worst link)        +111.3          +48.3          sign-off S13
+scan chain length                                       518 to 527                     E3 chain list
+instances in the hand-off netlist                       67,080                         read-back H3
+power, TT, workload run                                 143.8 mW                       sign-off S13
+of it in the twelve SRAM macros                         114.1 mW                       sign-off S13
+supply current, TT (power at 0.7 V)                     205 mA                         sign-off S13
+static drop, VDD                                        0.60%, 4.22 mV                 sign-off S13
+static drop, VSS                                        0.89%, 6.23 mV                 sign-off S13
 ======================================================  ==============  =============  =================

@@ -79,13 +79,36 @@ buffers): C0 is the flow of R7 with the ECO stage, and C7 the flow with the
 chains stitched by clock leaf and the SRAM taps beside net drivers. R9 and R10
 are those two flows at eight threads in the project's own build folder, each
 from synthesis to GDS, and both had whole sign-off runs (Whole sign-off of
-layout run R10). R9's passed and is kept for comparison; R10 is the layout of
-record.
+layout run R10). R9's passed and is kept for comparison. R10 is the layout of
+release 1.0, and the database from which E3 starts.
 
 E3 is not a layout from synthesis. It is ECO S6 made by ``make eco-layout`` on
 R10's final database, with the patched RTL's change added as gates and the
-stage-12 repair run after it (ECO S6 on layout run R10). Its figures are
-those of its own sign-off run S13.
+stage-12 repair run after it (ECO S6 on layout run R10). make rebuilds R10
+first where it is missing, so ``make eco-signoff`` builds both layouts from a
+clean checkout. E3's figures are those of its own sign-off run S13, and from
+release 1.1 on chip integration takes E3 and the views that ``make
+eco-handoff`` writes from it. Instances of the two final layouts by class
+(``make instances`` on R10, ``make eco-instances`` among S13's own checks),
+each class recognised by the instance names that its stage gives:
+
+=================================  ========  ========
+Class                              R10       E3
+=================================  ========  ========
+logic from synthesis               55,091    55,139
+timing and slew repair             6,330     6,330
+clock tree, SRAM clock buffers     756       756
+hold buffers                       2,508     2,592
+port buffers                       1,759     1,759
+gates of ECO S6                              492
+taps                               2,345     2,345
+SRAM macros                        12        12
+all but fill                       68,801    69,425
+fill                               368,559   366,019
+=================================  ========  ========
+
+E3's logic from synthesis holds the 48 stale flags, and its hold buffers the
+84 buffers of the ECO's repair.
 
 Check runs
 ----------
@@ -134,3 +157,48 @@ S15    the same for ``signoff/ft_node_s6.toml`` after ``make       bench 15 of 1
        eco-src``, commit ``25e7c4a``                               ``both_full`` among them); the same three figures
                                                                    recorded for ft_node_s6
 =====  ==========================================================  ==========================================================
+
+Release runs
+------------
+
+A release run starts from a clean clone of its commit in an empty build
+folder, with nothing in ``signoff/pending``. Release 1.0 was run S11 at
+commit ``c5b20af`` (Whole sign-off of layout run R10).
+
+V1, at commit ``c6836b8`` before the ECO's configuration was made, rebuilt
+R10 with its final DEF and passed the sign-off run, but the read-back of the
+views failed. ``make handoff`` did not name the hand-off netlist, abstract
+and pin table, so a clean build never wrote them. The target names them since
+commit ``56dbebb``.
+
+V2, at commit ``fba3e40``, passed on R10 with 5 own checks, the read-back
+among them. ``make eco-signoff`` then made E3 with S13's final DEF
+(``0d3e6dbd...``) and passed its own checks before the sign-off run, which
+ended::
+
+  SIGNOFF FAIL ft_node_s6 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: antenna, rebuilt, levels, faults
+
+The timing audit of mode func at SS had not finished at its 60-minute limit,
+so the four checks that read it failed and the record missed three figures.
+In S13 the same audit on the same layout had finished inside the limit.
+Commit ``8c84525`` gives both sign-off configurations five times each tool's
+time-out (``patience = 5``) and changes nothing else.
+
+V3, at commit ``8c84525``, is release 1.1. On R10 (final DEF
+``364c6f33...``) the own checks passed (off-list count, shift through the
+chains, layout check, instances by class and the read-back of the views), and
+the record check found every recorded figure unchanged::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+On E3 (final DEF ``0d3e6dbd...``, as in S13) the own checks passed (off-list
+count and SLVT share, scan shift, layout check, instances by class,
+equivalence with the patched RTL, R10's netlist not equal to it, and the
+read-back of E3's views), and the figures were those of S13 (setup +19.4 ps,
+hold +10.2 ps at FF, power 143.8 mW)::
+
+  SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The func audit at SS took 58 and 55 minutes. The bench run ``both_full``
+joined the bench after ``8c84525``, so the release runs did not run it, and
+S14 and S15 ran it on both configurations at commit ``25e7c4a``.
