@@ -131,7 +131,8 @@ lint:
 # continuous integration
 # Every step runs, also after a failure, so that one landing shows all misses.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_STEPS := signoff-ci xcheck lint count place scan-sim equiv check-equiv early check-layout check-scripts
+CI_STEPS := signoff-ci xcheck lint count place scan-sim equiv check-equiv early check-layout check-scripts \
+  compact-early compact-check-layout
 CI := $(BUILD)/ci
 
 .PHONY: ci signoff-ci

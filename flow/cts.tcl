@@ -141,8 +141,9 @@ proc unhang {buffers terms} {
 # sees one more light load. A tap stands beside a pin of the tree or beside
 # the driver of a net, where its load delays every branch of the net alike.
 # Taps and cells are chosen by the arrival measured on each trial.
-set hung {}
-dict for {macro terms} $sram_terms {
+proc hang_best {macro terms trials reach} {
+  global candidates tap_arrival dbu register_arrival sram_target sram_buffer_delay \
+    sram_wire_delay sram_clock_buffers sram_tap_buffers sram_clock_lead sram_strong_tap_gain
   set x 0
   set y 0
   foreach iterm $terms {
@@ -156,7 +157,7 @@ dict for {macro terms} $sram_terms {
     lassign $entry net iterm
     lassign [iterm_centre $iterm] ix iy
     set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
-    if {$distance > $sram_tap_reach} {
+    if {$distance > $reach} {
       continue
     }
     set arrival [dict get $tap_arrival $iterm]
@@ -164,10 +165,10 @@ dict for {macro terms} $sram_terms {
     lappend ranked [list [expr {abs($estimate - $sram_target)}] $net $iterm $arrival]
   }
   if {[llength $ranked] == 0} {
-    fail "no tree pin within $sram_tap_reach um of the clock pins of macro $macro"
+    fail "no tree pin within $reach um of the clock pins of macro $macro"
   }
   set best [dict create]
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
     lassign $candidate score net iterm arrival
     set tap [list [expr {[lindex [iterm_centre $iterm] 0] / double($dbu)}] [expr {[lindex [iterm_centre $iterm] 1] / double($dbu)}]]
     foreach cell $sram_clock_buffers {
@@ -191,8 +192,32 @@ dict for {macro terms} $sram_terms {
     }
   }
   lassign $choice miss net arrival cell tap feeder_cell
-  hang $macro $terms $net $tap $location $cell $feeder_cell
-  lappend hung [list $macro [$net getName] $feeder_cell $cell $arrival [iterm_name [lindex $terms 0]]]
+  set ::sram_buffers($macro) [lindex [hang $macro $terms $net $tap $location $cell $feeder_cell] 0]
+  return [list $macro [$net getName] $feeder_cell $cell $arrival [iterm_name [lindex $terms 0]]]
+}
+
+set hung [dict create]
+dict for {macro terms} $sram_terms {
+  dict set hung $macro [hang_best $macro $terms $sram_tap_trials $sram_tap_reach]
+}
+
+# Strong taps on the trunk delay the registers behind it, so a macro hung
+# early can end off its lead. Such a macro is hung once more, against the
+# registers' new mean, with three times the trials and twice the reach,
+# because the estimate that ranks the taps misses most near the root, and a
+# macro in a corner may find no tap of the right arrival close by.
+foreach round {1 2} {
+  set register_arrival [mean_clock_arrival clk ss]
+  set sram_target [expr {$register_arrival - $sram_clock_lead}]
+  dict for {macro entry} $hung {
+    set lead [expr {$register_arrival - [pin_arrival [lindex $entry end] ss]}]
+    puts [format "round %d: macro %s %.1f ps ahead of the registers at %.1f ps" $round $macro $lead $register_arrival]
+    if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
+      puts [format "round %d: macro %s is %.1f ps ahead of the registers, hung again" $round $macro $lead]
+      unhang $sram_buffers($macro) [dict get $sram_terms $macro]
+      dict set hung $macro [hang_best $macro [dict get $sram_terms $macro] [expr {3 * $sram_tap_trials}] [expr {2 * $sram_tap_reach}]]
+    }
+  }
 }
 
 # leads against the registers as the hung SRAMs left them
@@ -201,7 +226,7 @@ set report [open $out_dir/reports/8_sram_clock.rpt w]
 puts $report [format "registers: mean clock arrival %.1f ps at ss" $register_arrival]
 puts $report [format "%-8s %-24s %-20s %-20s %7s %7s %7s" macro tap tap_buffer buffer tap_ps sram_ps lead_ps]
 set misses 0
-foreach entry $hung {
+dict for {macro entry} $hung {
   lassign $entry macro net feeder_cell cell arrival pin
   set sram_arrival [pin_arrival $pin ss]
   set lead [expr {$register_arrival - $sram_arrival}]
@@ -213,6 +238,7 @@ foreach entry $hung {
 close $report
 puts [read [open $out_dir/reports/8_sram_clock.rpt]]
 if {$misses > 0} {
+  write_db $out_dir/8_cts_failed.odb
   fail "$misses SRAM clocks are off their lead by more than $sram_clock_tolerance ps"
 }
 
@@ -253,21 +279,39 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 
   set load [$block findBTerm $scan_out_port\[$index\]]
   set net [$load getNet]
+  set stray ""
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       fail "$scan_out_port\[$index\] has no driver"
     }
-    if {[string match SDFH* [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
       break
     }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
+    # Placement repair may reach the port through an inverter of the logic
+    # and one of its own. The net before them carries the last flop's value,
+    # so the chain ends there, and the repair's inverter goes once it drives
+    # nothing.
+    if {[string match INV* $master]} {
+      set stray $driver
+      break
+    }
+    if {![string match BUF* $master]} {
       fail "$scan_out_port\[$index\] is not driven from the end of a chain"
     }
     set load [$driver findITerm A]
     set net [$load getNet]
   }
   $load disconnect
+  if {$stray ne ""} {
+    set output [output_net $stray]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      puts "scan_out\[$index\]: removed [$stray getName], which drove only the chain's end"
+      odb::dbInst_destroy $stray
+      odb::dbNet_destroy $output
+    }
+  }
   dict set tails $index $load
 }
 

@@ -22,5 +22,5 @@ set parent_macro_flip 0
 set child_pin_spans {{1.08 52.11} {52.11 103.14} {103.14 154.17} {154.17 205.2}}
 set parent_pin_spans {{63.9 103.14} {103.14 142.38}}
 
-# placement
-set place_density 0.70
+# placement, clear of the cells' fill of 0.70 of the free area
+set place_density 0.76
