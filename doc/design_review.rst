@@ -319,3 +319,56 @@ were not part of the review.
        reset, differed. The equivalence job gave no answer on it. The gating
        now holds in reset too, and the job passes.
      - equivalence of the ECO's netlist with the patched RTL
+
+Review of the compact floorplan
+-------------------------------
+
+The floorplan plan of ``ft_node_compact`` (Floorplan of the fat-tree switch
+node, section Compact derivative) was reviewed from the requirements, the
+limits, the kit's LEFs and the records of R10 alone, before any result of the
+derivative's layout was read. The review recomputed the area, the pins against
+each edge, the tracks of the buses that cross the macro row or leave the pair
+channels, and the static drop with the node's power in four fifths of its
+area. Its model of the placer's free area gave 19,157.9 um2 for ``ft_node``,
+against the 19,160.7 um2 that R10's global placement reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The rows below the macro row and in the pockets, less taps and
+       channel blockages, leave about 14,530 um2 of free area, and the cells
+       after the scan swap fill 70.2 to 70.6% of it. The planned target
+       density of 70% lies below that fill, so the placer raises it to a
+       uniform spread on its own, and timing-driven placement then needs
+       about 73%.
+     - Target density 76%. The global placement stage computes the fill
+       and stops when the target lies within 0.03 of it.
+     - layout run D3 (fill 0.707, no raise by the placer); R10's stage
+       with the same check
+   * - C2
+     - low
+     - The plan gave the west pins as 1.08 to about 60 um (they run from
+       4.284 to 62.748 um), said the parent wires cross over the west pocket
+       only (80 pins lie over each pocket), and said that no bus crosses the
+       row while the parent links do.
+     - The floorplan document gives the spans of the built stage, names
+       both pockets, and names the parent links as the only buses across
+       the row.
+     - D3's floorplan DEF (pin spans read back by the layout check)
+   * - C3
+     - low
+     - The derivative keeps the pin order but moves every link pin (pitch
+       0.144 um, other spans), so a leaf tile drawn to the pin list of
+       ``ft_node`` meets one pin slot of child0 and none of child1.
+     - The derivative has its own pin list in its hand-off, and the
+       integration notes say that its leaf tiles and parent links are drawn
+       to that list.
+     - the derivative's hand-off pin table and its read-back

@@ -355,8 +355,8 @@ in those gaps have no other way south of the row below M5.
 The twelve macros therefore stand in one row along the north edge of the core,
 in the same pair order (child0, child1, parent0, parent1, child2, child3) and
 with the same pin-track rules, but every macro upright (``MY`` low, ``R0``
-high), so that every read data pin faces the logic below the row. No bus needs
-to cross the row between its ends. All logic lies in one band of 65.3 um below
+high), so that every read data pin faces the logic below the row. The parent
+links are then the only buses that cross the row. All logic lies in one band of 65.3 um below
 the row and in the two pockets between the groups of pairs. The highest row
 position at which the macro pins meet the M4 tracks is 66.96 um, which leaves
 1.5 um between the macros and the core edge. The floorplan stage removes the
@@ -388,7 +388,14 @@ along the south edge, under their quarters of the pins. The allocator and the
 crossbar lie in the middle of the band. Parent staging and the parent output
 queues lie under the parent pairs, at the top of the band and in the pockets.
 The input units' write data and read data meet their macros at the bottom of
-each channel. The placer is given a target density of 70%.
+each channel.
+
+The rows below the row and in the pockets, less taps and the channel
+blockages, give 14,519 um2 of free area, and the cells after the scan swap
+fill 70.7% of it (R10: 53.0%). The placer's target density is 76%, clear of
+that fill. The global placement stage stops when its target lies within 0.03
+of the fill, because the placer otherwise raises the target to a uniform
+spread on its own.
 
 Pins
 ~~~~
@@ -401,20 +408,27 @@ pitch is three M5 tracks (0.144 um) instead.
 ========  =====  =======================  =====  ===========
 Group     Edge   Span (um)                Layer  Pitch (um)
 ========  =====  =======================  =====  ===========
-child0    south  about 7.4 to 45.8        M5     0.144
-child1    south  about 58.4 to 96.8       M5     0.144
-child2    south  about 109.4 to 147.9     M5     0.144
-child3    south  about 160.5 to 198.9     M5     0.144
-parent0   north  about 64.3 to 102.7      M5     0.144
-parent1   north  about 103.5 to 142.0     M5     0.144
-west      west   1.08 to about 60         M4     0.336
+child0    south  7.356 to 45.804          M5     0.144
+child1    south  58.380 to 96.828         M5     0.144
+child2    south  109.452 to 147.900       M5     0.144
+child3    south  160.476 to 198.924       M5     0.144
+parent0   north  64.284 to 102.732        M5     0.144
+parent1   north  103.548 to 141.996       M5     0.144
+west      west   4.284 to 62.748          M4     0.336
 ========  =====  =======================  =====  ===========
 
 Each child port is centred in its quarter of the core. The parent ports are
-centred side by side over the parent pairs, so that their wires cross the row
-over the parent macros and the west pocket. The 536 parent wires cross the
-row on M5 and M7 over the 77.7 um of their span, where the two layers have
-1,619 and 1,214 tracks before the straps (about 2,200 after them). The west
+centred side by side over the parent pairs: 376 of their pins lie over the
+parent macros and 80 over each pocket. The 536 parent wires cross the row on
+M5 and M7 over the 77.7 um of their span, where the two layers have 1,619 and
+1,214 tracks before the straps (about 2,300 after them).
+
+The pin order is that of ``ft_node``, but every link pin has moved and the
+parent pitch is now equal to the child pitch. A leaf tile drawn to the pin
+list of ``ft_node`` does not line up with the derivative. Leaf tiles and
+parent links for ``ft_node_compact`` are drawn to its own pin list, which its
+hand-off writes (Integration of the fat-tree switch node, section Compact
+derivative). The west
 pins all lie below the row, in the order of ``ft_node``, with scan pairs 20 to
 31 following pair 19.
 
@@ -423,9 +437,10 @@ Power grid
 
 The grid is that of ``ft_node``, with the same layers, widths and pitches,
 over the macros too. The node's power is about the same, so the current per
-unit area rises by a quarter. The static drop of R10 (0.60% on ``VDD`` and
-0.89% on ``VSS``, sign-off R10) would scale to about 0.75% and 1.1%, under the
-2% of each rail. Each macro keeps its own grid and its own current.
+unit area rises by a quarter over the die, and by a third over the area that
+the logic can use. The static drop of R10 (0.60% on ``VDD`` and 0.89% on
+``VSS``, sign-off R10) would scale to about 0.8% and 1.2%, under the 2% of
+each rail. Each macro keeps its own grid and its own current.
 
 Timing
 ~~~~~~
