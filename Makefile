@@ -549,11 +549,12 @@ compact-early: compact-place
 	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_LAYOUT)/$(TOP)_placed.def -j $(THREADS) \
 	  --out $(COMPACT)/signoff_early
 
-compact-check-layout: compact-place
+compact-check-layout: compact-place $(PLACED_DEF)
 	$(COMPACT_CHECK) --def $(COMPACT_LAYOUT)/$(TOP)_placed.def --chains $(COMPACT_LAYOUT)/scan_chains_placed.txt
-	if $(COMPACT_CHECK) --def tests/cases/layout_bad.def --chains tests/cases/layout_bad_chains.txt \
+	if $(COMPACT_CHECK) --def $(PLACED_DEF) --chains $(LAYOUT)/scan_chains_placed.txt \
 	    > $(COMPACT)/layout_bad.txt; then exit 1; fi
-	grep -q "FAIL  die 230.094 x 115.020 um" $(COMPACT)/layout_bad.txt
+	grep "FAIL" $(COMPACT)/layout_bad.txt
+	grep -q "FAIL  die 230.094 x 115.020 um, 26465.4 um2, at most 21300" $(COMPACT)/layout_bad.txt
 
 # hand-off views of the derivative, and their read-back against its sign-off
 COMPACT_HANDOFF_VARS := HANDOFF=$(COMPACT)/handoff HANDOFF_DEF=$(COMPACT_DEF) \
