@@ -437,3 +437,72 @@ supply current, TT (power at 0.7 V)                     205 mA                  
 static drop, VDD                                        0.60%, 4.22 mV                 sign-off S13
 static drop, VSS                                        0.89%, 6.23 mV                 sign-off S13
 ======================================================  ==============  =============  =================
+
+Compact derivative
+------------------
+
+``ft_node_compact`` is the same block, module ``ft_node`` with the RTL of E3,
+on a die of 206.280 x 103.140 um (21,276 um2 against 26,465 um2). A chip uses
+either layout, never both. Function, registers, clocks, budgets, bring-up,
+scan and power are those given above. What changes for the chip is the
+outline, the position of every pin and the supply straps. ``make
+compact-handoff`` writes its views into ``build/compact/handoff/`` with the
+same file names and contents as E3's, from ``build/compact/layout/``, and
+``make compact-handoff-check`` reads them back against its sign-off run.
+
+The twelve SRAMs stand in one row along the north edge, so the abstract's
+obstruction is the whole outline as before. Every link pin is on M5 at a pitch
+of 0.144 um (three tracks) instead of 0.192 um and 0.384 um, in the same order
+and on the same edges. The west pins keep their order and sit at 0.336 um, all
+below the macro row.
+
+=============  =====  ======================  =====  ==========  ====
+Group          Edge   Span (um)               Layer  Pitch (um)  Pins
+=============  =====  ======================  =====  ==========  ====
+child0         south  7.356 to 45.804 (x)     M5     0.144       268
+child1         south  58.380 to 96.828 (x)    M5     0.144       268
+child2         south  109.452 to 147.900 (x)  M5     0.144       268
+child3         south  160.476 to 198.924 (x)  M5     0.144       268
+parent0        north  64.284 to 102.732 (x)   M5     0.144       268
+parent1        north  103.548 to 141.996 (x)  M5     0.144       268
+scan 0 to 11   west   4.284 to 12.012 (y)     M4     0.336       24
+control        west   12.348 to 13.356 (y)    M4     0.336       4
+AXI4-Lite      west   13.692 to 49.308 (y)    M4     0.336       107
+scan 12 to 31  west   49.644 to 62.748 (y)    M4     0.336       40
+=============  =====  ======================  =====  ==========  ====
+
+A leaf tile drawn to the pin list of ``ft_node`` does not line up with the
+derivative. Its pins go at the x of the derivative's pins (``ft_node_pins.csv``
+of its hand-off) on M5 at 0.144 um, in the same slot order as above. The
+parent pitch now equals the child pitch, so a parent link between two
+derivative nodes can be drawn as straight M5 wires where the two spans are
+placed over each other. This was not tried in a top-level route. ``clk`` is at
+y = 12.684 um.
+
+The supply pins are 19 ``VDD`` and 19 ``VSS`` M9 straps over the full height,
+1.6 um wide at a pitch of 10.8 um (``VDD`` at x = 8.28 to 202.68 um, ``VSS`` at
+x = 5.08 to 199.48 um), with M8 edge shapes at y = 8.28 to 94.68 um and 5.08 to
+91.48 um. The power is that of E3 on four fifths of the area, so the chip's
+supply mesh above the block carries the same current into fewer straps.
+
+The derivative was signed off in run S16 (``make compact-signoff`` at commit
+``dbbd35b``, *Compact derivative* in the run records), which passed with its
+read-back within 0.3 ps of sign-off. Times are in ps.
+
+=============================================  ==============  =============  =============
+Figure                                         SS              FF             Source
+=============================================  ==============  =============  =============
+mean register clock arrival, ``clk``           229.9           143.5          sign-off S16
+mean register clock arrival, ``axi_clk``       224.6           142.0          sign-off S16
+port register skew to the mean, ``clk``        8.9             11.3           sign-off S16
+clock skew, whole tree                         23.7                           sign-off S16
+setup slack, func                              +30.9           +246.5         sign-off S16
+hold slack, func                               +32.4           +10.6          sign-off S16
+setup slack, func, hand-off netlist            +30.9                          read-back S16
+setup slack, shift                             +5,488          +5,729         sign-off S16
+hold slack, shift                              +32.4           +10.6          sign-off S16
+scan chain length                              519 to 520                     chain list D3
+power, TT, workload run                        143.9 mW                       sign-off S16
+static drop, VDD                               1.15%, 8.05 mV                 sign-off S16
+static drop, VSS                               1.29%, 9.00 mV                 sign-off S16
+=============================================  ==============  =============  =============

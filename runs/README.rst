@@ -48,9 +48,19 @@ R10    ``gds``           final, GDS            +33.1      0          +10.4      
                                                signoff               signoff                                         run R10
 E3     ``eco-gds``       ECO S6 on R10's       +19.4      0          +10.2        0         0            14,527      ECO S6 on layout run
                          final database        signoff               signoff                                         R10
+D1     ``place``         placement             +38.4      0          \-           1 [#]_    \-           14,167      Compact derivative
+D2     ``global-route``  clock tree, failed    +55.5      0          \-           1         \-           14,203      Compact derivative
+D3     ``gds``           final, GDS            +30.9      0          +10.6        0         0            14,622      Compact derivative
+                                               signoff               signoff
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
+.. [#] The placement stage's congestion estimate, in tracks.
+
+D1 to D3 are layouts of the compact derivative ``ft_node_compact``, made by
+the ``compact-`` form of each target from the patched copy's netlist of
+56,799 cells on its own outline. Their record is *Compact derivative*, and
+D3's figures marked *signoff* are those of S16.
 
 G1 read the constraints twice in one session. G2 read them once, with each
 SRAM hung straight from the tree. From R1 on each SRAM is hung through a tap
@@ -156,6 +166,10 @@ S14    ``signoff run signoff/ft_node.toml --only bench --record``  bench 15 of 1
 S15    the same for ``signoff/ft_node_s6.toml`` after ``make       bench 15 of 15 passed on the patched copy (``dip`` and
        eco-src``, commit ``25e7c4a``                               ``both_full`` among them); the same three figures
                                                                    recorded for ft_node_s6
+S16    ``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--record``   SIGNOFF PASS ft_node_compact, 28 passed; own checks 6
+       on layout D3, commit ``dbbd35b``                            passed, 0 failed (the read-back among them, every
+                                                                   comparison within 0.3 ps); the record gained the
+                                                                   derivative's figures; 72 minutes
 =====  ==========================================================  ==========================================================
 
 Release runs

@@ -22,6 +22,29 @@ ft_node,setup_slack_ns,0.033058
 ft_node,synth_cells,54953
 ft_node,timed_endpoints,70112
 ft_node,wire_length_um,540330
+ft_node_compact,bench_both_cut_credit_cycles,126
+ft_node_compact,bench_both_cut_tail_cycles,128
+ft_node_compact,bench_both_full_credit_cycles,35
+ft_node_compact,bench_both_full_resume_cycles,65
+ft_node_compact,bench_both_full_room_credit_cycles,63
+ft_node_compact,bench_full_cut_resume_cycles,65
+ft_node_compact,bench_head_latency_cycles,5
+ft_node_compact,bench_holdoff_credit_cycles,64
+ft_node_compact,bench_holdoff_tail_cycles,66
+ft_node_compact,bench_link_load_pct,100
+ft_node_compact,bench_up_two_channel_load_pct,100
+ft_node_compact,cell_area_um2,11193
+ft_node_compact,core_area_um2,20336.5
+ft_node_compact,die_area_um2,21275.7
+ft_node_compact,excepted_endpoints,0
+ft_node_compact,exceptions,2
+ft_node_compact,hold_slack_ns,0.010615
+ft_node_compact,period_ns,1
+ft_node_compact,power_mw,143.868
+ft_node_compact,setup_slack_ns,0.030947
+ft_node_compact,synth_cells,56787
+ft_node_compact,timed_endpoints,70304
+ft_node_compact,wire_length_um,483456
 ft_node_s6,bench_both_cut_credit_cycles,126
 ft_node_s6,bench_both_cut_tail_cycles,128
 ft_node_s6,bench_both_full_credit_cycles,35

@@ -10,11 +10,17 @@ and counters. The block is implemented flat on ASAP7 at 1.0 GHz with full scan.
 
 ![routed layout E3, the cells of ECO S6 in black](runs/ft_node_s6_layout.png)
 
-Two layouts are kept. R10 is built by `make gds` from the released RTL and
+Three layouts are kept. R10 is built by `make gds` from the released RTL and
 keeps fault S6: after a short link drop, flits of an old packet can still
 leave an output queue. E3 is ECO S6, made by a script on R10's routed
 database, and meets the interface's rule for a link drop. From release 1.1 on,
-chip integration takes E3 and its views, built by `make eco-handoff`.
+chip integration takes E3 and its views, built by `make eco-handoff`. D3 is
+the compact derivative `ft_node_compact`: the RTL of E3 laid out from
+synthesis on a die of 206.280 x 103.140 um, 20% smaller, with the twelve
+SRAMs in a row along the north edge and the link pins at 0.144 um
+(`make compact-gds`, `runs/compact.rst`).
+
+![routed layout D3 of ft_node_compact, with the M8 and M9 supply mesh](runs/ft_node_compact_layout.png)
 
 The specification is in `doc/`: *Interface of the fat-tree switch node*
 (`doc/interface.rst`), *Fat-tree switch node specification*
@@ -30,34 +36,36 @@ R10's figures come from its whole sign-off S10 at commit `928b631`
 (`runs/signoff_r10.rst`), and E3's from S13 at commit `6f568b3`, the sign-off
 of its own configuration `signoff/ft_node_s6.toml` with the same limits
 (`runs/eco_s6.rst`). The release run V3 at commit `8c84525` rebuilt both
-layouts with the same final DEFs and passed. Each figure names its run, and
+layouts with the same final DEFs and passed. The derivative's figures come
+from its whole sign-off S16 at commit `dbbd35b` (`signoff/ft_node_compact.toml`
+with its own limits, `runs/compact.rst`). Each figure names its run, and
 the recorded figures are in `runs/signoff.csv`. An *estimate* rests on the
 SRAM's typical-only timing view (paths through a macro, timed with a 10%
 derate) or on the SRAM power of the limits.
 
 | Target | Required | R10 | E3 | ft_node_compact |
 |---|---|---|---|---|
-| Setup | 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), func and shift | func +33.1 ps, shift +5,552 ps (S10, *estimate* on macro paths) | func +19.4 ps, shift +5,553 ps (S13, *estimate* on macro paths) | not yet run |
-| Hold, func and shift | SS and FF | SS +32.0 ps, FF +10.4 ps (S10) | SS +31.6 ps, FF +10.2 ps (S13) | not yet run |
-| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | met; port registers within 12.5 ps of the mean clock arrival, limit 50 ps (S10) | met; within 12.3 ps (S13) | not yet run |
-| Clock tree | reported | skew 29.3 ps, insertion 245 ps at SS, 151 ps at FF (S10) | skew 28.9 ps, insertion 245 ps at SS, 151 ps at FF (S13) | not yet run |
-| Throughput | one flit a cycle on every link direction | `link_load_pct` 100 (bench `workload`, S10) | 100 (S13) | not yet run |
-| Head latency | at most 8 cycles, pin to pin | 5 cycles (S10) | 5 cycles (S13) | not yet run |
-| Up-port choice and credit decrement | one cycle | allocator assertions hold, `up_two_channel_load_pct` 100 (bench `upport`, S10) | assertions hold, 100 (S13) | not yet run |
-| Link drop with flits queued | every waiting flit discarded (interface, Link failure) | **not met**: two flits of an old packet leave after a two-cycle drop (`make bench-dip`) | met (bench `dip` in the `link_fail` entry, S13) | not yet run |
-| Completion of cut packets | bounds of the specification, input unit | within: `holdoff` 64 and 66 cycles, `both_cut` 126 and 128, `full_cut` 65 (S12), `both_full` 35, 65 and 63 (S14) | the same figures (S13, `both_full` in S15) | not yet run |
-| Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` in that cycle (bench `write_effect`, S12) | in that cycle (S13) | not yet run |
-| Size | about 48,000 instances, 12 SRAMs | 54,953 cells synthesized (about 55,000 is the floor at `OQ_DEPTH` 4, `runs/synthesis.rst`); 68,801 placed, all but fill (R10, `make instances`) | 69,425 placed, all but fill (S13 own checks) | not yet run |
-| Off-list instances | 0 in the final netlist and after every ECO | 0 (S10 own checks) | 0 (S13 own checks) | not yet run |
-| SLVT share | at most 32% | 5.0%, 3,296 of 66,456 (S10 own checks) | 4.9%, 3,289 of 67,080 (S13 own checks) | not yet run |
-| Static IR drop | at most 2% per rail | VDD 0.60%, VSS 0.89% (S10, *estimate*) | VDD 0.60%, VSS 0.89% (S13, *estimate*) | not yet run |
-| Power | reported | 143.7 mW at TT in the workload run (S10, *estimate*) | 143.8 mW (S13, *estimate*) | not yet run |
-| Scan chains | 32, within 5%, none over 800 flops | 518 to 519 flops, all shifting (S10 own checks) | 518 to 527 flops, all shifting (S13 own checks) | not yet run |
-| Outline | frozen, 230.094 x 115.020 um | kept, 56.4% utilization after routing (S10) | kept, 56.7% (S13) | not yet run |
-| Signal layers | M1 to M7 | M2 to M7 used (S10) | M2 to M7 used (S13) | not yet run |
-| Equivalence | final netlist equal to the RTL | equal to the released RTL (S10) | equal to the patched RTL, while R10's netlist is not (S13 own checks) | not yet run |
-| Coverage | 90% of lines and branches | 100% and 100% (S10) | 100% and 100% (S13) | not yet run |
-| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (S10) | 28 of 30, 20 of 20 (S13) | not yet run |
+| Setup | 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), func and shift | func +33.1 ps, shift +5,552 ps (S10, *estimate* on macro paths) | func +19.4 ps, shift +5,553 ps (S13, *estimate* on macro paths) | func +30.9 ps, shift +5,488 ps (S16, *estimate* on macro paths) |
+| Hold, func and shift | SS and FF | SS +32.0 ps, FF +10.4 ps (S10) | SS +31.6 ps, FF +10.2 ps (S13) | SS +32.4 ps, FF +10.6 ps (S16) |
+| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | met; port registers within 12.5 ps of the mean clock arrival, limit 50 ps (S10) | met; within 12.3 ps (S13) | met; within 11.3 ps (S16) |
+| Clock tree | reported | skew 29.3 ps, insertion 245 ps at SS, 151 ps at FF (S10) | skew 28.9 ps, insertion 245 ps at SS, 151 ps at FF (S13) | skew 23.7 ps, insertion 230 ps at SS, 144 ps at FF (S16) |
+| Throughput | one flit a cycle on every link direction | `link_load_pct` 100 (bench `workload`, S10) | 100 (S13) | 100 (S16) |
+| Head latency | at most 8 cycles, pin to pin | 5 cycles (S10) | 5 cycles (S13) | 5 cycles (S16) |
+| Up-port choice and credit decrement | one cycle | allocator assertions hold, `up_two_channel_load_pct` 100 (bench `upport`, S10) | assertions hold, 100 (S13) | assertions hold, 100 (S16) |
+| Link drop with flits queued | every waiting flit discarded (interface, Link failure) | **not met**: two flits of an old packet leave after a two-cycle drop (`make bench-dip`) | met (bench `dip` in the `link_fail` entry, S13) | met (bench `dip`, S16) |
+| Completion of cut packets | bounds of the specification, input unit | within: `holdoff` 64 and 66 cycles, `both_cut` 126 and 128, `full_cut` 65 (S12), `both_full` 35, 65 and 63 (S14) | the same figures (S13, `both_full` in S15) | the same figures (S16) |
+| Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` in that cycle (bench `write_effect`, S12) | in that cycle (S13) | in that cycle (S16) |
+| Size | about 48,000 instances, 12 SRAMs | 54,953 cells synthesized (about 55,000 is the floor at `OQ_DEPTH` 4, `runs/synthesis.rst`); 68,801 placed, all but fill (R10, `make instances`) | 69,425 placed, all but fill (S13 own checks) | 56,799 cells synthesized from the patched copy; 69,528 placed, all but fill (S16 own checks) |
+| Off-list instances | 0 in the final netlist and after every ECO | 0 (S10 own checks) | 0 (S13 own checks) | 0 (S16 own checks) |
+| SLVT share | at most 32% | 5.0%, 3,296 of 66,456 (S10 own checks) | 4.9%, 3,289 of 67,080 (S13 own checks) | 3.2%, 2,137 of 67,537 (S16 own checks) |
+| Static IR drop | at most 2% per rail | VDD 0.60%, VSS 0.89% (S10, *estimate*) | VDD 0.60%, VSS 0.89% (S13, *estimate*) | VDD 1.15%, VSS 1.29% (S16, *estimate*) |
+| Power | reported | 143.7 mW at TT in the workload run (S10, *estimate*) | 143.8 mW (S13, *estimate*) | 143.9 mW (S16, *estimate*) |
+| Scan chains | 32, within 5%, none over 800 flops | 518 to 519 flops, all shifting (S10 own checks) | 518 to 527 flops, all shifting (S13 own checks) | 519 to 520 flops, all shifting (S16 own checks) |
+| Outline | R10 and E3: frozen, 230.094 x 115.020 um; ft_node_compact: 2:1, at most 21,300 um2 | kept, 56.4% utilization after routing (S10) | kept, 56.7% (S13) | 206.280 x 103.140 um (21,276 um2, bound 21,300, 2:1), 71.9% utilization after routing (S16) |
+| Signal layers | M1 to M7 | M2 to M7 used (S10) | M2 to M7 used (S13) | M2 to M7 used (S16) |
+| Equivalence | final netlist equal to the RTL | equal to the released RTL (S10) | equal to the patched RTL, while R10's netlist is not (S13 own checks) | equal to the patched RTL (S16 own checks) |
+| Coverage | 90% of lines and branches | 100% and 100% (S10) | 100% and 100% (S13) | 100% and 100% (S16) |
+| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (S10) | 28 of 30, 20 of 20 (S13) | 28 of 30, 20 of 20 (S16) |
 
 E3 keeps R10's pins, pin order, outline, placement and clock tree, which its
 sign-off checks: 624 cells were added, 118 resized, 2 moved (both listed in its
@@ -92,18 +100,24 @@ needed.
 - Two mutants survive, both argued equivalent in the verification document.
 - The locked `macro_mw` of 4.0 is added to each macro's own Liberty power,
   while the requirements take 4 mW per macro. The grid passes either way.
-- The compact derivative `ft_node_compact` has its limits (a die of at most
-  21,300 um2, every other bar as above) but no layout yet.
+- D3's link inputs carry 2,674 hold buffers, 430 more than E3's, for the
+  same reason as R10's.
+- The derivative's pins moved (0.144 um pitch, other spans), so leaf tiles
+  and parent links are drawn to its own pin list (integration notes, Compact
+  derivative). A top-level route to them was not tried.
+- Release 1.2, which adds the derivative, is not yet claimed: its release run
+  of the three targets from one clean clone has not been made.
 
 ## Releases
 
 A release is a commit whose release run passed from a clean clone into an
 empty build folder with nothing in `signoff/pending`. The run is `make signoff
 THREADS=8 SIGNOFF_FLAGS=--release`, followed for E3 by `make eco-signoff` with
-the same options. V1 and V2, the first tries for 1.1, were no releases
-(`runs/README.rst`). The commits after `8c84525` add the bench run
-`both_full`, the link model of ECO S6 and the limits of `ft_node_compact`, and
-change no RTL, constraint or layout script.
+the same options, and from 1.2 on by `make compact-signoff`. V1 and V2, the
+first tries for 1.1, were no releases (`runs/README.rst`). The commits after
+`8c84525` add the bench run `both_full`, the link model of ECO S6 and the
+derivative with its layout scripts and settings. They change no RTL or
+constraint, and R10 and E3 rebuild with the same final DEFs.
 
 | Release | Commit | Layouts | Release run | Verdict |
 |---|---|---|---|---|
@@ -116,7 +130,9 @@ change no RTL, constraint or layout script.
 testbench, coverage and mutants, the four-state reset simulation, lint,
 synthesis with the off-list and SLVT counts, the flow through detailed
 placement with its scan, equivalence, early sign-off, floorplan and scan
-checks, and the failing-input checks of the project's scripts. Layouts are
+checks, the derivative's flow through detailed placement with its early
+sign-off and layout check, and the failing-input checks of the project's
+scripts. Layouts are
 built with `THREADS=8`, because the thread count is part of each layout
 stage's stamp and another count rebuilds from the floorplan.
 
@@ -134,6 +150,10 @@ stage's stamp and another count rebuilds from the floorplan.
 | `make eco-signoff` | E3's own checks, the whole sign-off of `signoff/ft_node_s6.toml` and the read-back |
 | `make power-groups` | the power of the workload run by group, after a sign-off run |
 | `make signoff` | R10 from a clean checkout to GDS, its own checks and the whole sign-off |
+| `make compact-place`, `make compact-gds`, `make compact-STAGE` | the derivative's layout in `build/compact/layout`, by the same stage targets with `flow/settings_compact.tcl` over `flow/settings.tcl` |
+| `make compact-early`, `make compact-check-layout` | its early sign-off and layout check on the placed design (in CI) |
+| `make compact-handoff`, `make compact-handoff-check` | its hand-off views in `build/compact/handoff`, and their read-back |
+| `make compact-signoff` | the derivative from synthesis of the patched copy to GDS, its own checks, the whole sign-off of `signoff/ft_node_compact.toml` and the read-back |
 
 The project needs the installed `signoff` command, whose SIGNOFF PASS alone
 signs a layout off. `build/` holds every result and is never committed.
