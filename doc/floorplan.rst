@@ -221,9 +221,19 @@ where its load delays every branch of the net alike. The buffer at the tap is
 a BUFx4, or a BUFx12f where that brings the macro at least 8 ps nearer its
 lead, because the strong buffer loads the tree four times as much. The macro is clocked 50 ps ahead of the mean register
 arrival at the slow corner, because its inputs need 50 ps of hold: clocked at
-the mean, its write data missed hold by 39 ps at the fast corner. The stage
-fails if a macro's lead is more than 20 ps off, and
-``reports/8_sram_clock.rpt`` lists tap, buffer and lead of each macro.
+the mean, its write data missed hold by 39 ps at the fast corner. A strong
+tap on the trunk delays the registers behind it, so a macro hung early in
+the pass can end off its lead. Such a macro is hung again against the
+registers' new mean, with three times the trials and twice the reach, in up
+to two rounds (in the compact derivative, two macros hung from the root
+ended 70 to 76 ps ahead). The stage fails if a macro's lead is then more
+than 20 ps off, and ``reports/8_sram_clock.rpt`` lists tap, buffer and lead
+of each macro.
+
+When the chains are cut again, each chain keeps its scan ports. Placement
+repair may drive a ``scan_out`` port through an inverter of the logic and
+one of its own, so the chain ends on the net before them and the repair's
+inverter is removed once it drives nothing.
 
 Timing repair
 -------------

@@ -49,12 +49,24 @@ Step               Check
 ``check-layout``   floorplan and scan targets on the placed DEF, and on a bad case
 ``check-scripts``  the cell count on its two bad cases, the instance count on a
                    file without components
+``compact-early``  the derivative's flow through detailed placement, then the
+                   sign-off checks before routing on its placed DEF
+``compact-check-   the derivative's layout check on its placed DEF, and on
+layout``           ``ft_node``'s placed DEF, whose outline must fail it
 =================  ===============================================================
 
 Every step runs even after another has failed, so that one run shows every
 miss. The output of each step is kept in ``build/ci/STEP.log`` and its time in
 ``build/ci/steps.txt``. The last line gives the number of steps that passed
 and failed, and ``make ci`` fails if any step failed.
+
+A derivative runs the same stage targets with four make variables:
+``LAYOUT`` (its build folder), ``LAYOUT_STAMPS``, ``LAYOUT_NETLIST`` and
+``LAYOUT_SETTINGS``, a settings file that the stage scripts read over
+``flow/settings.tcl``. The ``compact-`` targets set them for
+``ft_node_compact`` (``build/compact/``, the patched copy's netlist and
+``flow/settings_compact.tcl``), and the settings file counts in each stage's
+stamp.
 
 ``OQ_DEPTH`` (default 4, accepted 2 to 6) is a make variable. It is passed to
 synthesis and to the equivalence reference as the top-level parameter.
