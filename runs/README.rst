@@ -216,3 +216,35 @@ hold +10.2 ps at FF, power 143.8 mW)::
 The func audit at SS took 58 and 55 minutes. The bench run ``both_full``
 joined the bench after ``8c84525``, so the release runs did not run it, and
 S14 and S15 ran it on both configurations at commit ``25e7c4a``.
+
+V4 is the release run for 1.2, at commit ``a57aa32``, in a clean clone with
+an empty build folder. Its three targets run one after another, and the
+layouts of R10 and E3 were built by ``make gds`` and ``make eco-gds`` in the
+same clone while the derivative's sign-off ran, so that ``make signoff`` and
+``make eco-signoff`` found them built. Every final DEF came out as before:
+R10 ``364c6f33...``, E3 ``0d3e6dbd...`` and D3 ``a2439063...``.
+
+``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--release`` passed its six own
+checks and ended (90 minutes, layout included)::
+
+  SIGNOFF PASS ft_node_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to judge, because the clone lay where the locked
+limits could not be found from it. ``signoff lock`` in the same clone, once
+they could, gave ``LOCK PASS``, and the two later targets ran with the lock
+in reach. The record check passed with the figures of S16.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then passed its five own
+checks, the read-back among them, and ended (57 minutes, the layout built
+already)::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check found every recorded figure of R10 unchanged.
+
+``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--release`` then passed its seven
+own checks and ended (70 minutes, the layout built already)::
+
+  SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+V4 is release 1.2.

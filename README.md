@@ -36,7 +36,9 @@ R10's figures come from its whole sign-off S10 at commit `928b631`
 (`runs/signoff_r10.rst`), and E3's from S13 at commit `6f568b3`, the sign-off
 of its own configuration `signoff/ft_node_s6.toml` with the same limits
 (`runs/eco_s6.rst`). The release run V3 at commit `8c84525` rebuilt both
-layouts with the same final DEFs and passed. The derivative's figures come
+layouts with the same final DEFs and passed, and V4 at commit `a57aa32`
+(release 1.2) rebuilt all three with the same final DEFs and passed. The
+derivative's figures come
 from its whole sign-off S16 at commit `dbbd35b` (`signoff/ft_node_compact.toml`
 with its own limits, `runs/compact.rst`). Each figure names its run, and
 the recorded figures are in `runs/signoff.csv`. An *estimate* rests on the
@@ -105,8 +107,10 @@ needed.
 - The derivative's pins moved (0.144 um pitch, other spans), so leaf tiles
   and parent links are drawn to its own pin list (integration notes, Compact
   derivative). A top-level route to them was not tried.
-- Release 1.2, which adds the derivative, is not yet claimed: its release run
-  of the three targets from one clean clone has not been made.
+- In release run V4 the lock check of the derivative's sign-off had nothing
+  to judge, because the clone lay where the locked limits could not be found
+  from it; `signoff lock` in that clone then passed, and the other two
+  targets ran the lock check and passed it.
 
 ## Releases
 
@@ -114,15 +118,17 @@ A release is a commit whose release run passed from a clean clone into an
 empty build folder with nothing in `signoff/pending`. The run is `make signoff
 THREADS=8 SIGNOFF_FLAGS=--release`, followed for E3 by `make eco-signoff` with
 the same options, and from 1.2 on by `make compact-signoff`. V1 and V2, the
-first tries for 1.1, were no releases (`runs/README.rst`). The commits after
-`8c84525` add the bench run `both_full`, the link model of ECO S6 and the
-derivative with its layout scripts and settings. They change no RTL or
-constraint, and R10 and E3 rebuild with the same final DEFs.
+first tries for 1.1, were no releases (`runs/README.rst`). Release 1.2 adds
+the derivative with its layout scripts and settings, the bench run
+`both_full` and the link model of ECO S6. It changes no RTL or constraint, and
+R10 and E3 rebuilt in V4 with the same final DEFs. The commits after `a57aa32`
+change documents only.
 
 | Release | Commit | Layouts | Release run | Verdict |
 |---|---|---|---|---|
 | 1.0 | `c5b20af` | R10 | S11 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
 | 1.1 | `8c84525` | R10, E3 | V3 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
+| 1.2 | `a57aa32` | R10, E3, D3 (`ft_node_compact`) | V4 | `SIGNOFF PASS ft_node_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
 
 ## Use
 
