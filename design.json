@@ -55,7 +55,7 @@
       "+test=axi",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=link_fail",
+      "+test=link_fail,dip",
       "+test=proto_error",
       "+test=holdoff,both_cut,full_cut,both_full,write_effect",
       "+test=random +rounds=2"

@@ -245,19 +245,32 @@ Output unit
 ~~~~~~~~~~~
 
 Each channel has a queue of ``OQ_DEPTH`` entries of flit and ``err``. Each
-entry has its own clock gate, enabled by its write. The link credit count of
-a channel rises with each registered ``P_out_credit`` bit and falls with each
-flit sent; a credit in the port register counts in the same cycle's send
-decision. The count is 0 while the link is down. A channel can send when its
-queue is not empty and its credit count, with the credit in the port
-register, is above 0. The output alternates when both can send. A sent flit is
-loaded into the output port register, and ``oq_pop`` pulses from a flop. While
-the link is down each queue discards one entry a cycle, with ``oq_pop`` as for
-a send.
+entry has its own clock gate, enabled by its write, and a ``stale`` flag on the
+free-running clock. The link credit count of a channel rises with each
+registered ``P_out_credit`` bit and falls with each flit sent; a credit in the
+port register counts in the same cycle's send decision. The count is 0 while
+the link is down. A channel can send when its queue is not empty, its head
+entry is not stale and its credit count, with the credit in the port register,
+is above 0. The output alternates when both can send. A sent flit is loaded
+into the output port register, and ``oq_pop`` pulses from a flop.
+
+Every ``stale`` flag of the port is set in each cycle in which the link is
+down, and an entry's flag is cleared when the entry is written with the link
+up. An entry written while the link is down keeps its flag, because its flit
+was granted before the fall. A queue discards a stale head entry, one a cycle
+with ``oq_pop`` as for a send, whether the link is still down or up again,
+and while the link is down it discards its head entry whether stale or not.
+So every flit that waited when the link fell is discarded, however short the
+drop, and a flit written after link-up leaves behind them. A drop lasts at
+least two cycles and the discarding starts in its first, so at most
+``OQ_DEPTH`` less two stale entries are left at link-up. Credits returned
+meanwhile are counted as usual.
 
 ``FLIT_COUNT`` counts sent flits. ``STALL_COUNT`` counts the cycles in which
-the link is up, the channel's queue is not empty and its credit count with the
-credit in the port register is 0. A clear in the same cycle as an event wins.
+the link is up, the channel's queue is not empty, its head entry is not stale
+and its credit count with the credit in the port register is 0. A stale head
+waits for no credit, so its cycles are not counted. A clear in the same cycle
+as an event wins.
 
 Credit loop of the output queue: a grant in cycle t writes the entry at the end
 of t+1, the entry is sent at the end of t+2 and ``oq_pop`` is seen by the

@@ -508,7 +508,11 @@ Plusargs                      What it drives and checks
                               channel. No flit of a packet sent before link-up may appear
                               after it, the first flit on each channel after link-up must be
                               the head of a new packet, and the scoreboard must hold the old
-                              packet as cut at the output. Fails on the RTL (see `Failing
+                              packet as cut at the output. ``STALL_COUNT`` of the cut channel
+                              must read within one of the cycles before the fall in which the
+                              old packet had flits inside and the node held no credit, because
+                              a discarded flit waits for no credit. Fails on the released RTL,
+                              before the change for design review case S6 (see `Failing
                               runs`_).
 ============================  =================================================================
 
@@ -1185,6 +1189,9 @@ Run                       Change                                          First 
 ``write_effect``          ``P_in_up`` one cycle early                     ``P_in_up`` 0 from edge 2 and from edge 3
 ``write_effect``          the credit limit through one more register      no credit from edge 3 of a raised limit
 ``write_effect``          level and prefix through one more register      the heads from edge 1 leave by the old route
+``dip``                   a stale head of an output queue counted as a    ``STALL_COUNT`` reads 67 after the two-cycle
+                          stall (on the RTL with the change for design    drops, expected 63 to 65
+                          review case S6)
 ========================  ==============================================  ================================================
 
 A copy whose completion is ready over a full buffer is stopped by the design's

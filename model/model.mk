@@ -32,10 +32,18 @@ model-tool:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 
-# link protocol with this design and with the fastest partner as sender, a copy
-# whose up pin can drop for a single cycle, a copy whose other channel still
-# returns credits while a completion is ready, and a copy that completes
-# channel 1 without waiting for channel 0
+# link protocol with this design and with the fastest partner as sender, with
+# the output queue's stale flags; it passes with 3 queue entries and with 4,
+# liveness included (with 4 the liveness proof takes longer than the search).
+# Copies that must fail: an up pin that can drop for a single cycle, the other
+# channel still returning credits while a completion is ready, channel 1
+# completing without waiting for channel 0, the discard rule without stale
+# flags (on the old flit sent and, without that check, on the framing at the
+# receiver), flags that a write never clears, and with 4 entries a stale head
+# that is ready to send.
+LINK_MODEL_TIMEOUT := 1800
+
+model-link: MODEL_TIMEOUT = $(LINK_MODEL_TIMEOUT)
 model-link: model-tool
 	$(MODEL_GEN) --output $(MODEL_DIR)/link.c model/murphi/link.m
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link $(MODEL_DIR)/link.c -lpthread
@@ -52,6 +60,19 @@ model-link: model-tool
 	$(call model_fail,link_hold,model/murphi/link.m,a ready completion lost the write port for too long)
 	sed 's/ & !accept_other & !zero_ready;/ \& !accept_other;/' model/murphi/link.m > $(MODEL_DIR)/link_order.m
 	$(call model_fail,link_order,model/murphi/link.m,channel 1 completed while channel 0 had a completion ready)
+	sed 's/^  queue_depth: 3;/  queue_depth: 4;/' model/murphi/link.m > $(MODEL_DIR)/link_four.m
+	if cmp -s model/murphi/link.m $(MODEL_DIR)/link_four.m; then echo "model: link_four is not a changed copy"; exit 1; fi
+	$(MODEL_GEN) --output $(MODEL_DIR)/link_four.c $(MODEL_DIR)/link_four.m
+	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_four $(MODEL_DIR)/link_four.c -lpthread
+	$(call model_pass,link_four)
+	sed 's/^  return a.count > 0 & a.entry\[0\].stale;/  return false;/' model/murphi/link.m > $(MODEL_DIR)/link_unflagged.m
+	$(call model_fail,link_unflagged,model/murphi/link.m,no flit from before a link fall is sent after link-up)
+	sed 's/^  !(a.out_valid & a.out_old);/  true;/' $(MODEL_DIR)/link_unflagged.m > $(MODEL_DIR)/link_framing.m
+	$(call model_fail,link_framing,$(MODEL_DIR)/link_unflagged.m,a body flit arrived where a head was expected|a head where the rest of a packet was expected)
+	sed 's/^    na.entry\[na.count\].stale := false;/    na.entry[na.count].stale := true;/' model/murphi/link.m > $(MODEL_DIR)/link_sticky.m
+	$(call model_fail,link_sticky,model/murphi/link.m,a flit granted after the last link fall was discarded)
+	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e 's/ & !a_head_stale() & / \& /' model/murphi/link.m > $(MODEL_DIR)/link_ready.m
+	$(call model_fail,link_ready,model/murphi/link.m,no flit from before a link fall is sent after link-up)
 
 # allocator pipeline, and a copy that bypasses staging while a read is in flight
 model-pipeline: model-tool
@@ -61,34 +82,3 @@ model-pipeline: model-tool
 	sed 's/& !read_return\[i\]\[c\] & chan\[i\]\[c\].stage_count != staging_depth;/\& chan[i][c].stage_count != staging_depth;/' \
 	  model/murphi/pipeline.m > $(MODEL_DIR)/pipeline_bypass.m
 	$(call model_fail,pipeline_bypass,model/murphi/pipeline.m,a body flit entered staging as a head)
-
-# ECO S6: the link model with the stale flags of the output queue, made from
-# eco/s6_model.patch in a copy, so that make model keeps the released rule.
-# It passes with 3 entries and with 4, liveness included; with 4 the
-# liveness proof takes longer than the search. Copies that must fail: the
-# released discard rule, on the old flit sent and, without that check, on the
-# framing at the receiver (an old body or an old head, whichever the threads
-# find first); flags that a write never clears; and with 4 entries a stale
-# head that is ready to send.
-ECO_MODEL_TIMEOUT := 1800
-
-.PHONY: eco-model
-eco-model: MODEL_TIMEOUT = $(ECO_MODEL_TIMEOUT)
-eco-model: model-tool
-	patch -s -p1 -o - model/murphi/link.m < eco/s6_model.patch > $(MODEL_DIR)/link_s6.m
-	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6.c $(MODEL_DIR)/link_s6.m
-	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6 $(MODEL_DIR)/link_s6.c -lpthread
-	$(call model_pass,link_s6)
-	sed 's/^  queue_depth: 3;/  queue_depth: 4;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_four.m
-	if cmp -s $(MODEL_DIR)/link_s6.m $(MODEL_DIR)/link_s6_four.m; then echo "model: link_s6_four is not a changed copy"; exit 1; fi
-	$(MODEL_GEN) --output $(MODEL_DIR)/link_s6_four.c $(MODEL_DIR)/link_s6_four.m
-	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/link_s6_four $(MODEL_DIR)/link_s6_four.c -lpthread
-	$(call model_pass,link_s6_four)
-	sed 's/^  return a.count > 0 & a.entry\[0\].stale;/  return false;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_released.m
-	$(call model_fail,link_s6_released,$(MODEL_DIR)/link_s6.m,no flit from before a link fall is sent after link-up)
-	sed 's/^  !(a.out_valid & a.out_old);/  true;/' $(MODEL_DIR)/link_s6_released.m > $(MODEL_DIR)/link_s6_framing.m
-	$(call model_fail,link_s6_framing,$(MODEL_DIR)/link_s6_released.m,a body flit arrived where a head was expected|a head where the rest of a packet was expected)
-	sed 's/^    na.entry\[na.count\].stale := false;/    na.entry[na.count].stale := true;/' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_sticky.m
-	$(call model_fail,link_s6_sticky,$(MODEL_DIR)/link_s6.m,a flit granted after the last link fall was discarded)
-	sed -e 's/^  queue_depth: 3;/  queue_depth: 4;/' -e 's/ & !a_head_stale() & / \& /' $(MODEL_DIR)/link_s6.m > $(MODEL_DIR)/link_s6_ready.m
-	$(call model_fail,link_s6_ready,$(MODEL_DIR)/link_s6.m,no flit from before a link fall is sent after link-up)

@@ -28,6 +28,7 @@ module output_unit
   logic [NUM_VCS-1:0][OQ_DEPTH-1:0]     read_pointer;
   logic [NUM_VCS-1:0][OQ_DEPTH-1:0]     entry_valid;
   logic [NUM_VCS-1:0][OQ_DEPTH-1:0]     entry_write;
+  logic [NUM_VCS-1:0][OQ_DEPTH-1:0]     entry_stale;
   logic [FLIT_WIDTH-1:0]                entry_flit [NUM_VCS][OQ_DEPTH];
   logic                                 entry_err [NUM_VCS][OQ_DEPTH];
 
@@ -41,6 +42,7 @@ module output_unit
   logic [NUM_VCS-1:0]                   stall;
   logic [NUM_VCS-1:0][FLIT_WIDTH-1:0]   head_flit;
   logic [NUM_VCS-1:0]                   head_err;
+  logic [NUM_VCS-1:0]                   head_stale;
   logic                                 send;
   logic                                 send_vc;
   logic                                 prefer_vc;
@@ -80,6 +82,7 @@ module output_unit
         head_flit[vc] |= entry_flit[vc][entry] & {FLIT_WIDTH{read_pointer[vc][entry]}};
         head_err[vc] |= entry_err[vc][entry] & read_pointer[vc][entry];
       end
+      head_stale[vc] = |(entry_stale[vc] & read_pointer[vc]);
     end
   end
 
@@ -88,19 +91,34 @@ module output_unit
     for (int vc = 0; vc < NUM_VCS; vc++) begin
       not_empty[vc] = |entry_valid[vc];
       has_credit[vc] = (credit_count[vc] != '0) || credit_in[vc];
-      ready[vc] = link_up && not_empty[vc] && has_credit[vc];
-      stall[vc] = link_up && not_empty[vc] && !has_credit[vc];
+      ready[vc] = link_up && not_empty[vc] && !head_stale[vc] && has_credit[vc];
+      stall[vc] = link_up && not_empty[vc] && !head_stale[vc] && !has_credit[vc];
     end
   end
 
   assign send = |ready;
   assign send_vc = ready[1] && (!ready[0] || prefer_vc);
 
-  // a down link drains each queue one entry a cycle
+  // Stale entries leave one a cycle, also after the link is up again, so
+  // that pop keeps the allocator's count of free entries. A down link
+  // discards the head also in the first cycle of a drop, before the flags
+  // are set, as the released unit did.
   always_comb begin
     for (int vc = 0; vc < NUM_VCS; vc++) begin
       sent[vc] = send && (send_vc == 1'(vc));
-      leave[vc] = sent[vc] || (!link_up && not_empty[vc]);
+      leave[vc] = sent[vc] || (not_empty[vc] && (head_stale[vc] || !link_up));
+    end
+  end
+
+  // An entry written in a cycle with the link down is marked too. Its flit
+  // was granted before the fall and belongs to a packet that is cut.
+  always_ff @(posedge clk) begin
+    for (int vc = 0; vc < NUM_VCS; vc++) begin
+      if (!rst_n || !link_up) begin
+        entry_stale[vc] <= '1;
+      end else begin
+        entry_stale[vc] <= entry_stale[vc] & ~entry_write[vc];
+      end
     end
   end
 

@@ -3068,6 +3068,9 @@ module ft_node_tb;
       int old_after;
       longint fresh_at [NUM_VCS];
       int fresh_flits [NUM_VCS];
+      int stall_pins;
+      logic [31:0] stall_data;
+      logic [1:0] stall_resp;
       cause = by_enable ? "ENABLE cleared and set" : $sformatf("partner down %0d cycles", partner_low);
 
       // parent 1 stays down, so that upward packets take parent 0
@@ -3084,6 +3087,8 @@ module ft_node_tb;
       end
       filler = send(src, vc, dest_of(port), credits - 1);
       held = send(src, vc, dest_of(port), DIP_LENGTH);
+      agents[port].stall_watch = held;
+      agents[port].watch_zero[vc] = 0;
       mark = now;
       while ((held.received == 0 || held.accepted < DIP_LENGTH) && now - mark < 400) cycles(1);
       cycles(20);
@@ -3186,6 +3191,17 @@ module ft_node_tb;
       reg_check(flit_count_addr(port, vc));
       reg_check(REG_DROP_COUNT);
       check_credits();
+
+      // The flits discarded at the fall wait for no credit after link-up, so
+      // the stall count is the one run before the fall.
+      agents[port].stall_watch = null;
+      stall_pins = int'(agents[port].watch_zero[vc]);
+      axi_read(stall_count_addr(port, vc), stall_data, stall_resp);
+      $display("dip port %0d channel %0d, %s: STALL_COUNT %0d, %0d cycles without a credit while the old packet waited",
+               port, vc, cause, stall_data, stall_pins);
+      if (stall_resp !== RESP_OKAY || int'(stall_data) < stall_pins - 1 || int'(stall_data) > stall_pins + 1)
+        fail($sformatf("port %0d channel %0d: STALL_COUNT reads %0d, expected %0d to %0d", port, vc,
+                       stall_data, stall_pins - 1, stall_pins + 1));
     endtask
 
     // random traffic, lengths, channels and stalls

@@ -534,6 +534,10 @@ package ft_tb_pkg;
     bit was_zero[NUM_VCS];
     bit was_stalled[NUM_VCS];
     int link_falls;
+
+    // zero-credit cycles while one packet has flits inside the node
+    packet stall_watch;
+    longint watch_zero[NUM_VCS];
     bit pins_seen;
     logic last_vc_pin;
     flit_t last_flit_pin;
@@ -567,6 +571,7 @@ package ft_tb_pkg;
       track_stalls = 0;
       junk_when_down = 0;
       recording = 0;
+      stall_watch = null;
       error_planned = -1;
       send_from = -1;
       last_vc = 1;
@@ -577,6 +582,7 @@ package ft_tb_pkg;
         inject_error[v] = 0;
         was_zero[v] = 0;
         was_stalled[v] = 0;
+        watch_zero[v] = 0;
         limit_bound[v] = BUFFER_FLITS;
         tx_index[v] = 0;
         credit_once_at[v] = -1;
@@ -874,6 +880,9 @@ package ft_tb_pkg;
           credit_zero[v]++;
           if (!was_zero[v]) zero_runs[v]++;
         end
+        if (zero && stall_watch != null && stall_watch.vc == v && !stall_watch.cut_out &&
+            stall_watch.received < stall_watch.accepted)
+          watch_zero[v]++;
         if (stalled) begin
           longint oldest;
           stall_high[v]++;
