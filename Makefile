@@ -356,159 +356,6 @@ signoff:
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# ECO S6: the committed tree with the patches of eco/ applied, in a copy, and
-# the dip run among the bench entries (joined to link_fail: sign-off takes
-# twelve entries at most). The copy is made again when a patch or a committed
-# file that the copy builds from changes (documents and records aside), and
-# its own build (synthesis) lies inside it.
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := eco/s6_drain.patch eco/s6_bench.patch
-ECO_DESIGN := $(BUILD)/eco/design_s6.json
-ECO_SOURCES := Makefile design.json rtl tb model sim constraints scripts flow signoff \
-  tools/tools.mk tools/synth.tcl tools/equiv.sh doc/specification.rst
-
-.PHONY: eco-src eco-bench eco-synth
-eco-src: $(ECO_SRC)/.made
-
-$(STAMPS)/eco_src.sha: FORCE
-	@mkdir -p $(@D)
-	@{ git ls-tree -r HEAD -- $(ECO_SOURCES); sha256sum $(ECO_PATCHES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SRC)/.made: $(STAMPS)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git archive --format=tar HEAD | tar -x -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	python3 -c 'import json, sys; path = sys.argv[1]; text = open(path).read(); \
-	  assert text.count("\"+test=link_fail\"") == 1; \
-	  open(path, "w").write(text.replace("\"+test=link_fail\"", "\"+test=link_fail,dip\""))' $(ECO_SRC)/design.json
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
-	touch $@
-
-eco-bench: eco-src
-	$(MAKE) --no-print-directory -C $(ECO_SRC) bench THREADS=$(THREADS)
-
-eco-synth: eco-src
-	$(MAKE) --no-print-directory -C $(ECO_SRC) synth THREADS=$(THREADS)
-
-# The layout ECO on R10's final database: the edit, placed and routed
-# (flow/eco_s6.tcl), then the repair of stage 12 and the final views
-# (flow/eco_s6_final.tcl), and the GDS.
-ECO_LAYOUT := $(BUILD)/eco_s6/layout
-ECO_FINAL_DEF := $(ECO_LAYOUT)/$(TOP)_final.def
-ECO_FINAL_NETLIST := $(ECO_LAYOUT)/$(TOP)_final.v
-ECO_FINAL_GDS := $(ECO_LAYOUT)/$(TOP)_final.gds
-ECO_CHAINS := $(ECO_LAYOUT)/scan_chains.txt
-# The repair after the edit keeps 10 ps of setup: the router's timer read
-# R10 9 ps below sign-off, and the new gates lie on the worst paths.
-ECO_S6_SETUP_MARGIN := 10
-ECO_LAYOUT_ENV := $(LAYOUT_ENV) LAYOUT_OUT=$(ECO_LAYOUT) ECO_SETUP_MARGIN=$(ECO_S6_SETUP_MARGIN) \
-  ECO_START_DB=$(LAYOUT)/$(TOP)_final.odb ECO_START_CHAINS=$(LAYOUT)/scan_chains.txt
-
-define eco_layout_run
-	mkdir -p $(ECO_LAYOUT)/logs
-	$(ECO_LAYOUT_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(ECO_LAYOUT)/logs/$(notdir $(basename $(1))).log
-endef
-
-.PHONY: eco-layout eco-gds
-eco-layout: $(ECO_FINAL_DEF)
-eco-gds: $(ECO_FINAL_GDS)
-
-$(STAMPS)/eco_s6_1.sha: $(FINAL_DEF) $(LAYOUT)/scan_chains.txt FORCE
-	$(call hash_stamp,$(LAYOUT_SCRIPTS) flow/eco_s6.tcl $(FINAL_DEF) $(LAYOUT)/scan_chains.txt,$(PNR_RUN) eco_s6)
-
-$(ECO_LAYOUT)/12_s6_edit.odb $(ECO_LAYOUT)/12_s6_edit.def $(ECO_CHAINS) &: $(STAMPS)/eco_s6_1.sha
-	$(call eco_layout_run,flow/eco_s6.tcl)
-
-$(STAMPS)/eco_s6_2.sha: $(ECO_LAYOUT)/12_s6_edit.def FORCE
-	$(call hash_stamp,$(LAYOUT_SCRIPTS) flow/eco_s6_final.tcl flow/eco.tcl $(ECO_LAYOUT)/12_s6_edit.def $(SDC_FUNC) $(SDC_SHIFT),$(PNR_RUN) eco_s6 $(ECO_S6_SETUP_MARGIN) $(ECO_MARGINS))
-
-$(ECO_LAYOUT)/$(TOP)_final.odb $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_LAYOUT)/$(TOP)_final.spef &: $(STAMPS)/eco_s6_2.sha
-	$(call eco_layout_run,flow/eco_s6_final.tcl)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
-	python3 flow/gds.py --def $(ECO_FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  $(foreach vt,L R SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty '^fakeregfile_128x64$$' --out $@
-
-# hand-off views of the ECO's layout, and their read-back against its
-# sign-off run
-ECO_HANDOFF := $(BUILD)/eco_s6/handoff
-ECO_HANDOFF_VARS := HANDOFF=$(ECO_HANDOFF) HANDOFF_DEF=$(ECO_FINAL_DEF) HANDOFF_GDS=$(ECO_FINAL_GDS) \
-  HANDOFF_CHAINS=$(ECO_CHAINS)
-.PHONY: eco-handoff eco-handoff-check
-eco-handoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
-
-eco-handoff-check:
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_VARS) HANDOFF_CHECK=$(BUILD)/eco_s6/handoff_check \
-	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_s6
-
-.PHONY: eco-image
-eco-image: $(ECO_FINAL_DEF)
-	python3 scripts/layout_image.py --mark eco_s6_ --mark entry_stale $(ECO_FINAL_DEF) $(ECO_LAYOUT)/$(TOP)_final.png
-
-# equivalence of the ECO's netlist with the patched RTL
-.PHONY: eco-equiv
-eco-equiv: $(ECO_FINAL_NETLIST) eco-src
-	$(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(ECO_FINAL_NETLIST) $(BUILD)/eco_s6/equiv
-
-# the released netlist against the patched RTL must end as not equivalent
-# (exit 1), so that the job is seen to tell the change apart
-.PHONY: check-eco-equiv
-check-eco-equiv: $(FINAL_NETLIST) eco-src
-	status=0; $(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(FINAL_NETLIST) \
-	  $(BUILD)/eco_s6/equiv_released || status=$$?; \
-	  echo "equivalence of the released netlist with the patched RTL: exit $$status"; test $$status -eq 1
-
-# sign-off of the ECO: the own checks on its netlist, layout and chains, the
-# equivalence with the patched RTL, then the whole sign-off run of its
-# configuration; the target fails on either, after the run
-ECO_SO := $(BUILD)/eco_s6/signoff_steps
-ECO_OWN := eco-count eco-scan-sim eco-check eco-instances eco-equiv check-eco-equiv
-.PHONY: eco-signoff eco-count eco-scan-sim eco-check eco-instances
-eco-count: $(ECO_FINAL_NETLIST) $(CELLS)/approved.txt
-	$(COUNT_CELLS) $(ECO_FINAL_NETLIST)
-eco-scan-sim: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS)
-eco-check: $(ECO_FINAL_DEF) $(ECO_CHAINS)
-	python3 scripts/check_layout.py --def $(ECO_FINAL_DEF) --chains $(ECO_CHAINS)
-eco-instances: $(ECO_FINAL_DEF)
-	python3 scripts/instance_classes.py $(ECO_FINAL_DEF) | tee $(BUILD)/eco_s6/instances.txt
-
-ECO_OWN_AFTER := eco-handoff-check
-
-eco-signoff:
-	$(MAKE) --no-print-directory eco-gds eco-synth eco-handoff
-	@mkdir -p $(ECO_SO)
-	@rm -f $(ECO_SO)/steps.txt $(ECO_SO)/summary.txt
-	@passed=0; failed=0; failures=""; \
-	for step in $(ECO_OWN); do \
-	  if $(MAKE) --no-print-directory $$step > $(ECO_SO)/$$step.log 2>&1; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
-	  echo "own check $$step $$result ($(ECO_SO)/$$step.log)" | tee -a $(ECO_SO)/steps.txt; \
-	done; \
-	status=0; signoff run signoff/$(TOP)_s6.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	echo "sign-off run: exit status $$status"; \
-	for step in $(ECO_OWN_AFTER); do \
-	  if $(MAKE) --no-print-directory $$step > $(ECO_SO)/$$step.log 2>&1; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
-	  echo "own check $$step $$result ($(ECO_SO)/$$step.log)" | tee -a $(ECO_SO)/steps.txt; \
-	done; \
-	if [ $$failed -gt 0 ]; then \
-	  for step in $$failures; do echo "own check FAILED: $$step ($(ECO_SO)/$$step.log)"; done; \
-	fi; \
-	echo "own checks: $$passed passed, $$failed failed" | tee $(ECO_SO)/summary.txt; \
-	test $$status -eq 0 -a $$failed -eq 0
-
 # power of the sign-off's power run, by group (reads the sign-off folder)
 .PHONY: power-groups
 power-groups:
@@ -522,13 +369,13 @@ power-groups:
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(BUILD)/equiv $(BUILD)/equiv_swapped $(CI) $(HANDOFF) $(STAMPS)
 
-# compact derivative ft_node_compact: the patched copy's netlist (as for
-# ECO S6) laid out from synthesis on its own outline, with the shared stage
-# scripts, its own settings file and its own build folder
+# compact derivative ft_node_compact: the design's netlist laid out from
+# synthesis on its own outline, with the shared stage scripts, its own
+# settings file and its own build folder
 COMPACT := $(BUILD)/compact
 COMPACT_LAYOUT := $(COMPACT)/layout
 COMPACT_SETTINGS := flow/settings_compact.tcl
-COMPACT_NETLIST := $(ECO_SRC)/build/synth/$(TOP).v
+COMPACT_NETLIST := $(SYNTH_NETLIST)
 COMPACT_VARS := LAYOUT=$(COMPACT_LAYOUT) LAYOUT_STAMPS=$(COMPACT)/stamps LAYOUT_NETLIST=$(COMPACT_NETLIST) \
   LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
 COMPACT_STAGES := floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route \
@@ -539,7 +386,7 @@ COMPACT_CHAINS := $(COMPACT_LAYOUT)/scan_chains.txt
 COMPACT_CHECK := python3 scripts/check_layout.py --settings flow/settings.tcl $(COMPACT_SETTINGS)
 
 .PHONY: $(addprefix compact-,$(COMPACT_STAGES))
-$(addprefix compact-,$(COMPACT_STAGES)): eco-synth
+$(addprefix compact-,$(COMPACT_STAGES)): synth
 	$(MAKE) --no-print-directory $(@:compact-%=%) $(COMPACT_VARS)
 
 # sign-off checks before routing, and the layout check on the placed design
@@ -581,8 +428,8 @@ compact-check:
 	$(COMPACT_CHECK) --def $(COMPACT_DEF) --chains $(COMPACT_CHAINS)
 compact-instances:
 	python3 scripts/instance_classes.py $(COMPACT_DEF) | tee $(COMPACT)/instances.txt
-compact-equiv: eco-src
-	$(EQUIV_ENV) RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(COMPACT_FINAL_NETLIST) \
+compact-equiv:
+	$(EQUIV_ENV) STAGES= $(EQUIV_RUN) $(COMPACT_FINAL_NETLIST) \
 	  $(COMPACT)/equiv
 
 compact-signoff:

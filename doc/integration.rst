@@ -14,9 +14,14 @@ clock, power and bring up the block.
 From release 1.1 on, chip integration takes layout E3 and its views. E3 is
 layout run R10 with ECO S6, which makes a link drop discard every flit waiting
 in the port's output queues (*ECO S6 on layout run R10* in the run records).
-R10 is the routed database that E3 starts from, and make rebuilds it for E3
-where it is missing. R10 by itself was the layout of release 1.0, and keeps
-fault S6.
+R10 by itself was the layout of release 1.0, and keeps fault S6. The sources
+now hold the change of ECO S6 in the RTL itself, so the ECO's own flow is gone
+from them. E3 and the compact derivative's layout D3 stay available from
+releases 1.1 and 1.2: check out release 1.2's commit ``a57aa32`` and run its
+release commands (``make signoff``, ``make eco-signoff`` and ``make
+compact-signoff``, each with ``THREADS=8 SIGNOFF_FLAGS=--release``), which
+rebuild R10, E3 and D3 with the final DEFs of the release table in the
+README.
 
 Figures that depend on the layout are collected in one table under `Figures`_,
 each with the run that produced it. They are those of E3's sign-off run S13,
@@ -27,11 +32,12 @@ same final DEF (``0d3e6dbd...``).
 Views
 -----
 
-``make eco-handoff`` writes the views into ``build/eco_s6/handoff/`` from
-layout E3 (``build/eco_s6/layout/ft_node_final.def`` and its GDS). ``make
-handoff`` writes the same set for R10 into ``build/handoff/``. E3 keeps R10's
-outline, pins and pin order, which its sign-off checks against R10, so the two
-abstracts agree. The netlist, parasitics and timing models differ.
+At release 1.2's commit, ``make eco-handoff`` writes E3's views into
+``build/eco_s6/handoff/`` from ``build/eco_s6/layout/ft_node_final.def`` and
+its GDS, and ``make handoff`` writes the same set for R10 into
+``build/handoff/``. E3 keeps R10's outline, pins and pin order, which its
+sign-off checks against R10, so the two abstracts agree. The netlist,
+parasitics and timing models differ.
 
 ============================  =============================================================
 File                          Contents

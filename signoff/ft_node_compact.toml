@@ -1,9 +1,9 @@
 # compact derivative (Floorplan of the fat-tree switch node, section Compact
-# derivative): the patched copy's RTL, as for ECO S6, laid out from its
-# synthesis on the compact outline by make compact-signoff
+# derivative): the design's RTL, laid out from its synthesis on the compact
+# outline by make compact-signoff
 include = "signoff/ft_node_compact.limits.toml"
 name = "ft_node_compact"
-design = "$build/eco/design_s6.json"
+design = "design.json"
 # the timing audit of func at SS runs single-threaded and took close to an
 # hour in release runs, once past its limit; five times each time-out gives room
 patience = 5
@@ -12,7 +12,7 @@ patience = 5
 build = "build"
 
 [files]
-synth = "$build/eco/src/build/synth/ft_node.v"
+synth = "$build/synth/ft_node.v"
 def = "$build/compact/layout/ft_node_final.def"
 gds = "$build/compact/layout/ft_node_final.gds"
 

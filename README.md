@@ -10,15 +10,23 @@ and counters. The block is implemented flat on ASAP7 at 1.0 GHz with full scan.
 
 ![routed layout E3, the cells of ECO S6 in black](runs/ft_node_s6_layout.png)
 
-Three layouts are kept. R10 is built by `make gds` from the released RTL and
-keeps fault S6: after a short link drop, flits of an old packet can still
+Releases 1.0 to 1.2 hold three layouts. R10, built from the RTL of release
+1.0, keeps fault S6: after a short link drop, flits of an old packet can still
 leave an output queue. E3 is ECO S6, made by a script on R10's routed
-database, and meets the interface's rule for a link drop. From release 1.1 on,
-chip integration takes E3 and its views, built by `make eco-handoff`. D3 is
-the compact derivative `ft_node_compact`: the RTL of E3 laid out from
-synthesis on a die of 206.280 x 103.140 um, 20% smaller, with the twelve
-SRAMs in a row along the north edge and the link pins at 0.144 um
-(`make compact-gds`, `runs/compact.rst`).
+database, and meets the interface's rule for a link drop; from release 1.1 on,
+chip integration takes E3 and its views. D3 is the compact derivative
+`ft_node_compact`: the RTL of E3 laid out from synthesis on a die of 206.280 x
+103.140 um, 20% smaller, with the twelve SRAMs in a row along the north edge
+and the link pins at 0.144 um (`runs/compact.rst`).
+
+The sources now hold the change of ECO S6 in the RTL, the testbench and the
+link model, so the ECO's own flow is gone from them, and `make gds` and `make
+compact-gds` lay out that RTL. E3 and D3 stay available from releases 1.1 and
+1.2: check out release 1.2's commit `a57aa32` and run its release commands
+(`make signoff`, `make eco-signoff`, `make compact-signoff`, each with
+`THREADS=8 SIGNOFF_FLAGS=--release`), which rebuild R10, E3 and D3 with the
+final DEFs of the releases table. The layouts of the sources as they stand are
+not built yet; the figures below are those of the released layouts.
 
 ![routed layout D3 of ft_node_compact, with the M8 and M9 supply mesh](runs/ft_node_compact_layout.png)
 
@@ -26,8 +34,8 @@ The specification is in `doc/`: *Interface of the fat-tree switch node*
 (`doc/interface.rst`), *Fat-tree switch node specification*
 (`doc/specification.rst`) and *Integration of the fat-tree switch node*
 (`doc/integration.rst`, views, clocking, bring-up and power for the chip), with
-the floorplan, flow, verification, model checking and design review. ECO S6 is
-described in `eco/README.rst` and the runs in `runs/README.rst`. The tools that
+the floorplan, flow, verification, model checking and design review. The runs
+are in `runs/README.rst`, ECO S6 among them (`runs/eco_s6.rst`). The tools that
 run each step, and their versions, are listed in `tools/README.rst`.
 
 ## Targets
@@ -80,15 +88,14 @@ of the input unit, is case S5 of the design review. `signoff/pending` is
 empty, and the design is flat, so no timing script across a hierarchy is
 needed.
 
-- S6 stays in the released RTL and in R10, and `make bench-dip` fails there
-  as a listed miss. E3 is the fix.
-- With ECO S6 at `OQ_DEPTH` 5 or 6 (allowed, not built), a new flit can wait
+- S6 stays in R10 (release 1.0). The sources hold its fix, and the bench's
+  `dip` run (in the `link_fail` entry) passes on them.
+- With the fix at `OQ_DEPTH` 5 or 6 (allowed, not built), a new flit can wait
   behind stale entries with no credit, and `STALL_COUNT` can then read up to
   two below the interface's rule. This cannot occur at depth 4.
-- The link model of `make model` keeps the released discard rule and 2 queue
-  entries, where S6 cannot show (`make eco-model` covers the ECO). No bench
-  run places a flit behind stale entries through the whole node, which
-  cannot happen at depth 4.
+- No bench run places a flit behind stale entries through the whole node,
+  which cannot happen at depth 4. The link model of `make model` covers it
+  with 3 and 4 queue entries.
 - The timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (20 to 33 ps low, the safe side) but
   `s_axi_wready` with it. The cause was not found.
@@ -146,20 +153,15 @@ stage's stamp and another count rebuilds from the floorplan.
 |---|---|
 | `make synth`, `make place`, `make gds` | synthesized netlist, placed design, routed design through the ECO stage and its GDS (R10) |
 | `make bench`, `make xcheck`, `make scan-sim` | the 12 testbench entries, the four-state simulation from reset, scan shift through every chain |
-| `make model`, `make eco-model` | Murphi models of the link protocol and the allocator pipeline, and the link model with ECO S6 (not in CI) |
+| `make model` | Murphi models of the link protocol (with the output queue's stale flags) and the allocator pipeline (not in CI) |
 | `make clock-report`, `make hold-buffers`, `make instances` | clock insertion and skew, hold buffers and instances by class |
-| `make handoff`, `make handoff-check` | R10's hand-off views in `build/handoff`, and their read-back |
-| `make bench-dip` | the `dip` run on the released RTL, a listed miss that fails |
-| `make eco-bench` | every bench entry and `dip` on a copy with the patches of `eco/` |
-| `make eco-layout`, `make eco-gds`, `make eco-image` | layout E3 on R10's final database (R10 is built first where missing), its GDS and picture |
-| `make eco-handoff`, `make eco-handoff-check` | E3's hand-off views in `build/eco_s6/handoff`, and their read-back |
-| `make eco-signoff` | E3's own checks, the whole sign-off of `signoff/ft_node_s6.toml` and the read-back |
+| `make handoff`, `make handoff-check` | ft_node's hand-off views in `build/handoff`, and their read-back |
 | `make power-groups` | the power of the workload run by group, after a sign-off run |
-| `make signoff` | R10 from a clean checkout to GDS, its own checks and the whole sign-off |
+| `make signoff` | ft_node from a clean checkout to GDS, its own checks and the whole sign-off |
 | `make compact-place`, `make compact-gds`, `make compact-STAGE` | the derivative's layout in `build/compact/layout`, by the same stage targets with `flow/settings_compact.tcl` over `flow/settings.tcl` |
 | `make compact-early`, `make compact-check-layout` | its early sign-off and layout check on the placed design (in CI) |
 | `make compact-handoff`, `make compact-handoff-check` | its hand-off views in `build/compact/handoff`, and their read-back |
-| `make compact-signoff` | the derivative from synthesis of the patched copy to GDS, its own checks, the whole sign-off of `signoff/ft_node_compact.toml` and the read-back |
+| `make compact-signoff` | the derivative from synthesis to GDS, its own checks, the whole sign-off of `signoff/ft_node_compact.toml` and the read-back |
 
 The project needs the installed `signoff` command, whose SIGNOFF PASS alone
 signs a layout off. `build/` holds every result and is never committed.
