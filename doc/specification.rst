@@ -35,7 +35,7 @@ Module                Copies  Function
 ``config_regs``       1       registers, counters and responses in the core domain
 ``axi_clock_gate``    1       ``axi_phase`` register and the AXI4-Lite clock gate
 ``sram_1r1w_128x64``  12      wrapper of the kit macro ``fakeregfile_128x64``
-``clock_gate``        49      wrapper of the kit's integrated clock gate
+``clock_gate``        133     wrapper of the kit's integrated clock gate (see `Clock gates`_)
 ``reset_sync``        2       two-stage reset synchroniser
 ====================  ======  ===============================================================
 
@@ -328,6 +328,98 @@ the register mean), and every input would need hold buffers.
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, opens every
 clock gate (the AXI4-Lite one too) and runs ``clk`` alone at 10 ns.
 
+Clock gates
+~~~~~~~~~~~
+
+Revision 2 gates the clock of every bank that loads on an enable and is large
+enough to pay for its gate, and of every SRAM macro. Each gate is an instance
+of ``clock_gate``, the kit's integrated clock gate (a latch that is open while
+the clock is low, and an AND): its gated clock pulses in a cycle exactly when
+its enable or its test enable was high at the end of the previous clock low
+phase, that is, when the enable of the cycle is high at the rising edge that
+ends it. Every gate's test enable is ``scan_en``, so in mode ``shift`` every
+gate passes the clock. Only the RVT and LVT gates of the approved list are
+used. A bank on a gated clock loads its new value at every pulse, with no
+multiplexer holding the old one, so a register holds exactly the values it
+held on the free clock in every cycle that any output can see.
+
+=======================  =====  ==========  ======================================  ==========================================
+Bank                     Gates  Flops each  Enable of the cycle                     Known after reset
+=======================  =====  ==========  ======================================  ==========================================
+output queue entry       48     129         the entry's write                       from the allocator's reset flops
+(flit, ``err``)
+AXI4-Lite domain         1      72          ``axi_tick``                            no reset: follows ``axi_phase``
+SRAM macro, both clock   12     macro       read or write of the port in the cycle  from the input unit's reset pointers,
+pins                                        (``read_enable | write_enable``)        counts and port valid
+staging entry (flit,     36     134         ``stage_in_valid`` of the channel and   from the reset write select and the
+``err``, ``head``,                          the entry's write select                valid flops of read, bypass and port
+``tail``, ``outside``,
+``child``)
+``err`` marks            6      128         ``write_enable`` (an SRAM write); the   as the SRAM's
+                                            address still selects the bit
+crossbar input register  6      130         any ``req_valid`` of the input (flops)  reset ``req_valid``
+(``xbar_flit``,
+``xbar_err``,
+``xbar_vc``)
+``FLIT_COUNT``           12     32          core reset, clear or a sent flit        held open by the reset itself
+``STALL_COUNT``          12     32          core reset, clear or a stall cycle      held open by the reset itself
+=======================  =====  ==========  ======================================  ==========================================
+
+The 48 output queue gates and the AXI4-Lite gate are those of release 1.0;
+the other 84 are new in revision 2, 133 gates in all.
+
+Enables. Every enable is a function of registers that the core reset sets, or
+contains the reset itself, so from the first rising edge after the reset has
+acted every enable is known. Before that edge a gate may pass an unknown
+pulse: the banks that it clocks hold data that nothing reads until a valid
+flag set after reset says so, and the counters load 0 at the reset edge
+because their enable contains the reset. A reset of the AXI4-Lite domain alone
+holds the slave's request flops low, so no clear reaches a counter and no
+enable depends on the AXI4-Lite domain. The crossbar input register loads in
+every cycle with a request on either channel of the input. A grant needs a
+request, so the register holds the granted flit whenever a write enable lets
+it reach an output queue, and the cycles in which it holds an older value are
+cycles that no output sees. The grant itself comes too late in the allocation
+cycle to serve as the enable. The SRAM macro updates its read data only at a
+pulse with ``ren_in`` high. The pipeline takes the read data only in the cycle
+after a read (``read_return``), when the read's own pulse has just loaded it.
+A stopped clock only holds a value that the macro would have held anyway
+under ``ren_in`` low, so no value that the pipeline reads changes.
+
+Timing of the enables. A gate's enable must meet the gate's setup at the
+gate's own clock pin, which is ahead of its bank by the delay of the gate and
+the subtree below it. The SRAM gate stands beside the macro's clock pins, on
+the branch that is hung 50 ps ahead of the register mean (see `Clocks`_), so
+its enable has the least time: the read and write enables already meet the
+macro's own pin setup there, and the gate adds its OR and its setup, about a
+gate delay earlier. The staging and ``err`` mark enables come from the write
+side (port register, ``held`` and the SRAM queue pointers) in a few gates, and
+the counter enables from the link credit count, both far from the allocation
+cycle. The crossbar register's enable is an OR of flops. Where a gate cannot
+meet its setup at placement, its bank goes back on the free clock and the
+layout records say so.
+
+Not gated. The port registers (``port_flit`` and ``out_flit`` among them) stay
+on the free clock: the port budgets are set against the registers' mean clock
+arrival, and ``out_flit`` loads in half the cycles of the workload run, so its
+gate would save under 0.5 mW. The allocator, the configuration registers and
+the flops of a few bits each (route kept per packet, pointers, counts) stay on
+the free clock, because a gate would cost about what it saves.
+
+Scan. Every gate passes the clock in mode ``shift``, so each chain shifts
+through gated and free banks alike. The chains are cut by clock leaf as
+before; a link between the leaves of two gates needs hold buffers in shift as
+one between two free leaves does.
+
+Tests. The testbench of the specification's entries sees every enable that
+drops a load (a lost write or read shows as a wrong flit), but not an enable
+that opens a gate in a cycle without a load, which costs only power. A bench
+file of its own, outside the testbench, binds assertions to the SRAM wrapper
+and to the clock gate wrapper: the SRAM clock pulses in every cycle with a read
+or a write and in no other, and each bank's gated clock pulses exactly in the
+cycles whose enable is high (or while ``scan_en`` is high). It runs with the
+testbench's entries, and fails on a copy whose SRAM gate stays open.
+
 Budgets
 -------
 
@@ -351,3 +443,34 @@ Every link port therefore has a register beside its pins in both directions.
 The allocation cycle is the deepest loop. It holds only the channel choice,
 the up-port choice from precomputed comparisons, the output arbitration and
 the counter updates, because the route is computed as a head enters staging.
+
+Power
+-----
+
+Power is estimated at TT (0.7 V, 25 C) on the bench entry ``workload`` by the
+sign-off's power run, and split by group from the same inputs (run records,
+*Power of layout run R10 by group*). In release 1.2 (layout E3) it was 143.8
+mW: 48.0 mW of SRAM power that the limits add, 64.6 mW that the SRAM macro's
+own view charges to its clock pins on every edge whether the macro is read or
+written (no SRAM was accessed in that run), and 29.6 mW in the rest, of which
+11.9 mW are clock pins of flip-flops on the free clock, 9.2 mW in the input
+units.
+
+Revision 2 recovers power by the clock gates of `Clock gates`_, and changes no
+cycle at any port. Its bounds, on the workload run, as estimates:
+
+===================================  ==========  =============================================
+Part                                 Bound       Where it goes
+===================================  ==========  =============================================
+all, ``ft_node``                     90 mW       from 143.8 mW (release 1.2, E3)
+SRAM macros, their own view          6.5 mW      the clock pins pulse only on a read or write,
+                                                 leaving mostly leakage (1.5 mW)
+all but the SRAM macros              25 mW       staging, ``err`` marks, crossbar input and
+                                                 counters gated; the tree below each gate
+                                                 stops with it
+===================================  ==========  =============================================
+
+The same bounds hold for ``ft_node_compact``. The own checks of each level's
+sign-off target fail when a figure is above its bound. A second figure, on a
+bench run that fills the input buffers so that the SRAMs are read and
+written, is recorded for the layouts before and after the revision.
