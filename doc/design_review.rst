@@ -372,3 +372,190 @@ against the 19,160.7 um2 that R10's global placement reported.
        integration notes say that its leaf tiles and parent links are drawn
        to that list.
      - the derivative's hand-off pin table and its read-back
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan of revision 2 (Fat-tree switch node specification,
+sections Clock gates and Power) was reviewed before its RTL from the
+requirements, the specification, the floorplan and the records of the clock
+tree and the SRAM clocks alone. The review worked each hazard through cycle
+by cycle, on the figures of those documents, and marked the figures that it
+derived as estimates. The cases that pass are rows too. The RTL was written
+after the review, with the text corrections below in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - none
+     - Power-up: every enable from core registers is unknown until the
+       reset edge, so gates may pass unknown pulses into banks that no
+       valid flag exposes, and the counters load 0 at the reset edge.
+     - none needed
+     - ``make xcheck`` (four-state simulation from power-up)
+   * - G2
+     - low
+     - The counter clears come from the AXI4-Lite request flops, which only
+       ``s_axi_aresetn`` resets. With both resets low for one cycle only,
+       a counter's enable is unknown after the core reset.
+     - The specification names the exception, and the interface document
+       requires both resets low together for at least 8 core cycles at
+       power-up.
+     - ``make xcheck``; interface, Resets
+   * - G3
+     - none
+     - An AXI4-Lite reset alone during a counter clear: the clear acts
+       once, and every enable stays known.
+     - none needed
+     - bench entry ``axi_reset``
+   * - G4
+     - none
+     - SRAM read data after the clock stops: the data is taken only in the
+       cycle after its own read pulse (``read_return``), and a stopped clock
+       removes only edges at which the macro holds its data anyway.
+     - none needed
+     - bench entries that fill the buffers (``stall``, ``full_cut``,
+       ``both_full``), and the gating checks
+   * - G5
+     - low
+     - The SRAM gate's clock pin is about 80 ps ahead of the register mean,
+       not a gate delay ahead of the macro's pins; its enable still has
+       about 700 ps at SS for about ten gates (estimate).
+     - Text corrected.
+     - clock gating setup in the layout runs and in sign-off
+   * - G6
+     - medium
+     - A gate in the SRAM branch delays the macro by 25 to 40 ps, which
+       would take it off its 50 ps lead, and the flow took the macro pins,
+       not the gate, off the clock net.
+     - The tree stage takes the gate's clock pin off the net, hangs the
+       gate (an LVT gate of four times the drive) and measures the lead at
+       the macro pins. The floorplan document says so.
+     - the tree stage's lead check on all 12 macros in each layout run
+   * - G7
+     - none
+     - Scan shift: every gate passes the clock, so every chain shifts.
+     - none needed
+     - ``make scan-sim`` on each final netlist
+   * - G8
+     - low
+     - The fall of ``scan_en`` at 133 test enable pins is timed in neither
+       mode, as for every flop's scan enable since release 1.0.
+     - none; the integration notes give ``scan_en`` a full shift period
+       ahead of capture
+     - not simulated
+   * - G9
+     - low
+     - Links between gated leaves need hold buffers in shift.
+     - Chains are cut by clock leaf as before.
+     - ``make hold-buffers`` on each layout
+   * - G10
+     - none
+     - A mutant of the test enable in the gate wrapper would survive the
+       bench. The wrapper holds only a kit cell's instance with no operator
+       to mutate, and the sign-off sets aside a mutant that shows only when
+       a clock gate's test pin rises.
+     - none needed (the review had rated it medium without the mutation
+       rules)
+     - sign-off mutation run
+   * - G11
+     - low
+     - An SRAM gate held open changes no port, so the testbench cannot see
+       it, and a check of a gate against its own enable cannot show a
+       wrong enable.
+     - The gating checks bind assertions to the SRAM wrapper (the macro
+       clock pulses in every access cycle and no other). An equivalence
+       check of the gated banks against release 1.2's RTL was not done.
+     - ``make gating-check``
+   * - G12
+     - low
+     - Mutants of the counters' reset and stall terms are seen only by
+       entries that read a counter before any clear, or after a credit
+       stall.
+     - none in the locked testbench; listed
+     - bench entries ``axi`` and ``stall``, sign-off mutation run
+   * - G13
+     - medium
+     - The text read as if staging were a shifting queue, in which gating
+       on the write alone would send a flit twice.
+     - Text corrected: staging is a circular buffer with one-hot selects,
+       and the allocator's flops take the next entry as the head leaves.
+     - bench entries that fill staging on both channels
+   * - G14
+     - low
+     - The ``err`` marks need their per-bit hold on the write address, and
+       their enable must include completion writes.
+     - Text corrected. ``write_enable`` includes completion writes in the
+       RTL.
+     - bench entries ``full_cut`` and ``both_full``
+   * - G15
+     - none
+     - The crossbar input register gated by any request holds the granted
+       flit whenever a queue writes it.
+     - none needed
+     - every bench entry
+   * - G16
+     - low
+     - The crossbar input register had no reset by the resets rule, and its
+       gate never lets a reset reach it.
+     - Text corrected: it is a data register without reset.
+     - ``make xcheck``
+   * - G17
+     - none
+     - The output queue and AXI4-Lite gates are unchanged.
+     - none needed
+     - every bench entry
+   * - G18
+     - low
+     - A counter enabled by ``oq_pop`` would count discarded flits.
+     - Text names the send decision, which the RTL uses.
+     - bench entry ``link_fail,dip``
+   * - G19
+     - medium
+     - A bank put back on the free clock without its hold multiplexer would
+       load in every cycle.
+     - Text corrected: such a bank gets its load enable back in the RTL.
+     - not needed in the layout runs of revision 2 unless a gate misses
+       setup
+   * - G20
+     - none
+     - Port cycles, up-port choice, credit decrement and throughput: nothing
+       in the allocation cycle is gated.
+     - none needed
+     - bench entries ``workload`` and ``upport``
+   * - G21
+     - low
+     - About 13,400 of 16,500 flops sit behind gates, which may spread the
+       tree and move the register mean.
+     - Gates placed with their banks; skew and insertion by group are
+       reported.
+     - ``make clock-report`` and the sign-off clocks check
+   * - G22
+     - none
+     - The bounds of ``ft_node`` look reachable (about 72 mW estimated);
+       the split in the power section missed the 1.5 mW of macro leakage.
+     - Text names it.
+     - sign-off power run and ``make power-check``
+   * - G23
+     - medium
+     - The floorplan still built ``ft_node_compact`` from the RTL of E3,
+       which cannot meet the bounds.
+     - The derivative builds from the main RTL, and the floorplan document
+       says so.
+     - ``make compact-signoff``
+   * - G24
+     - low
+     - The wording of when a gate pulses named two cycles the same.
+     - Text stated per edge.
+     - none needed
+
+The review also asked for the enables as named signals (they are in the RTL
+and the table), the gate cell of each kind, and a check of the static drop on
+a run that fills the buffers, which was not run.

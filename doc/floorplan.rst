@@ -196,10 +196,13 @@ in the same form, which the final checks and the hand-off use.
 Clock tree
 ----------
 
-One tree from ``clk`` reaches every register and clock gate, the 49 gates of
-the RTL among them. It is built of LVT buffers (BUFx4 to BUFx12f, BUFx16f at
-the root) with the SRAM clock pins taken off the net, so that the builder does
-not balance them as registers. The registers behind the AXI4-Lite clock gate
+One tree from ``clk`` reaches every register and clock gate, the 133 gates of
+the RTL among them (49 up to release 1.2). It is built of LVT buffers (BUFx4
+to BUFx12f, BUFx16f at the root) with the clock pins of the SRAMs' gates
+taken off the net, so that the builder does not balance the macros as
+registers. Each SRAM gate is an LVT gate of four times the drive beside the
+macro's clock pins (up to release 1.2 the pins hung on the tree without a
+gate). The registers behind the AXI4-Lite clock gate
 (``axi_clk``) are balanced with the rest. The stage fails if a register or
 gate is left on the clock port's net. Insertion delay and skew by group (the
 registers of each port, the SRAM clock pins, the AXI4-Lite domain, every
@@ -213,9 +216,10 @@ cuts the flops into 32 chains again, each leaf's flops in a row and the
 nearest flop next within a leaf, and removes the buffers that served only the
 old links. In R10 96% of the links stay within one leaf.
 
-Each SRAM is then hung on the tree through two buffers: one at a tap, which
-adds one load to the tree, and a BUFx4 to BUFx12f beside the macro's two clock
-pins (50 fF), chosen with the tap by the arrival measured on each trial. A tap
+Each SRAM gate is then hung on the tree through two buffers: one at a tap,
+which adds one load to the tree, and a BUFx4 to BUFx12f beside the gate,
+chosen with the tap by the arrival measured at the macro's clock pins on each
+trial. The gate drives the two clock pins (50 fF). A tap
 stands beside an input pin of the tree or beside the driver of a tree net,
 where its load delays every branch of the net alike. The buffer at the tap is
 a BUFx4, or a BUFx12f where that brings the macro at least 8 ps nearer its
@@ -328,9 +332,10 @@ placed design, ``make final-image`` the routed one with the M8 and M9 mesh.
 Compact derivative
 ------------------
 
-The derivative ``ft_node_compact`` is the RTL of layout E3 (the released RTL
-with ECO S6, built from the patched copy), ``OQ_DEPTH`` 4, on a smaller
-outline. Ports, clocks, modes, pin edges, pin order and every other target are
+The derivative ``ft_node_compact`` is the RTL of ``ft_node``, ``OQ_DEPTH`` 4,
+on a smaller outline. Its first layout D3 (release 1.2) was built from the RTL
+of layout E3, the released RTL with ECO S6, and from revision 2 on it is built
+from the same netlist as ``ft_node``. Ports, clocks, modes, pin edges, pin order and every other target are
 those of ``ft_node``. Its sizes are in ``flow/settings_compact.tcl``, which the
 stage scripts read over ``flow/settings.tcl``, and its layout is built in
 ``build/compact/``.
@@ -339,7 +344,7 @@ Die and core
 ~~~~~~~~~~~~
 
 The outline comes from the core formula above at 60% starting utilization.
-The patched netlist holds 9,051.2 um2 of cells and the macros 3,370.8 um2,
+E3's netlist held 9,051.2 um2 of cells and the macros 3,370.8 um2,
 12,422.0 um2 in all, so *h* solves (2 *h* + 2.16) *h* = 20,703 um2 at
 *h* = 101.204 um. Rounded up to 375 rows the die would be 21,387 um2, over the
 bound of 21,300 um2 in the limits, so the core has 374 rows.

@@ -312,6 +312,10 @@ pins                   ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``
 length                 see `Figures`_
 shift clock            ``clk``, 10 ns, constraints ``ft_node_shift_*.sdc``
 functional mode        ``scan_en`` low; ``scan_out`` shows the last flop
+capture                ``scan_en`` low at least one shift period (10 ns)
+                       before the capture edge, since its fall to the
+                       flops and to the clock gates' test enables is timed
+                       in neither mode
 =====================  ==========================================
 
 The order of the flops in each chain is in ``ft_node_scan_chains.txt``, one

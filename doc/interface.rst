@@ -382,6 +382,9 @@ Both resets are active low and pass a two-stage synchroniser of the domain
 they reset. The clocks run while a reset is asserted. The node's AXI4-Lite
 clock rises with the fabric's only after a core cycle with ``axi_phase`` high,
 so after power-up the fabric's first AXI4-Lite edge passes without one.
+At power-up both resets are held low together for at least 8 cycles of
+``clk``, with ``axi_phase`` toggling, so that the AXI4-Lite domain has been
+reset while the core reset still acts.
 
 A core reset alone (``rst_n`` low) takes every link down at once
 (``P_in_up`` low), empties every buffer and queue, discards every packet in

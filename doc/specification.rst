@@ -334,14 +334,16 @@ Clock gates
 Revision 2 gates the clock of every bank that loads on an enable and is large
 enough to pay for its gate, and of every SRAM macro. Each gate is an instance
 of ``clock_gate``, the kit's integrated clock gate (a latch that is open while
-the clock is low, and an AND): its gated clock pulses in a cycle exactly when
-its enable or its test enable was high at the end of the previous clock low
-phase, that is, when the enable of the cycle is high at the rising edge that
-ends it. Every gate's test enable is ``scan_en``, so in mode ``shift`` every
-gate passes the clock. Only the RVT and LVT gates of the approved list are
-used. A bank on a gated clock loads its new value at every pulse, with no
-multiplexer holding the old one, so a register holds exactly the values it
-held on the free clock in every cycle that any output can see.
+the clock is low, and an AND). Where the enable is computed in cycle n from
+registers loaded at edge n-1, the bank loads at edge n exactly when the enable
+or the test enable is high at the gate's clock pin just before edge n. Every
+gate's test enable is ``scan_en``, so in mode ``shift`` every gate passes the
+clock. Only the RVT and LVT gates of the approved list are used (an LVT gate
+of four times the drive for each SRAM, chosen by the layout). A bank on a
+gated clock loads its new value at every pulse, with no multiplexer holding
+the old one, except the ``err`` marks, whose bits still hold unless the write
+address is their own. A register so holds exactly the values it held on the
+free clock in every cycle that any output can see.
 
 =======================  =====  ==========  ======================================  ==========================================
 Bank                     Gates  Flops each  Enable of the cycle                     Known after reset
@@ -355,27 +357,43 @@ staging entry (flit,     36     134         ``stage_in_valid`` of the channel an
 ``err``, ``head``,                          the entry's write select                valid flops of read, bypass and port
 ``tail``, ``outside``,
 ``child``)
-``err`` marks            6      128         ``write_enable`` (an SRAM write); the   as the SRAM's
+``err`` marks            6      128         ``write_enable`` (an SRAM write, a      as the SRAM's
+                                            completion write included); the
                                             address still selects the bit
 crossbar input register  6      130         any ``req_valid`` of the input (flops)  reset ``req_valid``
 (``xbar_flit``,
 ``xbar_err``,
 ``xbar_vc``)
-``FLIT_COUNT``           12     32          core reset, clear or a sent flit        held open by the reset itself
+``FLIT_COUNT``           12     32          core reset, clear or the send decision  held open by the reset itself
+                                            of the channel (not ``oq_pop``, which
+                                            also pulses for a discarded flit)
 ``STALL_COUNT``          12     32          core reset, clear or a stall cycle      held open by the reset itself
 =======================  =====  ==========  ======================================  ==========================================
 
-The 48 output queue gates and the AXI4-Lite gate are those of release 1.0;
-the other 84 are new in revision 2, 133 gates in all.
+The output queue gates number 12 times ``OQ_DEPTH`` (48 at the built depth of
+4), and they and the AXI4-Lite gate are those of release 1.0. The other 84
+are new in revision 2, 133 gates in all at depth 4. Staging is a circular
+buffer of three entries per channel with one-hot write and read selects. Its
+control fields (``err``, ``head``, ``tail``, ``outside``, which stands for
+``up`` on a child port and ``drop`` on a parent port, and ``child``) are
+loaded with the flit. The allocator's ``req_*`` flops, on the free clock, take
+the entry behind the head as the head leaves, so no gated bank is read in the
+allocation cycle. The crossbar input register is a data register without
+reset, like those of buffers and queues, and nothing reads it before its first
+load.
 
-Enables. Every enable is a function of registers that the core reset sets, or
-contains the reset itself, so from the first rising edge after the reset has
-acted every enable is known. Before that edge a gate may pass an unknown
-pulse: the banks that it clocks hold data that nothing reads until a valid
-flag set after reset says so, and the counters load 0 at the reset edge
-because their enable contains the reset. A reset of the AXI4-Lite domain alone
-holds the slave's request flops low, so no clear reaches a counter and no
-enable depends on the AXI4-Lite domain. The crossbar input register loads in
+Enables. Every new enable is a function of registers that the core reset
+sets, or contains the reset itself, except the counter clears, which the
+configuration decodes from the AXI4-Lite slave's request flops. From the
+first rising edge after the core reset has acted every other enable is known.
+Before that edge a gate may pass an unknown pulse. The banks that it clocks
+hold data that nothing reads until a valid flag set after reset says so, and
+the counters load 0 at the reset edge because their enable contains the
+reset. The request flops are known once the AXI4-Lite reset has acted, which
+at power-up happens while the core reset still acts, because both resets are
+held low together for at least 8 core cycles (interface, Resets). A reset of
+the AXI4-Lite domain alone while the core runs keeps the request flops known
+and low, so a clear acts once or not at all. The crossbar input register loads in
 every cycle with a request on either channel of the input. A grant needs a
 request, so the register holds the granted flit whenever a write enable lets
 it reach an output queue, and the cycles in which it holds an older value are
@@ -389,15 +407,19 @@ under ``ren_in`` low, so no value that the pipeline reads changes.
 Timing of the enables. A gate's enable must meet the gate's setup at the
 gate's own clock pin, which is ahead of its bank by the delay of the gate and
 the subtree below it. The SRAM gate stands beside the macro's clock pins, on
-the branch that is hung 50 ps ahead of the register mean (see `Clocks`_), so
-its enable has the least time: the read and write enables already meet the
-macro's own pin setup there, and the gate adds its OR and its setup, about a
-gate delay earlier. The staging and ``err`` mark enables come from the write
+the branch that is hung 50 ps ahead of the register mean (see `Clocks`_), and
+its own delay of about 30 ps puts its clock pin about 80 ps ahead of the mean.
+Its enable, the OR of the read and write enables (about ten gates from
+registers), has the least time of any, about 700 ps at the slow corner. The
+gate's clock pin, not the macro's, is taken off the tree while the tree is
+built and hung on it afterwards, and the lead is still measured at the
+macro's clock pins. The staging and ``err`` mark enables come from the write
 side (port register, ``held`` and the SRAM queue pointers) in a few gates, and
 the counter enables from the link credit count, both far from the allocation
 cycle. The crossbar register's enable is an OR of flops. Where a gate cannot
-meet its setup at placement, its bank goes back on the free clock and the
-layout records say so.
+meet its setup, its bank goes back on the free clock with its load enable
+restored in the RTL, since a bank without the hold multiplexer cannot run on
+the free clock, and the layout records say so.
 
 Not gated. The port registers (``port_flit`` and ``out_flit`` among them) stay
 on the free clock: the port budgets are set against the registers' mean clock
@@ -452,9 +474,8 @@ sign-off's power run, and split by group from the same inputs (run records,
 *Power of layout run R10 by group*). In release 1.2 (layout E3) it was 143.8
 mW: 48.0 mW of SRAM power that the limits add, 64.6 mW that the SRAM macro's
 own view charges to its clock pins on every edge whether the macro is read or
-written (no SRAM was accessed in that run), and 29.6 mW in the rest, of which
-11.9 mW are clock pins of flip-flops on the free clock, 9.2 mW in the input
-units.
+written (no SRAM was accessed in that run), 1.5 mW of macro leakage, and 29.6 mW in the rest, of which 11.9 mW are clock
+pins of flip-flops on the free clock, 9.2 mW in the input units.
 
 Revision 2 recovers power by the clock gates of `Clock gates`_, and changes no
 cycle at any port. Its bounds, on the workload run, as estimates:
