@@ -216,6 +216,7 @@ module ft_node #(
     ) u_input (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .in_valid     (in_valid[port]),
       .in_vc        (in_vc[port]),
       .in_flit      (in_flit[port]),

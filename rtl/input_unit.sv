@@ -5,6 +5,7 @@ module input_unit
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // link pins
   input  logic                                 in_valid,
@@ -257,19 +258,29 @@ module input_unit
     end
   end
 
-  // err marks beside the sram
+  // err marks beside the sram, clocked only for a write
   logic [NUM_VCS*BUFFER_DEPTH-1:0] err_mark;
+  logic                            err_clk;
+
+  clock_gate u_err_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (err_clk)
+  );
+
+  always_ff @(posedge err_clk) begin
+    err_mark[write_address] <= write_err;
+  end
 
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      err_mark[write_address] <= write_err;
-    end
     read_pending_vc <= read_vc;
     read_pending_err <= err_mark[read_address];
   end
 
   sram_1r1w_128x64 u_sram_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data[HALF_WIDTH-1:0]),
@@ -280,6 +291,7 @@ module input_unit
 
   sram_1r1w_128x64 u_sram_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data[FLIT_WIDTH-1:HALF_WIDTH]),
@@ -371,18 +383,39 @@ module input_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int vc = 0; vc < NUM_VCS; vc++) begin
-      for (int entry = 0; entry < STAGING_DEPTH; entry++) begin
-        if (stage_in_valid[vc] & stage_write_select[vc][entry]) begin
-          stage_flit[vc][entry] <= stage_in_flit[vc];
-          stage_err[vc][entry] <= stage_in_err[vc];
-          stage_head[vc][entry] <= stage_in_head[vc];
-          stage_tail[vc][entry] <= stage_in_tail[vc];
-          stage_outside[vc][entry] <= stage_in_outside[vc];
-          stage_child[vc][entry] <= stage_in_child[vc];
-        end
+  // each entry is clocked only when it is written
+  for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_stage
+    for (genvar entry = 0; entry < STAGING_DEPTH; entry++) begin : g_entry
+      logic                  entry_clk;
+      logic [FLIT_WIDTH-1:0] stored_flit;
+      logic                  stored_err;
+      logic                  stored_head;
+      logic                  stored_tail;
+      logic                  stored_outside;
+      logic [1:0]            stored_child;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (stage_in_valid[vc] & stage_write_select[vc][entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored_flit <= stage_in_flit[vc];
+        stored_err <= stage_in_err[vc];
+        stored_head <= stage_in_head[vc];
+        stored_tail <= stage_in_tail[vc];
+        stored_outside <= stage_in_outside[vc];
+        stored_child <= stage_in_child[vc];
       end
+
+      assign stage_flit[vc][entry] = stored_flit;
+      assign stage_err[vc][entry] = stored_err;
+      assign stage_head[vc][entry] = stored_head;
+      assign stage_tail[vc][entry] = stored_tail;
+      assign stage_outside[vc][entry] = stored_outside;
+      assign stage_child[vc][entry] = stored_child;
     end
   end
 
@@ -478,7 +511,7 @@ module input_unit
     end
   end
 
-  // crossbar input register, loaded every cycle
+  // crossbar input register, loaded in every cycle with a request
   logic [NUM_VCS-1:0][FLIT_WIDTH-1:0] head_flit;
   logic [NUM_VCS-1:0]                 head_err;
 
@@ -492,7 +525,18 @@ module input_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A grant needs a request, so the register holds the granted flit whenever
+  // the allocator's write lets it reach a queue.
+  logic xbar_clk;
+
+  clock_gate u_xbar_clock_gate (
+    .clk         (clk),
+    .enable      (|req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (xbar_clk)
+  );
+
+  always_ff @(posedge xbar_clk) begin
     xbar_vc <= sel_vc;
     xbar_err <= head_err[sel_vc];
     xbar_flit <= head_flit[sel_vc];

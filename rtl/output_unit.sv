@@ -190,21 +190,45 @@ module output_unit
     end
   end
 
-  // flit and stall counters
-  always_ff @(posedge clk) begin
-    for (int vc = 0; vc < NUM_VCS; vc++) begin
-      if (!rst_n || flit_count_clear[vc]) begin
-        flit_count[vc] <= '0;
-      end else if (sent[vc]) begin
-        flit_count[vc] <= flit_count[vc] + 1'b1;
-      end
+  // flit and stall counters, clocked for a reset, a clear or a count
+  for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_count
+    logic                     flit_clk;
+    logic                     stall_clk;
+    logic [COUNTER_WIDTH-1:0] flits;
+    logic [COUNTER_WIDTH-1:0] stalls;
 
-      if (!rst_n || stall_count_clear[vc]) begin
-        stall_count[vc] <= '0;
-      end else if (stall[vc]) begin
-        stall_count[vc] <= stall_count[vc] + 1'b1;
+    clock_gate u_flit_clock_gate (
+      .clk         (clk),
+      .enable      (!rst_n || flit_count_clear[vc] || sent[vc]),
+      .test_enable (scan_en),
+      .gated_clk   (flit_clk)
+    );
+
+    clock_gate u_stall_clock_gate (
+      .clk         (clk),
+      .enable      (!rst_n || stall_count_clear[vc] || stall[vc]),
+      .test_enable (scan_en),
+      .gated_clk   (stall_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+      if (!rst_n || flit_count_clear[vc]) begin
+        flits <= '0;
+      end else begin
+        flits <= flits + 1'b1;
       end
     end
+
+    always_ff @(posedge stall_clk) begin
+      if (!rst_n || stall_count_clear[vc]) begin
+        stalls <= '0;
+      end else begin
+        stalls <= stalls + 1'b1;
+      end
+    end
+
+    assign flit_count[vc] = flits;
+    assign stall_count[vc] = stalls;
   end
 
   // the allocator counts free entries and never overfills a queue
