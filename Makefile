@@ -303,9 +303,9 @@ $(HANDOFF_CHECK)/prepare.txt: FORCE
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner
 FINAL_NETLIST := $(LAYOUT)/$(TOP)_final.v
-SIGNOFF_OWN := count-final scan-sim-final check-final instances
-# the read-back compares the views with the sign-off run, so it comes after it
-SIGNOFF_OWN_AFTER := handoff-check
+SIGNOFF_OWN := count-final scan-sim-final check-final instances check-pins
+# the read-back and the power bounds read the sign-off run, so they come after it
+SIGNOFF_OWN_AFTER := handoff-check power-check
 SO := $(BUILD)/signoff_steps
 
 .PHONY: signoff count-final scan-sim-final check-final instances
@@ -355,6 +355,42 @@ signoff:
 	fi; \
 	echo "own checks: $$passed passed, $$failed failed" | tee $(SO)/summary.txt; \
 	test $$status -eq 0 -a $$failed -eq 0
+
+# Power bounds of revision 2 on the workload run, checked on the sign-off
+# run's own inputs after it. The same reports with a bound under the figure
+# must fail.
+POWER_NAME ?= $(TOP)
+POWER_DIR = $(BUILD)/signoff/$(POWER_NAME)
+POWER_CHECK = $(BUILD)/power_check/$(POWER_NAME)
+POWER_BOUNDS := --bound total=90 --bound sram=6.5 --bound logic=25
+POWER_ENV = POWER_DB=$(POWER_DIR)/layout/final.odb POWER_SPEF=$(POWER_DIR)/parasitics/TT.spef \
+  POWER_PORTS_SDC=$(POWER_DIR)/power/ports.sdc POWER_ACTIVITY=$(POWER_DIR)/activity/activity.tcl \
+  POWER_MACRO_LIB=$(POWER_DIR)/power/macro0.lib POWER_OUT=$(POWER_CHECK)
+POWER_SPLIT = python3 scripts/power_groups.py --reports $(POWER_CHECK) --limits signoff/$(POWER_NAME).limits.toml \
+  --report $(POWER_DIR)/report.json
+
+.PHONY: power-check
+power-check:
+	rm -rf $(POWER_CHECK)
+	mkdir -p $(POWER_CHECK)
+	$(POWER_ENV) $(OPENROAD_RUN) scripts/power_groups.tcl > $(POWER_CHECK)/power_groups.log 2>&1 || \
+	  { tail -n 5 $(POWER_CHECK)/power_groups.log; exit 1; }
+	status=0; $(POWER_SPLIT) $(POWER_BOUNDS) > $(POWER_CHECK)/power_check.txt || status=$$?; \
+	  cat $(POWER_CHECK)/power_check.txt; test $$status -eq 0
+	if $(POWER_SPLIT) --bound total=1 > $(POWER_CHECK)/bound_under.txt; then exit 1; fi
+	grep -q '^FAIL  all: .* bound 1 mW' $(POWER_CHECK)/bound_under.txt
+
+# the pin table and outline against those of layout E3 (release 1.2)
+PIN_REFERENCE := runs/reference/ft_node_e3_pins.csv
+.PHONY: check-pins
+check-pins: $(HANDOFF)/$(TOP)_pins.csv $(HANDOFF)/$(TOP).lef $(FINAL_DEF)
+	python3 scripts/check_pins.py --reference $(PIN_REFERENCE) --pins $(HANDOFF)/$(TOP)_pins.csv \
+	  --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF)
+	mkdir -p $(BUILD)/check_pins
+	awk -F, -v OFS=, 'NR == 100 { $$6 = $$6 + 0.144 } 1' $(HANDOFF)/$(TOP)_pins.csv > $(BUILD)/check_pins/moved.csv
+	if python3 scripts/check_pins.py --reference $(PIN_REFERENCE) --pins $(BUILD)/check_pins/moved.csv \
+	  --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) > $(BUILD)/check_pins/moved.txt; then exit 1; fi
+	grep -q 'FAIL  1 of 1783 rows differ' $(BUILD)/check_pins/moved.txt
 
 # power of the sign-off's power run, by group (reads the sign-off folder)
 .PHONY: power-groups
@@ -418,8 +454,8 @@ compact-handoff-check:
 # the target fails on either, after the run
 COMPACT_SO := $(COMPACT)/signoff_steps
 COMPACT_OWN := compact-count compact-scan-sim compact-check compact-instances compact-equiv
-COMPACT_OWN_AFTER := compact-handoff-check
-.PHONY: compact-signoff compact-count compact-scan-sim compact-check compact-instances compact-equiv
+COMPACT_OWN_AFTER := compact-handoff-check compact-power-check
+.PHONY: compact-signoff compact-count compact-scan-sim compact-check compact-instances compact-equiv compact-power-check
 compact-count: $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(COMPACT_FINAL_NETLIST)
 compact-scan-sim:
@@ -428,6 +464,8 @@ compact-check:
 	$(COMPACT_CHECK) --def $(COMPACT_DEF) --chains $(COMPACT_CHAINS)
 compact-instances:
 	python3 scripts/instance_classes.py $(COMPACT_DEF) | tee $(COMPACT)/instances.txt
+compact-power-check:
+	$(MAKE) --no-print-directory power-check POWER_NAME=$(TOP)_compact
 compact-equiv:
 	$(EQUIV_ENV) STAGES= $(EQUIV_RUN) $(COMPACT_FINAL_NETLIST) \
 	  $(COMPACT)/equiv

@@ -3,6 +3,7 @@
 import argparse
 import csv
 import gzip
+import json
 import re
 import sys
 import tomllib
@@ -25,6 +26,7 @@ ROWS = [
     ("timing and slew repair", "logic"),
     ("hold buffers", "logic"),
     ("port buffers", "logic"),
+    ("gates of ECO S6", "logic"),
     ("SRAM macros, Liberty", "sram"),
     ("SRAM macros, added power", "sram"),
 ]
@@ -109,8 +111,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder written by power_groups.tcl")
     parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
-    parser.add_argument("--record", required=True, help="recorded sign-off figures (name,figure,value)")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--record", help="recorded sign-off figures (name,figure,value)")
+    source.add_argument("--report", help="report.json of the sign-off run")
     parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--bound", action="append", default=[], metavar="PART=MW",
+                        help="upper bound of a part (total, sram, logic); fails above it")
     args = parser.parse_args()
     reports = Path(args.reports)
 
@@ -123,13 +129,22 @@ def main():
     macro_mw = limits.get("power", {}).get("macro_mw")
     if not isinstance(macro_mw, dict) or not macro_mw:
         raise Failure(f"{args.limits}: no [power] macro_mw")
+    bounds = {}
+    for text in args.bound:
+        part, _, value = text.partition("=")
+        if part not in ("total", "sram", "logic") or not value:
+            raise Failure(f"bound {text}: expected total, sram or logic with a value in mW")
+        bounds[part] = float(value)
     signoff_mw = None
-    with open(args.record, newline="") as handle:
-        for row in csv.DictReader(handle):
-            if row.get("figure") == "power_mw":
-                signoff_mw = float(row["value"])
+    if args.record:
+        with open(args.record, newline="") as handle:
+            for row in csv.DictReader(handle):
+                if row.get("figure") == "power_mw":
+                    signoff_mw = float(row["value"])
+    else:
+        signoff_mw = json.loads(Path(args.report).read_text()).get("figures", {}).get("power_mw")
     if signoff_mw is None:
-        raise Failure(f"{args.record}: no power_mw figure")
+        raise Failure(f"{args.record or args.report}: no power_mw figure")
 
     activity = defaultdict(dict)
     for row in pins:
@@ -324,17 +339,30 @@ def main():
     print(f"free clock sinks {sinks}, buffer power per sink {(free[1] + free[2]) / sinks * 1e6:.3f} uW")
 
     # SRAM enables
-    print("# SRAM enables: transitions per clock cycle and share of time high")
+    # the free clock's rate, from the busiest register clock pin
+    clock = max(activity[inst["instance"]].get("CLK", (0.0, 0.0))[0] for inst in registers) / 2
+    if clock == 0:
+        raise Failure("no register clock pin toggles")
+    print("# SRAM enables and clock: transitions per clock cycle and share of time high")
     for inst in instances:
         if inst["kind"] == "macro":
             pins_of = activity[inst["instance"]]
-            clock = pins_of["rclk"][0] / 2
             print(f"{inst['instance']:<40} ren {pins_of['ren_in'][0] / clock:.3f} {pins_of['ren_in'][1]:.3f}"
-                  f"  wen {pins_of['wen_in'][0] / clock:.3f} {pins_of['wen_in'][1]:.3f}")
+                  f"  wen {pins_of['wen_in'][0] / clock:.3f} {pins_of['wen_in'][1]:.3f}"
+                  f"  rclk pulses {pins_of['rclk'][0] / 2 / clock:.3f}")
 
+    failed = False
     if abs(deviation) > args.tolerance:
-        raise Failure(f"total differs from sign-off by {100 * deviation:+.2f}%")
-    return 0
+        print(f"FAIL  total differs from sign-off by {100 * deviation:+.2f}%")
+        failed = True
+    figures = {"total": total, "sram": liberty_sram, "logic": total - by_kind["sram"]}
+    labels = {"total": "all", "sram": "SRAM macros, own view", "logic": "all but the SRAM macros"}
+    for part, bound in bounds.items():
+        value = figures[part] * 1e3
+        verdict = "ok  " if value <= bound else "FAIL"
+        failed |= value > bound
+        print(f"{verdict}  {labels[part]}: {value:.3f} mW, bound {bound:g} mW")
+    return 1 if failed else 0
 
 
 def output_toggles(pins_of):
