@@ -55,7 +55,7 @@ endef
 FORCE:
 
 -include flow/layout.mk
--include tb/bench.mk tb/scan/scan.mk model/model.mk
+-include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk model/model.mk
 
 # approved cell list
 .PHONY: cells
@@ -131,8 +131,8 @@ lint:
 # continuous integration
 # Every step runs, also after a failure, so that one landing shows all misses.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_STEPS := signoff-ci xcheck lint count place scan-sim equiv check-equiv early check-layout check-scripts \
-  compact-early compact-check-layout
+CI_STEPS := signoff-ci xcheck gating-check lint count place scan-sim equiv check-equiv early check-layout \
+  check-scripts compact-early compact-check-layout
 CI := $(BUILD)/ci
 
 .PHONY: ci signoff-ci

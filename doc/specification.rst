@@ -434,13 +434,18 @@ before; a link between the leaves of two gates needs hold buffers in shift as
 one between two free leaves does.
 
 Tests. The testbench of the specification's entries sees every enable that
-drops a load (a lost write or read shows as a wrong flit), but not an enable
-that opens a gate in a cycle without a load, which costs only power. A bench
-file of its own, outside the testbench, binds assertions to the SRAM wrapper
-and to the clock gate wrapper: the SRAM clock pulses in every cycle with a read
-or a write and in no other, and each bank's gated clock pulses exactly in the
-cycles whose enable is high (or while ``scan_en`` is high). It runs with the
-testbench's entries, and fails on a copy whose SRAM gate stays open.
+drops a load (a lost write or read shows as a wrong flit), and most enables
+that add one, because a bank that loads at an extra pulse takes a new value.
+It cannot see an extra pulse of an SRAM gate, since the macro holds its read
+data under ``ren_in`` low, nor one of the crossbar input register in a cycle
+that no queue write follows; these cost only power. A bench file of its own,
+outside the testbench, binds assertions to the SRAM wrapper and to the clock
+gate wrapper: the SRAM clock pulses in every cycle with a read or a write and
+in no other, and each gate's clock pulses exactly in the cycles whose enable
+is high (or while ``scan_en`` is high), with no pulse apart from ``clk``. It
+runs with the testbench's entries, and fails on a copy whose SRAM gate stays
+open. The gate check holds a gate to its own enable, so a crossbar input gate
+that stays open is seen by neither.
 
 Budgets
 -------

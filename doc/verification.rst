@@ -25,6 +25,8 @@ File                        Contents
                             AXI4-Lite master and monitor, the runs
 ``tb/reset_x_tb.sv``        module ``reset_x_tb``: the four-state reset check
 ``tb/bench.mk``             make targets ``bench`` and ``xcheck``
+``tb/gating/``              clock gate checks bound to the design, and make target
+                            ``gating-check``
 ==========================  ==========================================================
 
 The bench sets its own time unit (1 ns, precision 1 ps). It needs no data
@@ -536,6 +538,39 @@ fewer than the four flits it sent come out.
 The target then builds a copy of the register unit without the reset of the
 port enable bits and requires the same bench to fail on it with an unknown
 ``P_in_up``, so that the check is seen to work.
+
+Clock gate checks
+-----------------
+
+``make gating-check`` builds the bench with ``tb/gating/gating_checks.sv``,
+whose assertions are bound to every ``clock_gate`` and every
+``sram_1r1w_128x64``, and runs the twelve entries of ``design.json``. The
+enable of each gate is taken as it stands at the end of the clock's low phase
+and judged half a cycle later, so the order of ``clk`` and the gated clock
+within one time step does not matter. A gate's clock must pulse exactly in the
+cycles whose enable or test enable is high, rise with ``clk`` and fall with
+it. Each SRAM macro's ``rclk`` and ``wclk`` must pulse exactly in the cycles
+with a read or a write (or while ``scan_en`` is high). Each run prints open
+and closed cycles by kind of gate and by SRAM pin, and the target fails unless
+every entry passes both the bench and the checks, 133 gates and 24 SRAM clock
+pins are seen, and every kind and every SRAM pin is open in some cycle and
+closed in another over the entries. The entries ``stall``, ``misroute``,
+``credit``, ``link_fail``, ``proto_error``, the completion entries,
+``random`` and ``core_reset`` read and write the SRAMs; ``workload``, ``axi``
+and ``axi_reset`` do not.
+
+The same target builds three changed copies and requires the checks to fail on
+each: an SRAM gate held open (the bench alone passes on it, because only power
+changes), every gate held open one cycle after its enable falls, and every
+gate as a bare AND without its latch. All twelve entries with the checks take
+about 7 s in Verilator.
+
+The checks hold each gate to its own enable, so only the SRAM gates are held
+to an independent condition. A crossbar input gate tied open passes both the
+bench and the checks (run by hand on ``workload``, ``stall`` and
+``random``); it costs only power. ``scan_en`` stays low in every entry, so the
+shift half of the checks has never run. Unknown enables, which only a
+four-state simulator shows, are counted and not failed.
 
 Scan shift simulation
 ---------------------
