@@ -10,21 +10,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# The SRAM clock pins leave the net while the tree is built, so that the
-# builder does not balance them as registers, and are hung on the tree below.
+# Each SRAM is clocked through its own clock gate beside the macro. The gate's
+# clock pin leaves the net while the tree is built, so that the builder does
+# not balance the macro as a register, and is hung on the tree below.
 set sram_terms [dict create]
+set sram_lead_pins [dict create]
 foreach inst [macros] {
   if {![regexp {g_port\\?\[([0-5])\\?\].*u_sram_(low|high)} [$inst getName] -> port half]} {
     fail "macro [$inst getName] belongs to no input unit"
   }
+  set gate ""
   foreach pin $sram_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $clock_net} {
-      fail "[$inst getName]/$pin is not on the clock net"
+    set driver ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-    $iterm disconnect
-    dict lappend sram_terms ${port}_$half $iterm
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      fail "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    if {$gate ne "" && $gate ne $driver} {
+      fail "the clock pins of [$inst getName] have two gates"
+    }
+    set gate $driver
   }
+  set iterm [$gate findITerm CLK]
+  if {[$iterm getNet] ne $clock_net} {
+    fail "[$gate getName]/CLK is not on the clock net"
+  }
+  $iterm disconnect
+  dict set sram_terms ${port}_$half [list $iterm]
+  dict set sram_lead_pins ${port}_$half "[$inst getName]/[lindex $sram_clock_pins 0]"
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
@@ -107,18 +124,18 @@ foreach entry $tree {
   lappend candidates [list $net $output]
 }
 
-proc hang {macro terms net tap location cell feeder_cell} {
+proc hang {macro terms net tap cell feeder_cell} {
+  global sram_lead_pins
   set pins {}
   foreach iterm $terms {
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $cell]
     $iterm connect $net
     lappend pins [iterm_name $iterm]
   }
-  set driver [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-    -location $location -buffer_name sram_clock_$macro -net_name sram_clock_$macro]
-  set feeder [insert_buffer -buffer_cell $feeder_cell -load_pins [get_pins [get_full_name $driver]/A] \
+  set feeder [insert_buffer -buffer_cell $feeder_cell -load_pins [get_pins $pins] \
     -location $tap -buffer_name sram_tap_$macro -net_name sram_tap_$macro]
   estimate_parasitics -placement
-  return [list [list $driver $feeder] [pin_arrival [lindex $pins 0] ss]]
+  return [list [list $feeder] [pin_arrival [dict get $sram_lead_pins $macro] ss]]
 }
 
 proc unhang {buffers terms} {
@@ -133,17 +150,17 @@ proc unhang {buffers terms} {
   }
 }
 
-# Each SRAM takes its clock through a buffer beside its clock pins, fed from
-# the tree pin whose arrival brings the macro sram_clock_lead ahead of the
-# registers. The macro's inputs need 50 ps of hold, and the lead covers most
-# of it. The two clock pins load 50 fF, so that buffer drives no long wire,
-# and a second buffer, the tap, takes the wire between them, so that the tree
-# sees one more light load. A tap stands beside a pin of the tree or beside
-# the driver of a net, where its load delays every branch of the net alike.
-# Taps and cells are chosen by the arrival measured on each trial.
+# Each SRAM's clock gate stands beside the macro's clock pins (50 fF) and
+# takes its clock from a buffer, the tap, at the tree pin whose arrival brings
+# the macro sram_clock_lead ahead of the registers. The macro's inputs need
+# 50 ps of hold, and the lead covers most of it. The tap drives the wire to the
+# gate, so that the tree sees one more light load. A tap stands beside a pin
+# of the tree or beside the driver of a net, where its load delays every
+# branch of the net alike. Taps, tap buffers and gate sizes are chosen by the
+# arrival at the macro's pins measured on each trial.
 proc hang_best {macro terms trials reach} {
   global candidates tap_arrival dbu register_arrival sram_target sram_buffer_delay \
-    sram_wire_delay sram_clock_buffers sram_tap_buffers sram_clock_lead sram_strong_tap_gain
+    sram_wire_delay sram_gate_cells sram_tap_buffers sram_clock_lead sram_strong_tap_gain
   set x 0
   set y 0
   foreach iterm $terms {
@@ -151,7 +168,6 @@ proc hang_best {macro terms trials reach} {
     set x [expr {$x + $ix / double([llength $terms])}]
     set y [expr {$y + $iy / double([llength $terms])}]
   }
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set ranked {}
   foreach entry $candidates {
     lassign $entry net iterm
@@ -171,9 +187,9 @@ proc hang_best {macro terms trials reach} {
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
     lassign $candidate score net iterm arrival
     set tap [list [expr {[lindex [iterm_centre $iterm] 0] / double($dbu)}] [expr {[lindex [iterm_centre $iterm] 1] / double($dbu)}]]
-    foreach cell $sram_clock_buffers {
+    foreach cell $sram_gate_cells {
       foreach feeder_cell $sram_tap_buffers {
-        lassign [hang $macro $terms $net $tap $location $cell $feeder_cell] buffer sram_arrival
+        lassign [hang $macro $terms $net $tap $cell $feeder_cell] buffer sram_arrival
         set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
         if {![dict exists $best $feeder_cell] || $miss < [lindex [dict get $best $feeder_cell] 0]} {
           dict set best $feeder_cell [list $miss $net $arrival $cell $tap $feeder_cell]
@@ -192,8 +208,8 @@ proc hang_best {macro terms trials reach} {
     }
   }
   lassign $choice miss net arrival cell tap feeder_cell
-  set ::sram_buffers($macro) [lindex [hang $macro $terms $net $tap $location $cell $feeder_cell] 0]
-  return [list $macro [$net getName] $feeder_cell $cell $arrival [iterm_name [lindex $terms 0]]]
+  set ::sram_buffers($macro) [lindex [hang $macro $terms $net $tap $cell $feeder_cell] 0]
+  return [list $macro [$net getName] $feeder_cell $cell $arrival [dict get $::sram_lead_pins $macro]]
 }
 
 set hung [dict create]
