@@ -21,3 +21,6 @@ EQUIV_RUN = tools/equiv.sh
 # scan shift simulation of a netlist from an unknown start, with the timing
 # blocks of the cell models off: $(SCAN_SIM_RUN) TOP FILES
 SCAN_SIM_RUN = $(SIM_RUN) -nospecify --top
+
+# gate-level simulation build: takes Verilator's options and builds a binary
+GATE_SIM_BUILD = poppy verilate
