@@ -200,9 +200,10 @@ One tree from ``clk`` reaches every register and clock gate, the 133 gates of
 the RTL among them (49 up to release 1.2). It is built of LVT buffers (BUFx4
 to BUFx12f, BUFx16f at the root) with the clock pins of the SRAMs' gates
 taken off the net, so that the builder does not balance the macros as
-registers. Each SRAM gate is an LVT gate of four times the drive beside the
-macro's clock pins (up to release 1.2 the pins hung on the tree without a
-gate). The registers behind the AXI4-Lite clock gate
+registers. Each SRAM gate stands beside its macro and drives a BUFx12f beside
+the macro's two clock pins (50 fF), because a gate that drove the pins itself
+took 60 to 130 ps at SS. Up to release 1.2 the pins hung on the tree without
+a gate. The registers behind the AXI4-Lite clock gate
 (``axi_clk``) are balanced with the rest. The stage fails if a register or
 gate is left on the clock port's net. Insertion delay and skew by group (the
 registers of each port, the SRAM clock pins, the AXI4-Lite domain, every
@@ -216,14 +217,16 @@ cuts the flops into 32 chains again, each leaf's flops in a row and the
 nearest flop next within a leaf, and removes the buffers that served only the
 old links. In R10 96% of the links stay within one leaf.
 
-Each SRAM gate is then hung on the tree through two buffers: one at a tap,
-which adds one load to the tree, and a BUFx4 to BUFx12f beside the gate,
-chosen with the tap by the arrival measured at the macro's clock pins on each
-trial. The gate drives the two clock pins (50 fF). A tap
+Each SRAM gate is then hung on the tree through a buffer at a tap, which
+adds one load to the tree. Tap, tap buffer (BUFx2 to BUFx12f) and gate (ICGx2
+or ICGx4) are chosen by the arrival measured at the macro's clock pins on
+each trial. The taps load the trunk and delay every register behind it, so
+between two measurements of the register mean the trials follow it by the
+arrival at the first net where the tree fans out. A tap
 stands beside an input pin of the tree or beside the driver of a tree net,
-where its load delays every branch of the net alike. The buffer at the tap is
-a BUFx4, or a BUFx12f where that brings the macro at least 8 ps nearer its
-lead, because the strong buffer loads the tree four times as much. The macro is clocked 50 ps ahead of the mean register
+where its load delays every branch of the net alike. A stronger tap buffer is
+taken only where it brings the macro at least 8 ps nearer its lead, because
+it loads the tree more (a BUFx12f four times a BUFx4). The macro is clocked 50 ps ahead of the mean register
 arrival at the slow corner, because its inputs need 50 ps of hold: clocked at
 the mean, its write data missed hold by 39 ps at the fast corner. A strong
 tap on the trunk delays the registers behind it, so a macro hung early in

@@ -12,7 +12,9 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # Each SRAM is clocked through its own clock gate beside the macro. The gate's
 # clock pin leaves the net while the tree is built, so that the builder does
-# not balance the macro as a register, and is hung on the tree below.
+# not balance the macro as a register, and is hung on the tree below. A gate
+# driving the macro's two clock pins (50 fF) took 60 to 130 ps, so a buffer
+# beside the pins drives them and the gate sees one light load.
 set sram_terms [dict create]
 set sram_lead_pins [dict create]
 foreach inst [macros] {
@@ -42,6 +44,15 @@ foreach inst [macros] {
   $iterm disconnect
   dict set sram_terms ${port}_$half [list $iterm]
   dict set sram_lead_pins ${port}_$half "[$inst getName]/[lindex $sram_clock_pins 0]"
+
+  set pins {}
+  foreach pin $sram_clock_pins {
+    lappend pins "[$inst getName]/$pin"
+  }
+  set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pins] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name sram_clock_${port}_$half -net_name sram_clock_${port}_$half
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
@@ -107,6 +118,23 @@ set register_arrival [mean_clock_arrival clk ss]
 set sram_target [expr {$register_arrival - $sram_clock_lead}]
 puts [format "registers: mean clock arrival %.1f ps at ss, SRAM target %.1f ps" $register_arrival $sram_target]
 
+set trunk $clock_net
+while {1} {
+  set loads {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set trunk [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+set trunk_pin [iterm_name [lindex $loads 0]]
+set trunk_base [pin_arrival $trunk_pin ss]
+puts [format "trunk: %s fans out to %d loads, %.1f ps at %s" [$trunk getName] [llength $loads] $trunk_base $trunk_pin]
+
 # taps beside each input of the tree and beside the output of each driver
 set candidates {}
 set tapped {}
@@ -136,6 +164,14 @@ proc hang {macro terms net tap cell feeder_cell} {
     -location $tap -buffer_name sram_tap_$macro -net_name sram_tap_$macro]
   estimate_parasitics -placement
   return [list [list $feeder] [pin_arrival [dict get $sram_lead_pins $macro] ss]]
+}
+
+# Taps load the trunk, which delays every register behind it. The registers'
+# mean is measured once a round, and between rounds it is followed by the
+# arrival at the first net where the tree fans out.
+proc register_estimate {} {
+  global register_arrival trunk_pin trunk_base
+  return [expr {$register_arrival + [pin_arrival $trunk_pin ss] - $trunk_base}]
 }
 
 proc unhang {buffers terms} {
@@ -190,7 +226,7 @@ proc hang_best {macro terms trials reach} {
     foreach cell $sram_gate_cells {
       foreach feeder_cell $sram_tap_buffers {
         lassign [hang $macro $terms $net $tap $cell $feeder_cell] buffer sram_arrival
-        set miss [expr {abs($register_arrival - $sram_arrival - $sram_clock_lead)}]
+        set miss [expr {abs([register_estimate] - $sram_arrival - $sram_clock_lead)}]
         if {![dict exists $best $feeder_cell] || $miss < [lindex [dict get $best $feeder_cell] 0]} {
           dict set best $feeder_cell [list $miss $net $arrival $cell $tap $feeder_cell]
         }
@@ -224,6 +260,7 @@ dict for {macro terms} $sram_terms {
 # macro in a corner may find no tap of the right arrival close by.
 foreach round {1 2} {
   set register_arrival [mean_clock_arrival clk ss]
+  set trunk_base [pin_arrival $trunk_pin ss]
   set sram_target [expr {$register_arrival - $sram_clock_lead}]
   dict for {macro entry} $hung {
     set lead [expr {$register_arrival - [pin_arrival [lindex $entry end] ss]}]

@@ -106,11 +106,12 @@ set place_pad 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_pins {rclk wclk}
-set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_tolerance 20
 set sram_tap_reach 120
-set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_tap_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_strong_tap_gain 8
 set sram_tap_trials 6
 set sram_buffer_delay 85
