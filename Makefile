@@ -55,7 +55,7 @@ endef
 FORCE:
 
 -include flow/layout.mk
--include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk model/model.mk
+-include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk tb/power/power_busy.mk model/model.mk
 
 # approved cell list
 .PHONY: cells

@@ -209,7 +209,7 @@ def main():
                 raise Failure(f"{name}: leakage moved from {full[name][2]} to {held[name][2]}")
 
     total = sum(sum(table[name]) for name, _ in ROWS)
-    print("# power of the workload run by group, TT, mW (leakage by threshold voltage in uW)")
+    print("# power of the bench run by group, TT, mW (leakage by threshold voltage in uW)")
     print(f"{'group':<30} {'count':>6} {'switch':>8} {'intern':>8} {'leak':>8} {'total':>8} {'share':>6}"
           f" {'RVT uW':>8} {'LVT uW':>8} {'SLVT uW':>8}")
     for name, _ in ROWS:

@@ -1,11 +1,11 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
 }
+
+source [setting POWER_SETTINGS [file join [file dirname [info script]] .. flow settings.tcl]]
 
 proc fail {message} {
   puts stderr "power groups failed: $message"
@@ -23,6 +23,7 @@ set parasitics [setting POWER_SPEF $signoff_dir/parasitics/TT.spef]
 set port_constraints [setting POWER_PORTS_SDC $signoff_dir/power/ports.sdc]
 set activity [setting POWER_ACTIVITY $signoff_dir/activity/activity.tcl]
 set macro_lib [setting POWER_MACRO_LIB $signoff_dir/power/macro0.lib]
+set activity_scope [setting POWER_SCOPE ft_node_tb/dut]
 set clock_port [setting POWER_CLOCK_PORT clk]
 set report_dir [setting POWER_OUT build/power]
 foreach file [list $database $parasitics $port_constraints $activity $macro_lib] {
@@ -60,9 +61,20 @@ read_spef $parasitics
 set_cmd_units -time ns -capacitance pF
 read_sdc $port_constraints
 
-# the annotation keeps its values in the ::so namespace
-namespace eval ::so {}
-source $activity
+# Activity from a simulation dump, or from the sign-off's annotation, which
+# keeps its values in the ::so namespace.
+switch -- [file extension $activity] {
+  .saif {
+    read_saif -scope $activity_scope $activity
+  }
+  .vcd {
+    read_vcd -scope $activity_scope $activity
+  }
+  default {
+    namespace eval ::so {}
+    source $activity
+  }
+}
 tee -quiet -file $report_dir/annotation.txt {report_activity_annotation}
 set channel [open $report_dir/annotation.txt]
 set annotation [read $channel]
@@ -70,8 +82,9 @@ close $channel
 if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
   fail "activity annotation report not understood"
 }
-if {![regexp {(?n)^input\s+(\d+)} $annotation -> annotated]} {
-  set annotated 0
+set annotated 0
+foreach {-> count} [regexp -all -inline {(?n)^(?:input|user|saif|vcd)\s+(\d+)} $annotation] {
+  incr annotated $count
 }
 if {$annotated == 0 || $unannotated > 0.05 * ($annotated + $unannotated)} {
   fail "$unannotated pins without activity, $annotated with"
