@@ -27,6 +27,8 @@ File                        Contents
 ``tb/bench.mk``             make targets ``bench`` and ``xcheck``
 ``tb/gating/``              clock gate checks bound to the design, and make target
                             ``gating-check``
+``tb/power/``               the run ``busy`` as a patch of the testbench, the SAIF dump
+                            bound to it, and make target ``power-busy``
 ==========================  ==========================================================
 
 The bench sets its own time unit (1 ns, precision 1 ps). It needs no data
@@ -571,6 +573,32 @@ bench and the checks (run by hand on ``workload``, ``stall`` and
 ``random``); it costs only power. ``scan_en`` stays low in every entry, so the
 shift half of the checks has never run. Unknown enables, which only a
 four-state simulator shows, are counted and not failed.
+
+Power runs
+----------
+
+The sign-off estimates power on the entry ``workload``, in which no SRAM is
+read or written. ``make power-busy`` adds a second figure on the run
+``busy``, which lives in ``tb/power/busy_run.patch`` and is applied to a copy
+of the testbench, so the testbench itself is unchanged. ``busy`` runs the
+workload's streams on both channels of every input while every partner holds
+back its credits for 400 cycles, so that each input buffer fills to its
+credit limit, and then lets the partners return credits at full rate. In the
+2,000 cycles that it measures, every link direction must carry a flit in
+every cycle; afterwards the node is drained and the flit counters and the
+credits held are checked. On the RTL every SRAM is read or written in 99.6%
+of the measured cycles, against 0 in ``workload`` and 4 to 8% in ``stall``,
+``credit`` and ``both_full``.
+
+The target simulates the final netlist with the kit's cell models (the L and
+SL cells as renamed copies of the R models, the clock gates from
+``sim/``), writes the pin activity of the whole run as SAIF, and reads it
+into the power split of the sign-off run's database, parasitics and
+constraints. The same steps on ``workload`` must come within 2% of the
+sign-off's figure. The run starts every flop from one, where the sign-off
+starts from zero, so flops that the run never loads differ; on E3 that left
+the workload 0.12% under the sign-off's figure. The stall counters are not
+checked in ``busy``.
 
 Scan shift simulation
 ---------------------
