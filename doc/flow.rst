@@ -32,28 +32,30 @@ Continuous integration
 ``make ci THREADS=8``, the thread count of the recorded layout runs. These
 steps run in this order:
 
-=================  ===============================================================
-Step               Check
-=================  ===============================================================
-``signoff-ci``     sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench,
-                   coverage, mutants)
-``xcheck``         four-state simulation from reset, and its bad case
-``lint``           RTL lint
-``count``          synthesis, then the off-list count and SLVT share
-``place``          the layout flow through detailed placement
-``scan-sim``       scan shift through every chain of the placed netlist, and
-                   its bad case
-``equiv``          equivalence of the placed netlist with the RTL
-``check-equiv``    the equivalence job on a netlist with one swapped gate
-``early``          sign-off checks before routing, on the placed DEF
-``check-layout``   floorplan and scan targets on the placed DEF, and on a bad case
-``check-scripts``  the cell count on its two bad cases, the instance count on a
-                   file without components
-``compact-early``  the derivative's flow through detailed placement, then the
-                   sign-off checks before routing on its placed DEF
-``compact-check-   the derivative's layout check on its placed DEF, and on
-layout``           ``ft_node``'s placed DEF, whose outline must fail it
-=================  ===============================================================
+========================  ===============================================================
+Step                      Check
+========================  ===============================================================
+``signoff-ci``            sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench,
+                          coverage, mutants)
+``xcheck``                four-state simulation from reset, and its bad case
+``gating-check``          the clock gate checks with every bench entry, and their three
+                          bad copies
+``lint``                  RTL lint
+``count``                 synthesis, then the off-list count and SLVT share
+``place``                 the layout flow through detailed placement
+``scan-sim``              scan shift through every chain of the placed netlist, and
+                          its bad case
+``equiv``                 equivalence of the placed netlist with the RTL
+``check-equiv``           the equivalence job on a netlist with one swapped gate
+``early``                 sign-off checks before routing, on the placed DEF
+``check-layout``          floorplan and scan targets on the placed DEF, and on a bad case
+``check-scripts``         the cell count on its two bad cases, the instance count on a
+                          file without components
+``compact-early``         the derivative's flow through detailed placement, then the
+                          sign-off checks before routing on its placed DEF
+``compact-check-layout``  the derivative's layout check on its placed DEF, and on
+                          ``ft_node``'s placed DEF, whose outline must fail it
+========================  ===============================================================
 
 Every step runs even after another has failed, so that one run shows every
 miss. The output of each step is kept in ``build/ci/STEP.log`` and its time in
@@ -64,8 +66,8 @@ A derivative runs the same stage targets with four make variables:
 ``LAYOUT`` (its build folder), ``LAYOUT_STAMPS``, ``LAYOUT_NETLIST`` and
 ``LAYOUT_SETTINGS``, a settings file that the stage scripts read over
 ``flow/settings.tcl``. The ``compact-`` targets set them for
-``ft_node_compact`` (``build/compact/``, the patched copy's netlist and
-``flow/settings_compact.tcl``), and the settings file counts in each stage's
+``ft_node_compact`` (``build/compact/``, the same synthesized netlist as
+``ft_node`` and ``flow/settings_compact.tcl``), and the settings file counts in each stage's
 stamp.
 
 ``OQ_DEPTH`` (default 4, accepted 2 to 6) is a make variable. It is passed to
@@ -369,10 +371,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views with ``scripts/handoff_views.tcl`` into
-``build/handoff/`` from R10's routed design (``build/layout/ft_node_final.def``
-and its GDS), and ``make eco-handoff`` writes the same set into
-``build/eco_s6/handoff/`` from layout E3, which is R10 with ECO S6. From
-release 1.1 on, chip integration takes E3's views. The files, the sessions
-that write them and their read-back by ``make handoff-check`` and ``make
-eco-handoff-check`` are described in the integration notes (*Integration of
-the fat-tree switch node*, section Views).
+``build/handoff/`` from the routed design (``build/layout/ft_node_final.def``
+and its GDS), and ``make compact-handoff`` writes the derivative's into
+``build/compact/handoff/``. The files, the sessions that write them and their
+read-back by ``make handoff-check`` are described in the integration notes
+(*Integration of the fat-tree switch node*, section Views). ``make check-pins``
+compares the pin table and outline of ``ft_node`` with those of layout E3
+(release 1.2), which ``runs/reference/ft_node_e3_pins.csv`` holds, and fails
+on any difference.
