@@ -214,18 +214,23 @@ Clock tree
 ----------
 
 The tree stage builds one tree from ``clk`` over every register and clock
-gate, with the SRAM clock pins off the net, then hangs each SRAM on the tree
-and cuts the scan chains again by clock leaf. The floorplan describes the tree
-itself (Floorplan of the fat-tree switch node, section Clock tree).
+gate, with the clock pins of the SRAMs' gates off the net, then hangs each
+SRAM's gate on the tree and cuts the scan chains again by clock leaf. The
+floorplan describes the tree itself (Floorplan of the fat-tree switch node,
+section Clock tree).
 
-Each SRAM takes its clock through a buffer beside its clock pins, fed by a tap
-buffer beside a pin of the tree or beside the driver of a tree net, where the
-tap's load delays every branch of that net alike. Tap and cells are chosen by
-the arrival measured on each trial, so that the macro is clocked 50 ps ahead
-of the mean register arrival at SS, and the stage fails if a macro is more
-than 20 ps off that lead. The strong tap (``BUFx12f``) is taken only where it
-brings the lead 8 ps nearer than the light one (``BUFx4``), because it loads
-its net four times as much.
+Each SRAM's gate drives a ``BUFx12f`` beside the macro's clock pins, inserted
+before the tree is built, and takes its clock from a tap buffer beside a pin
+of the tree or beside the driver of a tree net, where the tap's load delays
+every branch of that net alike. Tap, tap buffer (``BUFx2`` to ``BUFx12f``)
+and gate (``ICGx2`` or ``ICGx4``) are chosen by the arrival at the macro's
+clock pin measured on each trial, so that the macro is clocked 50 ps ahead of
+the mean register arrival at SS, and the stage fails if a macro is more than
+20 ps off that lead. A stronger tap buffer is taken only where it brings the
+lead 8 ps nearer than a lighter one, because it loads its net more. The taps
+load the trunk, which delays every register, so between two measurements of
+the register mean the trials follow it by the arrival at the first net where
+the tree fans out.
 
 The chains are first stitched by location after global placement. Behind the
 tree they are cut again so that the flops of one leaf follow each other: the
