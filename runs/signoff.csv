@@ -10,18 +10,18 @@ ft_node,bench_holdoff_credit_cycles,64
 ft_node,bench_holdoff_tail_cycles,66
 ft_node,bench_link_load_pct,100
 ft_node,bench_up_two_channel_load_pct,100
-ft_node,cell_area_um2,11081.9
+ft_node,cell_area_um2,10352.7
 ft_node,core_area_um2,25724.6
 ft_node,die_area_um2,26465.4
 ft_node,excepted_endpoints,0
 ft_node,exceptions,2
-ft_node,hold_slack_ns,0.010387
+ft_node,hold_slack_ns,0.008651
 ft_node,period_ns,1
-ft_node,power_mw,143.696
-ft_node,setup_slack_ns,0.033058
-ft_node,synth_cells,54953
+ft_node,power_mw,69.9917
+ft_node,setup_slack_ns,0.04161
+ft_node,synth_cells,44644
 ft_node,timed_endpoints,70112
-ft_node,wire_length_um,540330
+ft_node,wire_length_um,523759
 ft_node_compact,bench_both_cut_credit_cycles,126
 ft_node_compact,bench_both_cut_tail_cycles,128
 ft_node_compact,bench_both_full_credit_cycles,35
@@ -33,18 +33,18 @@ ft_node_compact,bench_holdoff_credit_cycles,64
 ft_node_compact,bench_holdoff_tail_cycles,66
 ft_node_compact,bench_link_load_pct,100
 ft_node_compact,bench_up_two_channel_load_pct,100
-ft_node_compact,cell_area_um2,11193
+ft_node_compact,cell_area_um2,10178
 ft_node_compact,core_area_um2,20336.5
 ft_node_compact,die_area_um2,21275.7
 ft_node_compact,excepted_endpoints,0
 ft_node_compact,exceptions,2
-ft_node_compact,hold_slack_ns,0.010615
+ft_node_compact,hold_slack_ns,0.007897
 ft_node_compact,period_ns,1
-ft_node_compact,power_mw,143.868
-ft_node_compact,setup_slack_ns,0.030947
-ft_node_compact,synth_cells,56787
+ft_node_compact,power_mw,69.3967
+ft_node_compact,setup_slack_ns,0.025803
+ft_node_compact,synth_cells,44644
 ft_node_compact,timed_endpoints,70304
-ft_node_compact,wire_length_um,483456
+ft_node_compact,wire_length_um,472275
 ft_node_s6,bench_both_cut_credit_cycles,126
 ft_node_s6,bench_both_cut_tail_cycles,128
 ft_node_s6,bench_both_full_credit_cycles,35
