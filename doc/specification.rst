@@ -500,3 +500,20 @@ The same bounds hold for ``ft_node_compact``. The own checks of each level's
 sign-off target fail when a figure is above its bound. A second figure, on a
 bench run that fills the input buffers so that the SRAMs are read and
 written, is recorded for the layouts before and after the revision.
+
+The layouts of revision 2 meet the bounds (run records, *Revision 2: clock
+gating*, section Power), as estimates:
+
+========================  =========  ===========  =========  ===========
+Figure, mW at TT          ``ft_node``             ``ft_node_compact``
+------------------------  ----------------------  ----------------------
+                          workload   run ``busy``  workload   run ``busy``
+========================  =========  ===========  =========  ===========
+all                       69.99      121.67       69.40      120.81
+SRAM macros, own view     1.55       47.29        1.55       47.29
+all but the SRAM macros   20.45      26.37        19.85      25.52
+release 1.2, all          143.84     147.97       143.87     147.85
+========================  =========  ===========  =========  ===========
+
+In the run ``busy`` every SRAM is read or written in about two thirds of the
+cycles, so most of the macros' clock pin power returns there.

@@ -52,10 +52,23 @@ D1     ``place``         placement             +38.4      0          \-         
 D2     ``global-route``  clock tree, failed    +55.5      0          \-           1         \-           14,203      Compact derivative
 D3     ``gds``           final, GDS            +30.9      0          +10.6        0         0            14,622      Compact derivative
                                                signoff               signoff
+R11    ``gds``           final, GDS            +28.5      0          +7.8         0         0            not kept    Revision 2: clock gating
+                                               signoff               signoff
+R12    ``gds``           final, GDS            +41.6      0          +8.7         0         0            13,723      Revision 2: clock gating
+                                               signoff               signoff
+D4     ``compact-gds``   final, GDS            +25.8      0          +7.9         0         0            13,549      Revision 2: clock gating
+                                               signoff               signoff
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
 .. [#] The placement stage's congestion estimate, in tracks.
+
+R11, R12 and D4 are layouts of revision 2 of the RTL, the change of ECO S6
+with 84 more clock gates (44,644 synthesized cells), made from synthesis: R11
+and R12 for ``ft_node`` and D4 for ``ft_node_compact``. R11 hung each SRAM's
+gate straight from its tap, and R12 and D4 put a buffer beside the macro
+behind the gate and follow the register mean at the trunk (*Revision 2: clock
+gating*). R12 and D4 are the layouts of release 2.0.
 
 D1 to D3 are layouts of the compact derivative ``ft_node_compact``, made by
 the ``compact-`` form of each target from the patched copy's netlist of
@@ -170,6 +183,24 @@ S16    ``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--record``   SIGNOFF PASS 
        on layout D3, commit ``dbbd35b``                            passed, 0 failed (the read-back among them, every
                                                                    comparison within 0.3 ps); the record gained the
                                                                    derivative's figures; 72 minutes
+K1     ``signoff run signoff/ft_node.toml --only                   36 timing and 13 electrical items passed, setup +28.5 ps,
+       slack,electrical`` with its own ``--out`` on R11, made      hold +7.8 ps
+       by the flow of commit ``8d7a4f5``
+K2     the same on R12, with the flow of commit ``67c5d1e``        passed, setup +41.6 ps, hold +8.7 ps
+K3     ``signoff run signoff/ft_node.toml --only power`` on R12    power 69.99 mW, the figure that S17 recorded
+K4     ``signoff run signoff/ft_node_compact.toml --only           passed, setup +25.8 ps, hold +7.9 ps
+       slack,electrical`` on D4
+S17    ``signoff run signoff/ft_node.toml --only bench,size,       6 checks passed, 20 figures recorded (power 69.99 mW,
+       placement,slack,power,routing --record`` on R12, commit     setup +41.6 ps, 44,644 cells, wire 523,759 um); the
+       ``93113ff``                                                 exceptions and timed endpoints keep their record
+S18    the same for ``signoff/ft_node_compact.toml`` on D4         6 checks passed, 20 figures recorded (power 69.40 mW,
+                                                                   setup +25.8 ps, wire 472,275 um)
+P1     ``make power-busy THREADS=8`` on E3's sign-off inputs of    workload 143.674 mW (-0.12% from S13's), busy 147.970 mW
+       release run V4 (``POWER_BUSY_SIGNOFF``,
+       ``POWER_BUSY_NETLIST``)
+P2     the same on D3's inputs of V4                               workload 143.694 mW (-0.12%), busy 147.851 mW
+P3     the same on R12's inputs of S17                             workload 69.868 mW (-0.18%), busy 121.667 mW
+P4     the same on D4's inputs of S18                              workload 69.279 mW (-0.17%), busy 120.814 mW
 =====  ==========================================================  ==========================================================
 
 Release runs
