@@ -429,7 +429,8 @@ after the review, with the text corrections below in the specification.
        not a gate delay ahead of the macro's pins; its enable still has
        about 700 ps at SS for about ten gates (estimate).
      - Text corrected.
-     - clock gating setup in the layout runs and in sign-off
+     - clock gating setup in sign-off (V6, slack check passed on R12 and
+       D4)
    * - G6
      - medium
      - A gate in the SRAM branch delays the macro by 25 to 40 ps, which
@@ -438,7 +439,8 @@ after the review, with the text corrections below in the specification.
      - The tree stage takes the gate's clock pin off the net, hangs the
        gate (an LVT gate of four times the drive) and measures the lead at
        the macro pins. The floorplan document says so.
-     - the tree stage's lead check on all 12 macros in each layout run
+     - the tree stage's lead check on all 12 macros (R12 46.5 to 59.6 ps,
+       D4 34.6 to 63.1 ps, *Revision 2: clock gating*)
    * - G7
      - none
      - Scan shift: every gate passes the clock, so every chain shifts.
@@ -455,7 +457,7 @@ after the review, with the text corrections below in the specification.
      - low
      - Links between gated leaves need hold buffers in shift.
      - Chains are cut by clock leaf as before.
-     - ``make hold-buffers`` on each layout
+     - ``make hold-buffers``: scan class 501 in R12 against 278 in E3
    * - G10
      - none
      - A mutant of the test enable in the gate wrapper would survive the
@@ -536,7 +538,8 @@ after the review, with the text corrections below in the specification.
        tree and move the register mean.
      - Gates placed with their banks; skew and insertion by group are
        reported.
-     - ``make clock-report`` and the sign-off clocks check
+     - sign-off clocks check of V6 on R12: skew 24.6 ps, port registers
+       within 9.0 ps of the mean
    * - G22
      - none
      - The bounds of ``ft_node`` look reachable (about 72 mW estimated);

@@ -1090,17 +1090,22 @@ four-state check on the bad copy            fails as required, ``P_in_up`` unkno
 The two surviving mutants change nothing that a pin can show. One sets bit 1
 of ``1 - rotation`` in the comparison that orders child inputs 3 and 1 for the
 up-port choice. For each of the four values of ``rotation`` the comparison
-gives the same result as before. The other clocks one SRAM's write port on the
-falling edge of ``clk``. Its write then lands half a cycle early, which a read
-can see only at an address that is written in the same cycle. That address
-would have to be both the read and the write position of a channel's queue,
-which needs 64 flits in the SRAM alone, and the credit limit never allows that.
+gives the same result as before. The other holds the clock gate of one SRAM
+(``g_port[2].u_input.u_sram_high``) open in every cycle. The macro then takes
+a clock edge in cycles without an access and holds its read data under
+``ren_in`` low, so only power changes. The clock gate checks (`Clock gate
+checks`_) fail on it: they hold every SRAM clock to the cycles with a read or
+a write, and fail on a copy whose twelve SRAM gates are held open. Up to
+release 1.2 the second survivor was another draw, one SRAM's write port
+clocked on the falling edge of ``clk``.
 
 Failing runs
 ------------
 
-The ``dip`` run fails on the RTL. The bench was built with Verilator as
-``make bench`` builds it, outside sign-off, and run alone (``+test=dip
+The ``dip`` run failed on the RTL of releases 1.0 to 1.2, before the change
+for design review case S6 was folded in, and passes on the current RTL (in
+the entry ``link_fail,dip``). On that earlier RTL the bench was built with
+Verilator as ``make bench`` builds it, outside sign-off, and run alone (``+test=dip
 +period_ns=1``). It stopped with ``BENCH FAIL`` after 10 errors in 4,273
 cycles. Cycle numbers are the bench's, and a link change is placed in the
 first cycle in which the pins show it. In every case the node had accepted all
