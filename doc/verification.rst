@@ -1054,14 +1054,9 @@ Results
 -------
 
 The bench, mutant and coverage figures below come from the sign-off command on
-the RTL with this bench and its twelve entries
-(``signoff run signoff/ft_node.toml --only design,bench,coverage,mutants``),
-whose design check passed. The four-state rows come from ``make xcheck``
-before the three newest runs were added. Neither the RTL nor that bench has
-changed since, and it was not run again. The ``both_full`` run was added to
-the entry of completion runs later. Its row comes from ``make bench`` on the
-same RTL, and the sign-off command, with its coverage and mutants, has not
-been run with it.
+the RTL of revision 2 with this bench and its twelve entries, in release run
+V6 (``make signoff``, whose design check passed). The four-state rows come
+from ``make xcheck`` on the same RTL.
 
 ==========================================  ===========================================
 Check                                       Result
@@ -1074,15 +1069,15 @@ bench, 12 entries (15 runs)                 12 passed; ``link_load_pct`` 100,
                                             ``both_cut_credit_cycles`` 126,
                                             ``both_cut_tail_cycles`` 128,
                                             ``full_cut_resume_cycles`` 65
-bench, ``both_full`` alone and in its       passed; ``both_full_credit_cycles`` 35,
-entry (``make bench``)                      ``both_full_resume_cycles`` 65,
+                                            ``both_full_credit_cycles`` 35,
+                                            ``both_full_resume_cycles`` 65,
                                             ``both_full_room_credit_cycles`` 63
 mutants over all modules                    28 of 30 caught (93%, bar 85%)
 mutants in control logic                    20 of 20 caught (bar 70%), one more proved
                                             equivalent
-RTL lines over all runs                     607 of 607 (100%)
-RTL branches over all runs                  166 of 166 (100%)
-RTL simulation time, 12 entries             0.90 s
+RTL lines over all runs                     612 of 612 (100%)
+RTL branches over all runs                  162 of 162 (100%)
+RTL simulation time, 12 entries             2.03 s
 four-state reset check                      passes, no control output unknown
 four-state check on the bad copy            fails as required, ``P_in_up`` unknown
 ==========================================  ===========================================
