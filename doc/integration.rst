@@ -11,33 +11,33 @@ structure, clocks and budgets in the specification (*Fat-tree switch node
 specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
-From release 1.1 on, chip integration takes layout E3 and its views. E3 is
-layout run R10 with ECO S6, which makes a link drop discard every flit waiting
-in the port's output queues (*ECO S6 on layout run R10* in the run records).
-R10 by itself was the layout of release 1.0, and keeps fault S6. The sources
-now hold the change of ECO S6 in the RTL itself, so the ECO's own flow is gone
-from them. E3 and the compact derivative's layout D3 stay available from
-releases 1.1 and 1.2: check out release 1.2's commit ``a57aa32`` and run its
-release commands (``make signoff``, ``make eco-signoff`` and ``make
-compact-signoff``, each with ``THREADS=8 SIGNOFF_FLAGS=--release``), which
-rebuild R10, E3 and D3 with the final DEFs of the release table in the
-README.
+From release 2.0 on, chip integration takes layout R12 and its views, and for
+the compact derivative layout D4 (section `Compact derivative`_). Both are
+built from revision 2 of the RTL, which holds the change of ECO S6 (a link
+drop discards every flit waiting in the port's output queues) and the clock
+gates of revision 2 (*Revision 2: clock gating* in the run records). R12
+keeps the outline, pins and pin order of layout E3, which chip integration
+took in releases 1.1 and 1.2, so it drops in for E3. ``make check-pins``, an
+own check of ``make signoff``, compares its pin table and outline with E3's
+and fails on any difference. The netlist, parasitics, timing models and power
+differ. E3 and the derivative's layout D3 stay available from release 1.2:
+check out commit ``a57aa32`` and run its release commands (``make signoff``,
+``make eco-signoff`` and ``make compact-signoff``, each with ``THREADS=8
+SIGNOFF_FLAGS=--release``), which rebuild them with the final DEFs of the
+release table in the README.
 
 Figures that depend on the layout are collected in one table under `Figures`_,
-each with the run that produced it. They are those of E3's sign-off run S13,
-which passed, and of the read-back of E3's views, run H3 (*Runs*, sections
-Check runs and Release runs). The release run V3 of release 1.1 signed off the
-same final DEF (``0d3e6dbd...``).
+each with the run that produced it. They are those of R12's release run V6
+and of the read-back of R12's views in that run (*Runs*, sections Check runs
+and Release runs).
 
 Views
 -----
 
-At release 1.2's commit, ``make eco-handoff`` writes E3's views into
-``build/eco_s6/handoff/`` from ``build/eco_s6/layout/ft_node_final.def`` and
-its GDS, and ``make handoff`` writes the same set for R10 into
-``build/handoff/``. E3 keeps R10's outline, pins and pin order, which its
-sign-off checks against R10, so the two abstracts agree. The netlist,
-parasitics and timing models differ.
+``make handoff`` writes the views into ``build/handoff/`` from layout R12
+(``build/layout/ft_node_final.def`` and its GDS). R12 keeps E3's outline,
+pins and pin order, so the two abstracts agree; the netlist, parasitics and
+timing models differ.
 
 ============================  =============================================================
 File                          Contents
@@ -80,9 +80,9 @@ builds the list again from the kit's Liberty and LEF files
 Times in the constraints are in ps and capacitances in fF. The files carry no
 ``set_units`` line, so they must be read after a library in those units, such as
 the kit's. The netlist leaves out the tap and filler cells of the layout, which
-have no Liberty view and no signal pins (67,080 instances remain in E3).
+have no Liberty view and no signal pins (56,610 instances remain in R12).
 
-``make eco-handoff-check`` reads the views back as integration uses them: the
+``make handoff-check`` reads the views back as integration uses them: the
 abstract and the GDS against the routed DEF, the netlist with the SPEF and each
 mode's constraints in a fresh timing session at SS and at FF, the timing models
 in a top of their own, and the approved list built again by its script. It
@@ -185,9 +185,11 @@ Clocks
 ------
 
 ``clk`` is the core clock, 1.0 GHz, entering on the west edge. One tree inside
-the block reaches every register, clock gate and SRAM clock pin. The SRAM clock
+the block reaches every register, clock gate and SRAM clock pin, 80.6% of the
+registers and every SRAM through one of the 133 clock gates. The SRAM clock
 pins are clocked about 50 ps ahead of the register mean, for the macro's input
-hold, so the shortest insertion delay of the block belongs to an SRAM.
+hold, so the shortest insertion delay of the block belongs to an SRAM. The
+gates change no cycle at any pin.
 
 The AXI4-Lite logic runs on ``axi_clk``, a gated branch of ``clk`` that passes
 every other pulse. It is a generated clock on the output of the clock gate in
@@ -333,36 +335,39 @@ fat-tree switch node*, section Power grid). The power and drop figures in
 testbench. The drop was computed with ideal supplies on every M9 pin shape. The
 chip's own drop up to those shapes adds to it, so if the chip holds the
 specification's 2% on each rail for both levels together, its part may be at
-most 2% less the block's figure, which leaves 1.1% (7.7 mV at 0.7 V) with the
-drop of E3.
+most 2% less the block's figure, which leaves 1.57% (11.0 mV at 0.7 V) with
+the drop of R12.
 
-Of the 143.8 mW that the block draws at TT in the workload run, 66.1 mW rest on
-the SRAM macro's own typical view, 48.0 mW are the macro power that the limits
-add (4.0 mW to each of the twelve macros), and 29.7 mW are drawn by the logic.
-The macro's view charges 1.345 pJ on every edge of its clock pins and 129 uW of
-leakage, whether the macro is read or written or not, so that part does not
-follow the traffic. In the workload run no macro is read or written, because
-the input units pass flits around an empty buffer. The specification takes
-4 mW for each macro, and with that as the whole power of each macro the block
-would draw 77.7 mW. The parts below are those of sign-off S13. The flip-flops'
-clock pins were split out only on R10 (*Power of layout run R10 by group* in
-the run records), where they drew 12.4 mW of 15.3 mW, and E3 adds 48 flops to
-R10's 16,586.
+Of the 70.0 mW that R12 draws at TT in the workload run, 1.5 mW rest on the
+SRAM macro's own typical view, 48.0 mW are the macro power that the limits
+add (4.0 mW to each of the twelve macros), and 20.4 mW are drawn by the
+logic. The macro's view charges 1.345 pJ on every edge of its clock pins and
+129 uW of leakage. Each macro's clock now passes a gate that is open only in a
+cycle with a read or a write, and in the workload run no macro is read or
+written, because the input units pass flits around an empty buffer, so only
+the leakage is left. With every input buffer in use (the run ``busy``, in
+which every SRAM is read or written in about two thirds of the cycles) the
+block draws 121.7 mW, 47.3 mW of it on the macro's own view. The specification
+takes 4 mW for each macro, and with that as the whole power of each macro the
+block would draw 68.4 mW in the workload run. The parts below are those of
+the sign-off's power run on R12 (S17, and V6 on the same final DEF), split by
+``make power-check``.
 
 ===================================  ========  ==================================================
 Part                                 mW, TT    Rests on
 ===================================  ========  ==================================================
-SRAM macros, own view                66.1      the macro's typical view: 5.38 mW on the clock
-                                               pins and 0.13 mW of leakage in each macro
+SRAM macros, own view                1.5       the macro's typical view: leakage of 0.13 mW in
+                                               each macro, no access in the run
 SRAM macros, power of the limits     48.0      4.0 mW added to each macro by the sign-off
-clock tree and clock gates           6.0       kit cells at TT, activity of the workload run
-flip-flops                           15.4      the same
-other logic                          8.4       the same
-total                                143.8     sign-off S13
+clock tree and clock gates           3.8       kit cells at TT, activity of the workload run
+flip-flops                           8.6       the same (5.3 mW of it on the clock pins)
+other logic                          8.0       the same
+total                                70.0      sign-off S17
 ===================================  ========  ==================================================
 
 The workload run carries flits on each link for about half of its time, so
-these figures are not the power at full load.
+these figures are not the power at full load. Release 1.2's layout E3 drew
+143.8 mW in the same run and 148.0 mW in the run ``busy``.
 
 Estimates and what was not checked
 ----------------------------------
@@ -379,18 +384,18 @@ The power of each macro is its Liberty power and the specification's 4 mW, and
 the static drop rests on that power. Power counts no glitches, because the
 activity comes from a run without cell delays.
 
-The read-back of E3's views (H3) agrees with sign-off within 1 ps for the
+The read-back of R12's views in V6 agrees with sign-off within 1 ps for the
 netlist, its SPEF and constraints in both modes at SS and FF, timed by
-OpenSTA, as that of R10 did. A timer that gives no reconvergence credit to a
-port path for the clock path that the reference register shares with the
-capturing register reads the AXI4-Lite ports 33 ps lower at SS and 20 ps at
-FF than sign-off,
-because those registers share the AXI4-Lite clock gate and leaf buffer with
-the reference register. The timing models read the AXI4-Lite inputs without
-that credit, so at the top they read 33 ps (SS) and 20 ps (FF) below
+OpenSTA, as those of R10 and E3 did. A timer that gives no reconvergence
+credit to a port path for the clock path that the reference register shares
+with the capturing register reads the AXI4-Lite ports 38 ps lower at SS and
+21 ps at FF than sign-off, because those registers share the AXI4-Lite clock
+gate and leaf buffer with the reference register. The timing models read the
+AXI4-Lite inputs without that credit, so at the top they read that much below
 sign-off, and ``s_axi_wready`` with it, equal to sign-off. The link ports of
-the models agree with sign-off within 1 ps. The read-back times nine chosen
-ports, not every port: four link inputs, two link outputs and three AXI4-Lite
+the models agree with sign-off within 3 ps (``parent1_out_up``), the others
+within 1 ps. The read-back times nine chosen ports, not every port:
+four link inputs, two link outputs and three AXI4-Lite
 pins.
 
 Not checked: a top-level route to the pins inside the obstruction, the TT
@@ -401,63 +406,63 @@ constraints, and simulation of the hand-off netlist.
 Figures
 -------
 
-Sign-off S13 is the whole sign-off run of E3's own configuration (``make
-eco-signoff`` at commit ``6f568b3``), which passed. Read-back H3 is ``make
-eco-handoff-check`` on E3's hand-off views, with S13 as reference, the
-hand-off constraints of each corner, the SPEF and the kit's libraries. H3
-timing models are values written in E3's Liberty views by ``make
-eco-handoff`` in H3. The chain length is counted in E3's chain list. Times are
-in ps. The clock arrivals are measured from the ``clk`` pin driven by
-BUFx4_ASAP7_75t_R, and the clock tree paths of the timing models on the rising
-edge at a clock pin slew of 0. Each port slack is that of the worst path from
-the input or to the output. Every figure is E3's, and R10's are in the run
-records (*Whole sign-off of layout run R10*, *Read-back of the hand-off
-views*).
+The figures are those of R12 in release run V6 at commit ``59a1ca3``: the
+whole sign-off run of ``make signoff``, which passed, and the read-back of
+R12's views that the same target runs after it (``make handoff-check``, with
+V6's sign-off run as reference, the hand-off constraints of each corner, the
+SPEF and the kit's libraries). The timing models' figures are values written
+in R12's Liberty views by ``make handoff`` in V6. The chain length is counted
+in R12's chain list. Times are in ps. The clock arrivals are measured from the
+``clk`` pin driven by BUFx4_ASAP7_75t_R, and the clock tree paths of the timing
+models on the rising edge at a clock pin slew of 0. Each port slack is that of
+the worst path from the input or to the output. E3's figures are in the run
+records (*ECO S6 on layout run R10*, *Revision 2: clock gating*).
 
 ======================================================  ==============  =============  =================
 Figure                                                  SS              FF             Run
 ======================================================  ==============  =============  =================
-mean register clock arrival, ``clk``, from the pin      245.4           151.1          sign-off S13
-mean register clock arrival, ``axi_clk``                236.5           146.0          sign-off S13
-mean register clock arrival, ``clk``, early / late      224.8 / 265.9   139.5 / 162.7  read-back H3
-register clock arrival, ``clk``, earliest / latest      215.8 / 286.0   127.6 / 179.6  read-back H3
-port register skew to the mean, ``clk``                 12.2            10.0           sign-off S13
-clock skew, whole tree                                  28.9                           sign-off S13
-clock slew at TT                                        37.7                           sign-off S13
-model clock tree path, min / max                        169.6 / 262.3   103.9 / 166.2  H3 timing models
-model minimum period                                    980.8           574.5          H3 timing models
-setup slack, func                                       +19.4           +235.4         sign-off S13
-hold slack, func                                        +31.6           +10.2          sign-off S13
-setup slack, func, hand-off views                       +19.4           +235.2         read-back H3
-hold slack, func, hand-off views                        +31.6           +10.2          read-back H3
-setup slack, shift                                      +5,553          +5,759         sign-off S13
-hold slack, shift                                       +31.6           +10.2          sign-off S13
-input hold, ``scan_in[24]`` (worst at FF)               +60.2           +15.4          sign-off S13
-input hold, ``parent0_in_flit[35]`` (worst link input)  +61.2           +15.7          sign-off S13
-input hold, ``s_axi_aresetn``, timing model             +48.0           +10.0          read-back H3
-output setup, ``parent0_in_credit[0]`` (worst at SS)    +75.8           +250.4         sign-off S13
-output setup, ``parent1_in_credit[1]`` (worst at FF)    +76.0           +235.4         sign-off S13
-output hold, ``scan_out[0]`` (worst at FF)              +101.5          +47.5          sign-off S13
-output hold, ``child2_out_flit[2]`` (worst link)        +111.3          +48.3          sign-off S13
-scan chain length                                       518 to 527                     E3 chain list
-instances in the hand-off netlist                       67,080                         read-back H3
-power, TT, workload run                                 143.8 mW                       sign-off S13
-of it in the twelve SRAM macros                         114.1 mW                       sign-off S13
-supply current, TT (power at 0.7 V)                     205 mA                         sign-off S13
-static drop, VDD                                        0.60%, 4.22 mV                 sign-off S13
-static drop, VSS                                        0.89%, 6.23 mV                 sign-off S13
+mean register clock arrival, ``clk``, from the pin      256.2           156.3          sign-off V6
+mean register clock arrival, ``axi_clk``                253.1           152.8          sign-off V6
+mean register clock arrival, ``clk``, early / late      234.1 / 278.2   143.9 / 168.7  read-back V6
+register clock arrival, ``clk``, earliest / latest      225.1 / 293.8   135.7 / 178.7  read-back V6
+port register skew to the mean, ``clk``                 9.0             8.4            sign-off V6
+clock skew, whole tree                                  24.6                           sign-off V6
+clock slew at TT                                        27.0                           sign-off V6
+model clock tree path, min / max                        183.3 / 268.2   112.5 / 165.0  V6 timing models
+model minimum period                                    958.9           562.1          V6 timing models
+setup slack, func                                       +41.6           +250.2         sign-off V6
+hold slack, func                                        +36.2           +8.7           sign-off V6
+setup slack, func, hand-off views                       +41.6           +250.4         read-back V6
+hold slack, func, hand-off views                        +36.2           +8.5           read-back V6
+setup slack, shift                                      +5,563          +5,767         sign-off V6
+hold slack, shift                                       +32.4           +8.7           sign-off V6
+input hold, ``scan_in[11]`` (worst scan input)          +51.6           +14.2          sign-off V6
+input hold, ``child2_in_flit[63]`` (worst link input)   +41.0           +8.7           sign-off V6
+input hold, ``s_axi_aresetn``, timing model             +45.7           +11.5          read-back V6
+output setup, ``parent1_in_credit[0]`` (worst)          +94.0           +250.2         sign-off V6
+output hold, ``scan_out[15]`` (worst scan output)       +120.7          +51.2          sign-off V6
+output hold, ``child1_out_flit[110]`` (worst link)      +131.8          +55.5          sign-off V6
+scan chain length                                       519 to 520                     R12 chain list
+instances in the hand-off netlist                       56,610                         read-back V6
+power, TT, workload run                                 70.0 mW                        sign-off V6
+of it in the twelve SRAM macros                         49.5 mW                        sign-off V6
+supply current, TT (power at 0.7 V)                     100 mA                         sign-off V6
+static drop, VDD                                        0.43%, 2.98 mV                 sign-off V6
+static drop, VSS                                        0.41%, 2.88 mV                 sign-off V6
 ======================================================  ==============  =============  =================
 
 Compact derivative
 ------------------
 
-``ft_node_compact`` is the same block, module ``ft_node`` with the RTL of E3,
-on a die of 206.280 x 103.140 um (21,276 um2 against 26,465 um2). A chip uses
+``ft_node_compact`` is the same block, module ``ft_node`` with the same RTL
+and netlist as R12, laid out as D4 on a die of 206.280 x 103.140 um (21,276
+um2 against 26,465 um2). Up to release 1.2 it was layout D3, with the RTL of
+E3. A chip uses
 either layout, never both. Function, registers, clocks, budgets, bring-up,
 scan and power are those given above. What changes for the chip is the
 outline, the position of every pin and the supply straps. ``make
 compact-handoff`` writes its views into ``build/compact/handoff/`` with the
-same file names and contents as E3's, from ``build/compact/layout/``, and
+same file names and contents as R12's, from ``build/compact/layout/``, and
 ``make compact-handoff-check`` reads them back against its sign-off run.
 
 The twelve SRAMs stand in one row along the north edge, so the abstract's
@@ -492,27 +497,28 @@ y = 12.684 um.
 The supply pins are 19 ``VDD`` and 19 ``VSS`` M9 straps over the full height,
 1.6 um wide at a pitch of 10.8 um (``VDD`` at x = 8.28 to 202.68 um, ``VSS`` at
 x = 5.08 to 199.48 um), with M8 edge shapes at y = 8.28 to 94.68 um and 5.08 to
-91.48 um. The power is that of E3 on four fifths of the area, so the chip's
+91.48 um. The power is that of R12 on four fifths of the area, so the chip's
 supply mesh above the block carries the same current into fewer straps.
 
-The derivative was signed off in run S16 (``make compact-signoff`` at commit
-``dbbd35b``, *Compact derivative* in the run records), which passed with its
-read-back within 0.3 ps of sign-off. Times are in ps.
+The derivative's figures are those of D4 in run V6 at commit ``59a1ca3``
+(``make compact-signoff``), whose sign-off run passed. Its read-back agreed
+within 1 ps of sign-off except the worst setup in mode shift, which the
+router's timer read 27.9 ps (SS) and 15.0 ps (FF) low on an output port path
+(run records, Release runs). Times are in ps.
 
 =============================================  ==============  =============  =============
 Figure                                         SS              FF             Source
 =============================================  ==============  =============  =============
-mean register clock arrival, ``clk``           229.9           143.5          sign-off S16
-mean register clock arrival, ``axi_clk``       224.6           142.0          sign-off S16
-port register skew to the mean, ``clk``        8.9             11.3           sign-off S16
-clock skew, whole tree                         23.7                           sign-off S16
-setup slack, func                              +30.9           +246.5         sign-off S16
-hold slack, func                               +32.4           +10.6          sign-off S16
-setup slack, func, hand-off netlist            +30.9                          read-back S16
-setup slack, shift                             +5,488          +5,729         sign-off S16
-hold slack, shift                              +32.4           +10.6          sign-off S16
-scan chain length                              519 to 520                     chain list D3
-power, TT, workload run                        143.9 mW                       sign-off S16
-static drop, VDD                               1.15%, 8.05 mV                 sign-off S16
-static drop, VSS                               1.29%, 9.00 mV                 sign-off S16
+mean register clock arrival, ``clk``           237.0           148.9          sign-off V6
+mean register clock arrival, ``axi_clk``       227.5           144.9          sign-off V6
+port register skew to the mean, ``clk``        10.5            4.8            sign-off V6
+clock skew, whole tree                         22.3                           sign-off V6
+setup slack, func                              +25.8           +248.5         sign-off V6
+hold slack, func                               +26.8           +7.9           sign-off V6
+setup slack, shift                             +5,535          +5,745         sign-off V6
+hold slack, shift                              +26.8           +7.9           sign-off V6
+scan chain length                              519 to 520                     chain list D4
+power, TT, workload run                        69.4 mW                        sign-off V6
+static drop, VDD                               0.74%, 5.21 mV                 sign-off V6
+static drop, VSS                               0.70%, 4.87 mV                 sign-off V6
 =============================================  ==============  =============  =============

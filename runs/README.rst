@@ -279,3 +279,44 @@ own checks and ended (70 minutes, the layout built already)::
   SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 V4 is release 1.2.
+
+V5, the first try for release 2.0, started at commit ``eb6ca7e`` in a clean
+clone beside the project's checkout. Its ``make signoff`` rebuilt R12 with the
+layout run's final DEF (``76bf85e7...``) and passed every own check and every
+sign-off check that had finished, but it was stopped after 37 minutes: the
+recorded figures of ``runs/signoff.csv`` were still R10's, so the record check
+would have failed on power, cell area, cell count and wire length. S17 and S18
+recorded revision 2's figures at commit ``59a1ca3``.
+
+V6 is the release run for 2.0, at commit ``59a1ca3``, in a clean clone at
+``/work/rel20``, beside the project's checkout so that the locked limits are
+found, with an empty build folder. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` rebuilt R12 with the final DEF ``76bf85e7...``,
+passed its seven own checks (off-list count and SLVT share, shift through the
+chains, layout check, instances by class, pin table and outline against E3's,
+read-back of the views, power bounds) and ended (77 minutes, layout
+included)::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed, and the record check found all 25 figures within 2% of
+S17's record (timed endpoints 70,472 against the 70,112 of R10's record).
+
+``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--release`` then rebuilt D4
+with the final DEF ``52133687...``, passed its first five own checks and its
+sign-off run (84 minutes, layout included)::
+
+  SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The power bounds passed after it, but the read-back of the views failed::
+
+  FAIL  netlist SS shift setup WNS: +5507.1 against +5534.9, difference -27.9 ps
+  FAIL  netlist FF shift setup WNS: +5730.4 against +5745.4, difference -15.0 ps
+  note  netlist SS shift worst setup: g_port[3].u_input.own_up$_SDFF_PP0_/QN to child3_in_credit[0]
+
+The read-back times mode shift with the router's timer, because OpenSTA
+passes no clock edge through a clock gate whose test enable is held high, and
+that timer gives a port path no reconvergence credit. In D4 the worst shift
+path ends at an output port; in R12 it is internal and agreed within 0.7 ps.
+Every other comparison agreed within 1 ps. So the own checks ended 6 passed,
+1 failed, and V6 is no release.

@@ -42,8 +42,8 @@ chain end before a repair inverter      D2: placement repair drove five scan_out
                                         stage found no chain end
 ======================================  ==========================================  ========
 
-``runs/ft_node_compact_layout.png`` is D3's final DEF drawn by ``make
-compact-final-image`` (``scripts/layout_image.py``), with the M8 and M9 mesh.
+``runs/ft_node_compact_layout.png`` showed D3's final DEF up to release 1.2.
+It now shows D4's (Revision 2: clock gating).
 
 The highest row at which the macro pins meet the M4 tracks is 66.96 um, so
 the macros stop 1.5 um below the core edge. D1 asked for 68.31 um and the
