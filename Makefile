@@ -266,6 +266,14 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 	  > $(HANDOFF_CHECK)/model_shift.txt; then \
 	  echo "FAIL  the model with a raised hold figure passed"; failed=1; \
 	else grep 'FAIL' $(HANDOFF_CHECK)/model_shift.txt; grep -q 'FAIL  model SS s_axi_bready hold' $(HANDOFF_CHECK)/model_shift.txt || failed=1; fi; \
+	python3 tests/cases/handoff_model_shift.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/internal_shift \
+	  --file netlist_SS_shift.tsv --key internal_setup --shift 30 || failed=1; \
+	if $(READBACK) timing --signoff $(HANDOFF_SIGNOFF) --results $(HANDOFF_CHECK)/internal_shift --corners $(READBACK_CORNERS) \
+	  --modes $(READBACK_MODES) --ports $(foreach port,$(READBACK_PORTS),'$(port)') --tolerance $(READBACK_TOLERANCE) \
+	  > $(HANDOFF_CHECK)/internal_shift.txt; then \
+	  echo "FAIL  the shift results with a raised setup figure between cells passed"; failed=1; \
+	else grep 'FAIL' $(HANDOFF_CHECK)/internal_shift.txt; \
+	  grep -q 'FAIL  netlist SS shift setup WNS between cells' $(HANDOFF_CHECK)/internal_shift.txt || failed=1; fi; \
 	python3 tests/cases/handoff_moved_pin.py $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECK)/moved_pin.lef; \
 	if $(READBACK) abstract --lef $(HANDOFF_CHECK)/moved_pin.lef --def $(HANDOFF_DEF) > $(HANDOFF_CHECK)/moved_pin.txt; then \
 	  echo "FAIL  the abstract with a moved pin passed"; failed=1; \
@@ -281,7 +289,9 @@ handoff-check: $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MO
 # A session that stops leaves no complete result, which the summary above
 # reports, so its error is let pass here to reach that summary.
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
-# high, so the shift mode is timed by the router's timer (tools/README.rst).
+# high, so the shift mode is timed by the router's timer (tools/README.rst),
+# which gives port paths no reconvergence credit: its whole-netlist figure is
+# bounded by sign-off's, and its worst path between cells is compared.
 $(HANDOFF_CHECK)/netlist_%_func.tsv: FORCE
 	@mkdir -p $(@D)
 	-READBACK_KIND=netlist READBACK_MODE=func $(call READBACK_RUN,$*,$(STA_RUN))

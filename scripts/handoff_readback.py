@@ -425,6 +425,21 @@ def signoff_facts(folder, mode, corner):
     return references, ports, ends
 
 
+def signoff_internal(folder, mode, corner, check):
+    """Slacks of sign-off's endpoint paths that neither start nor end at a port."""
+    path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
+    slacks = []
+    if not os.path.exists(path):
+        return slacks
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "slack":
+            _, delay, _, to_port, slack, end, start = fields[:7]
+            if (delay == "max") == (check == "setup") and to_port == "0" and "/" in end and "/" in start:
+                slacks.append(float(slack) * 1000)
+    return slacks
+
+
 def prepare(args):
     report = Report("model inputs")
     ports = netlist_ports(args.netlist)
@@ -498,6 +513,15 @@ def timing(args):
         else:
             report.check(digest == args.def_digest, f"sign-off report is of this DEF (sha256 {digest[:12]})")
 
+    def bounded(label, readback, signoff):
+        if readback is None or signoff is None:
+            report.check(False, f"{label}: {readback} against {signoff}, not comparable")
+            return
+        difference = readback - signoff
+        ok = difference <= args.tolerance and (readback >= 0) == (signoff >= 0)
+        report.check(ok, f"{label}: {readback:+.1f} against {signoff:+.1f}, "
+                     f"difference {difference:+.1f} ps, at most {args.tolerance:+g} (no credit at ports)")
+
     def compare(label, readback, signoff):
         if readback is None or signoff is None:
             report.check(False, f"{label}: {readback} against {signoff}, not comparable")
@@ -521,8 +545,24 @@ def timing(args):
             report.check(lines == 0, f"netlist {corner} {mode}: check_setup reports {lines} lines")
             for check, key in (("setup", "setup_slack"), ("hold", "hold_slack")):
                 signoff = figures.get(f"{key}_{mode}_{corner}_ns")
-                compare(f"netlist {corner} {mode} {check} WNS", float(result[f"{check}_wns"][0][0]),
-                        None if signoff is None else signoff * 1000)
+                if mode == "func":
+                    compare(f"netlist {corner} {mode} {check} WNS", float(result[f"{check}_wns"][0][0]),
+                            None if signoff is None else signoff * 1000)
+                else:
+                    # Shift mode is timed by the router's timer, which gives a
+                    # port path no reconvergence credit: there the whole
+                    # netlist's figure may only read worse than sign-off's,
+                    # and the paths between cells must agree.
+                    bounded(f"netlist {corner} {mode} {check} WNS", float(result[f"{check}_wns"][0][0]),
+                            None if signoff is None else signoff * 1000)
+                    internal = signoff_internal(args.signoff, mode, corner, check)
+                    found = result.get(f"internal_{check}")
+                    compare(f"netlist {corner} {mode} {check} WNS between cells, ports left out",
+                            None if not found or found[0][0] == "none" else float(found[0][0]),
+                            min(internal) if internal else None)
+                    if found and found[0][0] != "none":
+                        report.note(f"netlist {corner} {mode} worst {check} between cells: "
+                                    f"{found[0][1]} to {found[0][2]}")
                 path = result[f"{check}_path"][0]
                 report.note(f"netlist {corner} {mode} worst {check}: {path[1]} to {path[2]}")
             for clock in result.get("clock", []):

@@ -98,6 +98,22 @@ if {$kind eq "netlist"} {
   record hold_wns [format %.2f [sta::worst_slack -min]]
   record_path setup_path [worst_path -path_delay max]
   record_path hold_path [worst_path -path_delay min]
+
+  # the worst path between two pins of cells, ports left out: each
+  # endpoint's worst path, as sign-off keeps it, the first that neither
+  # starts nor ends at a port
+  foreach {check side} {setup max hold min} {
+    set internal {}
+    foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      if {[string first / [get_full_name [get_property $path startpoint]]] >= 0
+          && [string first / [get_full_name [get_property $path endpoint]]] >= 0} {
+        set internal $path
+        break
+      }
+    }
+    record_path internal_$check $internal
+  }
   record endpoints [sta::endpoint_count]
 
   # clock arrival at the registers, early and late

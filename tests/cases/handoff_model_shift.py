@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the read-back's session results with one timing model figure raised,
-as a bad input for the comparison of the model with the netlist."""
+"""Copy the read-back's session results with one figure raised (by default
+one of the timing model's), as a bad input for the comparison."""
 
 import argparse
 import os
@@ -14,6 +14,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--key", default="port_hold/s_axi_bready")
+    parser.add_argument("--file", help="session result to change (default model_CORNER.tsv)")
     parser.add_argument("--shift", type=float, default=60.0, help="ps added to the slack")
     args = parser.parse_args()
 
@@ -22,7 +23,7 @@ def main():
         if name.endswith(".tsv"):
             shutil.copy(os.path.join(args.results, name), args.out)
 
-    path = os.path.join(args.out, f"model_{args.corner}.tsv")
+    path = os.path.join(args.out, args.file or f"model_{args.corner}.tsv")
     lines = open(path).read().splitlines()
     changed = 0
     for number, line in enumerate(lines):
@@ -35,7 +36,7 @@ def main():
         print(f"{path}: {changed} lines named {args.key}, expected 1")
         return 1
     open(path, "w").write("\n".join(lines) + "\n")
-    print(f"raised {args.key} of the {args.corner} model by {args.shift:g} ps")
+    print(f"raised {args.key} in {os.path.basename(path)} by {args.shift:g} ps")
     return 0
 
 
