@@ -195,6 +195,10 @@ S17    ``signoff run signoff/ft_node.toml --only bench,size,       6 checks pass
        ``93113ff``                                                 exceptions and timed endpoints keep their record
 S18    the same for ``signoff/ft_node_compact.toml`` on D4         6 checks passed, 20 figures recorded (power 69.40 mW,
                                                                    setup +25.8 ps, wire 472,275 um)
+K5     ``signoff run signoff/ft_node_compact.toml --only slack``   passed, setup +25.8 ps, hold +7.9 ps; then the read-back
+       with its own ``--out`` on D4 rebuilt at commit ``b00f4d6``  of D4's views against it with the check of commit
+       (final DEF ``52133687``), and ``make handoff-check`` on     ``41ed7ea``: passed; shift between cells +9,025.2 against
+       D4's views                                                  +9,025.8 ps (SS), +9,428.1 against +9,429.2 ps (FF)
 P1     ``make power-busy THREADS=8`` on E3's sign-off inputs of    workload 143.674 mW (-0.12% from S13's), busy 147.970 mW
        release run V4 (``POWER_BUSY_SIGNOFF``,
        ``POWER_BUSY_NETLIST``)
@@ -319,4 +323,6 @@ passes no clock edge through a clock gate whose test enable is held high, and
 that timer gives a port path no reconvergence credit. In D4 the worst shift
 path ends at an output port; in R12 it is internal and agreed within 0.7 ps.
 Every other comparison agreed within 1 ps. So the own checks ended 6 passed,
-1 failed, and V6 is no release.
+1 failed, and V6 is no release. Commit ``41ed7ea`` bounds the whole netlist's
+shift figure by sign-off's and compares the worst shift path between cells
+(run K5); no release run has been made with it.

@@ -80,16 +80,19 @@ the revision's record.
 `signoff/pending` is empty, and the design is flat, so no timing script
 across a hierarchy is needed.
 
-- Release 2.0 is not claimed. In run V6 both sign-off runs passed, with the
-  lock check among the passed, and `ft_node` passed all seven own checks,
-  but the derivative's read-back of its views (`compact-handoff-check`)
-  failed: in shift mode the router's timer, which times that mode in the
-  read-back, read the worst setup 27.9 ps (SS) and 15.0 ps (FF) below the
-  sign-off, beyond the check's 10 ps. The worst shift path there is an output
-  port path (`own_up` to `child3_in_credit[0]`), which that timer gives no
-  reconvergence credit; in R12 the worst shift path is internal and agreed
-  within 0.7 ps. The check, not the layout, needs the change, and a release
-  run after it.
+- Release 2.0 is not claimed. In run V6 (commit `59a1ca3`) both sign-off runs
+  passed, with the lock check among the passed, and `ft_node` passed all seven
+  own checks, but the derivative's read-back of its views
+  (`compact-handoff-check`) failed: the router's timer, which times shift mode
+  in the read-back, gives port paths no reconvergence credit, and D4's worst
+  shift setup path is an output port path (27.9 ps at SS and 15.0 ps at FF
+  below sign-off, tolerance 10 ps). Commit `41ed7ea` changed the check: in
+  shift mode the whole netlist's figure may only read worse than sign-off's,
+  and the worst path between cells (ports left out) is compared within the
+  tolerance. On D4 it now passes (run K5: setup between cells +9,025.2
+  against +9,025.8 ps at SS, hold equal), and a copy with that figure raised
+  by 30 ps fails. The release run of both targets from a clean clone has not
+  been made since.
 - Hold at FF is +8.7 ps in R12 and +7.9 ps in D4, against +10.2 and +10.6 ps
   in E3 and D3. The worst hold path of R12 is a link input
   (`child2_in_flit[63]`); the gated banks moved the register mean 16 to 19 ps
