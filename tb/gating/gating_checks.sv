@@ -8,6 +8,7 @@ package gating_check_pkg;
     longint open_cycles;
     longint closed_cycles;
     longint shift_cycles;
+    longint shift_enabled_cycles;
     longint unknown_cycles;
     longint failures;
 
@@ -19,6 +20,7 @@ package gating_check_pkg;
 
   clock_record records[$];
   longint failures;
+  bit reported;
 
   function automatic clock_record add(string group, string name);
     clock_record record;
@@ -67,12 +69,20 @@ package gating_check_pkg;
     longint kind_open [string];
     longint kind_closed [string];
     longint kind_shift [string];
+    longint bank_clocks [string];
+    longint bank_open [string];
+    longint bank_closed [string];
+    longint bank_shift [string];
+    longint bank_failures [string];
     longint gates;
     longint gates_open;
     longint gates_closed;
     longint sram_pins;
     longint sram_open;
     longint sram_closed;
+    longint banks;
+    longint banks_open;
+    longint banks_closed;
     longint shift;
     longint unknown;
     longint cycles;
@@ -86,6 +96,9 @@ package gating_check_pkg;
     sram_pins = 0;
     sram_open = 0;
     sram_closed = 0;
+    banks = 0;
+    banks_open = 0;
+    banks_closed = 0;
     shift = 0;
     unknown = 0;
     cycles = 0;
@@ -95,23 +108,41 @@ package gating_check_pkg;
       record = records[r];
       name = without_prefix(record.name, prefix);
       kind = kind_of(name);
-      if (!kind_clocks.exists(kind)) begin
-        kind_clocks[kind] = 0;
-        kind_open[kind] = 0;
-        kind_closed[kind] = 0;
-        kind_shift[kind] = 0;
+      if (record.group == "bank") begin
+        if (!bank_clocks.exists(kind)) begin
+          bank_clocks[kind] = 0;
+          bank_open[kind] = 0;
+          bank_closed[kind] = 0;
+          bank_shift[kind] = 0;
+          bank_failures[kind] = 0;
+        end
+        bank_clocks[kind] += 1;
+        bank_open[kind] += record.open_cycles;
+        bank_closed[kind] += record.closed_cycles;
+        bank_shift[kind] += record.shift_cycles;
+        bank_failures[kind] += record.failures;
+        banks++;
+        banks_open += record.open_cycles;
+        banks_closed += record.closed_cycles;
+      end else begin
+        if (!kind_clocks.exists(kind)) begin
+          kind_clocks[kind] = 0;
+          kind_open[kind] = 0;
+          kind_closed[kind] = 0;
+          kind_shift[kind] = 0;
+        end
+        kind_clocks[kind] += 1;
+        kind_open[kind] += record.open_cycles;
+        kind_closed[kind] += record.closed_cycles;
+        kind_shift[kind] += record.shift_cycles;
       end
-      kind_clocks[kind] += 1;
-      kind_open[kind] += record.open_cycles;
-      kind_closed[kind] += record.closed_cycles;
-      kind_shift[kind] += record.shift_cycles;
       if (record.group == "sram") begin
         sram_pins++;
         sram_open += record.open_cycles;
         sram_closed += record.closed_cycles;
         $display("gating sram %s open %0d closed %0d shift %0d failures %0d", name,
                  record.open_cycles, record.closed_cycles, record.shift_cycles, record.failures);
-      end else begin
+      end else if (record.group == "gate") begin
         gates++;
         gates_open += record.open_cycles;
         gates_closed += record.closed_cycles;
@@ -126,14 +157,19 @@ package gating_check_pkg;
       $display("gating kind %s clocks %0d open %0d closed %0d shift %0d", k, kind_clocks[k],
                kind_open[k], kind_closed[k], kind_shift[k]);
 
-    if (gates == 0 || sram_pins == 0) begin
+    foreach (bank_clocks[k])
+      $display("gating bank %s clocks %0d open %0d closed %0d shift %0d failures %0d", k, bank_clocks[k],
+               bank_open[k], bank_closed[k], bank_shift[k], bank_failures[k]);
+
+    if (gates == 0 || sram_pins == 0 || banks == 0) begin
       failures++;
-      $display("GATING FAIL (no clock gate or no SRAM wrapper was checked)");
+      $display("GATING FAIL (no clock gate, SRAM wrapper or bank condition was checked)");
     end
 
-    $display("GATING %s: %0d gates open %0d closed %0d, %0d SRAM clock pins open %0d closed %0d, %0d cycles, %0d in shift, %0d unknown, %0d failures",
+    $display("GATING %s: %0d gates open %0d closed %0d, %0d SRAM clock pins open %0d closed %0d, %0d bank conditions open %0d closed %0d, %0d cycles, %0d in shift, %0d unknown, %0d failures",
              failures == 0 ? "PASS" : "FAIL", gates, gates_open, gates_closed, sram_pins, sram_open,
-             sram_closed, cycles, shift, unknown, failures);
+             sram_closed, banks, banks_open, banks_closed, cycles, shift, unknown, failures);
+    reported = 1;
   endfunction
 
 endpackage
@@ -214,6 +250,7 @@ module gated_clock_check #(
       if (enable_at_edge | test_enable_at_edge) record.open_cycles++;
       else record.closed_cycles++;
       if (test_enable_at_edge) record.shift_cycles++;
+      if (test_enable_at_edge && enable_at_edge) record.shift_enabled_cycles++;
     end
     last_cycle_pulsed = rises > 0;
     rises = 0;
@@ -223,7 +260,8 @@ endmodule
 
 module gating_summary;
 
-  final gating_check_pkg::report(gating_check_pkg::parent($sformatf("%m")));
+  // a bench that judges the records itself reports before it ends
+  final if (!gating_check_pkg::reported) gating_check_pkg::report(gating_check_pkg::parent($sformatf("%m")));
 
 endmodule
 
@@ -257,5 +295,52 @@ bind sram_1r1w_128x64 gated_clock_check #(
   .test_enable (scan_en),
   .gated_clk   (u_macro.wclk)
 );
+
+// Each bank's clock is also held to the load condition built from the
+// signals of its own module, so an enable pin tied open at the gate is seen.
+`define BANK_CHECK(MODULE, INSTANCE, CLOCK, CONDITION) \
+  bind MODULE gated_clock_check #( \
+    .GROUP ("bank"), \
+    .PIN   (`"CLOCK`") \
+  ) INSTANCE ( \
+    .clk         (clk), \
+    .enable      (CONDITION), \
+    .test_enable (scan_en), \
+    .gated_clk   (CLOCK) \
+  );
+
+// crossbar input register and err marks
+`BANK_CHECK(input_unit, u_xbar_clk_check, xbar_clk, |req_valid)
+`BANK_CHECK(input_unit, u_err_clk_check, err_clk, |sram_write)
+
+// staging entries
+`BANK_CHECK(input_unit, u_stage_0_0_check, g_stage[0].g_entry[0].entry_clk, stage_in_valid[0] & stage_write_select[0][0])
+`BANK_CHECK(input_unit, u_stage_0_1_check, g_stage[0].g_entry[1].entry_clk, stage_in_valid[0] & stage_write_select[0][1])
+`BANK_CHECK(input_unit, u_stage_0_2_check, g_stage[0].g_entry[2].entry_clk, stage_in_valid[0] & stage_write_select[0][2])
+`BANK_CHECK(input_unit, u_stage_1_0_check, g_stage[1].g_entry[0].entry_clk, stage_in_valid[1] & stage_write_select[1][0])
+`BANK_CHECK(input_unit, u_stage_1_1_check, g_stage[1].g_entry[1].entry_clk, stage_in_valid[1] & stage_write_select[1][1])
+`BANK_CHECK(input_unit, u_stage_1_2_check, g_stage[1].g_entry[2].entry_clk, stage_in_valid[1] & stage_write_select[1][2])
+
+// Output queue entries are listed for OQ_DEPTH 4, the depth that the bench
+// builds. At another depth the build fails or the bank count differs.
+`BANK_CHECK(output_unit, u_entry_0_0_check, g_vc[0].g_entry[0].entry_clk, write && !write_vc && write_pointer[0][0])
+`BANK_CHECK(output_unit, u_entry_0_1_check, g_vc[0].g_entry[1].entry_clk, write && !write_vc && write_pointer[0][1])
+`BANK_CHECK(output_unit, u_entry_0_2_check, g_vc[0].g_entry[2].entry_clk, write && !write_vc && write_pointer[0][2])
+`BANK_CHECK(output_unit, u_entry_0_3_check, g_vc[0].g_entry[3].entry_clk, write && !write_vc && write_pointer[0][3])
+`BANK_CHECK(output_unit, u_entry_1_0_check, g_vc[1].g_entry[0].entry_clk, write && write_vc && write_pointer[1][0])
+`BANK_CHECK(output_unit, u_entry_1_1_check, g_vc[1].g_entry[1].entry_clk, write && write_vc && write_pointer[1][1])
+`BANK_CHECK(output_unit, u_entry_1_2_check, g_vc[1].g_entry[2].entry_clk, write && write_vc && write_pointer[1][2])
+`BANK_CHECK(output_unit, u_entry_1_3_check, g_vc[1].g_entry[3].entry_clk, write && write_vc && write_pointer[1][3])
+
+// counters
+`BANK_CHECK(output_unit, u_flit_0_check, g_count[0].flit_clk, !rst_n || flit_count_clear[0] || sent[0])
+`BANK_CHECK(output_unit, u_flit_1_check, g_count[1].flit_clk, !rst_n || flit_count_clear[1] || sent[1])
+`BANK_CHECK(output_unit, u_stall_0_check, g_count[0].stall_clk, !rst_n || stall_count_clear[0] || stall[0])
+`BANK_CHECK(output_unit, u_stall_1_check, g_count[1].stall_clk, !rst_n || stall_count_clear[1] || stall[1])
+
+// AXI4-Lite domain
+`BANK_CHECK(axi_clock_gate, u_axi_clk_check, axi_clk, axi_tick)
+
+`undef BANK_CHECK
 
 bind ft_node gating_summary u_gating_summary ();
