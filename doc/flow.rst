@@ -38,8 +38,8 @@ Step                      Check
 ``signoff-ci``            sign-off checks ``CI_SIGNOFF_ONLY`` (lock, design, bench,
                           coverage, mutants)
 ``xcheck``                four-state simulation from reset, and its bad case
-``gating-check``          the clock gate checks with every bench entry, and their three
-                          bad copies
+``gating-check``          the clock gate checks with every bench entry and in a shift
+                          run, and their seven bad copies
 ``lint``                  RTL lint
 ``count``                 synthesis, then the off-list count and SLVT share
 ``place``                 the layout flow through detailed placement

@@ -25,8 +25,8 @@ File                        Contents
                             AXI4-Lite master and monitor, the runs
 ``tb/reset_x_tb.sv``        module ``reset_x_tb``: the four-state reset check
 ``tb/bench.mk``             make targets ``bench`` and ``xcheck``
-``tb/gating/``              clock gate checks bound to the design, and make target
-                            ``gating-check``
+``tb/gating/``              clock gate checks bound to the design, the shift run
+                            ``gating_shift_tb``, and make target ``gating-check``
 ``tb/power/``               the run ``busy`` as a patch of the testbench, the SAIF dump
                             bound to it, and make target ``power-busy``
 ==========================  ==========================================================
@@ -545,34 +545,146 @@ Clock gate checks
 -----------------
 
 ``make gating-check`` builds the bench with ``tb/gating/gating_checks.sv``,
-whose assertions are bound to every ``clock_gate`` and every
-``sram_1r1w_128x64``, and runs the twelve entries of ``design.json``. The
-enable of each gate is taken as it stands at the end of the clock's low phase
-and judged half a cycle later, so the order of ``clk`` and the gated clock
-within one time step does not matter. A gate's clock must pulse exactly in the
-cycles whose enable or test enable is high, rise with ``clk`` and fall with
-it. Each SRAM macro's ``rclk`` and ``wclk`` must pulse exactly in the cycles
-with a read or a write (or while ``scan_en`` is high). Each run prints open
-and closed cycles by kind of gate and by SRAM pin, and the target fails unless
-every entry passes both the bench and the checks, 133 gates and 24 SRAM clock
-pins are seen, and every kind and every SRAM pin is open in some cycle and
-closed in another over the entries. The entries ``stall``, ``misroute``,
-``credit``, ``link_fail``, ``proto_error``, the completion entries,
-``random`` and ``core_reset`` read and write the SRAMs; ``workload``, ``axi``
-and ``axi_reset`` do not.
+whose assertions are bound to every ``clock_gate``, every
+``sram_1r1w_128x64`` and every module that holds a gated bank, and runs the
+twelve entries of ``design.json``. The enable of each gate is taken as it
+stands at the end of the clock's low phase and judged half a cycle later, so
+the order of ``clk`` and the gated clock within one time step does not
+matter. A gate's clock must pulse exactly in the cycles whose enable or test
+enable is high, rise with ``clk`` and fall with it. Each SRAM macro's ``rclk``
+and ``wclk`` must pulse exactly in the cycles with a read or a write (or while
+``scan_en`` is high).
 
-The same target builds three changed copies and requires the checks to fail on
-each: an SRAM gate held open (the bench alone passes on it, because only power
-changes), every gate held open one cycle after its enable falls, and every
-gate as a bare AND without its latch. All twelve entries with the checks take
-about 7 s in Verilator.
+The gate check alone cannot show a wrong enable, because it reads the gate's
+own enable pin. Every gated bank other than an SRAM is therefore checked a
+second time, against its load condition from the specification's gating plan.
+The condition is built from the signals of the module that holds the bank, and
+the module's ``scan_en`` is the test enable. The rules of the gate check apply
+unchanged.
 
-The checks hold each gate to its own enable, so only the SRAM gates are held
-to an independent condition. A crossbar input gate tied open passes both the
-bench and the checks (run by hand on ``workload``, ``stall`` and
-``random``); it costs only power. ``scan_en`` stays low in every entry, so the
-shift half of the checks has never run. Unknown enables, which only a
-four-state simulator shows, are counted and not failed.
+=======================  ===========================================  ======  =================================================
+Bank                     Clock checked                                Clocks  Condition
+=======================  ===========================================  ======  =================================================
+crossbar input register  ``u_input.xbar_clk``                         6       ``|req_valid``
+``err`` marks            ``u_input.err_clk``                          6       ``|sram_write``
+staging entry            ``u_input.g_stage[v].g_entry[e].entry_clk``  36      ``stage_in_valid[v] & stage_write_select[v][e]``
+output queue entry       ``u_output.g_vc[v].g_entry[e].entry_clk``    48      ``write && write_vc == v && write_pointer[v][e]``
+``FLIT_COUNT``           ``u_output.g_count[v].flit_clk``             12      ``!rst_n || flit_count_clear[v] || sent[v]``
+``STALL_COUNT``          ``u_output.g_count[v].stall_clk``            12      ``!rst_n || stall_count_clear[v] || stall[v]``
+AXI4-Lite domain         ``u_axi_clock_gate.axi_clk``                 1       ``axi_tick``
+=======================  ===========================================  ======  =================================================
+
+These 121 bank conditions cover every gate of the plan except the twelve SRAM
+gates, whose macro pins are held to the access instead. The output queue
+entries are listed for the built depth of 4. At another depth the build fails
+or the count differs.
+
+Each run prints open and closed cycles by kind of gate, by SRAM pin and by
+kind of bank. The target fails unless every entry passes both the bench and
+the checks, 133 gates, 24 SRAM clock pins and 121 bank conditions are seen,
+and every kind of gate, every SRAM pin and every kind of bank is open in some
+cycle and closed in another over the entries. The entries ``stall``,
+``upport``, ``misroute``, ``credit``, ``link_fail``, ``proto_error``, the
+completion entries, ``random`` and ``core_reset`` read and write the SRAMs.
+``workload``, ``axi`` and ``axi_reset`` do not.
+
+Shift run
+~~~~~~~~~
+
+No bench entry raises ``scan_en``, so the target also builds
+``tb/gating/shift_tb.sv`` (module ``gating_shift_tb``) with the same checks
+bound, in ``build/gating/shift``. The run holds both resets low for 16 core
+cycles with ``axi_phase`` toggling, releases them together at an AXI4-Lite
+edge and runs 20 functional cycles. It stops the AXI4-Lite clock, with
+``axi_phase`` low, four cycles before ``scan_en`` rises, holds ``scan_en``
+high for 50 cycles at the shift period of 10 ns, then lowers it, restarts the
+AXI4-Lite clock and ends after 20 more functional cycles. The links stay down
+with their inputs at 0 and the AXI4-Lite port is idle, so no functional enable
+is high in shift and the clocks pass on the test enable alone. The run changes
+its pins at falling edges of ``clk``, because the simulator treats a
+non-blocking write in an initial block as a blocking one.
+
+The run passes when each of the 278 checked clocks (133 gates, 24 SRAM clock
+pins, 121 bank conditions) counted exactly 50 shift cycles, with its
+functional enable low in all of them, and no check failed. It prints
+``SHIFT PASS`` or ``SHIFT FAIL`` and exits with status 1 on a failure. The
+target requires exit status 0, the line ``SHIFT PASS``, no failure line, and
+the three counts in the checks' summary line. The rule on the functional
+enable was seen to fail once, by hand, on a copy of the run that stops the
+AXI4-Lite clock in the same cycle as ``scan_en`` rises (``axi_tick`` high in
+one shift cycle).
+
+Bad copies
+~~~~~~~~~~
+
+The target builds changed copies of the RTL with ``sed`` and fails unless the
+``sed`` is seen to change the file and the checks fail on the copy as below.
+
+============================  ================================================  ==============================================
+Copy                          Change                                            Required result
+============================  ================================================  ==============================================
+``sram_gate_open``            SRAM wrapper's gate enable tied to 1              bench passes every entry, checks fail on a
+                                                                                macro's ``rclk`` or ``wclk``
+``gate_held_open``            every gate open one cycle after its enable falls  checks fail with a pulse at enable 0
+``gate_without_latch``        every gate a bare AND without its latch           checks fail with a pulse that falls apart
+                                                                                from ``clk``
+``xbar_gate_open``            ``u_xbar_clock_gate`` enable tied to 1            bench passes every entry, checks fail on
+                                                                                ``xbar_clk``
+``err_gate_open``             ``u_err_clock_gate`` enable tied to 1             bench passes every entry, checks fail on
+                                                                                ``err_clk``
+``bank_gates_open``           enables of the staging, output queue, counter     checks fail, with failures in each of these
+                              and AXI4-Lite gates tied to 1                     kinds of bank
+``gate_without_test_enable``  ``clock_gate`` passes 0 to the cell's ``SE``      shift run exits 1 with ``SHIFT FAIL`` and a
+                                                                                clock without a pulse at test enable 1
+============================  ================================================  ==============================================
+
+An SRAM, crossbar input or ``err`` mark gate held open changes only power, so
+the bench alone passes on those copies. On ``xbar_gate_open`` and
+``err_gate_open`` every failure is a bank condition of the gate that was
+changed, and their number equals the closed cycles of that clock on the
+design (403,874 for ``xbar_clk`` and 495,532 for ``err_clk`` over the
+entries). The gates' own checks and the SRAM checks pass on both, since the
+tied enable pin is what they read. The twelve entries were not run on
+``gate_without_test_enable``.
+
+Run times
+~~~~~~~~~
+
+Measured with ``make gating-check THREADS=4`` in Verilator 5.046, on a
+machine shared with other jobs, so the times vary from run to run.
+
+======================================================  ==================
+Step                                                    Time
+======================================================  ==================
+twelve entries on the design, before the bank checks    6.9 s
+twelve entries on the design, with them                 8.6 to 9.7 s
+twelve entries on a bad copy                            10 to 32 s
+shift run                                               27 ms
+build of the testbench with the checks                  26 to 31 s
+build of the shift run                                  24 s
+whole target from an empty ``build/gating``, before     2 min 12 s
+whole target from an empty ``build/gating``, now        6 min 8 s
+======================================================  ==================
+
+Most of the time goes into the nine builds.
+
+Not checked
+~~~~~~~~~~~
+
+The bank conditions are the same expressions as the gates' enables in the
+RTL. They catch an enable pin that is tied or wired to the wrong signal, but
+not a fault in the module's own logic that drives both the condition and the
+enable. Whether the plan's condition is the right one for the bank, so that no
+needed load is dropped, rests on the bench entries, where a lost load shows as
+a wrong flit.
+
+The shift run checks the clocks only. The RTL has no scan flops, so shifting
+through the chains is checked on the netlist by ``make scan-sim``. Only one
+shift run is made, with quiet links and every functional enable low, and
+``scan_en`` changes only while ``clk`` is low. The checks run on the RTL, with zero
+delays, so the setup of a gate's enable is left to the layout's timing.
+Unknown enables, which only a four-state simulator shows, are counted and not
+failed.
 
 Power runs
 ----------
