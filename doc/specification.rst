@@ -444,8 +444,13 @@ gate wrapper: the SRAM clock pulses in every cycle with a read or a write and
 in no other, and each gate's clock pulses exactly in the cycles whose enable
 is high (or while ``scan_en`` is high), with no pulse apart from ``clk``. It
 runs with the testbench's entries, and fails on a copy whose SRAM gate stays
-open. The gate check holds a gate to its own enable, so a crossbar input gate
-that stays open is seen by neither.
+open. Because that check holds a gate to its own enable, a second check holds
+the clock of every bank to the load condition of its own module (a request
+for the crossbar input register, a write for the staging entries and the
+``err`` marks, a queue write for an output queue entry), so a bank gate that
+stays open fails it. A shift run of its own holds ``scan_en`` high for 50
+cycles and requires every gate and both pins of every SRAM to pass the clock
+in each of them.
 
 Budgets
 -------

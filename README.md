@@ -71,7 +71,7 @@ the revision's record.
 | Outline and pins | `ft_node`: frozen, 230.094 x 115.020 um, with E3's pins and pin order; `ft_node_compact`: 2:1, at most 21,300 um2 | kept, pin table equal to E3's (own check `check-pins`), 53.6% utilization after routing (V6) | 206.280 x 103.140 um (21,276 um2), 66.9% utilization after routing (S18) |
 | Signal layers | M1 to M7 | M2 to M7 used (V6) | M2 to M7 used (S18) |
 | Equivalence | final netlist equal to the RTL | equal (V6) | equal (D4, `make compact-equiv`) |
-| Clock gates | every gate passes the clock in shift, SRAM clock only in access cycles | `make gating-check` passes on the RTL and fails on three bad copies (CI at `eb6ca7e`) | the same RTL |
+| Clock gates | every gate passes the clock in shift, SRAM clock only in access cycles | `make gating-check` passes on the RTL, each bank also held to its load condition, and in a 50-cycle shift run, and fails on seven bad copies (run at `dd58da9`) | the same RTL |
 | Coverage | 90% of lines and branches | 100% and 100% (V6) | 100% and 100% (V6) |
 | Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (V6) | 28 of 30, 20 of 20 (V6) |
 
@@ -101,9 +101,11 @@ across a hierarchy is needed.
   instead of 50 ps, within the tree stage's 20 ps tolerance, and their inputs
   take 89 hold buffers.
 - The SRAM clock gate held open is a mutant that the testbench cannot see
-  (one of the two survivors in V6). `make gating-check` fails on it; a
-  crossbar input gate held open is seen by neither, and only costs power.
-  `scan_en` is never high in the gating checks' runs.
+  (one of the two survivors in V6), and so are the crossbar input and `err`
+  mark gates held open. `make gating-check` fails on each, but its bank
+  conditions are built from the same signals as the gates' enables, so a
+  fault in that shared logic passes it. Its shift run has quiet links only,
+  and scan shift through the chains is simulated on the netlist alone.
 - The gated banks were not proved equivalent to release 1.2's RTL; each
   netlist is proved equal to revision 2's RTL.
 - The static drop was signed off on the workload run only, where no SRAM is
@@ -164,7 +166,7 @@ floorplan.
 |---|---|
 | `make synth`, `make place`, `make gds` | synthesized netlist, placed design, routed design through the ECO stage and its GDS |
 | `make bench`, `make xcheck`, `make scan-sim` | the 12 testbench entries, the four-state simulation from reset, scan shift through every chain |
-| `make gating-check` | the testbench entries with assertions bound to every clock gate and SRAM wrapper, and three bad copies that must fail them |
+| `make gating-check` | the testbench entries with assertions bound to every clock gate, SRAM wrapper and gated bank, a shift run, and seven bad copies that must fail them |
 | `make model` | Murphi models of the link protocol (with the output queue's stale flags) and the allocator pipeline (not in CI) |
 | `make clock-report`, `make hold-buffers`, `make instances` | clock insertion and skew, hold buffers and instances by class |
 | `make handoff`, `make handoff-check`, `make check-pins` | `ft_node`'s hand-off views in `build/handoff`, their read-back, and the pin table and outline against E3's |
