@@ -11,8 +11,9 @@ structure, clocks and budgets in the specification (*Fat-tree switch node
 specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
-From release 2.0 on, chip integration takes layout R12 and its views, and for
-the compact derivative layout D4 (section `Compact derivative`_). Both are
+From release 2.0 on (commit ``702ccb0``, release run V7), chip integration
+takes layout R12 and its views, and for the compact derivative layout D4
+(section `Compact derivative`_). Both are
 built from revision 2 of the RTL, which holds the change of ECO S6 (a link
 drop discards every flit waiting in the port's output queues) and the clock
 gates of revision 2 (*Revision 2: clock gating* in the run records). R12
@@ -27,9 +28,10 @@ SIGNOFF_FLAGS=--release``), which rebuild them with the final DEFs of the
 release table in the README.
 
 Figures that depend on the layout are collected in one table under `Figures`_,
-each with the run that produced it. They are those of R12's release run V6
-and of the read-back of R12's views in that run (*Runs*, sections Check runs
-and Release runs).
+each with the run that produced it. They are those of R12's run V6 and of
+the read-back of R12's views in that run (*Runs*, sections Check runs and
+Release runs). Release run V7 rebuilt the same final DEFs of R12 and D4 and
+passed the same recorded figures.
 
 Views
 -----
@@ -406,7 +408,7 @@ constraints, and simulation of the hand-off netlist.
 Figures
 -------
 
-The figures are those of R12 in release run V6 at commit ``59a1ca3``: the
+The figures are those of R12 in run V6 at commit ``59a1ca3``: the
 whole sign-off run of ``make signoff``, which passed, and the read-back of
 R12's views that the same target runs after it (``make handoff-check``, with
 V6's sign-off run as reference, the hand-off constraints of each corner, the
@@ -504,7 +506,10 @@ The derivative's figures are those of D4 in run V6 at commit ``59a1ca3``
 (``make compact-signoff``), whose sign-off run passed. Its read-back agreed
 within 1 ps of sign-off except the worst setup in mode shift, which the
 router's timer read 27.9 ps (SS) and 15.0 ps (FF) low on an output port path
-(run records, Release runs). Times are in ps.
+(run records, Release runs). The read-back now bounds that figure from one
+side and compares the worst shift path between cells, which agreed within
+1.1 ps, and it passed in release run V7 at commit ``702ccb0``, on the same
+final DEF. Times are in ps.
 
 =============================================  ==============  =============  =============
 Figure                                         SS              FF             Source

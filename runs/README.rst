@@ -205,6 +205,12 @@ P1     ``make power-busy THREADS=8`` on E3's sign-off inputs of    workload 143.
 P2     the same on D3's inputs of V4                               workload 143.694 mW (-0.12%), busy 147.851 mW
 P3     the same on R12's inputs of S17                             workload 69.868 mW (-0.18%), busy 121.667 mW
 P4     the same on D4's inputs of S18                              workload 69.279 mW (-0.17%), busy 120.814 mW
+V7     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R12 (final DEF ``76bf85e7``): SIGNOFF PASS ft_node, 29
+       ``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--release``, passed, lock among them, record 25 of 25, own checks 7
+       on a clean clone of commit ``702ccb0`` beside the           passed, 0 failed; 39 minutes. D4 (final DEF
+       project's checkout, in an empty build folder                ``52133687``): SIGNOFF PASS ft_node_compact, 29 passed,
+                                                                   lock among them, record 25 of 25, own checks 7 passed,
+                                                                   0 failed; 43 minutes. Release 2.0
 =====  ==========================================================  ==========================================================
 
 Release runs
@@ -326,3 +332,28 @@ Every other comparison agreed within 1 ps. So the own checks ended 6 passed,
 1 failed, and V6 is no release. Commit ``41ed7ea`` bounds the whole netlist's
 shift figure by sign-off's and compares the worst shift path between cells
 (run K5); no release run has been made with it.
+
+V7 is the release run for 2.0, at commit ``702ccb0``, which holds that
+change, in a clean clone at ``/work/rel20`` beside the project's checkout,
+with an empty build folder. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+rebuilt R12 with the final DEF ``76bf85e7...``, passed its seven own checks
+and ended (39 minutes, layout included)::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--release`` then rebuilt D4
+with the final DEF ``52133687...``, passed its seven own checks and ended (43
+minutes, layout included)::
+
+  SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both runs passed the lock check, and the record check passed all 25 figures
+of each level against S17's and S18's records (setup +41.6 and +25.8 ps,
+hold +8.7 and +7.9 ps, power 69.99 and 69.40 mW). The derivative's read-back
+now passed in mode shift::
+
+  ok    netlist SS shift setup WNS: +5507.1 against +5534.9, difference -27.9 ps, at most +10 (no credit at ports)
+  ok    netlist SS shift setup WNS between cells, ports left out: +9025.2 against +9025.8, difference -0.6 ps
+
+The last checks to end, on the timing constraints and exceptions, ended 1,648
+and 1,642 s into the two sign-off runs. V7 is release 2.0.

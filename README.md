@@ -43,8 +43,10 @@ are listed in `tools/README.rst`.
 
 The figures of R12 and D4 come from run V6 at commit `59a1ca3` (`make
 signoff` and `make compact-signoff`, both `--release`, from a clean clone),
-whose final DEFs are those of the layout runs, and from the runs named in each cell
-(`runs/revision2.rst`, `runs/README.rst`). The recorded figures are in
+whose final DEFs are those of the layout runs, and from the runs named in each
+cell (`runs/revision2.rst`, `runs/README.rst`). Release run V7 at commit
+`702ccb0` rebuilt the same final DEFs, and its record check passed all 25
+figures of each level again. The recorded figures are in
 `runs/signoff.csv`. An *estimate* rests on the SRAM's typical-only timing view
 (paths through a macro, timed with a 10% derate) or on the SRAM power of the
 limits. E3's and D3's figures, against which the revision is compared, are in
@@ -80,19 +82,6 @@ the revision's record.
 `signoff/pending` is empty, and the design is flat, so no timing script
 across a hierarchy is needed.
 
-- Release 2.0 is not claimed. In run V6 (commit `59a1ca3`) both sign-off runs
-  passed, with the lock check among the passed, and `ft_node` passed all seven
-  own checks, but the derivative's read-back of its views
-  (`compact-handoff-check`) failed: the router's timer, which times shift mode
-  in the read-back, gives port paths no reconvergence credit, and D4's worst
-  shift setup path is an output port path (27.9 ps at SS and 15.0 ps at FF
-  below sign-off, tolerance 10 ps). Commit `41ed7ea` changed the check: in
-  shift mode the whole netlist's figure may only read worse than sign-off's,
-  and the worst path between cells (ports left out) is compared within the
-  tolerance. On D4 it now passes (run K5: setup between cells +9,025.2
-  against +9,025.8 ps at SS, hold equal), and a copy with that figure raised
-  by 30 ps fails. The release run of both targets from a clean clone has not
-  been made since.
 - Hold at FF is +8.7 ps in R12 and +7.9 ps in D4, against +10.2 and +10.6 ps
   in E3 and D3. The worst hold path of R12 is a link input
   (`child2_in_flit[63]`); the gated banks moved the register mean 16 to 19 ps
@@ -115,6 +104,12 @@ across a hierarchy is needed.
   then read up to two below the interface's rule. This cannot occur at depth
   4. No bench run places a flit behind stale entries through the whole node;
   the link model of `make model` covers it with 3 and 4 queue entries.
+- The read-back of the hand-off views times mode shift with the router's
+  timer, because OpenSTA passes no clock edge through a clock gate whose test
+  enable is held high, and that timer gives port paths no reconvergence
+  credit. So in mode shift the whole netlist's figure is only bounded by
+  sign-off's from one side (D4 reads 27.9 ps low at SS), and only the worst
+  path between cells is compared within the 10 ps tolerance.
 - The timing models read the AXI4-Lite inputs without the reconvergence
   credit that sign-off gives (38 ps low at SS, 21 ps at FF, the safe side)
   but `s_axi_wready` with it. The cause was not found.
@@ -141,7 +136,8 @@ empty build folder with nothing in `signoff/pending`. From 2.0 on the run is
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` followed by `make
 compact-signoff` with the same options, in a clone beside the project's own
 checkout, so that the locked limits are found. V1 and V2, the first tries for
-1.1, and V5, the first try for 2.0, were no releases (`runs/README.rst`).
+1.1, and V5 and V6, the first tries for 2.0, were no releases
+(`runs/README.rst`).
 
 | Release | Commit | Layouts | Release run | Verdict |
 |---|---|---|---|---|
@@ -149,6 +145,7 @@ checkout, so that the locked limits are found. V1 and V2, the first tries for
 | 1.1 | `8c84525` | R10, E3 | V3 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
 | 1.2 | `a57aa32` | R10, E3, D3 (`ft_node_compact`) | V4 | `SIGNOFF PASS ft_node_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
 | 2.0, not claimed | `59a1ca3` | R12 (final DEF `76bf85e7`), D4 (`52133687`) | V6 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; `SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 6 passed, 1 failed (`compact-handoff-check`) |
+| 2.0 | `702ccb0` | R12 (final DEF `76bf85e7`), D4 (`52133687`) | V7 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; `SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; lock passed in both |
 
 ## Use
 
