@@ -256,6 +256,11 @@ proc check_constraints {report {excused {}}} {
     if {$excused ne "" && [string match $excused $item]} {
       continue
     }
+
+    # spare flops have their clock tied low
+    if {[string match "*unclocked*" $section] && [string match spare_*/CLK $item]} {
+      continue
+    }
     if {$faults < 20} {
       puts stderr "$section $item"
     }

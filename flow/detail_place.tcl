@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_scan_stitch
+load_stage 6_spare_cells
 read_constraints
 source $platform_dir/setRC.tcl
 check_constraints $out_dir/reports/7_check_setup.rpt
@@ -14,6 +14,30 @@ unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# The pins that a metal-only change joins to the spare gates at the AXI4-Lite
+# pins get strong port buffers: the path from s_axi_aresetn to a handshake
+# output has about 130 ps at SS once the OCV of the clock's latency is taken,
+# and BUFx2 buffers at both ends left it 9 ps short at sign-off. The output
+# buffers are held against later sizing. The reset's is not, because hold
+# repair then put its buffer ahead of it, on the new path.
+set port_master [[ord::get_db] findMaster $spare_port_buffer]
+foreach name $spare_pins {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    fail "port $name has no buffer of its own"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    fail "port $name is joined to [[$buffer getMaster] getName], not to a buffer"
+  }
+  $buffer swapMaster $port_master
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $buffer setDoNotTouch 1
+  }
+}
 detailed_placement
 
 # setup repair on placed wires

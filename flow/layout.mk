@@ -21,13 +21,14 @@ define layout_run
 	$(LAYOUT_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(LAYOUT)/logs/$(notdir $(basename $(1))).log
 endef
 
-.PHONY: floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route final gds check-layout layout-image final-image
+.PHONY: floorplan pdn tapcell scan-swap place-global scan-stitch spare-cells place cts post-cts global-route route final gds check-layout layout-image final-image
 floorplan: $(LAYOUT)/1_floorplan.def
 pdn: $(LAYOUT)/2_pdn.def
 tapcell: $(LAYOUT)/3_tapcell.def
 scan-swap: $(LAYOUT)/4_scan_swap.def
 place-global: $(LAYOUT)/5_global_place.def
 scan-stitch: $(LAYOUT)/6_scan_stitch.def
+spare-cells: $(LAYOUT)/6_spare_cells.def
 place: $(PLACED_DEF)
 cts: $(LAYOUT)/8_cts.def
 post-cts: $(LAYOUT)/9_post_cts.def
@@ -78,9 +79,16 @@ $(LAYOUT_STAMPS)/layout_6.sha: $(LAYOUT)/5_global_place.def FORCE
 $(LAYOUT)/6_scan_stitch.odb $(LAYOUT)/6_scan_stitch.def $(LAYOUT)/scan_chains_placed.txt &: $(LAYOUT_STAMPS)/layout_6.sha
 	$(call layout_run,flow/scan_stitch.tcl)
 
+# spare cells, fixed from here on
+$(LAYOUT_STAMPS)/layout_6s.sha: $(LAYOUT)/6_scan_stitch.def FORCE
+	$(call layout_stamp,flow/spare_cells.tcl,$(LAYOUT)/6_scan_stitch.def $(CELLS)/dont_use.txt)
+
+$(LAYOUT)/6_spare_cells.odb $(LAYOUT)/6_spare_cells.def $(LAYOUT)/spare_cells.txt &: $(LAYOUT_STAMPS)/layout_6s.sha
+	$(call layout_run,flow/spare_cells.tcl)
+
 # detailed placement and placed timing
-$(LAYOUT_STAMPS)/layout_7.sha: $(LAYOUT)/6_scan_stitch.def FORCE
-	$(call layout_stamp,flow/detail_place.tcl,$(LAYOUT)/6_scan_stitch.def $(SDC_FUNC))
+$(LAYOUT_STAMPS)/layout_7.sha: $(LAYOUT)/6_spare_cells.def FORCE
+	$(call layout_stamp,flow/detail_place.tcl,$(LAYOUT)/6_spare_cells.def $(SDC_FUNC))
 
 $(LAYOUT)/$(TOP)_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_STAMPS)/layout_7.sha
 	$(call layout_run,flow/detail_place.tcl)
@@ -142,7 +150,7 @@ layout-image: $(PLACED_DEF)
 	python3 scripts/layout_image.py $(PLACED_DEF) $(LAYOUT)/$(TOP)_placed.png
 
 final-image: $(FINAL_DEF)
-	python3 scripts/layout_image.py --power $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.png
+	python3 scripts/layout_image.py --power --mark spare_ $(FINAL_DEF) $(LAYOUT)/$(TOP)_final.png
 
 # Clock insertion delay and skew by group, each corner in a session of its
 # own, on the final database (make final clock-report). CLOCK_DB and
@@ -187,3 +195,22 @@ check-hold-buffers:
 	if HOLD_REPORT_DB=$(LAYOUT)/$(TOP)_placed.odb HOLD_REPORT_OUT=$(LAYOUT)/reports/hold_buffers_placed.rpt \
 	    $(LAYOUT_ENV) $(PNR_RUN) scripts/hold_buffers.tcl > $(LAYOUT)/logs/hold_buffers_placed.log 2>&1; then exit 1; fi
 	grep "layout check failed: no hold buffer" $(LAYOUT)/logs/hold_buffers_placed.log
+
+# spare cells of a DEF against the spare cell stage's list, and once on a
+# copy with one spare moved and joined to the design
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_LIST ?= $(LAYOUT)/spare_cells.txt
+SPARES_USED ?=
+SPARES_CHECK ?= $(LAYOUT)/check_spares
+
+.PHONY: check-spares
+check-spares: $(SPARES_DEF) $(SPARES_LIST)
+	mkdir -p $(SPARES_CHECK)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --spares $(SPARES_LIST) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(SPARES_CHECK)/spares.txt
+	python3 tests/cases/spare_faults.py $(SPARES_DEF) $(SPARES_CHECK)/bad.def
+	if python3 scripts/check_spares.py --def $(SPARES_CHECK)/bad.def --spares $(SPARES_LIST) \
+	    > $(SPARES_CHECK)/bad.txt; then exit 1; fi
+	grep -q "moved from" $(SPARES_CHECK)/bad.txt
+	grep -q "is connected" $(SPARES_CHECK)/bad.txt
+	rm $(SPARES_CHECK)/bad.def

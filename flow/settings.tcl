@@ -98,6 +98,23 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# spare cells after global placement, RVT, inputs on the group's tie cell;
+# the kit has no multiplexer, so the AO22 with an inverter stands in. The
+# share counts the unfixed cells at that stage, which the later repairs
+# raise by about a fifth, so the routed layout holds about 1% spares.
+set spare_mix {
+  TIELOx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_share 0.012
+set spare_pins {s_axi_aresetn s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}
+set spare_pin_extra {AND2x2_ASAP7_75t_R 1}
+set spare_port_buffer BUFx4f_ASAP7_75t_L
+set spare_pin_cluster 8.0
+set spare_search 15.0
+set spare_macro_clearance 2.0
+
 # placement
 set place_density 0.62
 set place_pad 0
@@ -141,6 +158,12 @@ set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_slew_margin 5
 set eco_cap_margin 5
+
+# metal-only ECO M1 on spare AND gates, within reach of the AXI4-Lite pins
+set eco_m1_gate AND2x2_ASAP7_75t_R
+set eco_m1_reset s_axi_aresetn
+set eco_m1_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}
+set eco_m1_reach 20.0
 
 # a trial with other margins takes them from the environment
 foreach {name variable} {

@@ -7,6 +7,7 @@ import sys
 # name prefixes that the layout flow gives its cells, first match wins
 CLASSES = [
     ("fill", r"FILLER|DECAP"),
+    ("spare cells", r"spare_"),
     ("taps", r"TAP_"),
     ("clock tree", r"clkbuf_|sram_tap_|sram_clock_|clk_"),
     ("hold buffers", r"hold\d|eco_hold"),
@@ -43,11 +44,15 @@ def main():
             counts["logic from synthesis"] += 1
     total = sum(counts.values())
     fill = counts["fill"]
+    spares = counts["spare cells"]
     order = ["logic from synthesis", "timing and slew repair", "clock tree", "hold buffers",
-             "port buffers", "gates of ECO S6", "taps", "macros", "fill"]
+             "port buffers", "gates of ECO S6", "taps", "macros"]
     print(f"{'class':<24} {'instances':>10}")
     for cls in order:
         print(f"{cls:<24} {counts[cls]:>10}")
+    print(f"{'design, all but fill':<24} {total - fill - spares:>10}")
+    print(f"{'spare cells':<24} {spares:>10}")
+    print(f"{'fill':<24} {fill:>10}")
     print(f"{'all but fill':<24} {total - fill:>10}")
     print(f"{'all':<24} {total:>10}")
     return 0
