@@ -55,7 +55,7 @@ endef
 FORCE:
 
 -include flow/layout.mk
--include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk tb/power/power_busy.mk model/model.mk
+-include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk tb/power/power_busy.mk model/model.mk eco/m1.mk
 
 # approved cell list
 .PHONY: cells
@@ -124,6 +124,11 @@ check-scripts: $(CELLS)/approved.txt
 	if python3 scripts/instance_classes.py tests/cases/off_list_cell.v > $(CELLS)/instance_classes.txt; then exit 1; fi
 	grep -q "FAIL: no COMPONENTS" $(CELLS)/instance_classes.txt
 
+# spare cells of the placed design, and once on a bad copy
+.PHONY: check-spares-placed
+check-spares-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(PLACED_DEF) SPARES_CHECK=$(LAYOUT)/check_spares_placed
+
 .PHONY: lint
 lint:
 	$(LINT_RUN) $(LINT_MODELS) --top $(TOP) $(RTL_FILES)
@@ -132,7 +137,7 @@ lint:
 # Every step runs, also after a failure, so that one landing shows all misses.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci xcheck gating-check lint count place scan-sim equiv check-equiv early check-layout \
-  check-scripts compact-early compact-check-layout
+  check-spares-placed check-scripts compact-early compact-check-layout
 CI := $(BUILD)/ci
 
 .PHONY: ci signoff-ci
@@ -313,7 +318,7 @@ $(HANDOFF_CHECK)/prepare.txt: FORCE
 # sign-off of the routed design: the project's own checks, then the whole
 # sign-off run in both modes at every corner
 FINAL_NETLIST := $(LAYOUT)/$(TOP)_final.v
-SIGNOFF_OWN := count-final scan-sim-final check-final instances check-pins
+SIGNOFF_OWN := count-final scan-sim-final check-final instances check-pins check-spares
 # the read-back and the power bounds read the sign-off run, so they come after it
 SIGNOFF_OWN_AFTER := handoff-check power-check
 SO := $(BUILD)/signoff_steps
@@ -376,7 +381,8 @@ POWER_BOUNDS := --bound total=90 --bound sram=6.5 --bound logic=25
 POWER_ENV = POWER_DB=$(POWER_DIR)/layout/final.odb POWER_SPEF=$(POWER_DIR)/parasitics/TT.spef \
   POWER_PORTS_SDC=$(POWER_DIR)/power/ports.sdc POWER_ACTIVITY=$(POWER_DIR)/activity/activity.tcl \
   POWER_MACRO_LIB=$(POWER_DIR)/power/macro0.lib POWER_OUT=$(POWER_CHECK)
-POWER_SPLIT = python3 scripts/power_groups.py --reports $(POWER_CHECK) --limits signoff/$(POWER_NAME).limits.toml \
+POWER_LIMITS ?= signoff/$(POWER_NAME).limits.toml
+POWER_SPLIT = python3 scripts/power_groups.py --reports $(POWER_CHECK) --limits $(POWER_LIMITS) \
   --report $(POWER_DIR)/report.json
 
 .PHONY: power-check
@@ -395,11 +401,11 @@ PIN_REFERENCE := runs/reference/ft_node_e3_pins.csv
 .PHONY: check-pins
 check-pins: $(HANDOFF)/$(TOP)_pins.csv $(HANDOFF)/$(TOP).lef $(FINAL_DEF)
 	python3 scripts/check_pins.py --reference $(PIN_REFERENCE) --pins $(HANDOFF)/$(TOP)_pins.csv \
-	  --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF)
+	  --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF_DEF)
 	mkdir -p $(BUILD)/check_pins
 	awk -F, -v OFS=, 'NR == 100 { $$6 = $$6 + 0.144 } 1' $(HANDOFF)/$(TOP)_pins.csv > $(BUILD)/check_pins/moved.csv
 	if python3 scripts/check_pins.py --reference $(PIN_REFERENCE) --pins $(BUILD)/check_pins/moved.csv \
-	  --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) > $(BUILD)/check_pins/moved.txt; then exit 1; fi
+	  --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF_DEF) > $(BUILD)/check_pins/moved.txt; then exit 1; fi
 	grep -q 'FAIL  1 of 1783 rows differ' $(BUILD)/check_pins/moved.txt
 
 # power of the sign-off's power run, by group (reads the sign-off folder)
@@ -424,7 +430,7 @@ COMPACT_SETTINGS := flow/settings_compact.tcl
 COMPACT_NETLIST := $(SYNTH_NETLIST)
 COMPACT_VARS := LAYOUT=$(COMPACT_LAYOUT) LAYOUT_STAMPS=$(COMPACT)/stamps LAYOUT_NETLIST=$(COMPACT_NETLIST) \
   LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
-COMPACT_STAGES := floorplan pdn tapcell scan-swap place-global scan-stitch place cts post-cts global-route route \
+COMPACT_STAGES := floorplan pdn tapcell scan-swap place-global scan-stitch spare-cells place cts post-cts global-route route \
   final gds layout-image final-image clock-report hold-buffers
 COMPACT_DEF := $(COMPACT_LAYOUT)/$(TOP)_final.def
 COMPACT_FINAL_NETLIST := $(COMPACT_LAYOUT)/$(TOP)_final.v
@@ -463,9 +469,12 @@ compact-handoff-check:
 # sign-off of the derivative: its own checks, then its whole sign-off run;
 # the target fails on either, after the run
 COMPACT_SO := $(COMPACT)/signoff_steps
-COMPACT_OWN := compact-count compact-scan-sim compact-check compact-instances compact-equiv
+COMPACT_OWN := compact-count compact-scan-sim compact-check compact-instances compact-equiv compact-spares
 COMPACT_OWN_AFTER := compact-handoff-check compact-power-check
-.PHONY: compact-signoff compact-count compact-scan-sim compact-check compact-instances compact-equiv compact-power-check
+.PHONY: compact-signoff compact-count compact-scan-sim compact-check compact-instances compact-equiv compact-power-check \
+  compact-spares
+compact-spares:
+	$(MAKE) --no-print-directory check-spares $(COMPACT_VARS)
 compact-count: $(CELLS)/approved.txt
 	$(COUNT_CELLS) $(COMPACT_FINAL_NETLIST)
 compact-scan-sim:
@@ -508,3 +517,114 @@ compact-signoff:
 	fi; \
 	echo "own checks: $$passed passed, $$failed failed" | tee $(COMPACT_SO)/summary.txt; \
 	test $$status -eq 0 -a $$failed -eq 0
+
+# ECO M1, metal-only on a routed base layout: E4 on R13, D6 on the
+# derivative's D5. The patched copy (eco-src) comes from eco/m1.mk.
+M1_LAYOUT ?= $(BUILD)/eco_m1/layout
+M1_DEF = $(M1_LAYOUT)/$(TOP)_final.def
+M1_GDS = $(M1_LAYOUT)/$(TOP)_final.gds
+M1_NETLIST = $(M1_LAYOUT)/$(TOP)_final.v
+M1_SRC = $(BUILD)/eco_m1/src
+M1_SYNTH = $(M1_SRC)/build/synth/$(TOP).v
+
+.PHONY: m1-layout m1-gds m1-image
+m1-layout: $(M1_DEF)
+m1-gds: $(M1_GDS)
+
+$(LAYOUT_STAMPS)/m1_layout.sha: $(FINAL_DEF) FORCE
+	$(call hash_stamp,$(LAYOUT_SCRIPTS) flow/eco_m1.tcl $(FINAL_DEF) $(SDC_FUNC) $(SDC_SHIFT),$(PNR_RUN) m1 $(M1_LAYOUT))
+
+$(M1_LAYOUT)/$(TOP)_final.odb $(M1_DEF) $(M1_NETLIST) $(M1_LAYOUT)/spares_used.txt &: $(LAYOUT_STAMPS)/m1_layout.sha
+	mkdir -p $(M1_LAYOUT)/logs
+	$(LAYOUT_ENV) LAYOUT_OUT=$(M1_LAYOUT) ECO_START_DB=$(LAYOUT)/$(TOP)_final.odb \
+	  $(PNR_RUN) flow/eco_m1.tcl 2>&1 | tee $(M1_LAYOUT)/logs/eco_m1.log
+
+$(M1_GDS): $(M1_DEF) flow/gds.py
+	python3 flow/gds.py --def $(M1_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeregfile_128x64$$' --out $@
+
+m1-image: $(M1_DEF)
+	python3 scripts/layout_image.py --power --mark spare_ \
+	  $(foreach gate,$(shell cut -d' ' -f1 $(M1_LAYOUT)/spares_used.txt),--highlight $(gate)) \
+	  $(M1_DEF) $(M1_LAYOUT)/$(TOP)_final.png
+
+# own checks of an ECO layout; the base netlist against the patched RTL
+# must end as not equivalent, so that the job is seen to tell M1 apart
+M1_NAME ?= $(TOP)_m1
+M1_OUT = $(BUILD)/$(M1_NAME)
+M1_CHECK ?= python3 scripts/check_layout.py $(CHECK_SETTINGS)
+M1_PINS ?= check-pins
+M1_HANDOFF_VARS = HANDOFF=$(M1_OUT)/handoff HANDOFF_DEF=$(M1_DEF) HANDOFF_GDS=$(M1_GDS) \
+  HANDOFF_CHAINS=$(LAYOUT)/scan_chains.txt
+.PHONY: m1-count m1-scan-sim m1-check m1-instances m1-spares m1-equiv check-m1-equiv m1-pins m1-handoff \
+  m1-handoff-check m1-power-check m1-signoff
+m1-count: $(CELLS)/approved.txt
+	$(COUNT_CELLS) $(M1_NETLIST)
+m1-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(M1_NETLIST) SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
+m1-check:
+	$(M1_CHECK) --def $(M1_DEF) --chains $(LAYOUT)/scan_chains.txt
+m1-instances:
+	mkdir -p $(M1_OUT)
+	python3 scripts/instance_classes.py $(M1_DEF) | tee $(M1_OUT)/instances.txt
+m1-spares:
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(M1_DEF) SPARES_USED=$(M1_LAYOUT)/spares_used.txt \
+	  SPARES_CHECK=$(M1_OUT)/check_spares
+m1-equiv: eco-src
+	$(EQUIV_ENV) RTL="$(addprefix $(M1_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(M1_NETLIST) $(M1_OUT)/equiv
+check-m1-equiv: eco-src
+	status=0; $(EQUIV_ENV) RTL="$(addprefix $(M1_SRC)/,$(RTL_FILES))" STAGES= $(EQUIV_RUN) $(FINAL_NETLIST) \
+	  $(M1_OUT)/equiv_base || status=$$?; \
+	  echo "equivalence of the base netlist with the patched RTL: exit $$status"; test $$status -eq 1
+m1-pins:
+	$(if $(M1_PINS),$(MAKE) --no-print-directory $(M1_PINS) $(M1_HANDOFF_VARS),@echo "no frozen pin table for $(M1_NAME)")
+m1-handoff: $(M1_DEF) $(M1_GDS)
+	$(MAKE) --no-print-directory handoff $(M1_HANDOFF_VARS)
+m1-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(M1_HANDOFF_VARS) HANDOFF_CHECK=$(M1_OUT)/handoff_check \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(M1_NAME)
+m1-power-check:
+	$(MAKE) --no-print-directory power-check POWER_NAME=$(M1_NAME) POWER_LIMITS=$(M1_LIMITS)
+
+M1_LIMITS ?= signoff/$(TOP).limits.toml
+M1_OWN := m1-count m1-scan-sim m1-check m1-instances m1-spares m1-equiv check-m1-equiv m1-pins
+M1_OWN_AFTER := m1-handoff-check m1-power-check
+
+m1-signoff:
+	$(MAKE) --no-print-directory m1-gds m1-handoff eco-src
+	$(MAKE) --no-print-directory -C $(M1_SRC) synth THREADS=$(THREADS)
+	@mkdir -p $(M1_OUT)/signoff_steps
+	@rm -f $(M1_OUT)/signoff_steps/steps.txt $(M1_OUT)/signoff_steps/summary.txt
+	@passed=0; failed=0; failures=""; \
+	for step in $(M1_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(M1_OUT)/signoff_steps/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(M1_OUT)/signoff_steps/$$step.log)" | tee -a $(M1_OUT)/signoff_steps/steps.txt; \
+	done; \
+	status=0; signoff run signoff/$(M1_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	echo "sign-off run: exit status $$status"; \
+	for step in $(M1_OWN_AFTER); do \
+	  if $(MAKE) --no-print-directory $$step > $(M1_OUT)/signoff_steps/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	  echo "own check $$step $$result ($(M1_OUT)/signoff_steps/$$step.log)" | tee -a $(M1_OUT)/signoff_steps/steps.txt; \
+	done; \
+	if [ $$failed -gt 0 ]; then \
+	  for step in $$failures; do echo "own check FAILED: $$step ($(M1_OUT)/signoff_steps/$$step.log)"; done; \
+	fi; \
+	echo "own checks: $$passed passed, $$failed failed" | tee $(M1_OUT)/signoff_steps/summary.txt; \
+	test $$status -eq 0 -a $$failed -eq 0
+
+# the same on the derivative
+COMPACT_M1_VARS = $(COMPACT_VARS) M1_LAYOUT=$(COMPACT)/eco_m1/layout M1_NAME=$(TOP)_compact_m1 \
+  M1_CHECK="$(COMPACT_CHECK)" M1_PINS= M1_LIMITS=signoff/$(TOP)_compact.limits.toml
+.PHONY: compact-m1-layout compact-m1-gds compact-m1-image compact-m1-signoff
+compact-m1-layout compact-m1-gds compact-m1-image compact-m1-signoff:
+	$(MAKE) --no-print-directory $(@:compact-%=%) $(COMPACT_M1_VARS)

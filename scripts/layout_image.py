@@ -27,7 +27,10 @@ STYLE = [
     ("SLVT", 0xd04040, 0),
     ("SRAM", 0xe0c040, 0),
     ("MARKED", 0x000000, 0),
+    ("HIGHLIGHT", 0xe020e0, 0),
 ]
+# marked cells are drawn this much larger, so that a single gate shows
+MARK_GROW = {"MARKED": 0.3, "HIGHLIGHT": 1.5}
 POWER = [("M8", 0xb070e0, 5), ("M9", 0x70b070, 5)]
 
 
@@ -50,7 +53,7 @@ def read_def(path, power, names):
     return layout
 
 
-def flat_picture(layout, power, marks):
+def flat_picture(layout, power, marks, highlights=()):
     """One box per instance, on a layer by kind, plus blockages and the mesh."""
     picture = db.Layout()
     picture.dbu = layout.dbu
@@ -60,8 +63,10 @@ def flat_picture(layout, power, marks):
     top.shapes(layers["DIE"]).insert(source.bbox())
     for instance in source.each_inst():
         name = instance.cell.name
-        instance_name = str(instance.property(1) or "").replace("\\", "") if marks else ""
-        if any(mark in instance_name for mark in marks):
+        instance_name = str(instance.property(1) or "").replace("\\", "") if marks or highlights else ""
+        if instance_name in highlights:
+            kind = "HIGHLIGHT"
+        elif any(mark in instance_name for mark in marks):
             kind = "MARKED"
         elif name.startswith(MACRO):
             kind = "SRAM"
@@ -73,7 +78,10 @@ def flat_picture(layout, power, marks):
             kind = "LVT"
         else:
             kind = "RVT"
-        top.shapes(layers[kind]).insert(instance.bbox())
+        box = instance.bbox()
+        if kind in MARK_GROW:
+            box = box.enlarged(int(MARK_GROW[kind] / layout.dbu))
+        top.shapes(layers[kind]).insert(box)
     extra = ["BLOCKAGE"] + (["M8", "M9"] if power else [])
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -91,14 +99,22 @@ def main():
     parser.add_argument("--power", action="store_true", help="draw the M8 and M9 mesh too")
     parser.add_argument("--mark", action="append", default=[],
                         help="draw instances whose name holds this text in black (repeatable)")
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="draw the instance of this exact name larger, in magenta (repeatable)")
     args = parser.parse_args()
 
-    layout = flat_picture(read_def(args.def_file, args.power, args.mark), args.power, args.mark)
+    layout = flat_picture(read_def(args.def_file, args.power, args.mark + args.highlight),
+                          args.power, args.mark, set(args.highlight))
     marked = layout.top_cell().shapes(layout.layer(db.LayerInfo("MARKED"))).size()
+    highlighted = layout.top_cell().shapes(layout.layer(db.LayerInfo("HIGHLIGHT"))).size()
     if args.mark:
         print(f"marked instances: {marked}")
         if marked == 0:
             sys.exit("no instance matches --mark")
+    if args.highlight:
+        print(f"highlighted instances: {highlighted}")
+        if highlighted != len(set(args.highlight)):
+            sys.exit("not every --highlight names an instance")
 
     view = lay.LayoutView()
     view.show_layout(layout, False)

@@ -49,3 +49,25 @@ power-busy:
 	  model/ft_node_model.sv tb/ft_tb_pkg.sv $(POWER_BUSY_SIM)/ft_node_tb.sv tb/power/power_trace.sv \
 	  > $(POWER_BUSY_SIM)/build.log 2>&1 || { tail -n 20 $(POWER_BUSY_SIM)/build.log; exit 1; }
 	$(foreach run,$(POWER_BUSY_RUNS),$(call power_busy_run,$(run)))
+
+# Static drop of the run busy: the sign-off's own power and drop analysis,
+# pointed at that run by a configuration of its own, on the final layout.
+# The design file names the bench copy with the run, from the project's root.
+IR_BUSY := $(BUILD)/ir_busy
+IR_BUSY_NAME ?= $(TOP)_busy
+
+.PHONY: ir-busy-src ir-busy compact-ir-busy
+ir-busy-src:
+	mkdir -p $(IR_BUSY)
+	patch --quiet -o - tb/ft_node_tb.sv tb/power/busy_run.patch > $(IR_BUSY)/ft_node_tb.sv
+	python3 -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \
+	  assert "tb/ft_node_tb.sv" in bench["files"]; \
+	  bench["files"] = [sys.argv[1] if name == "tb/ft_node_tb.sv" else name for name in bench["files"]]; \
+	  bench["plusargs"] = ["+test=workload", "+test=busy"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(IR_BUSY)/ft_node_tb.sv $(IR_BUSY)/design_busy.json
+
+ir-busy: ir-busy-src $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(IR_BUSY_NAME).toml --only power,ir -j $(THREADS) --out $(IR_BUSY)/$(IR_BUSY_NAME)
+
+compact-ir-busy:
+	$(MAKE) --no-print-directory ir-busy IR_BUSY_NAME=$(TOP)_compact_busy $(COMPACT_VARS)
