@@ -1,0 +1,91 @@
+ECO M1: handshake outputs in AXI4-Lite reset
+============================================
+
+The AMBA AXI protocol requires a slave to drive ``RVALID`` and ``BVALID`` low
+during reset, and no port of the node may accept a transfer while the logic
+behind it is in reset. The released node passes ``s_axi_aresetn`` through its
+two-stage synchroniser before the AXI4-Lite slave sees it, so the slave's valid
+and ready outputs can stay high until the third edge of the node's AXI4-Lite
+clock at which the pin is low, and are undefined for the first edges after
+power-up.
+
+ECO M1 gates the five handshake outputs with the pin itself, one AND gate each
+between the slave and the port in ``ft_node``. The RTL, document and testbench
+changes are patches applied to a copy of the committed tree, so the frozen RTL,
+testbench and documents stay as released.
+
+Change at the pins
+------------------
+
+===================  ==============================================  ====================================
+Pins                 Released                                        With M1
+===================  ==============================================  ====================================
+``s_axi_awready``,   low from the third AXI4-Lite edge at which      low in every cycle in which
+``s_axi_wready``,    ``s_axi_aresetn`` is low, undefined after       ``s_axi_aresetn`` is low, from the
+``s_axi_bvalid``,    power-up until then                             instant it falls, and from the first
+``s_axi_arready``,                                                   instant of power-up
+``s_axi_rvalid``
+every other pin      unchanged                                       unchanged
+===================  ==============================================  ====================================
+
+The core reset keeps its behaviour. The new path runs from the
+``s_axi_aresetn`` pin to the five outputs, with 900 ps of input delay and 900
+ps of output delay on the 2 ns AXI4-Lite clock, so about 170 ps remain at the
+slow corner for two port buffers, the AND gate and the wire.
+
+The patched interface document (*Interface of the fat-tree switch node*,
+section Resets) also states two rules that the released document left open and
+that both RTLs need. ``s_axi_aresetn`` must stay low for at least three edges of
+the node's AXI4-Lite clock, because the slave's flops are reset only from the
+third. On a bench copy with a reset of two edges, a write response held by
+``s_axi_bready`` low showed again for one cycle after the reset, and after a
+reset of one edge a read presented in the first cycle was taken and never
+answered. The master must also keep its valid pins low while the pin is low,
+as the AXI protocol requires. A write whose valid pins stayed high for one edge
+into the reset took effect although ``s_axi_awready`` was low at that edge.
+
+Files
+-----
+
+==========================  ======================================================================
+File                        Contents
+==========================  ======================================================================
+``m1_axi_reset.patch``      ``rtl/ft_node.sv``: the five handshake outputs ANDed with the pin
+``m1_interface.patch``      the Resets section of the interface document, and the specification's
+                            reset paragraph and budget table (*Fat-tree switch node
+                            specification*, sections Resets and Budgets)
+``m1_bench.patch``          ``tb/ft_node_tb.sv``: the run ``axi_reset_pins`` and the checks of the
+                            five outputs; ``tb/reset_x_tb.sv``: the outputs checked from 1 ps
+                            after time 0 while ``s_axi_aresetn`` is low
+``m1.mk``                   the make targets below
+==========================  ======================================================================
+
+``scripts/eco_design.py`` writes the copy's design file with its paths taken
+from the project's root, so that sign-off, run from the root, reads the copy's
+RTL, bench, model and specification.
+
+Make targets
+------------
+
+=====================  =============================================================================
+Target                 What it does
+=====================  =============================================================================
+``eco-src``            copies the committed tree into ``build/eco_m1/src``, applies the three
+                       patches, joins ``axi_reset_pins`` to the ``axi_reset`` bench entry (sign-off
+                       takes twelve entries at most) and writes ``build/eco_m1/design_m1.json``
+``eco-bench``          the copy's twelve bench entries on the patched RTL
+``eco-xcheck``         the copy's four-state reset check, with its bad copy
+``check-eco-bench``    the patched bench on the released RTL, in ``build/eco_m1/unpatched``; fails
+                       unless ``axi_reset_pins`` fails on each of the five outputs and the
+                       four-state run fails with the outputs not low at 1 ps
+=====================  =============================================================================
+
+The copies are made again when a patch, ``m1.mk``, ``scripts/eco_design.py`` or
+a committed file that they build from changes. The checks and their results
+are listed in the verification document (*Verification of the fat-tree switch
+node*, sections Runs and Checks seen failing).
+
+Layout
+------
+
+The layout ECO is described in the run record.
