@@ -345,7 +345,10 @@ it either; ``make bench-dip`` runs it alone. The run
 ``random`` also takes ``+seed=N`` (1 unless given) and ``+rounds=N``, the
 number of seeds that it runs in turn from the first, each from both resets.
 Every run starts with both resets and checks that no port comes up and no
-credit flows before ``ENABLE`` is written.
+credit flows before ``ENABLE`` is written. The run ``axi_reset_pins`` exists
+only in the testbench copy of ECO M1 (*ECO M1: handshake outputs in AXI4-Lite
+reset*), where it joins the ``axi_reset`` entry and runs on the patched RTL
+(``make eco-bench``).
 
 ============================  =================================================================
 Plusargs                      What it drives and checks
@@ -412,6 +415,21 @@ Plusargs                      What it drives and checks
                               taken, and with a write presented but not taken. An access in
                               the first cycle after each. Traffic, registers and counters
                               untouched.
+``+test=axi_reset_pins``      ECO copy only. Streams on every port. ``s_axi_aresetn`` falls,
+                              with the master's valid pins, at the core edge inside an
+                              AXI4-Lite cycle whose first half shows the output high: during
+                              a write's address and data phase (``s_axi_awready`` and
+                              ``s_axi_wready``, reset of three edges), with ``s_axi_bvalid``
+                              held by ``s_axi_bready`` low (three edges), during a read's
+                              address phase (``s_axi_arready``, four edges) and with
+                              ``s_axi_rvalid`` held by ``s_axi_rready`` low (six edges). Each
+                              output must read low a quarter core cycle after the fall, and
+                              every output must have been high at some fall. After each reset
+                              a read, a write, or both, presented in the first cycle: the
+                              first taken within five edges, the write before the read,
+                              answered OKAY, and the read returning the register's value
+                              (64 where the write was not taken, the new value where its
+                              response was held). Traffic, registers and counters untouched.
 ``+test=link_fail``           Child 2's partner down mid-way through a 64-flit packet and up
                               again: the rest discarded. Child 0's partner asked to drop for
                               one cycle holds its pin low for two, while a packet is open in
@@ -540,6 +558,20 @@ fewer than the four flits it sent come out.
 The target then builds a copy of the register unit without the reset of the
 port enable bits and requires the same bench to fail on it with an unknown
 ``P_in_up``, so that the check is seen to work.
+
+In the ECO M1 copy (``make eco-xcheck``) the bench also samples the five
+handshake outputs 1 ps after time 0, before any clock edge, and every quarter
+core cycle from there, and fails any sample with ``s_axi_aresetn`` low in which
+one of them is not known and low. Power-up and the AXI4-Lite reset alone give
+154 such samples, and fewer than 100 fail the run.
+
+In the same copy the testbench samples the five outputs at every falling edge
+of ``clk`` and a quarter cycle after every rising edge, and fails when one is
+not low while ``s_axi_aresetn`` is low. The check between AXI4-Lite edges lets
+them fall with the pin, and now also compares ``s_axi_awready`` and
+``s_axi_wready``, which the released bench's vector of 39 bits cut off. The
+monitor takes any AXI4-Lite edge with the pin low as the end of the transaction
+in progress.
 
 Clock gate checks
 -----------------
@@ -1367,7 +1399,27 @@ Run                       Change                                          First 
 ``dip``                   a stale head of an output queue counted as a    ``STALL_COUNT`` reads 67 after the two-cycle
                           stall (on the RTL with the change for design    drops, expected 63 to 65
                           review case S6)
+``axi_reset_pins``        ECO copy on the released RTL, without M1        ``s_axi_awready`` and ``s_axi_wready`` 1 a
+                          (``make check-eco-bench``)                      quarter cycle after ``s_axi_aresetn`` fell,
+                                                                          then ``s_axi_bvalid``, ``s_axi_arready`` and
+                                                                          ``s_axi_rvalid`` in their cases
+four-state check          ECO copy on the released RTL, without M1        all five outputs unknown at 0.001 ns,
+                          (``make check-eco-bench``)                      ``s_axi_bvalid`` and ``s_axi_rvalid`` still
+                                                                          unknown at 0.501 ns
+``axi_reset_pins``        ECO copy, bench: the ``s_axi_bvalid`` case      write response without a write, after the
+                          with a reset of two AXI4-Lite edges             reset ended
+``axi_reset_pins``        ECO copy, bench: a reset of one edge, a write   the read taken while the slave's reset acts,
+                          and a read presented after it                   never answered
+``axi_reset_pins``        ECO copy, bench: ``s_axi_awvalid`` and          ``CREDIT_LIMIT`` reads 20 where the write was
+                          ``s_axi_wvalid`` high for one edge into the     not taken (expected 64)
+                          reset
 ========================  ==============================================  ================================================
+
+The two rows of ``make check-eco-bench`` are made again by that target, which
+fails unless the run names each of the five outputs and the four-state run
+fails at 0.001 ns. The last three rows break rules that the ECO's interface
+document places on the master (at least three edges of reset, valid pins low
+during it), and show why they are needed on either RTL.
 
 A copy whose completion is ready over a full buffer is stopped by the design's
 own occupancy assertion in the full_cut run before any bench check.
