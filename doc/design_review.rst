@@ -562,3 +562,257 @@ after the review, with the text corrections below in the specification.
 The review also asked for the enables as named signals (they are in the RTL
 and the table), the gate cell of each kind, and a check of the static drop on
 a run that fills the buffers, which was not run.
+
+Review of the spare cells and ECO M1
+------------------------------------
+
+The plan of revision 2.1 (spare cells in the layouts R13 and D5, and ECO M1 on
+them) was reviewed before design work from the requirements, the plan, the
+interface document (sections Resets and Configuration port), the
+specification, the integration notes, the constraints of both modes, the
+limits, the RTL of the top level, the AXI4-Lite slave and the reset
+synchroniser, the RTL patch of M1, the project's own count, layout, scan and
+four-state checks, and the sign-off's description of its checks. The cases
+were worked edge by edge through the slave and its synchroniser. The new path
+was timed by OpenSTA on a netlist of that path alone, at SS and FF with the
+limits' uncertainty and 5% derates and with the full reconvergence credit that
+sign-off gives, in RVT cells (a BUFx2 at each port and a spare AND2x2), with
+wires at the kit's estimate of 32 ohm and 0.17 fF a micrometre between the
+positions of the pin table. Its figures are estimates. Two more small runs
+settled single points: OpenSTA's ``check_setup`` on a DFFHQNx1 whose clock pin
+is tied to a TIELOx1, and the project's equivalence job on a small netlist
+with a tie cell, a spare AND2 and a spare flop. No layout, sign-off run or
+bench run was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The 170 ps left to the path from ``s_axi_aresetn`` to a handshake
+       output at SS are right, but the cells take about 127 ps of them
+       (input buffer 38, AND2x2 41, output buffer 48 ps). The five output
+       pins lie 0.7 to 23.9 um above the reset pin, and "within a few rows"
+       bounds neither that spread nor the distance from the edge. With one
+       AND beside each port buffer, the reset's BUFx2 drives five branches,
+       and the worst slack (``s_axi_rvalid``) is +22 ps with the ANDs 2 um
+       from the west edge, +5 ps at 5 um and -23 ps at 10 um. A metal-only
+       change cannot resize that buffer afterwards.
+     - The five ANDs stand together in one cluster beside the middle of the
+       span (y about 24 um on the west edge), reached by a short stub of the
+       reset net, and each drives its own port buffer. Slack is then +41 ps
+       at 3 um from the edge, +16 ps at 25 um, +10 ps at 30 um and -1 ps at
+       40 um, so the cluster lies within 25 um of the edge. LVT ANDs there
+       gain 10 to 15 ps. The reset is taken behind its input buffer, never
+       from the port net. Hold at FF is +41 to +62 ps.
+     - sign-off slack of ``ft_node_m1`` and ``ft_node_compact_m1`` at SS in
+       mode func; nothing checks the cluster's place in R13 and D5 yet
+   * - M2
+     - high
+     - The spare flop's clock pin is tied low. OpenSTA reports such a pin as
+       an unclocked register pin (``check_setup`` on a DFFHQNx1 clocked by a
+       TIELOx1), while a copy clocked by ``clk`` with its D tied low gives no
+       warning. The flow's constraint check fails on any such item at
+       detailed placement, after the tree, at global routing and in the ECO
+       stage, and the sign-off's constrained check requires a clean
+       ``check_setup``. A
+       later ECO that uses the flop must give it a clock, which adds a sink
+       and fails the ``[frozen]`` item ``clock_tree``.
+     - Each spare flop is clocked by ``clk`` from the start, as a sink of
+       the nearest leaf, with its D tied low. It is best an SDFHx1 with its
+       scan enable on ``scan_en``, left to the chains, so that a flop that an
+       ECO takes into use keeps full scan and changes no sink. The clock
+       pins of about 43 flops cost about 0.03 mW at TT (estimate).
+     - the check of constraints in the detailed placement stage of R13 and
+       D5; sign-off constrained; chain list and ``make scan-sim`` if the
+       spares are scan flops
+   * - M3
+     - medium
+     - The plan puts ``dont_touch`` on every spare for every later stage.
+       The sign-off's notes on ECOs record that a ``dont_touch`` spare flop
+       stops the tree builder (ODB-0370).
+     - ``dont_touch`` on the spare gates and tie cells only. The flops are
+       FIXED in place and left free.
+     - the clock tree stage of R13 and D5
+   * - M4
+     - medium
+     - A master whose valid registers take the reset at the same edge as the
+       node still shows ``s_axi_awvalid`` and ``s_axi_wvalid`` high at the
+       first node edge with ``s_axi_aresetn`` low. The slave takes the write
+       on its own ``write_ready`` at that edge or the next, because its
+       synchroniser resets it only at the third, so ``config_regs`` carries
+       it out while the patched pins showed ``s_axi_awready`` low. Before M1
+       the pins showed the handshake. A master that retries after the reset
+       then writes twice (a second clear of ``ERROR`` can clear a newer
+       error).
+     - The interface states that a write whose valid pins are high at the
+       first two node edges with ``s_axi_aresetn`` low may take effect
+       though no ready was seen. Otherwise the slave's take must read the
+       gated ready, which the RTL patch and the metal change would both have
+       to carry.
+     - a run in the ECO's bench that keeps the master's valids high for two
+       edges after the reset falls; nothing yet
+   * - M5
+     - medium
+     - The interface gives no least length for an AXI4-Lite reset alone. For
+       a reset low at two node edges the slave's registers are reset only at
+       the edge after it ends, so in the first cycle after the reset the
+       pins show ``s_axi_awready``, ``s_axi_bvalid`` or ``s_axi_rvalid`` from
+       before it. A write presented then is taken at that edge and dropped
+       by the reset, and never answered, and a stale response can be taken.
+       At one edge low the pins show the old state for two cycles. M1 does
+       not cover this, since it only acts while the pin is low.
+     - The interface requires ``s_axi_aresetn`` low at no fewer than three
+       edges of the node's AXI4-Lite clock. At power-up the 8 core cycles
+       already give three, because the first fabric edge passes without a
+       node edge.
+     - a bench run with a reset of exactly three node edges and a write in
+       the first cycle after it; nothing yet
+   * - M6
+     - medium
+     - The RTL patch of M1 comes without its interface and bench parts. The
+       interface still says the outputs fall from the third edge. The bench
+       checks the pins only from the fourth edge with the reset low, its
+       master lowers every valid together with the reset, so no run has a
+       ready or valid high when the reset falls, and a mutant that drops the
+       reset term of one AND survives. The bench drives ``s_axi_aresetn`` a
+       core cycle after the AXI4-Lite edge, so its check that the outputs
+       change only at those edges fails on M1 whenever a pin is high when
+       the reset falls.
+     - Patches for the interface (section Resets) and the bench copy join
+       the RTL patch. The bench checks the five pins low at every edge with
+       the reset low, exempts a reset change from the between-edges check,
+       and falls into the reset with a response pending (``s_axi_bready``
+       low) and with a ready high.
+     - bench and mutants of ``ft_node_m1``; nothing yet
+   * - M7
+     - medium
+     - The router does not reroute only the changed nets. The sign-off's
+       notes record that it also moves neighbours and clock trunks, and that
+       a pin without access can force untouched nets to be destroyed. The flow's own ECO stage removes and reinserts the fill and
+       runs repair and detailed placement. Any of these in the M1 script adds
+       or moves cells or fill, and ``base_layers`` fails.
+     - The M1 script runs no repair, placement or fill step. It reconnects
+       the spares, destroys the wires of the changed nets (five
+       register-to-AND nets, five AND-to-buffer nets, the reset net and the
+       group's tie net, twelve or so), routes incrementally and writes the
+       names of any other rerouted net, clock nets included, into its run
+       record. The slack of M1 must close with the spares where they stand.
+     - ``[frozen]`` of ``ft_node_m1``: ``cells_added``, ``cells_moved`` and
+       ``cells_resized`` 0, ``nets_rerouted`` with its list
+   * - M8
+     - low
+     - The plan counts the spares apart, but the cell count puts them into
+       the SLVT share's denominator (3.6% of R12 becomes 3.56% with about 560
+       RVT spares) and the instance classes file them as logic from synthesis.
+       After M1 the used spares keep their names, so the classes cannot tell
+       them from idle ones.
+     - The instance classes get a class for spare cells by their name, and
+       the README says that the SLVT figure counts them. The run record of M1
+       names the spares that it used.
+     - ``make instances`` and ``make count-final`` on R13, D5, E4 and D6
+   * - M9
+     - low
+     - The mix names gates without their drive. NAND2, NOR2, INV and AO22
+       exist at xp33, xp5 and xp67, which are off the approved list, and a
+       flow that takes the smallest cell picks them.
+     - The mix names INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AO22x1, BUFx2,
+       the flop and TIELOx1, all on the built list.
+     - ``make count-final`` (no off-list instance) on R13 and D5
+   * - M10
+     - low
+     - Grid spares that land in a macro's keep-out or in a pair channel's
+       placement blockage fail the layout check.
+     - The grid skips the halos and the channels as well as the macros.
+     - ``make check-layout`` on R13 and D5
+   * - M11
+     - low
+     - ``s_axi_awready`` and ``s_axi_wready`` are one register. The layout
+       gives each pin its own port buffer, and repair can feed one of them
+       through a buffer from the other's net. An AND placed ahead of that
+       buffer puts about 25 ps more on the reset path.
+     - Each AND sits at its port buffer's input, after any such buffer. One
+       AND for both pins would serve only where one buffer drives both.
+     - ``awready and wready differ`` in the bench; sign-off slack of
+       ``ft_node_m1``
+   * - M12
+     - low
+     - Five combinational arcs from ``s_axi_aresetn`` to the handshake pins
+       are new in the timing models, and these pins now change as early as
+       about 50 ps after the reset pin at FF. The integration notes know
+       neither.
+     - The integration notes list the arcs with their delays at SS and FF,
+       and the output hold figure of these pins.
+     - ``make handoff-check`` with ``s_axi_aresetn`` and ``s_axi_rvalid``
+       among the ports that it times
+   * - M13
+     - holds
+     - The spares' power: one group of 13 RVT cells and its tie leaks
+       1.3 nW at TT and 17 nW at SS, 56 nW and 0.7 uW for the 43 or so groups
+       of 1% of the instances (estimates). Tie nets do not switch. R12's logic draws 20.45 mW of the
+       25 mW bound.
+     - none needed
+     - sign-off power and ``make power-check`` on R13
+   * - M14
+     - holds
+     - Equivalence with spares: the project's equivalence job proves a
+       small netlist with a TIELO, a spare AND2 and a DFFHQNx1 clocked by the
+       tie equal to its RTL. Open outputs drive no port, so the structure
+       check finds nothing undriven.
+     - none needed
+     - ``make equiv`` on the placed netlist of R13; sign-off equiv, rtl and
+       structure on E4
+   * - M15
+     - holds
+     - Scan: the layout check counts only SDFH flops as scan flops and the
+       shift bench only flops with a scan input, so plain spare flops pass
+       both. The scan swap refuses any plain register at its stage, so the
+       spares must come after it. The interface's sentence that every
+       flip-flop shifts is untrue for plain spares, and the fix of M2
+       avoids that.
+     - none beyond M2
+     - ``make check-final`` and ``make scan-sim-final`` on R13
+   * - M16
+     - holds
+     - Four-state run: it simulates the RTL only, so spares never appear in
+       it, and the sign-off's gate simulation starts from random states.
+       With M1 the five pins read 0 in four states while
+       ``s_axi_aresetn`` is low, before the synchroniser has settled too.
+     - none needed
+     - ``make xcheck`` on the patched copy
+   * - M17
+     - holds
+     - Shift mode: the new path has 10,000 less 4,000 and 4,000 less 30 ps,
+       so 1,970 ps, and the same hold as in mode func. The spares are tied
+       and off the chains. With the pin high the five pins follow the
+       slave's flops as they shift, as before.
+     - none needed
+     - sign-off slack of ``ft_node_m1`` in mode shift
+   * - M18
+     - holds
+     - Release of a reset of three or more node edges: the slave's
+       registers were reset at the third edge, so every AND has a 0 input
+       and the pins stay low when the reset rises. The readies rise at the
+       third edge after it at the earliest, and a transaction presented in
+       the first cycle after the reset is taken at the fourth.
+     - none needed
+     - bench entry ``axi_reset`` (first access after the reset)
+   * - M19
+     - holds
+     - Pins while the reset changes: where the reset falls late in a cycle
+       at whose start a ready or valid rose, the pin pulses high for up to
+       about 550 ps and settles long before the next edge, which is all that
+       a synchronous master samples. RVALID and BVALID are now low from the
+       reset's fall, as the AXI protocol asks, also for an asynchronous
+       assertion. ``s_axi_aresetn`` stays a synchronous reset in the design
+       description: it keeps its input delay on ``axi_clk``, so the new path
+       is a timed path of that clock and the synchroniser is unchanged.
+     - The interface says that the handshake pins are defined at the edges
+       of the AXI4-Lite clock.
+     - sign-off crossings and constrained of ``ft_node_m1``
