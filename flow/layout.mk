@@ -210,7 +210,7 @@ check-spares: $(SPARES_DEF) $(SPARES_LIST)
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(SPARES_CHECK)/spares.txt
 	python3 tests/cases/spare_faults.py $(SPARES_DEF) $(SPARES_CHECK)/bad.def
 	if python3 scripts/check_spares.py --def $(SPARES_CHECK)/bad.def --spares $(SPARES_LIST) \
-	    > $(SPARES_CHECK)/bad.txt; then exit 1; fi
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(SPARES_CHECK)/bad.txt; then exit 1; fi
 	grep -q "moved from" $(SPARES_CHECK)/bad.txt
 	grep -q "is connected" $(SPARES_CHECK)/bad.txt
 	rm $(SPARES_CHECK)/bad.def
