@@ -44,7 +44,11 @@ proc record_port {name {prefix port}} {
     # not the one that sign-off keeps
     if {$prefix eq "port" && $through eq "-from" && $path ne {}} {
       set endpoint [get_full_name [get_property $path endpoint]]
-      record_path end_$check/$name [worst_path -path_delay $side -to [get_pins $endpoint]]
+      set target [get_pins -quiet $endpoint]
+      if {$target eq {}} {
+        set target [get_ports $endpoint]
+      }
+      record_path end_$check/$name [worst_path -path_delay $side -to $target]
     }
   }
 }

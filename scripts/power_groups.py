@@ -27,6 +27,7 @@ ROWS = [
     ("hold buffers", "logic"),
     ("port buffers", "logic"),
     ("gates of ECO S6", "logic"),
+    ("spare cells", "logic"),
     ("SRAM macros, Liberty", "sram"),
     ("SRAM macros, added power", "sram"),
 ]

@@ -173,7 +173,9 @@ set registers [dict create]
 foreach cell [all_registers -cells] {
   set name [plain [get_full_name $cell]]
   set kind [dict get $master_kind [get_property $cell ref_name]]
-  if {$kind eq "cell"} {
+
+  # spare flops have their clock tied low and count as logic
+  if {$kind eq "cell" && ![string match spare_* $name]} {
     dict set registers $name $cell
   }
 }
