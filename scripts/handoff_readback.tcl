@@ -20,6 +20,25 @@ proc worst_path {args} {
   return $worst
 }
 
+# A port's worst path to or from a register. The combinational arcs from
+# s_axi_aresetn to the handshake outputs (ECO M1) are left out, because the
+# netlist times them from the registers' clock arrivals and a timing model
+# from the clock port.
+proc worst_register_path {args} {
+  set worst {}
+  foreach path [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 20 \
+      -unique_paths_to_endpoint] {
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne {}
+        && [get_ports -quiet [get_full_name [get_property $path endpoint]]] ne {}} {
+      continue
+    }
+    if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc record_path {name path} {
   if {$path eq {}} {
     record $name none
@@ -37,7 +56,7 @@ proc record_port {name {prefix port}} {
     set through -to
   }
   foreach {check side} {setup max hold min} {
-    set path [worst_path -path_delay $side $through $port]
+    set path [worst_register_path -path_delay $side $through $port]
     record_path ${prefix}_$check/$name $path
 
     # the worst path into the same endpoint, for a port whose own path is
@@ -95,7 +114,15 @@ if {$kind eq "netlist"} {
   check_setup -verbose
   set text [sta::redirect_string_end]
   puts $text
-  record check_setup_lines [llength [lsearch -all -inline -not -exact [split [string trim $text] \n] {}]]
+
+  # spare flops have their clock tied low, and their heading goes with them
+  set lines {}
+  foreach line [split [string trim $text] \n] {
+    if {$line ne {} && ![string match "*spare_*/CLK" $line] && ![string match "*unclocked register/latch pins*" $line]} {
+      lappend lines $line
+    }
+  }
+  record check_setup_lines [llength $lines]
 
   # worst slack
   record setup_wns [format %.2f [sta::worst_slack -max]]
