@@ -284,6 +284,67 @@ every scene. ``flow/gds.py`` streams the final DEF to ``ft_node_final.gds``
 with the kit's cell layouts. The SRAM model has no layout and stays an empty
 cell, as in a stock block.
 
+Spare cells
+-----------
+
+Both layouts carry spare cells from release 2.1 on, so that a later change to
+a node in a chip's masks can be made in metal only. They are placed by the
+stage ``spare-cells`` (``flow/spare_cells.tcl``) after the scan chains are
+stitched and before detailed placement, so that legalization places the logic
+around them. A group is 13 RVT cells abutted in one row, listed below. The kit
+has no multiplexer cell, so the AO22 with one of the inverters serves as one.
+Every input of a group, the flop's clock and data included, is tied to the
+group's own TIELO cell, and every output is left open. The cells are fixed and
+marked do-not-touch, so that no later repair sizes, buffers or moves them, and
+the flop is a plain ``DFFHQNx1``, which stays out of the scan chains.
+
+==========================  =======  ==========================================
+Cell                        Count    Use
+==========================  =======  ==========================================
+``TIELOx1_ASAP7_75t_R``     1        ties every input of the group low
+``INVx1_ASAP7_75t_R``       2
+``NAND2x1_ASAP7_75t_R``     2
+``NOR2x1_ASAP7_75t_R``      2
+``AND2x2_ASAP7_75t_R``      2        3 in the groups at the AXI4-Lite pins
+``OR2x2_ASAP7_75t_R``       1
+``AO22x1_ASAP7_75t_R``      1        a multiplexer with one inverter
+``BUFx2_ASAP7_75t_R``       1
+``DFFHQNx1_ASAP7_75t_R``    1        clock and data tied low
+==========================  =======  ==========================================
+
+The places are found from the database, not given as coordinates. The
+handshake outputs and ``s_axi_aresetn`` are taken in clusters of pins within
+8 um of each other, and each cluster gets a group at its mean height on the
+west edge of the core. Each output unit and the allocator get a group at the
+mean place of their own cells after global placement. The rest lie on a grid
+over the core with cells as near to square as the core allows, whose size is
+chosen so that the spares are about 1.2% of the unfixed cells at that stage,
+and so about 1% of the routed instances. A grid point within 2 um of a macro
+or inside a blockage is dropped. Each group goes into the free span of a row
+nearest its point, clear of taps, macros with their halo and blockages, within
+15 um, and the stage stops if no span is found for a group at the pins or
+units. It writes ``spare_cells.txt`` with the name, cell, group, place and
+orientation of every spare.
+
+``scripts/check_spares.py`` holds a DEF to that list: every spare present,
+fixed, of its cell and in its place, each input on its group's tie net, no
+output connected, and no tie net joined to the design. An ECO's list of used
+spares lets those through, and only those. It prints the count of each group.
+``make check-spares`` runs it on the final DEF and on a copy in which one spare
+inverter is a site off its place with its output on a design net, which must
+fail, and ``make check-spares-placed`` does the same on the placed DEF in CI.
+
+The change planned with the spares, ECO M1 (``eco/README.rst``), joins five
+spare AND gates between the AXI4-Lite handshake registers and their port
+buffers, with the reset pin on the other input. That path has about 130 ps at
+SS once the OCV of the clock's latency is taken, since sign-off gives port
+paths no reconvergence credit. With BUFx2 port buffers a trial on R13 read 8.7
+ps short at sign-off, so the port buffers of those six pins are
+``BUFx4f_ASAP7_75t_L`` in the base layout, and the five output buffers are held
+against later sizing. The input buffer of ``s_axi_aresetn`` is not held,
+because hold repair then put its buffer between the pin and that buffer, on
+the new path.
+
 Stages and checks
 -----------------
 
@@ -305,6 +366,7 @@ Target                Script                        Output
 ``scan-swap``         ``scan_swap.tcl``             ``4_scan_swap``
 ``place-global``      ``global_place.tcl``          ``5_global_place``, timing driven
 ``scan-stitch``       ``scan_stitch.tcl``           ``6_scan_stitch``, ``scan_chains.txt``
+``spare-cells``       ``spare_cells.tcl``           ``6_spare_cells``, ``spare_cells.txt``
 ``place``             ``detail_place.tcl``          ``ft_node_placed``, ``reports/7_*``
 ``cts``               ``cts.tcl``                   ``8_cts``, ``reports/8_sram_clock.rpt``
 ``post-cts``          ``post_cts.tcl``              ``9_post_cts``, ``reports/9_*``

@@ -49,6 +49,8 @@ Step                      Check
 ``check-equiv``           the equivalence job on a netlist with one swapped gate
 ``early``                 sign-off checks before routing, on the placed DEF
 ``check-layout``          floorplan and scan targets on the placed DEF, and on a bad case
+``check-spares-placed``   the spare cells of the placed DEF against their list, and a
+                          copy with one spare moved and connected, which must fail
 ``check-scripts``         the cell count on its two bad cases, the instance count on a
                           file without components
 ``compact-early``         the derivative's flow through detailed placement, then the

@@ -11,21 +11,38 @@ structure, clocks and budgets in the specification (*Fat-tree switch node
 specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
-From release 2.0 on (commit ``702ccb0``, release run V7), chip integration
-takes layout R12 and its views, and for the compact derivative layout D4
-(section `Compact derivative`_). Both are
-built from revision 2 of the RTL, which holds the change of ECO S6 (a link
-drop discards every flit waiting in the port's output queues) and the clock
-gates of revision 2 (*Revision 2: clock gating* in the run records). R12
-keeps the outline, pins and pin order of layout E3, which chip integration
-took in releases 1.1 and 1.2, so it drops in for E3. ``make check-pins``, an
-own check of ``make signoff``, compares its pin table and outline with E3's
-and fails on any difference. The netlist, parasitics, timing models and power
-differ. E3 and the derivative's layout D3 stay available from release 1.2:
-check out commit ``a57aa32`` and run its release commands (``make signoff``,
-``make eco-signoff`` and ``make compact-signoff``, each with ``THREADS=8
-SIGNOFF_FLAGS=--release``), which rebuild them with the final DEFs of the
-release table in the README.
+From release 2.1 on, chip integration takes layout E4 and its views, and for
+the compact derivative layout D6 (section `Compact derivative`_). They are the
+base layouts R13 and D5, laid out again from revision 2 of the RTL with spare
+cells, with ECO M1 made on them in metal only (*Revision 2.1: spare cells and
+ECO M1* in the run records, ``eco/README.rst``). Revision 2 holds the change
+of ECO S6 (a link drop discards every flit waiting in the port's output queues)
+and the clock gates of revision 2 (*Revision 2: clock gating*). E4 keeps the
+outline, pins and pin order of layout E3, which chip integration took in
+releases 1.1 and 1.2, so it drops in for E3 and for R12 of release 2.0. ``make
+check-pins``, an own check of ``make signoff`` and ``make m1-signoff``, compares
+its pin table and outline with E3's and fails on any difference. The netlist,
+parasitics, timing models and power differ. R12 and D4 stay available from
+release 2.0 (commit ``702ccb0``, release run V7), and E3 and D3 from release
+1.2 (commit ``a57aa32``): check out the commit and run its release commands,
+each with ``THREADS=8 SIGNOFF_FLAGS=--release``, which rebuild them with the
+final DEFs of the release table in the README.
+
+M1 changes the AXI4-Lite pins only. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low whenever
+``s_axi_aresetn`` is low, from the first instant of power-up, as the AXI
+protocol requires of RVALID and BVALID. Each is now the AND of its register
+and the pin, so each has a combinational arc from ``s_axi_aresetn``, timed
+with the port budgets of 900 ps in and 900 ps out on the 2 ns AXI4-Lite clock
+(section `Port budgets`_). The master must hold ``s_axi_aresetn`` low for at
+least three AXI4-Lite edges, and keep its valid pins low while it is low
+(section `Resets and bring-up`_).
+
+The layouts carry 561 spare cells each, in 43 groups of RVT cells with their
+inputs tied low (Floorplan of the fat-tree switch node, section Spare cells).
+They have no function, are counted apart from the design's instances, and
+are left for later metal-only changes. Five AND gates beside the AXI4-Lite
+pins are those of M1.
 
 Figures that depend on the layout are collected in one table under `Figures`_,
 each with the run that produced it. They are those of R12's run V6 and of
@@ -274,7 +291,10 @@ low, so no link partner can send into logic that is in reset.
 After both resets the chip brings the node up in this order:
 
 1. Release ``rst_n`` and ``s_axi_aresetn``. The AXI4-Lite ready outputs rise
-   within 4 AXI4-Lite cycles.
+   within 4 AXI4-Lite cycles. Until the release, the five handshake outputs
+   are low, also in the first instants of power-up (ECO M1). Hold
+   ``s_axi_aresetn`` low for at least three AXI4-Lite edges, with the
+   master's valid pins low.
 2. Write ``CTRL`` with the node's level (1 to 3) and prefix. The route unit
    uses them for every head, so they must be set before any port is enabled.
 3. Write ``CREDIT_LIMIT`` of each port and channel where the reset value of 64

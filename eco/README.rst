@@ -88,4 +88,33 @@ node*, sections Runs and Checks seen failing).
 Layout
 ------
 
-The layout ECO is described in the run record.
+M1 is made in metal only, on spare AND gates of the base layouts R13
+(``ft_node``) and D5 (``ft_node_compact``), whose placement it leaves as it
+is (Floorplan of the fat-tree switch node, section Spare cells).
+``flow/eco_m1.tcl`` takes, for each output, the free spare ``AND2x2`` nearest
+its port buffer, within 20 um, joins its inputs to the net that fed the port
+buffer and to the net behind the input buffer of ``s_axi_aresetn``, and its
+output to the port buffer. The nets whose pins changed are routed again, and
+no cell is added, moved or sized. The script writes ``spares_used.txt`` and
+``reports/13_m1.rpt`` with the slack of the new paths in both modes at SS and
+FF.
+
+=========================  ===========================================================================
+Target                     What it does
+=========================  ===========================================================================
+``m1-layout``, ``m1-gds``  layout E4: the change on R13's final database, into ``build/eco_m1/layout``
+``m1-image``               E4's picture, the spares in black and the five gates of M1 in magenta
+``m1-signoff``             E4's own checks (cell count, scan shift, layout, spares with the used
+                           ones, equivalence with the patched RTL and the base netlist's failure
+                           against it, pin table), then the whole sign-off run of
+                           ``signoff/ft_node_m1.toml``, the read-back of its views and the power
+                           bounds
+``compact-m1-...``         the same for D6 on D5, in ``build/compact/eco_m1/layout``, with
+                           ``signoff/ft_node_compact_m1.toml``
+=========================  ===========================================================================
+
+The sign-off configurations take the locked limits, the patched copy's design
+file and synthesis, and a ``[frozen]`` table against the base's final DEF that
+keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``base_layers`` and ``clock_tree``. The runs are recorded in *Revision 2.1:
+spare cells and ECO M1* of the run records.

@@ -12,24 +12,30 @@ Revision 2 of the RTL holds the change of ECO S6 (a link drop discards every
 flit waiting in an output queue) and 133 integrated clock gates: one on each
 SRAM macro, open only in a cycle with a read or a write, and one on each bank
 that loads on an enable (output queue entries, staging entries, `err` marks,
-crossbar input registers, flit and stall counters, the AXI4-Lite domain). No
-cycle at any port changes. Both layouts were made again from synthesis:
-R12 for `ft_node` on its frozen outline, pins and pin order, so that it drops
-in for E3, and D4 for the compact derivative `ft_node_compact` on its die of
-206.280 x 103.140 um. From release 2.0 on, chip integration takes these two
-layouts and their views (`doc/integration.rst`). The record of the revision is
-`runs/revision2.rst`.
+crossbar input registers, flit and stall counters, the AXI4-Lite domain).
 
-![routed layout R12 of ft_node, the 133 clock gates in black](runs/ft_node_layout.png)
+Release 2.1 gives both layouts 561 spare cells, so that a node in a chip's
+masks can be changed in metal only, and makes the first such change, ECO M1
+(`eco/README.rst`): the AXI4-Lite handshake outputs `s_axi_awready`,
+`s_axi_wready`, `s_axi_bvalid`, `s_axi_arready` and `s_axi_rvalid` are low
+whenever `s_axi_aresetn` is low, from the first instant of power-up. The base
+layouts were made again from revision 2's RTL with the spares: R13 for
+`ft_node` on its frozen outline, pins and pin order, and D5 for the compact
+derivative `ft_node_compact` on its die of 206.280 x 103.140 um. M1 joins five
+spare AND gates on each routed database, as E4 on R13 and D6 on D5, and moves,
+adds and resizes no cell. From release 2.1 on, chip integration takes E4 and
+D6 and their views (`doc/integration.rst`). The record of the revision is
+`runs/revision21.rst`; main's RTL and testbench stay those of revision 2, and
+M1's RTL, interface and testbench changes are patches in `eco/`.
 
-![routed layout D4 of ft_node_compact, the clock gates in black, with the M8 and M9 supply mesh](runs/ft_node_compact_layout.png)
+![routed layout E4 of ft_node: the spare cells in black, the five gates of M1 in magenta](runs/ft_node_m1_layout.png)
 
-Layouts R10 (release 1.0), E3 (ECO S6 on R10, releases 1.1 and 1.2) and D3
-(the derivative of release 1.2) are no longer built by the sources. They stay
-available from release 1.2: check out commit `a57aa32` and run its release
-commands (`make signoff`, `make eco-signoff`, `make compact-signoff`, each
-with `THREADS=8 SIGNOFF_FLAGS=--release`), which rebuild them with the final
-DEFs of the releases table.
+![routed layout D6 of ft_node_compact, marked the same way, with the M8 and M9 supply mesh](runs/ft_node_compact_m1_layout.png)
+
+Layouts R12 and D4 (release 2.0) stay available from commit `702ccb0`, and
+R10, E3 and D3 from release 1.2 (commit `a57aa32`): check out the commit and
+run its release commands, each with `THREADS=8 SIGNOFF_FLAGS=--release`, which
+rebuild them with the final DEFs of the releases table.
 
 The specification is in `doc/`: *Interface of the fat-tree switch node*
 (`doc/interface.rst`), *Fat-tree switch node specification*
@@ -174,6 +180,12 @@ floorplan.
 | `make compact-early`, `make compact-check-layout` | its early sign-off and layout check on the placed design (in CI) |
 | `make compact-handoff`, `make compact-handoff-check` | its hand-off views in `build/compact/handoff`, and their read-back |
 | `make compact-signoff` | the derivative from synthesis to GDS, its own checks, the whole sign-off of `signoff/ft_node_compact.toml` and the read-back |
+| `make spare-cells`, `make check-spares` | the spare cell stage, and the check of the final DEF's spares against its list, with a bad copy that must fail it (`check-spares-placed` on the placed DEF, in CI) |
+| `make eco-src`, `make eco-bench`, `make eco-xcheck`, `make check-eco-bench` | the copy with M1's patches in `build/eco_m1/src`, its testbench and four-state run, and the patched testbench on main's RTL, which must fail |
+| `make m1-layout`, `make m1-gds`, `make m1-image` | layout E4: M1 on R13's final database |
+| `make m1-signoff` | E4's own checks, the whole sign-off of `signoff/ft_node_m1.toml`, the read-back of its views and the power bounds |
+| `make compact-m1-layout`, `make compact-m1-signoff` | the same for D6 on D5, with `signoff/ft_node_compact_m1.toml` |
+| `make ir-busy`, `make compact-ir-busy` | the sign-off's power and static drop checks alone on the run `busy`, by the configurations `signoff/ft_node_busy.toml` and `signoff/ft_node_compact_busy.toml` |
 
 The project needs the installed `signoff` command, whose SIGNOFF PASS alone
 signs a layout off. `build/` holds every result and is never committed.
