@@ -816,3 +816,22 @@ bench run was part of the review.
      - The interface says that the handshake pins are defined at the edges
        of the AXI4-Lite clock.
      - sign-off crossings and constrained of ``ft_node_m1``
+
+The findings were then taken up as follows. M1: the spares at the pins stand
+in two groups, one for each cluster of the pins (near 14 and 32 um above the
+die's lower edge, at the west edge of the core). With BUFx2 port buffers a
+trial of M1 on R13 read -8.7 ps at sign-off, so the six pins got
+``BUFx4f_ASAP7_75t_L`` port buffers in the base layouts, and E4 and D6 met the
+path by +9.7 and +13.2 ps. M2 and M3: the spare flops kept their clock tied
+low, as planned. The flow's constraint check and the read-back of the views
+let their 43 unclocked clock pins through by name, and the sign-off's
+constrained check passed with them in every run, so the finding did not hold
+there. The flops are not on the clock net, so the tree builder never met
+them. A later change that takes a spare flop into use must clock it, and must
+list it under the frozen table's exceptions for ``clock_tree``. M4 to M6: the
+interface patch of M1 states the least reset length and the master's valid
+pins, and the bench patch adds the run ``axi_reset_pins``, the checks of the
+pins at every edge and the four-state check from 1 ps (``eco/README.rst``).
+M7: the M1 script runs no repair, placement or fill step, and the sign-off
+counted 13 rerouted nets on E4, the changed ones. M8: the instance classes
+count the spare cells apart. The SLVT share still counts them, as RVT cells.

@@ -278,6 +278,17 @@ link. In the other direction the outputs of the block change no
 earlier than 8 ps plus their output hold slack after the mean register arrival,
 and the partner's own hold requirement must fit into that.
 
+From release 2.1 on, ``s_axi_aresetn`` also reaches ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
+through one AND gate each (ECO M1). These arcs are timed with both AXI4-Lite
+budgets, 900 ps in and 900 ps out on the 2 ns clock, counted from the
+block's mean register arrival, and E4 meets them by 9.7 ps at SS. The timing
+models hold the arcs as combinational arcs, which read about 39 ps better
+than the netlist at SS because a model cannot count the OCV of the block's
+clock latency. The chip must therefore give the reset pin and the five
+outputs together no more than their two budgets, and time them with the
+netlist and SPEF, not the models alone.
+
 Resets and bring-up
 -------------------
 
@@ -428,7 +439,29 @@ constraints, and simulation of the hand-off netlist.
 Figures
 -------
 
-The figures are those of R12 in run V6 at commit ``59a1ca3``: the
+E4 of release 2.1 was signed off in run K6 (``make m1-signoff``) and
+recorded in S21, and its views read back by ``make m1-handoff-check`` against
+K6 (*Revision 2.1: spare cells and ECO M1* in the run records). Its figures
+that the chip needs first are these. Times are in ps.
+
+======================================================  ==============  =============  =================
+Figure of E4                                            SS              FF             Run
+======================================================  ==============  =============  =================
+mean register clock arrival, ``clk``, from the pin      253.0           157.2          sign-off K6
+mean register clock arrival, ``clk``, early / late      231.3 / 274.7   144.7 / 169.7  read-back of K6
+register clock arrival, ``clk``, earliest / latest      220.6 / 285.5   137.0 / 178.8  read-back of K6
+port register skew to the mean, ``clk``                 8.5             8.2            sign-off K6
+clock skew, whole tree                                  20.7                           sign-off K6
+setup slack, func (M1's path to ``s_axi_rvalid``)       +9.7            +88.3          sign-off K6
+hold slack, func                                        +31.5           +5.0           sign-off K6
+hold slack, M1's paths                                  +51.1           +19.1          sign-off K6
+input hold, ``s_axi_aresetn`` to registers, model       +66.0           +18.2          read-back of K6
+instances in the hand-off netlist, spares included      56,355                         read-back of K6
+power, TT, workload run                                 69.7 mW                        sign-off K6
+======================================================  ==============  =============  =================
+
+The table below gives the rest, for R12 of release 2.0. The figures are
+those of R12 in run V6 at commit ``59a1ca3``: the
 whole sign-off run of ``make signoff``, which passed, and the read-back of
 R12's views that the same target runs after it (``make handoff-check``, with
 V6's sign-off run as reference, the hand-off constraints of each corner, the

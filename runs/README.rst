@@ -58,6 +58,16 @@ R12    ``gds``           final, GDS            +41.6      0          +8.7       
                                                signoff               signoff
 D4     ``compact-gds``   final, GDS            +25.8      0          +7.9         0         0            13,549      Revision 2: clock gating
                                                signoff               signoff
+E4a    ``m1-layout``     M1 on R13 with BUFx2  -8.7       -27        \-           0         0            not kept    Revision 2.1: spare
+                         port buffers          signoff                                                               cells and ECO M1
+R13    ``gds``           final, GDS, 561       +20.9      0          +5.0         0         0            13,705      Revision 2.1: spare
+                         spares                signoff               signoff                                         cells and ECO M1
+D5     ``compact-gds``   final, GDS, 561       +49.1      0          +7.4         0         0            13,600      Revision 2.1: spare
+                         spares                signoff               signoff                                         cells and ECO M1
+E4     ``m1-gds``        M1 on R13, 13 nets    +9.7       0          +5.0         0         0            13,705      Revision 2.1: spare
+                         rerouted              signoff               signoff                                         cells and ECO M1
+D6     ``compact-m1-``   M1 on D5, 13 nets     +13.2      0          +7.4         0         0            13,600      Revision 2.1: spare
+       ``gds``           rerouted              signoff               signoff                               cells     cells and ECO M1
 =====  ================  ====================  =========  =========  ===========  ========  ===========  ==========  =========================
 
 .. [#] Scan inputs before hold repair, which runs behind the clock tree.
@@ -205,9 +215,24 @@ P1     ``make power-busy THREADS=8`` on E3's sign-off inputs of    workload 143.
 P2     the same on D3's inputs of V4                               workload 143.694 mW (-0.12%), busy 147.851 mW
 P3     the same on R12's inputs of S17                             workload 69.868 mW (-0.18%), busy 121.667 mW
 P4     the same on D4's inputs of S18                              workload 69.279 mW (-0.17%), busy 120.814 mW
+K6     ``make m1-signoff THREADS=8`` on E4, before its figures     own checks 7 passed, 3 failed (spare check's bad copy,
+       were recorded                                               read-back, power groups, each fixed since); SIGNOFF FAIL
+                                                                   ft_node_m1, 29 passed, failed only record; frozen 7 of 7
+                                                                   (0 cells added or moved, 13 nets rerouted), setup +9.7
+                                                                   ps, hold +5.0 ps
+S19    ``signoff run signoff/ft_node.toml --only bench,placement,  8 checks passed, figures recorded: setup +20.9 ps, hold
+       size,slack,power,routing,constrained,exceptions --record``  +5.0 ps, power 69.71 mW, wire 511,083 um
+       on R13, with its own ``--out``
+S20    the same for ``signoff/ft_node_compact.toml`` on D5         8 passed: setup +49.1 ps, hold +7.4 ps, 69.47 mW
+S21    the same for ``signoff/ft_node_m1.toml`` on E4              8 passed: setup +9.7 ps, hold +5.0 ps, 69.71 mW
+S22    the same for ``signoff/ft_node_compact_m1.toml`` on D6      8 passed: setup +13.2 ps, hold +7.4 ps, 69.47 mW
+I1     ``make ir-busy THREADS=8`` on R13 (power and ir of          power 121.32 mW; drop VDD 0.73%, VSS 0.77% (limit 2%)
+       ``signoff/ft_node_busy.toml``, the run ``busy``)
+I2     ``make compact-ir-busy THREADS=8`` on D5                    power 120.99 mW; drop VDD 0.86%, VSS 0.99%
 V7     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R12 (final DEF ``76bf85e7``): SIGNOFF PASS ft_node, 29
-       ``make compact-signoff THREADS=8 SIGNOFF_FLAGS=--release``, passed, lock among them, record 25 of 25, own checks 7
-       on a clean clone of commit ``702ccb0`` beside the           passed, 0 failed; 39 minutes. D4 (final DEF
+       ``make compact-signoff THREADS=8                            passed, lock among them, record 25 of 25, own checks 7
+       SIGNOFF_FLAGS=--release``, on a clean clone of commit       passed, 0 failed; 39 minutes. D4 (final DEF
+       ``702ccb0`` beside the
        project's checkout, in an empty build folder                ``52133687``): SIGNOFF PASS ft_node_compact, 29 passed,
                                                                    lock among them, record 25 of 25, own checks 7 passed,
                                                                    0 failed; 43 minutes. Release 2.0

@@ -53,7 +53,7 @@ Both base layouts were made from synthesis with the spare cell stage and the
 port buffers above (layout runs R13 and D5). Neither needed an edit in the
 ECO stage of the flow. Their sign-off figures come from runs S19 and S20
 (``signoff run --only bench,placement,size,slack,power,routing,constrained,exceptions
---record`` on each), the drop of the run ``busy`` from B1 and B2 (``make
+--record`` on each), the drop of the run ``busy`` from I1 and I2 (``make
 ir-busy`` and ``make compact-ir-busy``, the sign-off's own power and drop
 checks pointed at that run).
 

@@ -47,64 +47,76 @@ are listed in `tools/README.rst`.
 
 ## Targets
 
-The figures of R12 and D4 come from run V6 at commit `59a1ca3` (`make
-signoff` and `make compact-signoff`, both `--release`, from a clean clone),
-whose final DEFs are those of the layout runs, and from the runs named in each
-cell (`runs/revision2.rst`, `runs/README.rst`). Release run V7 at commit
-`702ccb0` rebuilt the same final DEFs, and its record check passed all 25
-figures of each level again. The recorded figures are in
-`runs/signoff.csv`. An *estimate* rests on the SRAM's typical-only timing view
-(paths through a macro, timed with a 10% derate) or on the SRAM power of the
-limits. E3's and D3's figures, against which the revision is compared, are in
-the revision's record.
+The figures of E4 and D6, the layouts of release 2.1, come from the runs
+named in each cell (`runs/revision21.rst`, `runs/README.rst`): K6, E4's whole
+sign-off run before its figures were recorded, the recording runs S21 and S22,
+the own checks of `make m1-signoff` and `make compact-m1-signoff`, and the
+drop of the run `busy` on their base layouts (I1, I2). RELEASE_SENTENCE The
+recorded figures are in `runs/signoff.csv`. An *estimate* rests on the SRAM's
+typical-only timing view (paths through a macro, timed with a 10% derate) or
+on the SRAM power of the limits. R12's and D4's figures, against which the
+revision is compared, are in the revision's record.
 
-| Target | Required | R12, `ft_node` | D4, `ft_node_compact` |
+| Target | Required | E4, `ft_node` | D6, `ft_node_compact` |
 |---|---|---|---|
-| Setup | 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), func and shift | func +41.6 ps, shift +5,563 ps (V6, *estimate* on macro paths) | func +25.8 ps, shift +5,535 ps (S18, V6; *estimate* on macro paths) |
-| Hold, func and shift | SS and FF | SS +36.2 ps, FF +8.7 ps (V6) | SS +26.8 ps, FF +7.9 ps (S18, V6) |
-| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | met; port registers within 9.0 ps of the mean clock arrival, limit 50 ps (V6) | met; within 11.2 ps (V6) |
-| Clock tree | reported | skew 24.6 ps, insertion 256 ps at SS, 156 ps at FF; 133 clock gates, 80.6% of the flops behind one (V6) | skew 22.3 ps, insertion 237 ps at SS, 149 ps at FF (V6) |
-| Throughput | one flit a cycle on every link direction | `link_load_pct` 100 (bench `workload`, V6) | 100 (S18, V6) |
-| Head latency | at most 8 cycles, pin to pin | 5 cycles (V6) | 5 cycles (S18, V6) |
-| Up-port choice and credit decrement | one cycle | allocator assertions hold, `up_two_channel_load_pct` 100 (bench `upport`, V6) | assertions hold, 100 (S18, V6) |
-| Link drop with flits queued | every waiting flit discarded (interface, Link failure) | met (bench `dip` in the `link_fail` entry, V6) | met (S18, V6) |
-| Completion of cut packets | bounds of the specification, input unit | within: `holdoff` 64 and 66 cycles, `both_cut` 126 and 128, `full_cut` 65, `both_full` 35, 65 and 63 (V6) | the same figures (S18, V6) |
-| Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` in that cycle (bench `write_effect`, V6) | in that cycle (S18, V6) |
-| Size | about 48,000 instances, 12 SRAMs | 44,644 cells synthesized; 58,955 placed, all but fill (V6 own checks) | 44,644 synthesized; 56,640 placed, all but fill (D4, `make compact-instances`) |
-| Off-list instances | 0 in the final netlist and after every ECO | 0 (V6 own checks) | 0 (D4, `make compact-count`) |
-| SLVT share | at most 32% | 3.6%, 2,035 of 56,610 (V6 own checks) | 5.5%, 3,031 of 54,649 (D4, `make compact-count`) |
-| Static IR drop | at most 2% per rail | VDD 0.43%, VSS 0.41% (V6, *estimate*) | VDD 0.74%, VSS 0.70% (V6, *estimate*) |
-| Power | workload run at most 90 mW, SRAMs' own view at most 6.5 mW, the rest at most 25 mW | 70.0, 1.5 and 20.4 mW at TT (V6, own check `power-check`, *estimate*); 121.7 mW with every input buffer in use (run `busy`, P3) | 69.4, 1.5 and 19.9 mW (S18, `make power-check`, *estimate*); 120.8 mW in `busy` (P4) |
-| Scan chains | 32, within 5%, none over 800 flops | 519 to 520 flops, all shifting (V6 own checks) | 519 to 520 flops, all shifting (D4, `make compact-check compact-scan-sim`) |
-| Outline and pins | `ft_node`: frozen, 230.094 x 115.020 um, with E3's pins and pin order; `ft_node_compact`: 2:1, at most 21,300 um2 | kept, pin table equal to E3's (own check `check-pins`), 53.6% utilization after routing (V6) | 206.280 x 103.140 um (21,276 um2), 66.9% utilization after routing (S18) |
-| Signal layers | M1 to M7 | M2 to M7 used (V6) | M2 to M7 used (S18) |
-| Equivalence | final netlist equal to the RTL | equal (V6) | equal (D4, `make compact-equiv`) |
-| Clock gates | every gate passes the clock in shift, SRAM clock only in access cycles | `make gating-check` passes on the RTL, each bank also held to its load condition, and in a 50-cycle shift run, and fails on seven bad copies (run at `dd58da9`) | the same RTL |
-| Coverage | 90% of lines and branches | 100% and 100% (V6) | 100% and 100% (V6) |
-| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (V6) | 28 of 30, 20 of 20 (V6) |
+| Setup | 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), func and shift | func +9.7 ps on M1's path from `s_axi_aresetn` to `s_axi_rvalid`, +20.9 ps between registers (S19 on R13); shift +1,847 ps on M1's path (K6, *estimate* on macro paths) | func +13.2 ps on M1's path, +49.1 ps between registers (S20 on D5); shift +1,849 ps (S22; *estimate* on macro paths) |
+| Hold, func and shift | SS and FF | SS +31.5 ps, FF +5.0 ps (K6); M1's path +51.1 and +19.1 ps | SS +33.8 ps, FF +7.4 ps (S22); M1's path +54.2 and +19.7 ps |
+| Port budgets | child 400 ps, parent 550 ps, AXI4-Lite 900 ps | met; port registers within 8.5 ps of the mean clock arrival, limit 50 ps (K6) | met (S22) |
+| Clock tree | reported | skew 20.7 ps (K6); 133 clock gates; the tree of R13, kept by M1 (frozen `clock_tree`) | the tree of D5, kept by M1 |
+| Throughput | one flit a cycle on every link direction | `link_load_pct` 100 (bench `workload`, K6) | 100 (S22) |
+| Head latency | at most 8 cycles, pin to pin | 5 cycles (K6) | 5 cycles (S22) |
+| Up-port choice and credit decrement | one cycle | allocator assertions hold, `up_two_channel_load_pct` 100 (bench `upport`, K6) | assertions hold, 100 (S22) |
+| Link drop with flits queued | every waiting flit discarded (interface, Link failure) | met (bench `dip` in the `link_fail` entry, K6) | met (S22) |
+| Completion of cut packets | bounds of the specification, input unit | within: `holdoff` 64 and 66 cycles, `both_cut` 126 and 128, `full_cut` 65, `both_full` 35, 65 and 63 (K6) | the same figures (S22) |
+| Register write | acts in the cycle that the interface gives | `ENABLE`, `CREDIT_LIMIT`, `CTRL` in that cycle (bench `write_effect`, K6) | in that cycle (S22) |
+| AXI4-Lite reset (ECO M1) | no port accepts a transfer while the logic behind it is in reset; RVALID and BVALID low in reset | the five handshake outputs low a quarter cycle after `s_axi_aresetn` falls and from 1 ps after power-up (`make eco-bench eco-xcheck`, and the sign-off's runs of the patched testbench on the netlist, K6); the patched testbench fails on main's RTL (`make check-eco-bench`) | the same RTL (S22) |
+| Size | about 48,000 instances, 12 SRAMs | 44,644 cells synthesized from revision 2's RTL; 58,139 placed, all but fill and spares, and 561 spare cells (`make instances` on R13, M1 adds none) | 44,644 synthesized; 56,689 placed and 561 spares (D5) |
+| Off-list instances | 0 in the final netlist and after every ECO | 0 (K6 own checks) | 0 (`m1-count` on D6) |
+| SLVT share | at most 32% | 2.9%, 1,648 of 56,355 (K6 own checks) | 5.7%, 3,134 of 55,259 (`m1-count` on D6) |
+| Static IR drop | at most 2% per rail | workload VDD and VSS at most 0.44% (K6, *estimate*); run `busy` on R13 VDD 0.73%, VSS 0.77% (I1, *estimate*) | run `busy` on D5 VDD 0.86%, VSS 0.99% (I2, *estimate*) |
+| Power | workload run at most 90 mW, SRAMs' own view at most 6.5 mW, the rest at most 25 mW | 69.7, 1.5 and 20.2 mW at TT (K6, own check `m1-power-check`, *estimate*); 121.3 mW in the run `busy` (I1, on R13) | 69.5, 1.5 and 19.9 mW (S22, *estimate*); 121.0 mW in `busy` (I2, on D5) |
+| Scan chains | 32, within 5%, none over 800 flops | 519 to 520 flops, all shifting (K6 own checks); the spare flops are in none | 519 to 520 flops (`m1-check` on D6) |
+| Outline and pins | `ft_node`: frozen, 230.094 x 115.020 um, with E3's pins and pin order; `ft_node_compact`: 2:1, at most 21,300 um2 | kept, pin table equal to E3's (own check `m1-pins`), 53.5% utilization after routing (K6) | 206.280 x 103.140 um (21,276 um2), 67.2% utilization after routing (S22) |
+| Metal-only change | M1 on spares, base layers kept | frozen `ports`, `pins`, `pin_order`, `outline`, `placement`, `base_layers` and `clock_tree` kept; 0 cells added, moved or resized; 13 nets rerouted (K6) | FROZEN_D6 |
+| Signal layers | M1 to M7 | M2 to M7 used (K6) | M2 to M7 used (S22) |
+| Equivalence | final netlist equal to the RTL | equal to the patched RTL (K6, own check `m1-equiv`); the base netlist is not (`check-m1-equiv`) | the same own checks on D6 |
+| Clock gates | every gate passes the clock in shift, SRAM clock only in access cycles | `make gating-check` passes on revision 2's RTL (CI) | the same RTL |
+| Coverage | 90% of lines and branches | 100% and 100% (K6) | 100% and 100% |
+| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (K6) | the same RTL |
 
 ## Open
 
 `signoff/pending` is empty, and the design is flat, so no timing script
 across a hierarchy is needed.
 
-- Hold at FF is +8.7 ps in R12 and +7.9 ps in D4, against +10.2 and +10.6 ps
-  in E3 and D3. The worst hold path of R12 is a link input
-  (`child2_in_flit[63]`); the gated banks moved the register mean 16 to 19 ps
-  later.
-- Four of D4's SRAMs are clocked 34.6 to 39.5 ps ahead of the register mean
-  instead of 50 ps, within the tree stage's 20 ps tolerance, and their inputs
-  take 89 hold buffers.
+- Hold at FF is +5.0 ps in R13 and E4 and +7.4 ps in D5 and D6, against +8.7
+  and +7.9 ps in R12 and D4. The worst hold path of R13 is the core reset's
+  input (`rst_n` to its synchroniser), a port path with a minimum input delay
+  of 0.
+- M1's path from `s_axi_aresetn` to the handshake outputs is the worst setup
+  path of E4 (+9.7 ps at SS) and D6 (+13.2 ps). Sign-off gives port paths no
+  reconvergence credit, so the OCV of the clock's latency takes about 44 ps
+  of its 200 ps. A later change on this path has little room.
+- The read-back of the hand-off views leaves out M1's five arcs. The timing
+  model reads them 39 ps better than the netlist at SS (+48.8 against +9.7
+  ps on E4), because a model has no register clock arrival to count the port
+  budgets from. The chip must time them as the integration notes say.
+- M1 holds the five outputs low only while the pin is low. After a reset
+  shorter than three AXI4-Lite edges, or with the master's valid pins high
+  into the reset, the slave can still show a stale response or take a write,
+  so the patched interface document makes both rules of the master (ECO M1's
+  reference, and the design review, M4 and M5).
+- The spare flops have their clock tied low, so the router's and the
+  read-back's constraint checks let 43 unclocked register pins through by
+  name. Sign-off's constrained check passed with them.
 - The SRAM clock gate held open is a mutant that the testbench cannot see
-  (one of the two survivors in V6), and so are the crossbar input and `err`
-  mark gates held open. `make gating-check` fails on each, but its bank
-  conditions are built from the same signals as the gates' enables, so a
-  fault in that shared logic passes it. Its shift run has quiet links only,
-  and scan shift through the chains is simulated on the netlist alone.
-- The gated banks were not proved equivalent to release 1.2's RTL; each
-  netlist is proved equal to revision 2's RTL.
-- The static drop was signed off on the workload run only, where no SRAM is
-  accessed; the run `busy` (121.7 mW) was not given a drop analysis.
+  (one of the two survivors of the sign-off runs), and so are the crossbar
+  input and `err` mark gates held open. `make gating-check` fails on each,
+  but its bank conditions are built from the same signals as the gates'
+  enables, so a fault in that shared logic passes it. Its shift run has quiet
+  links only, and scan shift through the chains is simulated on the netlist
+  alone.
+- GATED_BANKS_ITEM
 - With the change of ECO S6 at `OQ_DEPTH` 5 or 6 (allowed, not built), a new
   flit can wait behind stale entries with no credit, and `STALL_COUNT` can
   then read up to two below the interface's rule. This cannot occur at depth
@@ -114,26 +126,29 @@ across a hierarchy is needed.
   timer, because OpenSTA passes no clock edge through a clock gate whose test
   enable is held high, and that timer gives port paths no reconvergence
   credit. So in mode shift the whole netlist's figure is only bounded by
-  sign-off's from one side (D4 reads 27.9 ps low at SS), and only the worst
-  path between cells is compared within the 10 ps tolerance.
+  sign-off's from one side, and only the worst path between cells is
+  compared within the 10 ps tolerance.
 - The timing models read the AXI4-Lite inputs without the reconvergence
-  credit that sign-off gives (38 ps low at SS, 21 ps at FF, the safe side)
-  but `s_axi_wready` with it. The cause was not found.
-- The link inputs carry 2,440 hold buffers in R12 and 2,324 in D4, which the
-  minimum input delay of 0 requires.
-- The AXI4-Lite valid and ready outputs are undefined for the first three
-  edges of their clock after power-up (interface, Resets). At power-up both
-  resets must be held low together for 8 core cycles, so that the counter
+  credit that sign-off gives (38 ps low at SS, 21 ps at FF in release 2.0,
+  the safe side). The cause was not found.
+- The link inputs carry the hold buffers that the minimum input delay of 0
+  requires (2,795 hold buffers in R13).
+- R13 and D5, the base layouts without M1, keep the handshake outputs of
+  revision 2, undefined for the first three AXI4-Lite edges after power-up.
+  E4 and D6 hold them low from the first instant. At power-up both resets
+  must still be held low together for 8 core cycles, so that the counter
   clears, decoded from the AXI4-Lite request flops, are known (design review,
   G2).
 - The locked `macro_mw` of 4.0 is added to each macro's own Liberty power,
-  while the requirements take 4 mW per macro. The grid passes either way.
+  while the requirements take 4 mW per macro. The grid passes either way, on
+  the workload run and on the run `busy`.
 - The derivative's pins differ from `ft_node`'s, so leaf tiles and parent
   links are drawn to its own pin list (integration notes, Compact
   derivative). A top-level route to them was not tried.
 - The requirements say that `make signoff` rebuilds every level. Here `make
-  signoff` builds `ft_node` and `make compact-signoff` the derivative, and a
-  release runs both in turn.
+  signoff` builds `ft_node`, `make compact-signoff` the derivative and `make
+  m1-signoff` and `make compact-m1-signoff` the ECO layouts, and a release runs
+  all four in turn.
 
 ## Releases
 
