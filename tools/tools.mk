@@ -24,3 +24,7 @@ SCAN_SIM_RUN = $(SIM_RUN) -nospecify --top
 
 # gate-level simulation build: takes Verilator's options and builds a binary
 GATE_SIM_BUILD = poppy verilate
+
+# equivalence of two RTL copies from reset, clock gates read as enables:
+# GOLDEN_DIR CANDIDATE_DIR OUT_DIR
+RTL_EQUIV_RUN = tools/equiv_rtl.sh
