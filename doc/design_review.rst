@@ -473,8 +473,10 @@ after the review, with the text corrections below in the specification.
        it, and a check of a gate against its own enable cannot show a
        wrong enable.
      - The gating checks bind assertions to the SRAM wrapper (the macro
-       clock pulses in every access cycle and no other). An equivalence
-       check of the gated banks against release 1.2's RTL was not done.
+       clock pulses in every access cycle and no other). The equivalence
+       of revision 2 with release 1.2's RTL (verification, Revision 2
+       against release 1.2) cannot show it either, because the SRAM model
+       acts only on ``ren_in`` and ``wen_in``.
      - ``make gating-check``
    * - G12
      - low

@@ -718,6 +718,101 @@ delays, so the setup of a gate's enable is left to the layout's timing.
 Unknown enables, which only a four-state simulator shows, are counted and not
 failed.
 
+Revision 2 against release 1.2
+------------------------------
+
+Revision 2 must act as release 1.2 (commit ``a57aa32``) with the RTL change
+of ECO S6, in every cycle at every pin. ``make rtl-equiv-rev2`` compares the
+two with the equivalence checker on copies in ``build/rtl_equiv``: release
+1.2's ``rtl/`` taken by ``git archive`` with the ``rtl/`` part of
+``eco/s6_drain.patch`` applied, and a copy of ``rtl/``. ``rtl/`` itself is
+never changed. Both are built with ``OQ_DEPTH`` 4. ``scan_en`` is held at 0,
+and each clock gate is read as the enable of the registers behind it, so a
+gated register matches a register on ``clk`` that loads only when the gate's
+enable is high. The AXI4-Lite clock is such a gate, opened by ``axi_tick``,
+so that domain is compared as registers of ``clk`` too. Each SRAM macro is
+read as its simulation model (``sim/fakeregfile_128x64.sv``), so its rows
+and its read data register are compared like flip-flops. The commands and
+settings of the job are given in *Tools*, section Equivalence.
+
+The crossbar input register cannot be matched register by register, because
+release 1.2 loads it in every cycle and revision 2 only in a cycle with a
+request. The comparison is therefore made in two steps. The first compares
+release 1.2 with a copy of revision 2 whose crossbar input register is
+clocked by ``clk`` again, register by register: from any state in which each
+pair of registers holds equal values, the next state and every output are
+equal, which covers every run from a matching reset. The second compares that
+copy with revision 2 at the outputs, with the registers free, after 8 cycles
+with both resets low. The SRAM macros stay boxes there, compared at their
+pins, since both copies clock them alike.
+
+``make check-rtl-equiv-rev2`` runs the first step on a copy of revision 2
+whose AXI4-Lite clock gate is opened by ``!axi_tick``, and passes only when
+the checker reports a difference (exit code 1). It runs the checker on one
+thread, because with four it ended this copy once in six runs with no answer.
+
+The figures come from ``make rtl-equiv-rev2 THREADS=4`` and ``make
+check-rtl-equiv-rev2 THREADS=4`` with the files of commit ``b20ad8c``, with
+``tests/rtl_equiv.mk`` included, on a machine shared with other jobs. The
+times are those of the whole job, the reading and lowering of the RTL
+included. The checker's lines are in ``tools/logs/rtl_equiv_rev2.txt``.
+
+=========================  ==========================  ======================  ==================================  =========
+Step                       Golden                      Candidate               Result                              Time
+=========================  ==========================  ======================  ==================================  =========
+gated banks                release 1.2 with S6         revision 2, crossbar    equivalent, register by register,   52 s
+                                                       input register on       115,725 register bits and 877
+                                                       ``clk``                 outputs
+crossbar input register    revision 2, crossbar input  revision 2              no answer within the budget         26.7 min
+                           register on ``clk``
+bad copy                   release 1.2 with S6         revision 2, AXI4-Lite   not equivalent, as required         2.0 min
+                                                       gate inverted,
+                                                       crossbar input
+                                                       register on ``clk``
+=========================  ==========================  ======================  ==================================  =========
+
+The 115,725 register bits of the first step are the 98,304 rows and 768 read
+data bits of the twelve SRAM models and 16,653 flip-flops. The gates read as
+enables are the 49 of release 1.2 and 127 of revision 2 (all but the six
+crossbar input gates, which the copy leaves with nothing to clock). In the
+second step the search for a relation between the registers used up its share
+of the 40-minute budget after 1,592 s with none found. A try in which the
+registers without a reset could take any value after the reset ended the same
+way after 26.7 min. ``make rtl-equiv-rev2`` fails, because its second step
+has no answer.
+
+Not proved
+~~~~~~~~~~
+
+* The crossbar input registers of the six inputs (``xbar_vc``, ``xbar_err``
+  and ``xbar_flit``, 780 bits) are left undecided by the second step. That
+  revision 2 holds the granted flit whenever the allocator's write takes it
+  rests on the RTL's reasoning (a grant needs a request), the testbench and
+  the bank condition of the clock gate checks, which holds the gate to
+  ``|req_valid`` only.
+* The SRAM macros are compared through their simulation model. That a macro
+  keeps its read data on a clock edge with ``ren_in`` low, which release 1.2
+  relies on in every cycle without a read, is not proved.
+* The first step assumes that each pair of registers starts equal, with or
+  without a reset. The registers without a reset (flits, staging and output
+  queue entries, ``err`` marks, SRAM rows) are thus taken to power up to the
+  same value in both designs. Unknown values at power-up are not compared.
+* A clock gate is read as an enable. Its latch, pulses on the gated clocks,
+  the timing of each enable and mode shift (``scan_en`` high) are not
+  compared. Only ``OQ_DEPTH`` 4 is compared.
+* The checker reads word-level logic in the golden only, so the candidate's
+  copy is lowered to single-bit gates without optimisation, and revision 2's
+  staging entries and counters are renamed to release 1.2's names. These two
+  steps are trusted. A read past the end of an array (the allocator's reads of
+  ``flit_open``, ``link_up`` and ``dropping``) is unknown in the golden and 0
+  in the candidate, and the first step holds for every value of the golden's.
+  The first step was not repeated with the two designs swapped.
+* A wrong enable on one of the 84 gates new in revision 2 makes the first
+  step end with no answer rather than with a difference, because the
+  checker pairs the latches of those gates with nothing (tried with the
+  ``err`` mark gate inverted, 4.5 min). No answer fails the target as well,
+  but the bad copy uses the AXI4-Lite gate, which release 1.2 also has.
+
 Power runs
 ----------
 
