@@ -55,7 +55,8 @@ endef
 FORCE:
 
 -include flow/layout.mk
--include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk tb/power/power_busy.mk model/model.mk eco/m1.mk
+-include tb/bench.mk tb/scan/scan.mk tb/gating/gating.mk tb/power/power_busy.mk model/model.mk eco/m1.mk \
+  tests/rtl_equiv.mk
 
 # approved cell list
 .PHONY: cells

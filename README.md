@@ -116,7 +116,13 @@ across a hierarchy is needed.
   enables, so a fault in that shared logic passes it. Its shift run has quiet
   links only, and scan shift through the chains is simulated on the netlist
   alone.
-- GATED_BANKS_ITEM
+- Against release 1.2's RTL with the change of ECO S6, revision 2's gated
+  banks are proved register by register, with the clock gates read as
+  enables and the SRAM macros as their simulation model. The crossbar input
+  registers, which revision 2 loads only in a cycle with a request, got no
+  answer at the outputs within 40 minutes, so `make rtl-equiv-rev2` fails
+  (verification, Revision 2 against release 1.2). Each netlist is proved
+  equal to revision 2's RTL, or for E4 and D6 to the patched RTL.
 - With the change of ECO S6 at `OQ_DEPTH` 5 or 6 (allowed, not built), a new
   flit can wait behind stale entries with no credit, and `STALL_COUNT` can
   then read up to two below the interface's rule. This cannot occur at depth
@@ -200,6 +206,7 @@ floorplan.
 | `make m1-layout`, `make m1-gds`, `make m1-image` | layout E4: M1 on R13's final database |
 | `make m1-signoff` | E4's own checks, the whole sign-off of `signoff/ft_node_m1.toml`, the read-back of its views and the power bounds |
 | `make compact-m1-layout`, `make compact-m1-signoff` | the same for D6 on D5, with `signoff/ft_node_compact_m1.toml` |
+| `make rtl-equiv-rev2`, `make check-rtl-equiv-rev2` | revision 2's RTL against release 1.2's with ECO S6, the clock gates read as enables (fails: the crossbar input registers get no answer), and a copy with one gate inverted, which must differ |
 | `make ir-busy`, `make compact-ir-busy` | the sign-off's power and static drop checks alone on the run `busy`, by the configurations `signoff/ft_node_busy.toml` and `signoff/ft_node_compact_busy.toml` |
 
 The project needs the installed `signoff` command, whose SIGNOFF PASS alone
