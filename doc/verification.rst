@@ -752,7 +752,7 @@ the checker reports a difference (exit code 1). It runs the checker on one
 thread, because with four it ended this copy once in six runs with no answer.
 
 The figures come from ``make rtl-equiv-rev2 THREADS=4`` and ``make
-check-rtl-equiv-rev2 THREADS=4`` with the files of commit ``b20ad8c``, with
+check-rtl-equiv-rev2 THREADS=4`` with the files of commit ``8fb24e5``, with
 ``tests/rtl_equiv.mk`` included, on a machine shared with other jobs. The
 times are those of the whole job, the reading and lowering of the RTL
 included. The checker's lines are in ``tools/logs/rtl_equiv_rev2.txt``.
