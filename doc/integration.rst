@@ -11,8 +11,8 @@ structure, clocks and budgets in the specification (*Fat-tree switch node
 specification*). This document gives what the chip must know to place, connect,
 clock, power and bring up the block.
 
-From release 2.1 on, chip integration takes layout E4 and its views, and for
-the compact derivative layout D6 (section `Compact derivative`_). They are the
+From release 2.1 on (commit ``96250c7``, release run V8), chip integration
+takes layout E4 and its views, and for the compact derivative layout D6 (section `Compact derivative`_). They are the
 base layouts R13 and D5, laid out again from revision 2 of the RTL with spare
 cells, with ECO M1 made on them in metal only (*Revision 2.1: spare cells and
 ECO M1* in the run records, ``eco/README.rst``). Revision 2 holds the change

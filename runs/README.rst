@@ -236,6 +236,15 @@ V7     ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then    R12 (final DE
        project's checkout, in an empty build folder                ``52133687``): SIGNOFF PASS ft_node_compact, 29 passed,
                                                                    lock among them, record 25 of 25, own checks 7 passed,
                                                                    0 failed; 43 minutes. Release 2.0
+V8     ``make signoff``, ``make compact-signoff``, ``make          R13 (final DEF ``051e96f3``): SIGNOFF PASS ft_node, 29
+       m1-signoff`` and ``make compact-m1-signoff``, each          passed, own checks 8 of 8, 38 minutes; D5 (``35b7fc3b``):
+       ``THREADS=8 SIGNOFF_FLAGS=--release``, in turn on a clean   SIGNOFF PASS ft_node_compact, 29 passed, own checks 8 of
+       clone of commit ``96250c7`` beside the project's            8, 34 minutes; E4 (``4003bd49``): SIGNOFF PASS
+       checkout, in an empty build folder                          ft_node_m1, 30 passed, frozen among them, own checks 10
+                                                                   of 10, 31 minutes; D6 (``cd62dd84``): SIGNOFF PASS
+                                                                   ft_node_compact_m1, 30 passed, own checks 10 of 10, 28
+                                                                   minutes; lock and record 25 of 25 passed in all four.
+                                                                   Release 2.1
 =====  ==========================================================  ==========================================================
 
 Release runs
@@ -382,3 +391,24 @@ now passed in mode shift::
 
 The last checks to end, on the timing constraints and exceptions, ended 1,648
 and 1,642 s into the two sign-off runs. V7 is release 2.0.
+
+V8 is the release run for 2.1, at commit ``96250c7``, in a clean clone at
+``/work/rel21`` beside the project's checkout with an empty build folder.
+``make signoff``, ``make compact-signoff``, ``make m1-signoff`` and ``make
+compact-m1-signoff``, each with ``THREADS=8 SIGNOFF_FLAGS=--release``, ran one
+after another and rebuilt R13, D5, E4 and D6 with the final DEFs of the layout
+runs (``051e96f3...``, ``35b7fc3b...``, ``4003bd49...`` and ``cd62dd84...``).
+Their verdicts::
+
+  SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ft_node_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS ft_node_compact_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check and the record check, 25 of 25 against S19 to S22, passed in
+each, and every own check passed: 8 of 8 for each base layout and 10 of 10
+for each ECO layout, the spare check, the equivalence with the patched RTL
+and the base netlist's failure against it, the read-back of the views and
+the power bounds among them. The frozen checks of E4 and D6 found no cell added,
+moved, resized or removed and 13 nets rerouted each, with every key kept. The
+runs took 38, 34, 31 and 28 minutes. V8 is release 2.1.

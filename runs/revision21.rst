@@ -115,9 +115,9 @@ port buffers, and also rewired 13 nets.
 =========================================  =====================  =====================
 Figure                                     E4 on R13              D6 on D5
 =========================================  =====================  =====================
-``cells_added``, ``cells_moved``           0, 0                   0, 0 (release run)
-``cells_resized``, ``cells_removed``       0, 0                   0, 0 (release run)
-``nets_rerouted`` (sign-off)               13                     13 (release run)
+``cells_added``, ``cells_moved``           0, 0                   0, 0 (V8)
+``cells_resized``, ``cells_removed``       0, 0                   0, 0 (V8)
+``nets_rerouted`` (sign-off)               13                     13 (V8)
 frozen keys kept                           all seven              all seven
 new paths, func: setup at SS, at FF        +9.7, +88.3 ps         +13.2, +89.7 ps
 new paths, func: hold at SS, at FF         +51.1, +19.1 ps        +54.2, +19.7 ps
@@ -137,6 +137,14 @@ figures come from its whole sign-off run K6 (``make m1-signoff`` before the
 record existed, so its record check failed and nothing else) and run S21,
 D6's from S22.
 
+
+Release
+-------
+
+Release run V8 at commit ``96250c7`` rebuilt the four layouts from a clean
+clone with the same final DEFs and passed each whole sign-off run with the
+lock, the record and every own check (*Runs*, section Release runs). E4 and
+D6 are the layouts of release 2.1.
 
 Checks not run
 --------------

@@ -51,7 +51,9 @@ The figures of E4 and D6, the layouts of release 2.1, come from the runs
 named in each cell (`runs/revision21.rst`, `runs/README.rst`): K6, E4's whole
 sign-off run before its figures were recorded, the recording runs S21 and S22,
 the own checks of `make m1-signoff` and `make compact-m1-signoff`, and the
-drop of the run `busy` on their base layouts (I1, I2). RELEASE_SENTENCE The
+drop of the run `busy` on their base layouts (I1, I2). Release run V8 at
+commit `96250c7` rebuilt R13, D5, E4 and D6 from a clean clone with the same
+final DEFs, and its record check passed all 25 figures of each level. The
 recorded figures are in `runs/signoff.csv`. An *estimate* rests on the SRAM's
 typical-only timing view (paths through a macro, timed with a 10% derate) or
 on the SRAM power of the limits. R12's and D4's figures, against which the
@@ -77,7 +79,7 @@ revision is compared, are in the revision's record.
 | Power | workload run at most 90 mW, SRAMs' own view at most 6.5 mW, the rest at most 25 mW | 69.7, 1.5 and 20.2 mW at TT (K6, own check `m1-power-check`, *estimate*); 121.3 mW in the run `busy` (I1, on R13) | 69.5, 1.5 and 19.9 mW (S22, *estimate*); 121.0 mW in `busy` (I2, on D5) |
 | Scan chains | 32, within 5%, none over 800 flops | 519 to 520 flops, all shifting (K6 own checks); the spare flops are in none | 519 to 520 flops (`m1-check` on D6) |
 | Outline and pins | `ft_node`: frozen, 230.094 x 115.020 um, with E3's pins and pin order; `ft_node_compact`: 2:1, at most 21,300 um2 | kept, pin table equal to E3's (own check `m1-pins`), 53.5% utilization after routing (K6) | 206.280 x 103.140 um (21,276 um2), 67.2% utilization after routing (S22) |
-| Metal-only change | M1 on spares, base layers kept | frozen `ports`, `pins`, `pin_order`, `outline`, `placement`, `base_layers` and `clock_tree` kept; 0 cells added, moved or resized; 13 nets rerouted (K6) | FROZEN_D6 |
+| Metal-only change | M1 on spares, base layers kept | frozen `ports`, `pins`, `pin_order`, `outline`, `placement`, `base_layers` and `clock_tree` kept; 0 cells added, moved or resized; 13 nets rerouted (K6) | frozen keys kept; 0 cells added, moved or resized; 13 nets rerouted (V8) |
 | Signal layers | M1 to M7 | M2 to M7 used (K6) | M2 to M7 used (S22) |
 | Equivalence | final netlist equal to the RTL | equal to the patched RTL (K6, own check `m1-equiv`); the base netlist is not (`check-m1-equiv`) | the same own checks on D6 |
 | Clock gates | every gate passes the clock in shift, SRAM clock only in access cycles | `make gating-check` passes on revision 2's RTL (CI) | the same RTL |
@@ -159,10 +161,11 @@ across a hierarchy is needed.
 ## Releases
 
 A release is a commit whose release run passed from a clean clone into an
-empty build folder with nothing in `signoff/pending`. From 2.0 on the run is
+empty build folder with nothing in `signoff/pending`. From 2.1 on the run is
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` followed by `make
-compact-signoff` with the same options, in a clone beside the project's own
-checkout, so that the locked limits are found. V1 and V2, the first tries for
+compact-signoff`, `make m1-signoff` and `make compact-m1-signoff` with the same
+options, one at a time, in a clone beside the project's own checkout, so that
+the locked limits are found (2.0 ran the first two). V1 and V2, the first tries for
 1.1, and V5 and V6, the first tries for 2.0, were no releases
 (`runs/README.rst`).
 
@@ -173,6 +176,7 @@ checkout, so that the locked limits are found. V1 and V2, the first tries for
 | 1.2 | `a57aa32` | R10, E3, D3 (`ft_node_compact`) | V4 | `SIGNOFF PASS ft_node_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS ft_node_s6: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
 | 2.0, not claimed | `59a1ca3` | R12 (final DEF `76bf85e7`), D4 (`52133687`) | V6 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; `SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 6 passed, 1 failed (`compact-handoff-check`) |
 | 2.0 | `702ccb0` | R12 (final DEF `76bf85e7`), D4 (`52133687`) | V7 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; `SIGNOFF PASS ft_node_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, own checks 7 of 7; lock passed in both |
+| 2.1 | `96250c7` | R13 (final DEF `051e96f3`), D5 (`35b7fc3b`), E4 (`4003bd49`), D6 (`cd62dd84`) | V8 | `SIGNOFF PASS ft_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS ft_node_compact: 29 passed; ...`, own checks 8 of 8 each; `SIGNOFF PASS ft_node_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, own checks 10 of 10; `SIGNOFF PASS ft_node_compact_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, own checks 10 of 10; lock passed in all four |
 
 ## Use
 
